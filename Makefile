@@ -1,0 +1,17 @@
+# Navelwort-NoC build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+export TMPDIR := /tmp
+
+# Stage fragments
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help check
+
+help:
+	@echo "make check      CI checks (bench, mutants, tile flow to global placement, early sign-off, floorplan rules)"
+	@echo "make model      Murphi models of the link and the tile pipeline (outside CI)"
+	@echo "make tile-place placed router tile"
+	@echo "make signoff    every level to GDS and the full sign-off run"

@@ -1,0 +1,142 @@
+=============
+Design review
+=============
+
+Each row is a fault found by working a concrete case through the plan, with the fix
+now in the plan and the test or run that covers it. Rows R13 to R15 come from a second
+reading of the plan. A row's status stays planned until its test or run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 17 7
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - With one route register per VC, a tail waits at E for a credit while the next
+       head of the same tenant, routed N, arrives and overwrites the route. The tail
+       leaves north, and E's VC stays owned by W for ever.
+     - The route result and drop bit are stored per slot, with the flit.
+     - ``+test=contention``
+     - planned
+   * - R2
+     - high
+     - The gateway's lookup pipeline stretched the credit loop at the slice edge to five
+       or six cycles, while the neighbour's end tile holds two credits per VC. Two
+       tenants then filled only 67 to 80% of the row link.
+     - Each flit enters its skid slot on arrival, the SRAM is read in the arrival cycle
+       and the verdict is applied as the flit leaves. Every link has the four-cycle loop
+       and two slots per VC, and arbiters skip VCs without credit.
+     - ``+test=two_tenant`` and ``+test=workload``
+     - planned
+   * - R3
+     - high
+     - A register access forced onto the SRAM held the gateway's ingress register, and
+       the next flit, already sent on a credit, overwrote it.
+     - Every flit enters its skid slot, and a deferred lookup is replayed from the slot.
+     - ``+test=config``
+     - planned
+   * - R4
+     - high
+     - A dropped flit and a forwarded flit of one VC owed two credits in one cycle on a
+       one-bit pulse, so the upstream lost a credit per drop.
+     - Every flit passes through its slot, and stage 2 removes at most one flit per VC
+       per cycle.
+     - ``+test=drops``
+     - planned
+   * - R5
+     - high
+     - The busy signal came from a flop behind the tile's gate. A lone flit was written
+       while busy was still 0, and stage 2 never got its edge.
+     - Gate enables come from registered occupancy and this cycle's inputs, and every
+       state bit an arrival changes is clocked by the arrival's own gate.
+     - ``+test=latency`` and gate-level runs
+     - planned
+   * - R6
+     - medium
+     - The SRAM is never reset, so after power-up an unwritten tuple can read as valid
+       with a full rectangle.
+     - A valid flop per entry, cleared by ``rst_n`` and set by a tuple commit.
+     - ``+test=drops`` and gate-level runs from random starts
+     - planned
+   * - R7
+     - high
+     - An access handed to the core completed after ``cfg_rst_n``, and an untagged
+       acknowledge completed the first access after a short ``cfg_rst_n`` pulse.
+     - Handed-over accesses complete in the core. After ``cfg_rst_n`` ready stays low
+       until the engine is idle. During ``rst_n`` ready is low and an access in flight
+       gets SLVERR.
+     - ``+test=reset_core`` and ``+test=reset_cfg``
+     - planned
+   * - R8
+     - high
+     - Stage 1 with table read, checks, Y choice, write enable and slot gate needed
+       1,230 to 1,520 ps at SS after a 400 ps arrival.
+     - Stage 1 keeps the slot write and a four-bit table read with one-hot selects. The
+       checks move to stage 2. Low-threshold cells are allowed within the SLVT share.
+     - Placed timing at SS with OCV, local-port path in particular
+     - planned
+   * - R9
+     - high
+     - Per-tile gates at the slice clock root clock their flops about 500 ps after
+       themselves, so port valids reached the enables 280 to 560 ps late.
+     - No per-tile gate at the top. Slot gates use the pin valid, and the rest of the
+       tile uses registered enables.
+     - Placed timing of gate enables, idle and partial-load power scripts
+     - planned
+   * - R10
+     - high
+     - An 80 um tile at 54% of synthesis area ends at 65 to 75% once scan flops and
+       repair are added.
+     - The core is sized as synthesis area x 1.12 x 1.15 / 0.54, about 90 um.
+     - Utilization of the routed tile by the floorplan check
+     - planned
+   * - R11
+     - high
+     - Same-rail bumps are 70.7 um apart. At about 1.1 W/mm2 the top-level drop was
+       estimated at 3.7% against a 1.9% share.
+     - Feed points across each bump's pad on the M9 straps, wide M8 and M9 straps, and a
+       split of 0.4% in the tile and 2.0% at the top.
+     - ``signoff`` IR-drop check at both levels with real bump sources
+     - planned
+   * - R12
+     - medium
+     - Partial load came to about 39% of full load. The SRAM view charges clock energy on
+       every edge, and counters and pointers were ungated.
+     - SRAM clocks are gated by lookup or register access. Route registers, counters and
+       pointers are gated.
+     - Idle, partial and full-load power from the signed-off netlists
+     - planned
+   * - R13
+     - high
+     - After a drop in an otherwise idle tile the credit pulse register was set as the
+       core gate closed, so it never got the edge that clears it and the upstream gained
+       a credit in every cycle.
+     - A pulse register's gate stays open while the register is set.
+     - ``+test=drops``
+     - planned
+   * - R14
+     - high
+     - Input W kept picking tenant 0, whose output VC was owned by a packet of input N,
+       while N kept picking tenant 1, whose output VC was owned by a packet of W. Neither
+       owner could send its tail, and the two tenants deadlocked.
+     - A VC is eligible only when its output VC is free or owned by its own input.
+     - ``+test=contention`` and the tile pipeline model
+     - planned
+   * - R15
+     - medium
+     - A head displaced by a forced register access competed with new arrivals for the
+       SRAM. With heads arriving every cycle its lookup never ran, and its VC stalled.
+     - Pending lookups are replayed oldest first, ahead of new arrivals.
+     - ``+test=config`` and the gateway model
+     - planned
+
+Two paths were recomputed and close with the plan's cells. Stage 2 takes about 1,100 ps
+in RVT, which is why the allocator and crossbar use LVT, and the gateway SRAM read takes
+about 910 ps with a 10% derate. Pin pitch on every tile edge and the tracks in the strip were
+found ample.

@@ -1,0 +1,35 @@
+# Slice sign-off configuration
+include = "signoff/navelwort_slice.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/navelwort_slice/synth/navelwort_slice.v"
+odb = "build/navelwort_slice/final/navelwort_slice.odb"
+gds = "build/navelwort_slice/final/navelwort_slice.gds"
+
+# Gateway route-tuple memories
+[[macro]]
+name = "fakeram_256x64"
+
+# Hardened router tile, eight copies
+[[macro]]
+name = "router_tile"
+lef = "build/router_tile/abstract/router_tile.lef"
+gds = "build/router_tile/final/router_tile.gds"
+lib = { slow = "build/router_tile/abstract/router_tile_ss.lib", fast = "build/router_tile/abstract/router_tile_ff.lib", typical = "build/router_tile/abstract/router_tile_tt.lib" }
+
+# Functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/navelwort_slice_func.sdc"]
+
+# Scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/navelwort_slice_shift.sdc"]
+
+# Scan capture
+[[mode]]
+name = "capture"
+sdc = ["constraints/navelwort_slice_capture.sdc"]
