@@ -3,7 +3,7 @@
 package noc_pkg;
 
   // Tenant count, one VC per tenant on every link
-  localparam int NUM_TENANTS = 4;
+  localparam int NUM_TENANTS = 5;
 
   localparam int FLIT_WIDTH = 72;
   localparam int TENANT_WIDTH = 3;
