@@ -21,3 +21,47 @@ sdc = ["constraints/router_tile_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/router_tile_capture.sdc"]
+
+# Port budgets of the tile, derived from the slice's in the plan.
+# Links and the local port carry 30 ps more than the slice port for the wire from
+# the slice pin or the abutting neighbour; the config bus, response and reset come
+# from or go to the strip register under the tile.
+[[timing.port]]
+name = ["west_*", "east_*", "north_*", "south_*"]
+modes = ["func"]
+input_ns = [0.0, 0.43]
+output_ns = [0.0, 0.43]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "local_*"
+modes = ["func"]
+input_ns = [0.0, 0.53]
+output_ns = [0.0, 0.53]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
+[[timing.port]]
+name = ["cfg_req_*", "cfg_rsp_*", "rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,35 @@
+# Router tile, scan capture mode
+
+set_units -time ps -capacitance fF
+
+# Scan clock on the tile's clock port
+create_clock -name scan_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Hold the scan enable low, so that every flop captures at the scan clock
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drive every input, the clock too, from the specification's buffer.
+# The timing views are written with timing_view set and no driver, because write_timing_model adds the clock port's driver into every arc.
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# Output loads
+set_load 10 [all_outputs]
+set_load 20 [get_ports -filter "direction == output" local_*]
+
+# Count port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival scan_clk]
+
+# Every port against the scan clock
+set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 2500 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]

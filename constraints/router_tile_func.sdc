@@ -1,0 +1,57 @@
+# Router tile, functional mode
+
+set_units -time ps -capacitance fF
+
+# Core clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Hold the clock gates' test enable and the scan enable low in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Drive every input, the clock too, from the specification's buffer.
+# The timing views are written with timing_view set and no driver, because write_timing_model adds the clock port's driver into every arc.
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# Output loads
+set_load 10 [all_outputs]
+set_load 20 [get_ports -filter "direction == output" local_*]
+
+# Count port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Row and column links, and the local port to the network interface in the compute tile.
+# Each budget is the slice port's plus 30 ps for the slice's wire between its port and the tile pin.
+set_input_delay {*}$outside -max 430 [get_ports -filter "direction == input" {west_* east_* north_* south_*}]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" {west_* east_* north_* south_*}]
+set_output_delay {*}$outside -max 430 [get_ports -filter "direction == output" {west_* east_* north_* south_*}]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" {west_* east_* north_* south_*}]
+set_input_delay {*}$outside -max 530 [get_ports -filter "direction == input" local_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" local_*]
+set_output_delay {*}$outside -max 530 [get_ports -filter "direction == output" local_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" local_*]
+
+# Config bus and reset from and to this tile's register stage in the south strip.
+# The strip registers sit under the tile's south edge, so 300 ps covers their clock-to-output and the wire with margin.
+set_input_delay {*}$outside -max 300 [get_ports {cfg_req_* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_req_* rst_n}]
+set_output_delay {*}$outside -max 300 [get_ports {cfg_rsp_*}]
+set_output_delay {*}$outside -min 0 [get_ports {cfg_rsp_*}]
+
+# Clock force from the clock-gate control at the slice's west end, unregistered along the strip
+set_input_delay {*}$outside -max 500 [get_ports cfg_clock_force]
+set_input_delay {*}$outside -min 0 [get_ports cfg_clock_force]
+
+# Scan
+set_input_delay {*}$outside -max 500 [get_ports {scan_in* scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

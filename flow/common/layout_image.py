@@ -1,0 +1,56 @@
+"""Layout picture of a placed block"""
+
+import argparse
+import glob
+import os
+
+import klayout.db as db
+import klayout.lay as lay
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("png_file")
+parser.add_argument("--size", type=int, default=800)
+arguments = parser.parse_args()
+
+# Read the DEF with the kit's technology and cell LEFs
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+config = db.LEFDEFReaderConfiguration()
+config.read_lef_with_def = False
+config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + sorted(
+    glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
+)
+config.produce_cell_outlines = True
+config.macro_resolution_mode = 1
+options = db.LoadLayoutOptions()
+options.lefdef_config = config
+print(f"Reading {arguments.def_file}")
+
+# Draw cell outlines, the M5 and M6 straps and the pins
+colours = {"OUTLINE": 0xa8a8a8, "M5": 0x3070d0, "M6": 0xd09020, "M4.PIN": 0xd02020, "M5.PIN": 0xd02020}
+view = lay.LayoutView()
+view.load_layout(arguments.def_file, options, True)
+view.max_hier()
+layout = view.cellview(0).layout()
+names = {(info.layer, info.datatype): info.name for info in layout.layer_infos()}
+layers = view.begin_layers()
+while not layers.at_end():
+    properties = layers.current().dup()
+    name = names.get((properties.source_layer, properties.source_datatype), "")
+    if name in colours:
+        properties.visible = True
+        properties.fill_color = colours[name]
+        properties.frame_color = colours[name]
+        properties.dither_pattern = 1 if name == "OUTLINE" else 0
+    else:
+        properties.visible = False
+    view.set_layer_properties(layers, properties)
+    layers.next()
+view.zoom_fit()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("inst-visible", "false")
+view.set_config("ghost-cells-visible", "false")
+view.save_image(arguments.png_file, arguments.size, arguments.size)
+print(f"Wrote {arguments.png_file}")

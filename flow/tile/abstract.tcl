@@ -1,0 +1,29 @@
+# Router tile abstract
+
+source flow/common/session.tcl
+source flow/common/views.tcl
+set corner $::env(CORNER)
+set view_dir $build_dir/abstract
+file mkdir $view_dir
+
+# Load one corner alone, because with several the view takes the slow clock-to-output at every corner
+read_kit $corner
+read_db $build_dir/place/$design.odb
+
+# Read the functional constraints without port drivers
+set timing_view 1
+read_constraints func
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+
+# Write the timing view
+write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
+finish_timing_view $view_dir/${design}_$corner.lib
+puts "Abstract: wrote $view_dir/${design}_$corner.lib"
+
+# Write the physical view once, with every used layer blocked over the tile
+if {$corner eq $setup_corner} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  finish_abstract_lef $view_dir/$design.lef
+  puts "Abstract: wrote $view_dir/$design.lef"
+}
