@@ -20,12 +20,34 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "cfg_clk", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "navelwort_slice_tb",
     "files": [
@@ -33,10 +55,13 @@
       "model/slice_model_pkg.sv",
       "tb/link_agent_pkg.sv",
       "tb/slice_scoreboard_pkg.sv",
+      "tb/slice_environment_pkg.sv",
       "tb/axi_lite_master.sv",
       "tb/navelwort_slice_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -57,9 +82,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/slice_model_pkg.sv",
-  "macros": ["fakeram_256x64", "router_tile"],
+  "macros": [
+    "fakeram_256x64",
+    "router_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "mk/flow.mk", "sdc": ["constraints/navelwort_slice_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "mk/flow.mk",
+    "sdc": [
+      "constraints/navelwort_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

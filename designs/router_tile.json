@@ -38,6 +38,7 @@
       "model/slice_model_pkg.sv",
       "tb/link_agent_pkg.sv",
       "tb/slice_scoreboard_pkg.sv",
+      "tb/slice_environment_pkg.sv",
       "tb/axi_lite_master.sv",
       "tb/navelwort_slice_tb.sv"
     ],

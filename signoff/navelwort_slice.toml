@@ -33,3 +33,9 @@ sdc = ["constraints/navelwort_slice_shift.sdc"]
 [[mode]]
 name = "capture"
 sdc = ["constraints/navelwort_slice_capture.sdc"]
+
+# Full-load workload window for power
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -65,3 +65,9 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Full-load workload window for power
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

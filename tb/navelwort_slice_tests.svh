@@ -1,0 +1,1232 @@
+// Slice testbench runs
+
+  // Accesses taken by the slave whose response cfg_rst_n discarded
+  longint lost_accesses = 0;
+
+  bit test_started = 0;
+  bit test_finished = 0;
+
+  function automatic bit known_test(string name);
+    string names[$];
+    names = '{"workload", "two_tenant", "partial", "idle", "latency", "config", "drops", "reset_core", "reset_cfg",
+              "contention", "random"};
+    foreach (names[index]) if (names[index] == name) return 1;
+    return 0;
+  endfunction
+
+  // Packets sent one at a time by the directed runs
+  typedef struct {
+    string what;
+    int    link;
+    int    tenant;
+    int    length;
+    int    dst_x;
+    int    dst_y;
+    int    drop;
+    int    exit_link;
+  } packet_case_t;
+
+  packet_case_t cases[$];
+
+  function automatic void add_case(string what, int link, int tenant, int length, int dst_x, int dst_y, int drop,
+                                   int exit_link = -1);
+    packet_case_t entry;
+    entry.what = what;
+    entry.link = link;
+    entry.tenant = tenant;
+    entry.length = length;
+    entry.dst_x = dst_x;
+    entry.dst_y = dst_y;
+    entry.drop = drop;
+    entry.exit_link = exit_link;
+    cases.push_back(entry);
+  endfunction
+
+  // Send each queued packet alone into a quiet slice; return the head latency of the last
+  task automatic run_cases(int idle_cycles, output int latency);
+    packet_case_t entry;
+    fate_t fate;
+    string what;
+    latency = -1;
+    while (cases.size() > 0) begin
+      entry = cases.pop_front();
+      what = $sformatf("%s_in, %s", link_name(entry.link), entry.what);
+      scoreboard.clear_latency();
+      wait_cycles(idle_cycles);
+      fate = env.push_packet(entry.link, entry.tenant, entry.length, entry.dst_x, entry.dst_y, entry.drop, what);
+      wait_quiet(what, 400);
+      latency = scoreboard.last_latency[entry.link];
+      check_case(what, entry, fate, latency);
+    end
+  endtask
+
+  // An uncontended packet takes two cycles per tile and two more through a gateway
+  function automatic void check_case(string what, packet_case_t entry, fate_t fate, int latency);
+    int expected;
+    if (entry.exit_link >= 0 && scoreboard.last_exit[entry.link] != entry.exit_link) begin
+      bench_log::error($sformatf("%s: left by %s, expected %s", what,
+                                 scoreboard.last_exit[entry.link] < 0 ? "nothing" :
+                                 link_name(scoreboard.last_exit[entry.link]), link_name(entry.exit_link)));
+    end
+    if (fate.dropped) return;
+    expected = HOP_CYCLES * fate.tiles_crossed + (fate.through_gateway ? HOP_CYCLES : 0);
+    if (latency != expected) begin
+      bench_log::error($sformatf("%s: head took %0d cycles across %0d tiles, expected %0d", what, latency,
+                                 fate.tiles_crossed, expected));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Throughput runs
+
+  // Full load: every input offered a flit each cycle, all tenants on every flow
+  initial begin : run_workload
+    int least_link;
+    real least;
+    real least_in;
+    while (!(test_started && test_name == "workload")) @(posedge clk);
+    configure_workload();
+    set_uniform_flows(100, ALL_TENANTS);
+    model.traffic_active = 1;
+    bench_log::progress("full load on all 26 slice inputs");
+    wait_cycles(300);
+    measure_window(1500);
+    report_window("workload");
+
+    // The row outputs inside the slice carry the flits of the end ports, so their rates equal those
+    least = least_output_rate(least_link);
+    least_in = least_input_rate(least_link);
+    bench_log::progress($sformatf("least output rate %0.2f%%, least input rate %0.2f%% at %s_in", least, least_in,
+                                  link_name(least_link)));
+    bench_log::figure("router_output_pct", least);
+    bench_log::figure("row_east_pct", window_rate(window_out[LINK_EAST]));
+    bench_log::figure("row_west_pct", window_rate(window_out[LINK_WEST]));
+    bench_log::figure("input_least_pct", least_in);
+    bench_log::figure("workload_start_ns", window_start_ns);
+    bench_log::figure("workload_end_ns", window_end_ns);
+    wait_quiet("workload");
+    test_finished = 1;
+  end
+
+  // Two tenants on every flow, a different pair on neighbouring flows
+  initial begin : run_two_tenant
+    logic [7:0] masks [NUM_LINKS];
+    int least_link;
+    real least;
+    while (!(test_started && test_name == "two_tenant")) @(posedge clk);
+    configure_workload();
+    for (int link = 0; link < link_count; link++) masks[link] = 8'((1 << (link % T)) | (1 << ((link + 1) % T)));
+    set_workload_flows(100, masks);
+    model.traffic_active = 1;
+    bench_log::progress("two tenants on every flow");
+    wait_cycles(300);
+    measure_window(1000);
+    report_window("two_tenant");
+    least = least_output_rate(least_link);
+    bench_log::progress($sformatf("least output rate %0.2f%% at %s_out", least, link_name(least_link)));
+    bench_log::figure("two_tenant_pct", least);
+    wait_quiet("two_tenant");
+    test_finished = 1;
+  end
+
+  // One tenant offered a flit in a quarter of the cycles on every input
+  initial begin : run_partial
+    int least_link;
+    real least_in;
+    while (!(test_started && test_name == "partial")) @(posedge clk);
+    configure_workload();
+    set_uniform_flows(25, 8'h01);
+    model.traffic_active = 1;
+    bench_log::progress("tenant 0 at 25% on all 26 slice inputs");
+    wait_cycles(300);
+    measure_window(1000);
+    report_window("partial");
+    least_in = least_input_rate(least_link);
+    bench_log::progress($sformatf("least input rate %0.2f%% at %s_in", least_in, link_name(least_link)));
+    bench_log::figure("partial_start_ns", window_start_ns);
+    bench_log::figure("partial_end_ns", window_end_ns);
+    wait_quiet("partial");
+    test_finished = 1;
+  end
+
+  // Clock running, no traffic, register port idle
+  initial begin : run_idle
+    longint pulses_before;
+    longint pulses_after;
+    longint left;
+    while (!(test_started && test_name == "idle")) @(posedge clk);
+    configure_workload();
+    wait_quiet("idle setup");
+    pulses_before = total_credit_pulses();
+    bench_log::progress("idle window");
+    measure_window(1500);
+    pulses_after = total_credit_pulses();
+    left = 0;
+    for (int link = 0; link < link_count; link++) left += window_out[link];
+    if (left != 0) bench_log::error($sformatf("idle: %0d flits left the slice", left));
+    if (pulses_after != pulses_before) bench_log::error($sformatf("idle: %0d credit pulses", pulses_after - pulses_before));
+    bench_log::progress("idle: nothing left the slice");
+    bench_log::figure("idle_start_ns", window_start_ns);
+    bench_log::figure("idle_end_ns", window_end_ns);
+    test_finished = 1;
+  end
+
+  function automatic longint total_credit_pulses();
+    longint total;
+    total = 0;
+    for (int link = 0; link < link_count; link++) begin
+      for (int tenant = 0; tenant < T; tenant++) total += env.credit_pulses(link, tenant);
+    end
+    return total;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Latency
+
+  // Single flits into an idle slice, each after a spell in which every clock gate can close
+  initial begin : run_latency
+    int latency;
+    int hop_max;
+    int row_east;
+    int row_west;
+    while (!(test_started && test_name == "latency")) @(posedge clk);
+    configure_workload();
+    wait_quiet("latency setup");
+
+    // One hop, north to south, in every tile
+    hop_max = 0;
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      add_case("north to south", link_north(tile), tile % T, 1, column(tile), WORK_ROW + 3, 0, link_south(tile));
+      run_cases(40, latency);
+      bench_log::progress($sformatf("tile %0d north to south: %0d cycles", tile, latency));
+      if (latency != HOP_CYCLES) begin
+        bench_log::error($sformatf("tile %0d hop takes %0d cycles, expected %0d", tile, latency, HOP_CYCLES));
+      end
+      if (latency > hop_max) hop_max = latency;
+    end
+
+    // The other turns of one tile
+    add_case("local to north", link_local(4), 1, 1, column(4), WORK_ROW - 2, 0, link_north(4));
+    run_cases(40, latency);
+    if (latency != HOP_CYCLES) bench_log::error($sformatf("tile 4 local to north takes %0d cycles", latency));
+    add_case("south to local", link_south(2), 2 % T, 1, column(2), WORK_ROW, 0, link_local(2));
+    run_cases(40, latency);
+    if (latency != HOP_CYCLES) bench_log::error($sformatf("tile 2 south to local takes %0d cycles", latency));
+
+    // Whole row, both ways
+    add_case("west to east", LINK_WEST, 1, 1, EAST_COLUMN, 3, 0, LINK_EAST);
+    run_cases(40, row_east);
+    bench_log::progress($sformatf("west to east: %0d cycles", row_east));
+    add_case("east to west", LINK_EAST, 0, 1, WEST_COLUMN, 12, 0, LINK_WEST);
+    run_cases(40, row_west);
+    bench_log::progress($sformatf("east to west: %0d cycles", row_west));
+    if (row_east != ROW_CYCLES) begin
+      bench_log::error($sformatf("west to east takes %0d cycles, expected %0d", row_east, ROW_CYCLES));
+    end
+    if (row_west != ROW_CYCLES) begin
+      bench_log::error($sformatf("east to west takes %0d cycles, expected %0d", row_west, ROW_CYCLES));
+    end
+    if (row_east > ROW_CYCLES_LIMIT) bench_log::error("west to east exceeds the specification's limit");
+    bench_log::figure("hop_cycles", hop_max);
+    bench_log::figure("row_latency_cycles", row_east);
+    test_finished = 1;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Register port
+
+  // Reset values of the far tile, both gateways and the clock gating registers
+  function automatic void queue_reset_value_reads();
+    for (int tenant = 0; tenant < T; tenant++) begin
+      read_register(tile_address(NUM_TILES - 1, TILE_WORD_EXIT_MASK + tenant));
+      read_register(tile_address(NUM_TILES - 1, TILE_WORD_DROP_COUNT + tenant));
+      read_register(route_address(NUM_TILES - 1, tenant, (tenant * 7) % 32));
+    end
+    read_register(tile_address(NUM_TILES - 1, TILE_WORD_ROW));
+    for (int gateway = 0; gateway < 2; gateway++) begin
+      read_register(entry_valid_address(gateway, 0));
+      read_register(entry_valid_address(gateway, 7));
+      read_register(gateway_count_address(gateway, gateway * (T - 1)));
+    end
+    read_register(CLOCK_ENABLE_ADDRESS);
+    read_register(CLOCK_FORCE_ADDRESS);
+    read_register(CLOCK_STATUS_ADDRESS);
+  endfunction
+
+  // A write and a read waiting together: the one not served last goes first, the write after reset
+  task automatic race_write_read(int round, bit write_first);
+    axi_result_t write_result;
+    axi_result_t read_result;
+    logic [15:0] write_address;
+    logic [15:0] read_address;
+    logic [31:0] data;
+    write_address = route_address(0, 0, round);
+    read_address = route_address(1, 0, round);
+    data = random_word();
+    fork
+      axi_access(1, write_address, data, 4'hF, write_result, 1);
+      axi_access(0, read_address, '0, '0, read_result, 1);
+    join
+    env.finish_write(write_address, data, 4'hF, write_result);
+    env.finish_read(read_address, read_result);
+    if ((write_result.accept_cycle < read_result.accept_cycle) != write_first) begin
+      bench_log::error($sformatf("AXI: %s taken first (write at %0d, read at %0d), expected the %s",
+                                 write_result.accept_cycle < read_result.accept_cycle ? "write" : "read",
+                                 write_result.accept_cycle, read_result.accept_cycle,
+                                 write_first ? "write" : "read"));
+    end
+  endtask
+
+  task automatic config_arbitration();
+    for (int round = 0; round < 3; round++) begin
+      race_write_read(round, round != 1);
+      if (round == 0) write_register(route_address(2, 0, 1), random_word());
+      if (round == 1) read_register(route_address(2, 0, 1));
+      run_registers();
+    end
+    bench_log::progress("a write and a read waiting together alternate, the write first after reset");
+  endtask
+
+  // Write and read back tile words: every entry of one tenant and some words beyond the tenant count in the far
+  // tile, a spread of entries elsewhere, every register word of the far tile and some reserved words
+  function automatic void queue_tile_word(int tile, int word);
+    write_register(tile_address(tile, word), random_word());
+    read_register(tile_address(tile, word));
+  endfunction
+
+  task automatic config_tile_words();
+    int tile;
+    longint start;
+    start = cycle;
+    for (int word = 0; word < 'h100; word++) begin
+      if ((word >> 5) == T - 1 || ((word >> 5) >= T && word % 8 == 3)) begin
+        queue_tile_word(NUM_TILES - 1, word);
+      end
+    end
+    for (tile = 0; tile < NUM_TILES - 1; tile++) begin
+      for (int sample = 0; sample < 4; sample++) queue_tile_word(tile, random_range(T * 32 - 1));
+    end
+    run_registers();
+    bench_log::progress($sformatf("route entries written and read back in %0d cycles", cycle - start));
+    for (tile = 0; tile < NUM_TILES; tile++) begin
+      queue_tile_word(tile, TILE_WORD_ROW);
+      queue_tile_word(tile, TILE_WORD_DROP_COUNT);
+      queue_tile_word(tile, TILE_WORD_EXIT_MASK + T - 1);
+      if (tile == NUM_TILES - 1) begin
+        for (int tenant = 0; tenant < T; tenant++) begin
+          queue_tile_word(tile, TILE_WORD_EXIT_MASK + tenant);
+          queue_tile_word(tile, TILE_WORD_DROP_COUNT + tenant);
+        end
+        queue_tile_word(tile, TILE_WORD_EXIT_MASK + T);
+        queue_tile_word(tile, 'h10F);
+        queue_tile_word(tile, TILE_WORD_ROW + 1);
+        queue_tile_word(tile, TILE_WORD_DROP_COUNT + T);
+        queue_tile_word(tile, 'h12F);
+        queue_tile_word(tile, 'h200);
+        queue_tile_word(tile, 'h3FF);
+      end
+    end
+    run_registers();
+    bench_log::progress("exit masks, rows, drop counters and reserved tile words written and read back");
+  endtask
+
+  // Write tuples of both gateways through the staging register and read both words back
+  task automatic config_tuples();
+    int entry;
+    longint start;
+    start = cycle;
+
+    // A high word with no low word since reset commits the reset staging value
+    for (int gateway = 0; gateway < 2; gateway++) begin
+      write_register(tuple_address(gateway, 255, 1), random_word());
+      read_register(tuple_address(gateway, 255, 0));
+    end
+
+    // Entries spread over every tenant and column
+    for (int gateway = 0; gateway < 2; gateway++) begin
+      for (int sample = 0; sample < 8; sample++) begin
+        entry = (sample * 37 + gateway * 5) % 256;
+        write_register(tuple_address(gateway, entry, 0), random_word());
+        write_register(tuple_address(gateway, entry, 1), random_word());
+      end
+      for (int word = 0; word < 8; word++) read_register(entry_valid_address(gateway, word));
+      for (int sample = 0; sample < 8; sample++) begin
+        entry = (sample * 37 + gateway * 5) % 256;
+        read_register(tuple_address(gateway, entry, 0));
+        read_register(tuple_address(gateway, entry, 1));
+      end
+    end
+    run_registers();
+    bench_log::progress($sformatf("tuples written and read back in %0d cycles", cycle - start));
+  endtask
+
+  // Staging register outcomes
+  task automatic config_staging();
+    for (int gateway = 0; gateway < 2; gateway++) begin
+
+      // Two low writes, then the high word: the second low word is committed
+      write_register(tuple_address(gateway, 10, 0), 32'h1111_0001);
+      write_register(tuple_address(gateway, 10, 0), 32'h2222_0002);
+      write_register(tuple_address(gateway, 10, 1), 32'h3333_0003);
+      read_register(tuple_address(gateway, 10, 0));
+      read_register(tuple_address(gateway, 10, 1));
+
+      // Low word for one entry, high word for another: the other entry takes the staged word
+      write_register(tuple_address(gateway, 11, 0), 32'h4444_0004);
+      write_register(tuple_address(gateway, 12, 1), 32'h5555_0005);
+      read_register(tuple_address(gateway, 11, 0));
+      read_register(tuple_address(gateway, 12, 0));
+      read_register(tuple_address(gateway, 12, 1));
+
+      // A refused low write leaves the staging register alone
+      write_register(tuple_address(gateway, 13, 0), 32'h6666_0006);
+      refuse_write(tuple_address(gateway, 13, 0), 32'h7777_0007, 4'b0011, RESP_SLVERR);
+      write_register(tuple_address(gateway, 13, 1), 32'h8888_0008);
+      read_register(tuple_address(gateway, 13, 0));
+
+      // Reads between the two halves leave the staging register alone
+      write_register(tuple_address(gateway, 14, 0), 32'h9999_0009);
+      read_register(tuple_address(gateway, 3, 0));
+      read_register(tuple_address(gateway, 3, 1));
+      write_register(tuple_address(gateway, 14, 1), 32'hAAAA_000A);
+      read_register(tuple_address(gateway, 14, 0));
+    end
+    run_registers();
+    bench_log::progress("staging register outcomes match");
+  endtask
+
+  task automatic config_clock_registers();
+    write_register(CLOCK_FORCE_ADDRESS, 32'hFFFF_F5A5);
+    read_register(CLOCK_FORCE_ADDRESS);
+    read_register(CLOCK_STATUS_ADDRESS);
+    write_register(CLOCK_ENABLE_ADDRESS, 32'hFFFF_FFFE);
+    read_register(CLOCK_ENABLE_ADDRESS);
+    read_register(CLOCK_STATUS_ADDRESS);
+    write_register(CLOCK_STATUS_ADDRESS, 32'h0);
+    read_register(CLOCK_STATUS_ADDRESS);
+    write_register(CLOCK_FORCE_ADDRESS, 32'h0000_0300);
+    read_register(CLOCK_STATUS_ADDRESS);
+    write_register(CLOCK_ENABLE_ADDRESS, 32'h1);
+    read_register(CLOCK_STATUS_ADDRESS);
+    write_register(CLOCK_FORCE_ADDRESS, 32'h0);
+    read_register(CLOCK_STATUS_ADDRESS);
+    run_registers();
+    bench_log::progress("clock gating registers written and read back");
+  endtask
+
+  // Partial strobes answer SLVERR and change nothing; addresses in no region answer DECERR
+  task automatic config_errors();
+    logic [15:0] addresses[$];
+    logic [3:0] strobes[$];
+    addresses = '{route_address(2, 1, 9), tile_address(5, TILE_WORD_EXIT_MASK), tile_address(7, TILE_WORD_ROW),
+                  tile_address(1, TILE_WORD_DROP_COUNT), tuple_address(GATEWAY_WEST, 20, 0),
+                  tuple_address(GATEWAY_EAST, 21, 1), gateway_count_address(GATEWAY_EAST, 1),
+                  CLOCK_ENABLE_ADDRESS, CLOCK_FORCE_ADDRESS};
+    strobes = '{4'h0, 4'h7, 4'hE};
+    foreach (addresses[index]) begin
+      foreach (strobes[choice]) refuse_write(addresses[index], random_word(), strobes[choice], RESP_SLVERR);
+      read_register(addresses[index]);
+    end
+    write_register(tuple_address(GATEWAY_WEST, 21, 1), 32'h1234_5678);
+    read_register(tuple_address(GATEWAY_WEST, 21, 0));
+    run_registers();
+    bench_log::progress("partial strobes answered SLVERR with no effect");
+
+    addresses = '{16'hB000, 16'hC000, 16'hD124, 16'hE001, 16'hFFFC};
+    foreach (addresses[index]) begin
+      read_register(addresses[index]);
+      write_register(addresses[index], random_word());
+    end
+    run_registers();
+    bench_log::progress("unmapped addresses answered DECERR");
+
+    // Address bits 1:0 are ignored
+    write_register(route_address(3, 2, 17) | 16'h3, 32'h0000_00C9);
+    read_register(route_address(3, 2, 17) | 16'h1);
+    read_register(route_address(3, 2, 17));
+    run_registers();
+    bench_log::progress("byte offsets ignored");
+  endtask
+
+  // Review R3: tuple writes and reads while both gateways look up a head every cycle
+  task automatic config_gateway_traffic();
+    int tenant;
+    int gateway;
+    int entry;
+    set_row(0, WORK_ROW);
+    set_row(NUM_TILES - 1, WORK_ROW);
+    for (tenant = 0; tenant < T; tenant++) begin
+      set_exit_mask(0, tenant, 0);
+      set_route(0, tenant, column(0), CODE_Y, TURN_ALL);
+      set_route(NUM_TILES - 1, tenant, column(NUM_TILES - 1), CODE_Y, TURN_ALL);
+      set_tuple(GATEWAY_WEST, gateway_entry(tenant, column(0)), make_tuple(1, 0, 31, 0, 15));
+      set_tuple(GATEWAY_WEST, gateway_entry(tenant, column(0) + 1), make_tuple(0, 0, 31, 0, 15));
+      set_tuple(GATEWAY_EAST, gateway_entry(tenant, column(NUM_TILES - 1)), make_tuple(1, 0, 31, 0, 15));
+      set_tuple(GATEWAY_EAST, gateway_entry(tenant, column(NUM_TILES - 1) - 1), make_tuple(1, 0, 31, 6, 15));
+    end
+    run_registers();
+    set_flow(LINK_WEST, ALL_TENANTS, 100, 1, 1, '{column(0), column(0), column(0), column(0) + 1}, WORK_ROW, WORK_ROW);
+    set_flow(LINK_EAST, ALL_TENANTS, 100, 1, 1, '{column(7), column(7), column(7), column(7) - 1}, WORK_ROW, WORK_ROW);
+    model.traffic_active = 1;
+    bench_log::progress("single-flit heads every cycle at both gateways, with tuple accesses");
+    wait_cycles(50);
+
+    // Rewrite the tuples in use with their own values, write unused ones, read both kinds
+    for (int access = 0; access < 32; access++) begin
+      gateway = random_range(1);
+      tenant = random_range(T - 1);
+      case (access % 4)
+        0: begin
+          entry = gateway_entry(tenant, gateway == 0 ? column(0) + (access / 4) % 2 : column(7) - (access / 4) % 2);
+          set_tuple(gateway, entry, model.tuple[gateway][entry]);
+        end
+        1: set_tuple(gateway, gateway_entry(tenant, random_range(31, 16)), {random_word(), random_word()});
+        2: read_register(tuple_address(gateway, gateway_entry(tenant, random_range(31, 16)), random_range(1)));
+        default: read_register(entry_valid_address(gateway, random_range(7)));
+      endcase
+      run_registers();
+    end
+    wait_quiet("gateway accesses under traffic");
+  endtask
+
+  // Review case: register accesses that keep forcing the SRAM must not starve a displaced head
+  task automatic config_displaced_head();
+    bit heads_done;
+    int latency;
+    set_flow(LINK_WEST, ALL_TENANTS & ~8'h01, 100, 1, 1, '{column(0)}, WORK_ROW, WORK_ROW);
+    model.traffic_active = 1;
+    scoreboard.clear_latency();
+    heads_done = 0;
+    bench_log::progress("tenants 1 and up fill the west link while tuple reads force the SRAM");
+    fork
+      begin
+        while (!heads_done) begin
+          read_register(tuple_address(GATEWAY_WEST, gateway_entry(random_range(T - 1), random_range(31, 16)),
+                                      random_range(1)));
+          run_registers();
+        end
+      end
+      begin
+        for (int head = 0; head < 16; head++) begin
+          wait_cycles(23 + head % 7);
+          void'(env.push_packet(LINK_WEST, 0, 1, column(0), WORK_ROW - 1, 0, "displaced head"));
+        end
+        wait_cycles(60);
+        heads_done = 1;
+      end
+    join
+    wait_quiet("displaced heads");
+    latency = scoreboard.head_latency(LINK_WEST, 0);
+    bench_log::progress($sformatf("tenant 0 heads took at most %0d cycles from west_in to north[0]_out", latency));
+    bench_log::figure("displaced_head_cycles", latency);
+    if (latency > DISPLACED_HEAD_BOUND) begin
+      bench_log::error($sformatf("a tenant 0 head took %0d cycles behind forced SRAM accesses, bound %0d", latency,
+                                 DISPLACED_HEAD_BOUND));
+    end
+  endtask
+
+  initial begin : run_config
+    while (!(test_started && test_name == "config")) @(posedge clk);
+    config_arbitration();
+    queue_reset_value_reads();
+    run_registers();
+    bench_log::progress("reset values read");
+    config_tile_words();
+    config_tuples();
+    config_staging();
+    config_clock_registers();
+    config_errors();
+    config_gateway_traffic();
+    config_displaced_head();
+    check_unit_counters('{UNIT_WEST_GATEWAY, UNIT_EAST_GATEWAY});
+    test_finished = 1;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Drops
+
+  // Count the credit pulses a lone dropped packet returns to an idle input
+  task automatic idle_drop_pulses(string what, int link, int tenant, int length, int dst_x, int dst_y);
+    longint pulses_before;
+    longint returned;
+    int latency;
+    pulses_before = env.credit_pulses(link, tenant);
+    add_case(what, link, tenant, length, dst_x, dst_y, 1);
+    run_cases(100, latency);
+    wait_cycles(60);
+    returned = env.credit_pulses(link, tenant) - pulses_before;
+    if (returned != length) begin
+      bench_log::error($sformatf("%s: %0d credit pulses for %0d dropped flits", what, returned, length));
+    end
+  endtask
+
+  // A counter write among increments: the counter ends between the bounds that the write's window allows
+  longint drop_history [longint];
+
+  task automatic write_during_drops(string what, int unit, int link, int tenant, int dst_x, int dst_y);
+    axi_result_t result;
+    axi_result_t read_result;
+    bit writing;
+    for (int packet = 0; packet < 80; packet++) push_packet(link, tenant, 1 + packet % 2, dst_x, dst_y);
+    model.traffic_active = 1;
+    drop_history.delete();
+    writing = 1;
+    fork
+      begin
+        while (writing) begin
+          @(posedge clk);
+          drop_history[cycle] = model.drop_count[unit][tenant];
+        end
+      end
+      begin
+        wait_cycles(30);
+        axi_access(1, drop_count_address(unit, tenant), 32'h0000_1000, 4'hF, result);
+        wait_cycles(4);
+        writing = 0;
+      end
+    join
+    wait_quiet(what, 2000);
+    axi_access(0, drop_count_address(unit, tenant), '0, '0, read_result);
+    check_counter_window(what, unit, tenant, result, read_result);
+  endtask
+
+  function automatic void check_counter_window(string what, int unit, int tenant, axi_result_t result,
+                                               axi_result_t read_result);
+    longint first_count;
+    longint last_count;
+    longint low;
+    longint high;
+    if (!result.answered || result.resp !== RESP_OKAY) begin
+      bench_log::error($sformatf("%s: write response %b", what, result.resp));
+    end
+    first_count = drop_history.exists(result.accept_cycle - 4) ? drop_history[result.accept_cycle - 4] : 0;
+    last_count = drop_history.exists(result.response_cycle) ? drop_history[result.response_cycle] : 0;
+    low = 'h1000 + model.drop_count[unit][tenant] - last_count;
+    high = 'h1000 + model.drop_count[unit][tenant] - first_count;
+    if (read_result.data < low || read_result.data > high) begin
+      bench_log::error($sformatf("%s: counter %h after a write of 1000 among drops, expected %h to %h", what,
+                                 read_result.data, low, high));
+    end
+    if (last_count == first_count) bench_log::error($sformatf("bench: %s saw no drop during the write", what));
+    bench_log::progress($sformatf("%s: %s counter %h within %h to %h", what, unit_name(unit), read_result.data, low, high));
+    model.drop_count[unit][tenant] = read_result.data[15:0];
+  endfunction
+
+  initial begin : run_drops
+    int tile;
+    int tenant;
+    int latency;
+    while (!(test_started && test_name == "drops")) @(posedge clk);
+    tile = 3;
+
+    // Tables: tile 3 holds one entry per drop rule
+    for (int row_tile = 0; row_tile < NUM_TILES; row_tile++) set_row(row_tile, WORK_ROW);
+    for (tenant = 0; tenant < T; tenant++) begin
+      set_route(tile, tenant, 21, 7, TURN_ALL);
+      set_route(tile, tenant, 22, CODE_S, TURN_ALL & ~TURN_N);
+      set_route(tile, tenant, 23, CODE_N, TURN_ALL);
+      set_route(tile, tenant, 24, CODE_L, TURN_ALL);
+      set_route(tile, tenant, 25, CODE_S, TURN_ALL);
+      set_route(tile, tenant, 26, CODE_E, TURN_ALL);
+      set_route(tile + 1, tenant, 26, CODE_W, TURN_ALL);
+      set_route(tile, tenant, 28, CODE_E, TURN_ALL & ~TURN_E);
+      set_exit_mask(tile, tenant, tenant == 1 ? (1 << PORT_S) | (1 << PORT_E) : 0);
+      set_route(tile, tenant, column(tile), CODE_Y, TURN_ALL);
+      set_route(2, tenant, column(2), CODE_Y, TURN_ALL);
+      set_route(0, tenant, 20, CODE_L, TURN_ALL);
+      set_route(NUM_TILES - 1, tenant, 20, CODE_L, TURN_ALL);
+    end
+    run_registers();
+
+    // Tile rules, single and multi-flit packets
+    add_case("invalid code 0", link_north(tile), 0, 1, 20, 3, 1);
+    add_case("invalid code 0, four flits", link_local(tile), 2, 4, 20, 3, 1);
+    add_case("invalid code 7", link_south(tile), 0, 1, 21, 3, 1);
+    add_case("invalid code 7, three flits", link_north(tile), 1, 3, 21, 9, 1);
+    add_case("turn bit clear", link_north(tile), 0, 2, 22, 3, 1);
+    add_case("turn bit set", link_local(tile), 0, 2, 22, 3, 0, link_south(tile));
+    add_case("U-turn N to N", link_north(tile), 2, 1, 23, 3, 1);
+    add_case("S to N", link_south(tile), 2, 1, 23, 3, 0, link_north(tile));
+    add_case("U-turn L to L", link_local(tile), 0, 5, 24, 3, 1);
+    add_case("N to L", link_north(tile), 0, 1, 24, 3, 0, link_local(tile));
+    add_case("exit mask S", link_north(tile), 1, 3, 25, 3, 1);
+    add_case("exit mask clear", link_north(tile), 0, 3, 25, 3, 0, link_south(tile));
+    add_case("exit mask E", link_local(tile), 1, 1, 28, 3, 1);
+    add_case("Y to N from N", link_north(tile), 0, 1, column(tile), WORK_ROW - 1, 1);
+    add_case("Y to S from S", link_south(tile), 2, 2, column(tile), WORK_ROW + 1, 1);
+    add_case("Y to L from L", link_local(tile), 0, 6, column(tile), WORK_ROW, 1);
+    add_case("Y to S from N", link_north(tile), 0, 1, column(tile), 15, 0, link_south(tile));
+    add_case("U-turn W to W in the next tile", link_local(tile), 2, 3, 26, 3, 1);
+    run_cases(4, latency);
+    bench_log::progress("tile drop rules checked");
+    check_unit_counters('{tile, tile + 1});
+
+    // Gateway rules at both ends
+    for (int gateway = 0; gateway < 2; gateway++) begin
+      for (tenant = 0; tenant < 3; tenant++) begin
+        set_tuple(gateway, gateway_entry(tenant, 17), make_tuple(0, 0, 31, 0, 15));
+        set_tuple(gateway, gateway_entry(tenant, 18), make_tuple(1, 19, 31, 0, 15));
+        set_tuple(gateway, gateway_entry(tenant, 19), make_tuple(1, 0, 18, 0, 15));
+        set_tuple(gateway, gateway_entry(tenant, 20), make_tuple(1, 0, 31, 6, 15));
+        set_tuple(gateway, gateway_entry(tenant, 27), make_tuple(1, 0, 31, 0, 4));
+      end
+    end
+    run_registers();
+    for (int gateway = 0; gateway < 2; gateway++) begin
+      int link;
+      link = gateway == 0 ? LINK_WEST : LINK_EAST;
+      add_case("entry never written since reset", link, 0, 1, 16, 3, 1);
+      add_case("entry never written, four flits", link, T - 1, 4, 16, 3, 1);
+      add_case("tuple valid bit 0", link, 1, 2, 17, 8, 1);
+      add_case("dst_x below x_min", link, 2, 1, 18, 8, 1);
+      add_case("dst_x above x_max", link, 0, 3, 19, 8, 1);
+      add_case("dst_y below y_min", link, 1, 1, 20, 5, 1);
+      add_case("dst_y above y_max", link, 2, 2, 27, 5, 1);
+      add_case("inside the rectangle", link, 0, 3, 20, 7, 0, gateway == 0 ? link_local(0) : link_local(7));
+    end
+    run_cases(4, latency);
+    bench_log::progress("gateway drop rules checked at both ends");
+    check_unit_counters('{UNIT_WEST_GATEWAY, UNIT_EAST_GATEWAY});
+
+    // Review R4: valid and dropped packets alternate on one tenant at full rate
+    for (int packet = 0; packet < 40; packet++) begin
+      push_packet(link_north(2), 1, 1 + packet % 3, packet % 2 ? 20 : column(2), 9);
+      push_packet(LINK_WEST, 2 % T, 1 + packet % 3, packet % 2 ? 18 : 20, 7);
+      push_packet(LINK_EAST, 0, 1 + (packet + 1) % 3, packet % 2 ? 19 : 20, 7);
+    end
+    wait_quiet("alternating valid and dropped packets", 4000);
+
+    // Flits of tenants beyond the count are ignored on every kind of input
+    for (int flit = 0; flit < 12; flit++) begin
+      flit_t junk;
+      junk = junk_flit();
+      junk[69:67] = 3'(random_range(7, T));
+      sources[link_north(3)].illegal.push_back(junk);
+      junk[71:70] = 2'(flit);
+      sources[link_local(5)].illegal.push_back(junk);
+      sources[LINK_WEST].illegal.push_back(junk);
+      sources[LINK_EAST].illegal.push_back(junk);
+    end
+    push_packet(link_north(3), 0, 6, column(tile), 15);
+    push_packet(LINK_WEST, 0, 5, 20, 7);
+    wait_quiet("flits of unknown tenants", 1000);
+    bench_log::progress("flits of unknown tenants ignored");
+    check_unit_counters('{2, UNIT_WEST_GATEWAY, UNIT_EAST_GATEWAY});
+
+    // Saturation from a preset near the top
+    write_register(drop_count_address(tile, 2 % T), 32'hABCD_FFFD);
+    write_register(drop_count_address(UNIT_WEST_GATEWAY, T - 1), 32'h0000_FFFE);
+    write_register(drop_count_address(UNIT_EAST_GATEWAY, 1), 32'h0000_FFFC);
+    run_registers();
+    for (int packet = 0; packet < 6; packet++) begin
+      push_packet(link_north(tile), 2 % T, 1 + packet % 2, 21, 3);
+      push_packet(LINK_WEST, T - 1, 1 + packet % 3, 16, 3);
+      push_packet(LINK_EAST, 1, 1, 17, 3);
+    end
+    wait_quiet("drops into saturation", 1000);
+    check_unit_counters('{tile, UNIT_WEST_GATEWAY, UNIT_EAST_GATEWAY});
+
+    // A write among increments
+    write_during_drops("tile counter written during drops", tile, link_north(tile), 0, 21, 3);
+    write_during_drops("gateway counter written during drops", UNIT_WEST_GATEWAY, LINK_WEST, 1, 16, 3);
+
+    // Review case: a drop in an idle tile returns a one-cycle credit pulse
+    idle_drop_pulses("drop in an idle tile", link_local(5), 1, 1, 20, 5);
+    idle_drop_pulses("multi-flit drop in an idle tile", link_north(6), 0, 3, 20, 5);
+    idle_drop_pulses("drop at an idle west gateway", LINK_WEST, 1, 1, 16, 5);
+    idle_drop_pulses("drop at an idle east gateway", LINK_EAST, 2 % T, 2, 16, 5);
+    bench_log::progress("drops in idle units return exactly one credit pulse per flit");
+    check_drop_counters();
+    test_finished = 1;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Resets
+
+  // Two tenants keep the table writes short
+  localparam logic [7:0] RESET_TENANTS = 8'h03;
+
+  initial begin : run_reset_core
+    axi_result_t in_flight;
+    axi_result_t during_reset;
+    axi_result_t after_reset;
+    longint accepted_before;
+    longint release_cycle;
+    bit in_flight_done;
+    bit during_done;
+    bit after_done;
+    while (!(test_started && test_name == "reset_core")) @(posedge clk);
+
+    configure_workload(RESET_TENANTS);
+    set_uniform_flows(60, RESET_TENANTS);
+    model.traffic_active = 1;
+    wait_cycles(300);
+
+    // Assert rst_n while traffic flows and a slow read is in the core
+    junk_in_reset = 1;
+    accepted_before = u_axi.accepted_reads;
+    in_flight_done = 0;
+    fork
+      begin
+        axi_access(0, drop_count_address(NUM_TILES - 1, 0), '0, '0, in_flight);
+        in_flight_done = 1;
+      end
+    join_none
+    while (u_axi.accepted_reads == accepted_before) @(posedge clk);
+    rst_n <= 1'b0;
+    bench_log::progress("rst_n asserted during traffic and a register read");
+
+    // Offer a write while the core is in reset; it must wait
+    during_done = 0;
+    wait_cycles(8);
+    fork
+      begin
+        axi_access(1, route_address(2, 0, 7), 32'h0000_003C, 4'hF, during_reset);
+        during_done = 1;
+      end
+    join_none
+    wait_cycles(24);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    release_cycle = cycle;
+
+    // A read in the first cycle after the reset
+    after_done = 0;
+    fork
+      begin
+        axi_access(0, tile_address(3, TILE_WORD_ROW), '0, '0, after_reset);
+        after_done = 1;
+      end
+    join_none
+    while (!(in_flight_done && during_done && after_done)) @(posedge clk);
+    check_reset_accesses(in_flight, during_reset, after_reset, release_cycle);
+    read_register(route_address(2, 0, 7));
+    run_registers();
+
+    // Traffic resumed at once; the cleared tables and entry-valid bits drop every packet
+    wait_cycles(200);
+    wait_quiet("traffic after rst_n");
+    check_drop_counters();
+    junk_in_reset = 0;
+
+    // The staging register is cleared too
+    write_register(tuple_address(GATEWAY_WEST, 40, 1), 32'h1234_5678);
+    read_register(tuple_address(GATEWAY_WEST, 40, 0));
+    run_registers();
+
+    // Tables again, then a reset at full load and a write in the first cycle after it
+    configure_workload(RESET_TENANTS);
+    set_uniform_flows(100, RESET_TENANTS);
+    model.traffic_active = 1;
+    wait_cycles(200);
+    rst_n <= 1'b0;
+    wait_cycles(6);
+    rst_n <= 1'b1;
+
+    // Tile 5 never routes column 9 in this traffic, so the write may meet it
+    write_register(route_address(5, 1, 9), 32'h0000_0077);
+    read_register(route_address(5, 1, 9));
+    run_registers();
+    wait_quiet("traffic through the second rst_n");
+    configure_workload(RESET_TENANTS);
+    set_uniform_flows(100, RESET_TENANTS);
+    model.traffic_active = 1;
+    wait_cycles(300);
+    wait_quiet("traffic after the second rst_n");
+    check_drop_counters();
+    bench_log::progress($sformatf("%0d core reset edges seen", reset_edges));
+    test_finished = 1;
+  end
+
+  function automatic void check_reset_accesses(axi_result_t in_flight, axi_result_t during_reset,
+                                               axi_result_t after_reset, longint release_cycle);
+    if (!in_flight.answered || in_flight.resp !== RESP_SLVERR) begin
+      bench_log::error($sformatf("read in flight at rst_n: response %b, expected SLVERR", in_flight.resp));
+    end
+    if (!during_reset.answered || during_reset.resp !== RESP_OKAY) begin
+      bench_log::error($sformatf("write offered during rst_n: response %b, expected OKAY", during_reset.resp));
+    end
+    if (during_reset.accept_cycle < release_cycle) begin
+      bench_log::error($sformatf("write offered during rst_n taken at cycle %0d, before the reset ended at %0d",
+                                 during_reset.accept_cycle, release_cycle));
+    end
+    if (!after_reset.answered || after_reset.resp !== RESP_OKAY || after_reset.data !== '0) begin
+      bench_log::error($sformatf("read after rst_n: response %b data %h, expected OKAY 0", after_reset.resp,
+                                 after_reset.data));
+    end
+    void'(model.register_write(route_address(2, 0, 7), 32'h0000_003C, 4'hF));
+    bench_log::progress($sformatf("in-flight read answered SLVERR, waiting write taken %0d cycles after the reset",
+                                  during_reset.accept_cycle - release_cycle));
+  endfunction
+
+  // Assert cfg_rst_n once the slave has taken the next access, and wait for the master to drop it
+  task automatic reset_config_after_accept(bit write, logic [15:0] address, logic [31:0] data);
+    axi_result_t result;
+    longint taken_before;
+    bit done;
+    taken_before = u_axi.accepted_writes + u_axi.accepted_reads;
+    done = 0;
+    fork
+      begin
+        axi_access(write, address, data, 4'hF, result);
+        done = 1;
+      end
+    join_none
+    while (u_axi.accepted_writes + u_axi.accepted_reads == taken_before) @(posedge clk);
+    cfg_rst_n <= 1'b0;
+    while (!done) @(posedge clk);
+    if (result.answered) begin
+      bench_log::error($sformatf("bench: access to %h answered before cfg_rst_n took effect", address));
+    end else begin
+      lost_accesses++;
+    end
+    if (write) void'(model.register_write(address, data, 4'hF));
+    wait_cycles(4);
+    cfg_rst_n <= 1'b1;
+  endtask
+
+  initial begin : run_reset_cfg
+    bit done;
+    axi_result_t held;
+    while (!(test_started && test_name == "reset_cfg")) @(posedge clk);
+
+    configure_workload(RESET_TENANTS);
+    set_uniform_flows(70, RESET_TENANTS);
+    model.traffic_active = 1;
+    wait_cycles(200);
+
+    // cfg_rst_n alone with the port idle: traffic goes on
+    cfg_rst_n <= 1'b0;
+    wait_cycles(6);
+    cfg_rst_n <= 1'b1;
+    wait_cycles(100);
+    bench_log::progress("cfg_rst_n pulse during traffic");
+
+    // A write handed to the core completes there; an access in the first cycle after sees it
+    reset_config_after_accept(1, route_address(NUM_TILES - 1, 1, 7), 32'h0000_00A5);
+    read_register(route_address(NUM_TILES - 1, 1, 7));
+    run_registers();
+    bench_log::progress("write cut by cfg_rst_n completed in the core");
+
+    // A read cut by cfg_rst_n must not answer the next read
+    write_register(route_address(6, 0, 7), 32'h0000_003B);
+    run_registers();
+    reset_config_after_accept(0, tile_address(NUM_TILES - 1, TILE_WORD_ROW), 0);
+    read_register(route_address(6, 0, 7));
+    run_registers();
+    reset_config_after_accept(1, tile_address(0, TILE_WORD_ROW), WORK_ROW);
+    read_register(tile_address(0, TILE_WORD_ROW));
+    run_registers();
+    bench_log::progress("no stale response after cfg_rst_n");
+
+    // cfg_rst_n while a response waits for RREADY
+    u_axi.hold_ready = 1;
+    done = 0;
+    fork
+      begin
+        axi_access(0, tile_address(4, TILE_WORD_ROW), '0, '0, held);
+        done = 1;
+      end
+    join_none
+    while (s_axi_rvalid !== 1'b1) @(posedge clk);
+    wait_cycles(3);
+    cfg_rst_n <= 1'b0;
+    while (!done) @(posedge clk);
+    lost_accesses++;
+    u_axi.hold_ready = 0;
+    wait_cycles(2);
+    cfg_rst_n <= 1'b1;
+    read_register(route_address(6, 0, 7));
+    write_register(route_address(6, 0, 8), 32'h0000_0044);
+    read_register(route_address(6, 0, 8));
+    run_registers();
+    bench_log::progress("response discarded by cfg_rst_n, next accesses answered in order");
+    wait_quiet("traffic through cfg_rst_n");
+    check_drop_counters();
+    test_finished = 1;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Contention
+
+  // Review R1: a packet waits for credit while the next packet of its tenant heads elsewhere
+  typedef struct {
+    string what;
+    int    link;
+    int    tenant;
+    int    starved_link;
+    int    first_y;
+    int    second_y;
+    int    dst_x;
+    int    second_x;
+    int    second_length;
+  } starve_case_t;
+
+  task automatic starved_tail(starve_case_t entry);
+    push_packet(entry.link, entry.tenant, 1, entry.dst_x, entry.first_y);
+    push_packet(entry.link, entry.tenant, 2, entry.dst_x, entry.first_y);
+    push_packet(entry.link, entry.tenant, entry.second_length, entry.second_x, entry.second_y);
+    set_sink_hold(entry.starved_link, entry.tenant, 1);
+    model.traffic_active = 1;
+    wait_cycles(80);
+    if (sinks[entry.starved_link].occupancy() != CREDITS_PER_VC) begin
+      bench_log::error($sformatf("%s: %0d flits held at %s_out, expected %0d", entry.what,
+                                 sinks[entry.starved_link].occupancy(), link_name(entry.starved_link),
+                                 CREDITS_PER_VC));
+    end
+    set_sink_hold(entry.starved_link, entry.tenant, 0);
+    wait_quiet(entry.what, 400);
+  endtask
+
+  initial begin : run_contention
+    int tenant;
+    real east_pct;
+    longint start;
+    starve_case_t starve_cases[$];
+    while (!(test_started && test_name == "contention")) @(posedge clk);
+
+    for (int tile = 0; tile < NUM_TILES; tile++) set_row(tile, WORK_ROW);
+    for (tenant = 0; tenant < T; tenant++) begin
+      set_route(3, tenant, column(3), CODE_Y, TURN_ALL);
+      set_route(6, tenant, column(6), CODE_Y, TURN_ALL);
+      set_route(0, tenant, column(0), CODE_Y, TURN_ALL);
+      set_tuple(GATEWAY_WEST, gateway_entry(tenant, column(0)), make_tuple(1, 0, 31, 0, 15));
+    end
+    run_registers();
+
+    // Review R1 in a tile and at the west gateway
+    starve_cases = '{
+      '{"R1 north to local starved, next to south", link_north(3), 0, link_local(3), WORK_ROW, WORK_ROW + 4,
+        column(3), column(3), 3},
+      '{"R1 north to south starved, next to local", link_north(3), 1, link_south(3), WORK_ROW + 2, WORK_ROW,
+        column(3), column(3), 1},
+      '{"R1 local to north starved, next to south", link_local(6), 2 % T, link_north(6), WORK_ROW - 3, WORK_ROW + 3,
+        column(6), column(6), 4},
+      '{"R1 at the gateway, next packet dropped", LINK_WEST, 1, link_north(0), WORK_ROW - 1, WORK_ROW, column(0),
+        16, 2},
+      '{"R1 at the gateway, next to south", LINK_WEST, 0, link_local(0), WORK_ROW, WORK_ROW + 2, column(0),
+        column(0), 3}};
+    foreach (starve_cases[index]) starved_tail(starve_cases[index]);
+    bench_log::progress("review R1 cases delivered every packet by its own route");
+    check_drop_counters();
+
+    // Two owners of output E of tile 7: tenant 0 from L, tenant 1 from W, each holding the other's next head
+    for (tenant = 0; tenant < 2; tenant++) begin
+      set_route(6, tenant, EAST_COLUMN, CODE_E, TURN_ALL & ~TURN_E);
+      set_route(7, tenant, EAST_COLUMN, CODE_E, TURN_ALL & ~TURN_E);
+    end
+    run_registers();
+    push_packet(link_local(7), 0, 64, EAST_COLUMN, 2);
+    push_packet(link_local(6), 1, 64, EAST_COLUMN, 2);
+    wait_cycles(12);
+    push_packet(link_local(6), 0, 4, EAST_COLUMN, 3);
+    push_packet(link_local(7), 1, 4, EAST_COLUMN, 3);
+    start = cycle;
+    while (link_out_valid[LINK_EAST] !== 1'b1 && cycle - start < 200) @(posedge clk);
+    wait_cycles(10);
+    east_busy_cycles = 0;
+    east_idle_cycles = 0;
+    east_window_open = 1;
+    while (!(link_out_valid[LINK_EAST] === 1'b1 && link_out_flit[LINK_EAST][71:70] == FLIT_TAIL) &&
+           cycle - start < 2000) begin
+      @(posedge clk);
+    end
+    east_window_open = 0;
+    east_pct = east_busy_cycles + east_idle_cycles == 0 ? 0.0 :
+               100.0 * real'(east_busy_cycles) / real'(east_busy_cycles + east_idle_cycles);
+    bench_log::progress($sformatf("east output busy %0d of %0d cycles while both owners stream", east_busy_cycles,
+                                  east_busy_cycles + east_idle_cycles));
+    bench_log::figure("contention_east_pct", east_pct);
+    if (east_busy_cycles + east_idle_cycles < 40 || east_pct < 95.0) begin
+      bench_log::error($sformatf("output E of tile 7 busy only %0.1f%% while both owners had flits", east_pct));
+    end
+    wait_quiet("two owners of one output", 2000);
+    check_drop_counters();
+    test_finished = 1;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Random
+
+  int active_x[$];
+
+  function automatic bit x_active(int dst_x);
+    foreach (active_x[index]) if (active_x[index] == dst_x) return 1;
+    return 0;
+  endfunction
+
+  function automatic logic [7:0] random_entry(int tile, int dst_x);
+    int code;
+    int turn_mask;
+    int choice;
+    choice = random_range(99);
+    if (choice < 70) begin
+      if (dst_x < column(tile)) code = CODE_W;
+      else if (dst_x > column(tile)) code = CODE_E;
+      else code = CODE_Y;
+    end else if (choice < 85) begin
+      code = random_range(6, 1);
+    end else begin
+      code = random_range(1) ? 7 : 0;
+    end
+    turn_mask = 0;
+    for (int port = 0; port < 5; port++) if (random_range(99) < 85) turn_mask |= 1 << (3 + port);
+    return make_entry(code, turn_mask);
+  endfunction
+
+  function automatic logic [63:0] random_tuple();
+    int x_low;
+    int y_low;
+    x_low = random_range(20);
+    y_low = random_range(8);
+    return make_tuple(random_range(99) < 90, x_low, random_range(31, x_low), y_low, random_range(15, y_low),
+                      random_word());
+  endfunction
+
+  // New tables for an epoch, written while the slice is quiet
+  function automatic void randomize_tables();
+    int dst_x;
+    active_x.delete();
+    while (active_x.size() < 3) begin
+      dst_x = random_range(31);
+      if (!x_active(dst_x)) active_x.push_back(dst_x);
+    end
+    for (int mask = 0; mask < 8; mask++) begin
+      set_exit_mask(random_range(NUM_TILES - 1), random_range(T - 1), random_range(99) < 50 ? 0 : (1 << random_range(3)));
+    end
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      set_row(tile, random_range(15));
+      for (int tenant = 0; tenant < T; tenant++) begin
+        foreach (active_x[index]) begin
+          write_register(route_address(tile, tenant, active_x[index]), 32'(random_entry(tile, active_x[index])));
+        end
+      end
+    end
+    for (int gateway = 0; gateway < 2; gateway++) begin
+      for (int tenant = 0; tenant < T; tenant++) begin
+        foreach (active_x[index]) begin
+          if (random_range(99) < 80) set_tuple(gateway, gateway_entry(tenant, active_x[index]), random_tuple());
+        end
+      end
+    end
+    for (int preset = 0; preset < 3; preset++) begin
+      write_register(drop_count_address(random_range(NUM_DROP_UNITS - 1), random_range(T - 1)),
+                     random_range(1) ? random_range(16'hFFFF, 16'hFFF0) : random_word());
+    end
+  endfunction
+
+  // Queue one register access that leaves every route in use as it is
+  function automatic void random_access();
+    int tile;
+    int tenant;
+    int gateway;
+    int dst_x;
+    int entry;
+    tile = random_range(NUM_TILES - 1);
+    tenant = random_range(T - 1);
+    gateway = random_range(1);
+    do dst_x = random_range(31); while (x_active(dst_x));
+    case (random_range(11))
+      0: read_register(route_address(tile, tenant, random_range(31)) | 16'(random_range(3)));
+      1: write_register(route_address(tile, tenant, dst_x), random_word());
+      2: begin
+        dst_x = active_x[random_range(active_x.size() - 1)];
+        write_register(route_address(tile, tenant, dst_x), 32'(model.route_entry[tile][tenant][dst_x]));
+      end
+      3: set_tuple(gateway, gateway_entry(tenant, dst_x), {random_word(), random_word()});
+      4: begin
+        entry = gateway_entry(tenant, active_x[random_range(active_x.size() - 1)]);
+        if (model.entry_valid[gateway][entry]) set_tuple(gateway, entry, model.tuple[gateway][entry]);
+      end
+      5: read_register(tuple_address(gateway, random_range(255), random_range(1)));
+      6: read_register(entry_valid_address(gateway, random_range(7)));
+      7: read_register(drop_count_address(random_range(NUM_DROP_UNITS - 1), tenant));
+      8: read_register(tile_address(tile, random_range(1) ? TILE_WORD_ROW : TILE_WORD_EXIT_MASK + tenant));
+      9: write_register(random_range(1) ? CLOCK_ENABLE_ADDRESS : CLOCK_FORCE_ADDRESS, random_word());
+      10: refuse_write(route_address(tile, tenant, random_range(31)), random_word(), 4'(random_range(14)),
+                       RESP_SLVERR);
+      default: begin
+        if (random_range(1)) read_register(16'(random_range(16'hFFFF, 16'hB000)));
+        else write_register(16'(random_range(16'hFFFF, 16'hB000)), random_word());
+      end
+    endcase
+  endfunction
+
+  // Random flows on random inputs, and sinks that sometimes hold their slots
+  function automatic void randomize_flows();
+    stop_flows();
+    for (int link = 0; link < link_count; link++) begin
+      if (random_range(99) < 75) begin
+        set_flow(link, 8'(random_range(ALL_TENANTS, 1)), random_range(100, 10), 1, random_range(6, 1),
+                 active_x, 0, 15);
+      end
+      if (random_range(99) < 20) begin
+        for (int flit = 0; flit < 3; flit++) begin
+          flit_t junk;
+          junk = junk_flit();
+          junk[69:67] = 3'(random_range(7, T));
+          sources[link].illegal.push_back(junk);
+        end
+      end
+      sinks[link].delay_percent = random_range(1) ? 0 : random_range(40);
+      sinks[link].delay_max = random_range(8, 1);
+    end
+  endfunction
+
+  // Change part of the tables between epochs
+  function automatic void perturb_tables();
+    int tile;
+    int tenant;
+    int dst_x;
+    for (int change = 0; change < 24; change++) begin
+      tile = random_range(NUM_TILES - 1);
+      tenant = random_range(T - 1);
+      dst_x = active_x[random_range(active_x.size() - 1)];
+      write_register(route_address(tile, tenant, dst_x), 32'(random_entry(tile, dst_x)));
+    end
+    for (int change = 0; change < 4; change++) begin
+      set_row(random_range(NUM_TILES - 1), random_range(15));
+      set_exit_mask(random_range(NUM_TILES - 1), random_range(T - 1), random_range(1) ? 0 : (1 << random_range(3)));
+      set_tuple(random_range(1), gateway_entry(random_range(T - 1), active_x[random_range(active_x.size() - 1)]),
+                random_tuple());
+    end
+  endfunction
+
+  initial begin : run_random
+    bit traffic_done;
+    int accesses;
+    while (!(test_started && test_name == "random")) @(posedge clk);
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      u_axi.valid_skew_max = 0;
+      u_axi.ready_delay_max = 0;
+      if (epoch == 0) randomize_tables();
+      else perturb_tables();
+      run_registers();
+      randomize_flows();
+      junk_when_idle = random_range(1);
+      u_axi.valid_skew_max = random_range(3);
+      u_axi.ready_delay_max = random_range(4);
+      model.traffic_active = 1;
+      bench_log::progress($sformatf("random epoch %0d: columns %p", epoch, active_x));
+      traffic_done = 0;
+      accesses = 0;
+      fork
+        begin
+          while (!traffic_done) begin
+            random_access();
+            run_registers();
+            accesses++;
+          end
+        end
+        begin
+          wait_cycles(1000);
+          traffic_done = 1;
+        end
+      join
+      wait_quiet($sformatf("random epoch %0d (%0d register accesses)", epoch, accesses), 20000);
+      for (int link = 0; link < link_count; link++) sinks[link].delay_percent = 0;
+      junk_when_idle = 0;
+    end
+    check_drop_counters();
+    test_finished = 1;
+  end

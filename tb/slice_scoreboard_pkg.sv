@@ -1,0 +1,234 @@
+// Slice scoreboard
+
+package slice_scoreboard_pkg;
+
+  import noc_pkg::*;
+  import bench_common_pkg::*;
+  import slice_model_pkg::*;
+  import link_agent_pkg::*;
+
+  typedef struct {
+    flit_t  flit;
+    longint wire_cycle;
+  } expected_flit_t;
+
+  typedef expected_flit_t expected_queue_t[$];
+
+  class slice_scoreboard;
+    slice_model model;
+
+    // Loop bounds kept in variables, so that simulators do not unroll the loops
+    int links;
+    int tenants;
+
+    // Flits owed to each exit link, by tenant and by the link they entered on
+    expected_queue_t expected [];
+    int current_source [];
+
+    // Packets in progress on each source link
+    fate_t packet_fate [];
+    bit packet_open [];
+
+    int outstanding;
+    longint sent_packets;
+    longint delivered_flits;
+    longint delivered_packets;
+    longint dropped_packets;
+    longint dropped_flits;
+    longint last_progress;
+
+    // Head latency from source pins to exit pins
+    int max_latency [];
+    int last_latency [];
+    int last_exit [];
+
+    function new(slice_model model);
+      this.model = model;
+      links = NUM_LINKS;
+      tenants = NUM_TENANTS;
+      expected = new[links * tenants * links];
+      current_source = new[links * tenants];
+      packet_fate = new[links * tenants];
+      packet_open = new[links * tenants];
+      max_latency = new[links * tenants];
+      last_latency = new[links];
+      last_exit = new[links];
+      sent_packets = 0;
+      delivered_flits = 0;
+      delivered_packets = 0;
+      dropped_packets = 0;
+      dropped_flits = 0;
+      last_progress = 0;
+      flush();
+      clear_latency();
+    endfunction
+
+    function int queue_index(int exit_link, int tenant, int source);
+      return (exit_link * tenants + tenant) * links + source;
+    endfunction
+
+    // Forget everything in flight, as a core reset does
+    function void flush();
+      for (int index = 0; index < expected.size(); index++) expected[index].delete();
+      for (int index = 0; index < current_source.size(); index++) begin
+        current_source[index] = -1;
+        packet_open[index] = 0;
+      end
+      outstanding = 0;
+    endfunction
+
+    function void clear_latency();
+      for (int index = 0; index < max_latency.size(); index++) max_latency[index] = 0;
+      for (int link = 0; link < links; link++) begin
+        last_latency[link] = -1;
+        last_exit[link] = -1;
+      end
+    endfunction
+
+    function int head_latency(int link, int tenant);
+      return max_latency[link * tenants + tenant];
+    endfunction
+
+    // Record a flit that a source put on a slice input
+    function void sent(int link, flit_t flit, longint wire_cycle);
+      int tenant;
+      int stream;
+      fate_t fate;
+      expected_flit_t entry;
+      tenant = int'(flit[69:67]);
+      if (tenant >= tenants) return;
+      stream = link * tenants + tenant;
+      if (flit_starts_packet(flit)) begin
+        if (packet_open[stream]) begin
+          bench_log::error($sformatf("bench: %s sent a head inside an open packet", link_name(link)));
+        end
+        fate = model.predict(link, flit);
+        packet_fate[stream] = fate;
+        sent_packets++;
+        if (fate.dropped) begin
+          model.count_drop(fate.drop_unit, tenant);
+          dropped_packets++;
+        end
+      end else begin
+        if (!packet_open[stream]) begin
+          bench_log::error($sformatf("bench: %s sent %s with no open packet", link_name(link), flit_text(flit)));
+        end
+        fate = packet_fate[stream];
+      end
+      packet_open[stream] = !flit_ends_packet(flit);
+      if (fate.dropped) begin
+        dropped_flits++;
+        return;
+      end
+      entry.flit = flit;
+      entry.wire_cycle = wire_cycle;
+      expected[queue_index(fate.exit_link, tenant, link)].push_back(entry);
+      outstanding++;
+    endfunction
+
+    function string fronts(int link, int tenant);
+      string text;
+      int index;
+      text = "";
+      for (int source = 0; source < links; source++) begin
+        index = queue_index(link, tenant, source);
+        if (expected[index].size() > 0) begin
+          text = {text, $sformatf(" [from %s: %s]", link_name(source), flit_text(expected[index][0].flit))};
+        end
+      end
+      if (text == "") text = " none";
+      return text;
+    endfunction
+
+    // Check a flit that left the slice
+    function void delivered(int link, flit_t flit, longint now);
+      int tenant;
+      int source;
+      int latency;
+      int index;
+      expected_flit_t entry;
+      tenant = int'(flit[69:67]);
+      if (tenant >= tenants) return;
+      source = current_source[link * tenants + tenant];
+
+      // Match a head against the next packet owed from each source
+      if (source < 0) begin
+        for (int candidate = 0; candidate < links; candidate++) begin
+          index = queue_index(link, tenant, candidate);
+          if (expected[index].size() > 0 && expected[index][0].flit === flit) begin
+            source = candidate;
+            break;
+          end
+        end
+        if (source < 0) begin
+          for (int candidate = 0; candidate < links; candidate++) begin
+            index = queue_index(link, tenant, candidate);
+            for (int position = 0; position < expected[index].size(); position++) begin
+              if (expected[index][position].flit === flit) begin
+                bench_log::error($sformatf("%s_out: %s from %s arrived out of order, %0d flits early",
+                                      link_name(link), flit_text(flit), link_name(candidate), position));
+                return;
+              end
+            end
+          end
+          bench_log::error($sformatf("%s_out: unexpected %s; next owed:%s",
+                                link_name(link), flit_text(flit), fronts(link, tenant)));
+          return;
+        end
+        if (!flit_starts_packet(flit)) begin
+          bench_log::error($sformatf("%s_out: %s outside a packet", link_name(link), flit_text(flit)));
+        end
+      end else begin
+        index = queue_index(link, tenant, source);
+        if (expected[index].size() == 0 || expected[index][0].flit !== flit) begin
+          bench_log::error($sformatf("%s_out: seen %s, expected %s (packet from %s)", link_name(link), flit_text(flit),
+                                expected[index].size() > 0 ? flit_text(expected[index][0].flit) : "nothing",
+                                link_name(source)));
+          return;
+        end
+      end
+
+      index = queue_index(link, tenant, source);
+      entry = expected[index].pop_front();
+      outstanding--;
+      delivered_flits++;
+      last_progress = now;
+      if (flit_starts_packet(flit)) begin
+        latency = int'(now - entry.wire_cycle);
+        if (latency > max_latency[source * tenants + tenant]) max_latency[source * tenants + tenant] = latency;
+        last_latency[source] = latency;
+        last_exit[source] = link;
+      end
+      if (flit_ends_packet(flit)) begin
+        delivered_packets++;
+        current_source[link * tenants + tenant] = -1;
+      end else begin
+        current_source[link * tenants + tenant] = source;
+      end
+    endfunction
+
+    // Describe what is still owed
+    function string summary();
+      string text;
+      int shown;
+      int index;
+      text = $sformatf("%0d flits owed", outstanding);
+      shown = 0;
+      for (int exit_link = 0; exit_link < links; exit_link++) begin
+        for (int tenant = 0; tenant < tenants; tenant++) begin
+          for (int source = 0; source < links; source++) begin
+            index = queue_index(exit_link, tenant, source);
+            if (expected[index].size() > 0 && shown < 6) begin
+              text = {text, $sformatf("; %0d to %s tenant %0d from %s, first %s", expected[index].size(),
+                                      link_name(exit_link), tenant, link_name(source),
+                                      flit_text(expected[index][0].flit))};
+              shown++;
+            end
+          end
+        end
+      end
+      return text;
+    endfunction
+  endclass
+
+endpackage
