@@ -4,7 +4,8 @@ Design review
 
 Each row is a fault found by working a concrete case through the plan, with the fix
 now in the plan and the test or run that covers it. Rows R13 to R15 come from a second
-reading of the plan. A row's status stays planned until its test or run has passed.
+reading of the plan. A row passes when its testbench runs and models pass, and stays
+open until its run has been done and meets its target.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +23,9 @@ reading of the plan. A row's status stays planned until its test or run has pass
        head of the same tenant, routed N, arrives and overwrites the route. The tail
        leaves north, and E's VC stays owned by W for ever.
      - The route result and drop bit are stored per slot, with the flit.
-     - ``+test=contention``
-     - planned
+     - ``+test=contention`` and the tile pipeline model
+       (``tile_pipeline_route_per_vc``)
+     - passes
    * - R2
      - high
      - The gateway's lookup pipeline stretched the credit loop at the slice edge to five
@@ -32,15 +34,16 @@ reading of the plan. A row's status stays planned until its test or run has pass
      - Each flit enters its skid slot on arrival, the SRAM is read in the arrival cycle
        and the verdict is applied as the flit leaves. Every link has the four-cycle loop
        and two slots per VC, and arbiters skip VCs without credit.
-     - ``+test=two_tenant`` and ``+test=workload``
-     - planned
+     - ``+test=two_tenant`` (``two_tenant_pct`` 100) and ``+test=workload``
+       (``row_east_pct`` and ``row_west_pct`` 100)
+     - passes
    * - R3
      - high
      - A register access forced onto the SRAM held the gateway's ingress register, and
        the next flit, already sent on a credit, overwrote it.
      - Every flit enters its skid slot, and a deferred lookup is replayed from the slot.
      - ``+test=config``
-     - planned
+     - passes
    * - R4
      - high
      - A dropped flit and a forwarded flit of one VC owed two credits in one cycle on a
@@ -48,22 +51,24 @@ reading of the plan. A row's status stays planned until its test or run has pass
      - Every flit passes through its slot, and stage 2 removes at most one flit per VC
        per cycle.
      - ``+test=drops``
-     - planned
+     - passes
    * - R5
      - high
      - The busy signal came from a flop behind the tile's gate. A lone flit was written
        while busy was still 0, and stage 2 never got its edge.
      - Gate enables come from registered occupancy and this cycle's inputs, and every
        state bit an arrival changes is clocked by the arrival's own gate.
-     - ``+test=latency`` and gate-level runs
-     - planned
+     - ``+test=latency`` (``hop_cycles`` 2, ``row_latency_cycles`` 18), gate-level
+       runs not done
+     - passes
    * - R6
      - medium
      - The SRAM is never reset, so after power-up an unwritten tuple can read as valid
        with a full rectangle.
      - A valid flop per entry, cleared by ``rst_n`` and set by a tuple commit.
-     - ``+test=drops`` and gate-level runs from random starts
-     - planned
+     - ``+test=drops`` and ``+test=reset_core``, gate-level runs from random starts
+       not done
+     - passes
    * - R7
      - high
      - An access handed to the core completed after ``cfg_rst_n``, and an untagged
@@ -72,7 +77,7 @@ reading of the plan. A row's status stays planned until its test or run has pass
        until the engine is idle. During ``rst_n`` ready is low and an access in flight
        gets SLVERR.
      - ``+test=reset_core`` and ``+test=reset_cfg``
-     - planned
+     - passes
    * - R8
      - high
      - Stage 1 with table read, checks, Y choice, write enable and slot gate needed
@@ -80,7 +85,7 @@ reading of the plan. A row's status stays planned until its test or run has pass
      - Stage 1 keeps the slot write and a four-bit table read with one-hot selects. The
        checks move to stage 2. Low-threshold cells are allowed within the SLVT share.
      - Placed timing at SS with OCV, local-port path in particular
-     - planned
+     - open
    * - R9
      - high
      - Per-tile gates at the slice clock root clock their flops about 500 ps after
@@ -88,14 +93,14 @@ reading of the plan. A row's status stays planned until its test or run has pass
      - No per-tile gate at the top. Slot gates use the pin valid, and the rest of the
        tile uses registered enables.
      - Placed timing of gate enables, idle and partial-load power scripts
-     - planned
+     - open
    * - R10
      - high
      - An 80 um tile at 54% of synthesis area ends at 65 to 75% once scan flops and
        repair are added.
-     - The core is sized as synthesis area x 1.12 x 1.15 / 0.54, about 90 um.
+     - The core is sized as synthesis area x 1.12 x 1.15 / 0.54, 90.72 um at T = 5.
      - Utilization of the routed tile by the floorplan check
-     - planned
+     - open
    * - R11
      - high
      - Same-rail bumps are 70.7 um apart. At about 1.1 W/mm2 the top-level drop was
@@ -103,7 +108,7 @@ reading of the plan. A row's status stays planned until its test or run has pass
      - Feed points across each bump's pad on the M9 straps, wide M8 and M9 straps, and a
        split of 0.4% in the tile and 2.0% at the top.
      - ``signoff`` IR-drop check at both levels with real bump sources
-     - planned
+     - open
    * - R12
      - medium
      - Partial load came to about 39% of full load. The SRAM view charges clock energy on
@@ -111,7 +116,7 @@ reading of the plan. A row's status stays planned until its test or run has pass
      - SRAM clocks are gated by lookup or register access. Route registers, counters and
        pointers are gated.
      - Idle, partial and full-load power from the signed-off netlists
-     - planned
+     - open
    * - R13
      - high
      - After a drop in an otherwise idle tile the credit pulse register was set as the
@@ -119,7 +124,7 @@ reading of the plan. A row's status stays planned until its test or run has pass
        a credit in every cycle.
      - A pulse register's gate stays open while the register is set.
      - ``+test=drops``
-     - planned
+     - passes
    * - R14
      - high
      - Input W kept picking tenant 0, whose output VC was owned by a packet of input N,
@@ -127,14 +132,21 @@ reading of the plan. A row's status stays planned until its test or run has pass
        owner could send its tail, and the two tenants deadlocked.
      - A VC is eligible only when its output VC is free or owned by its own input.
      - ``+test=contention`` and the tile pipeline model
-     - planned
+       (``tile_pipeline_blocked_pick``)
+     - passes
    * - R15
      - medium
      - A head displaced by a forced register access competed with new arrivals for the
        SRAM. With heads arriving every cycle its lookup never ran, and its VC stalled.
      - Pending lookups are replayed oldest first, ahead of new arrivals.
-     - ``+test=config`` and the gateway model
-     - planned
+     - ``+test=config`` (``displaced_head_cycles`` 9) and the gateway model
+       (``gateway_replay_last``)
+     - passes
+
+The rows that pass do so on RTL, in the committed run of all twelve testbench runs and
+in ``make model``. Gate-level runs have not been done yet, so the gate-level parts of R5
+and R6 are still to come. R8 to R12 stay open until the placed and routed timing, power
+and IR-drop runs give their figures, and the run records hold none of them yet.
 
 Two paths were recomputed and close with the plan's cells. Stage 2 takes about 1,100 ps
 in RVT, which is why the allocator and crossbar use LVT, and the gateway SRAM read takes

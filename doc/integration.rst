@@ -3,10 +3,11 @@ Navelwort-NoC integration
 =========================
 
 The slice ``navelwort_slice`` is one row segment of eight routers of the packet mesh,
-about 900 um by 110 um, with its link ports on the edges that face its neighbours. You
-place 64 slices, 4 in each of the 16 rows, and join abutting links directly. These
-notes list what you receive and what the slice expects from the chip. Ports, registers
-and protocol rules are given in the Navelwort-NoC interface specification.
+871.128 um by 110.160 um, with its link ports on the edges that face its neighbours. You
+place 64 slices, 4 in each of the 16 rows, and join abutting links directly. The slice
+is built for five tenants, so each link's credit signal is 5 bits wide. These notes list
+what you receive and what the slice expects from the chip. Ports, registers and protocol
+rules are given in the Navelwort-NoC interface specification.
 
 Hand-off views
 ==============
@@ -58,12 +59,14 @@ drive each from a flop in its own clock domain and keep the clocks running durin
 Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``cfg_rst_n`` for at least 2
 ``cfg_clk`` cycles. The release order is free.
 
-Every slice must receive ``rst_n`` on the same edge, because neighbours leave reset
-together and start with two credits per VC. If edge E is the first ``clk`` edge at which
-``rst_n`` is high, the slice accepts flits from edge E+2. A network interface on a local
-port must not send earlier, must start with a credit count of 2 per VC and must receive
-into two slots per VC. The AXI master must be reset with ``cfg_rst_n``, because a
-response in flight is lost when the register port is reset.
+Neighbouring slices must leave reset within one ``clk`` cycle of each other, so the
+first ``clk`` edge at which a slice samples ``rst_n`` high may differ by at most one
+between neighbours. A receiver may leave reset at most one cycle after its sender, and
+with two cycles the sender's first flit and its credit are lost. If edge E is the first
+``clk`` edge at which ``rst_n`` is high, the slice accepts flits from edge E+2. A
+network interface on a local port must not send earlier, must start with a credit count
+of 2 per VC and must receive into two slots per VC. The AXI master must be reset with
+``cfg_rst_n``, because a response in flight is lost when the register port is reset.
 
 Scan
 ====
@@ -79,19 +82,20 @@ Port               Width  Use
 =================  =====  =============================================================
 
 Each of the eight chains runs through the top-level flops and through all eight tiles
-from west to east. Chain lengths are to be completed from the sign-off runs. The SRAMs are
-not on the chains.
+from west to east, and holds about 6,500 flops (estimate). The exact lengths will come
+from the scan run. The SRAMs are not on the chains.
 
 Supply and bumps
 ================
 
 The slice takes VDD and VSS from a 50 um bump array with the two rails in a checkerboard
 over the whole slice. The M9 straps run vertically over the full height and the M8 straps
-horizontally, and each bump feeds the straps of its own rail under its pad footprint. The
-IR-drop analysis uses the vertical offset of the array that leaves the fewest bumps over
-the slice, so any row pitch of the slices is covered. The static drop limit is 3% per rail
-at 1.25 times full-load power, with 2.0% allowed at the top level and 0.4% inside each tile.
-Measured drops are to be completed from the sign-off runs.
+horizontally, both 1.6 um wide in pairs every 8 um, and each bump feeds the straps of its
+own rail under its 16 um pad footprint. The IR-drop analysis centres the array on the slice
+with two rows, the fewest that any vertical offset leaves, which gives 17 bumps per rail,
+so any row pitch of the slices is covered. The static drop limit is 3% per rail at 1.25
+times full-load power, with 2.0% allowed at the top level and 0.4% inside each tile. The
+measured drops will come from the IR-drop runs, which have not been done yet.
 
 Programming the tables
 ======================
@@ -108,11 +112,13 @@ Load every table after reset and before traffic, in this order:
 5. Start traffic once every write has returned OKAY.
 
 Write all 32 bits of every register, because a write with partial strobes returns SLVERR
-and changes nothing. Finish each tuple before you start the next one, because a high-word
-write commits whatever low word is staged. To invalidate a tuple, write it with bit 31
-cleared. Changing the routes of a tenant whose traffic is running is legal, but packets
-already inside the slice may follow the old or the new route, so stop the tenant's traffic
-first when that matters. Drop counters are cleared by writing 0.
+and changes nothing, at any address. Each access takes about 20 core cycles end to end,
+and the slave takes one access at a time. Finish each tuple before you start the next
+one, because a high-word write commits whatever low word is staged. To invalidate a
+tuple, write it with bit 31 cleared. Changing the routes of a tenant whose traffic is
+running is legal, but packets already inside the slice may follow the old or the new
+route, so stop the tenant's traffic first when that matters. Drop counters are cleared by
+writing 0.
 
 Known limitations
 =================
@@ -123,4 +129,5 @@ Known limitations
   written returns undefined data, and the entry-valid bits are authoritative.
 * A tuple read or commit during full-rate traffic can delay a head's lookup by a cycle or
   more, so heavy register traffic lowers row throughput slightly.
-* Timing, power, IR-drop and area figures are to be completed from the sign-off runs.
+* Only the RTL has been simulated. Gate-level runs have not been done yet.
+* Timing, power, IR-drop and area figures will come from the sign-off runs.

@@ -5,8 +5,9 @@ Navelwort-NoC interface specification
 The slice moves 72-bit flits between eight router tiles and its neighbours over
 credit-based links, and it is configured through one AXI4-Lite port. This document
 gives everything that can be seen at the ports of the slice ``navelwort_slice`` and
-of the tile ``router_tile``. T is ``NUM_TENANTS`` from the package ``noc_pkg`` (4 as
-planned, 3 to 5 allowed). Tile k is numbered from 0 at the west end.
+of the tile ``router_tile``. T is ``NUM_TENANTS`` from the package ``noc_pkg``, which
+is 5 in this design, so each link's credit signal is 5 bits wide. Tile k is numbered
+from 0 at the west end.
 
 Flit format
 ===========
@@ -99,7 +100,9 @@ Port                 Dir   Width     Edge   Meaning
 ===================  ====  ========  =====  ==================================================
 
 The configuration port accepts a request in any cycle. A write takes effect at the
-end of its request cycle, and a read returns the value held in its request cycle.
+end of its request cycle, and a read returns the value held in its request cycle. The
+tile's registers are at most 16 bits wide, so ``cfg_rsp_rdata[31:16]`` always reads 0,
+and the slice uses only bits [15:0].
 
 Slice ports
 ===========
@@ -165,11 +168,14 @@ following holds:
 * the resolved output equals the arriving input (a U-turn, local to local included),
 * the resolved output is W, E, N or S and that bit of the tenant's exit mask is set.
 
-The whole packet is dropped. A dropped head that is not a single flit puts its VC into
-the drop state, and every later flit of that VC is discarded up to and including the
-tail. Body and tail flits of a forwarded packet follow the output recorded when its head
-was forwarded. A discard needs no allocation, can happen in any cycle and returns a
-credit like a forward. At most one flit leaves a VC per cycle. The tenant's 16-bit drop
+These checks apply to head and single flits only. The whole packet is dropped. A
+dropped head that is not a single flit puts its VC into the drop state, and every later
+flit of that VC is discarded up to and including the tail. Body and tail flits of a
+forwarded packet follow the output recorded when its head was forwarded, and are never
+checked again, so a table, mask or row write in the middle of a packet never splits it.
+A discard uses no allocator slot, can happen in any cycle and returns a credit like a
+forward. An input can therefore forward a flit of one VC and discard flits of others in
+the same cycle. At most one flit leaves a VC per cycle. The tenant's 16-bit drop
 counter adds one for each dropped packet, at the discard of its head, and saturates at
 0xFFFF. A flit that meets no contention leaves the tile two cycles after it reached the
 input pins.
@@ -216,6 +222,17 @@ passing verdict (or belongs to a passing packet) and whose credit count toward t
 is above 0. Discards of a dropped packet happen per VC without the arbiter, at most one
 per VC per cycle, and return a credit like a forward.
 
+The SRAM serves one access per cycle, and head lookups come first. A register access
+reaches the gateway as a one-cycle request and waits for the SRAM from the next cycle
+on. In each of those cycles it yields to a pending lookup or to the lookup of a newly
+arrived head. Once it has lost 8 times, it takes the SRAM in the ninth cycle whatever
+else waits. A head that arrives in that cycle is still written into its slot, marked
+pending and queued. Pending lookups are replayed one per cycle, oldest first, ahead of
+new heads, and a head that arrives while any lookup is pending joins the back of the
+queue. The queue holds 2 x T entries, one per skid slot, so it cannot overflow. In the
+Murphi model of the gateway with three tenants, a verdict came at most 4 cycles after
+the head's arrival, and the queue never held more than 3 entries.
+
 Register map
 ============
 
@@ -238,9 +255,24 @@ Address           Register                                               Access 
 ================  =====================================================  ======  =====
 
 The decoded regions are 0x0000 to 0x7FFF, 0x8000 to 0x8FFF, 0x9000 to 0x903F, 0x9100 to
-0x913F and 0xA000 to 0xA00B. Inside a region a word with no register (for example a drop
-counter with t >= T) reads 0 and ignores writes with an OKAY response. Writes to
-read-only words are ignored with OKAY. An address outside every region gets DECERR.
+0x913F and 0xA000 to 0xA00B. Inside a region a word with no register reads 0 and ignores
+writes with an OKAY response. Writes to read-only words are ignored with OKAY. An address
+outside every region gets DECERR. Between 0x9000 and 0xAFFF this gives the following
+outcomes, and every address from 0xB000 up gets DECERR.
+
+================  ===============================================================
+Address           Outcome
+================  ===============================================================
+0x9000 to 0x9013  West gateway drop counters of tenants 0 to 4
+0x9014 to 0x901F  Reserved words (t = 5 to 7), read 0, writes ignored, OKAY
+0x9020 to 0x9033  East gateway drop counters of tenants 0 to 4
+0x9034 to 0x903F  Reserved words (t = 5 to 7), read 0, writes ignored, OKAY
+0x9040 to 0x90FF  DECERR
+0x9100 to 0x913F  Entry-valid words of both gateways
+0x9140 to 0x9FFF  DECERR
+0xA000 to 0xA00B  Clock gating, force-on and status registers
+0xA00C to 0xAFFF  DECERR
+================  ===============================================================
 
 Within tile k's region the byte address is 0x1000k plus four times the tile word
 address. For example tile 3's exit mask of tenant 2 is at 0x3408.
@@ -281,9 +313,10 @@ waiting in one cycle, the slave takes the kind that it did not take last, and af
 unchanged, until ``s_axi_bready`` or ``s_axi_rready`` is seen high.
 
 The slave passes each access to the core-domain engine with a four-phase handshake, so an
-access is never executed twice. A tile access adds a round trip through the strip
-pipeline, and a tuple read or commit waits for the gateway SRAM for at most 8 core cycles.
-No figure of latency is guaranteed beyond that.
+access is never executed twice. An access takes about 20 core cycles end to end, and a
+few more for the tiles at the east end, because each strip stage adds a cycle each way.
+A tuple read or commit can wait up to 8 more core cycles for the gateway SRAM. No latency
+is guaranteed, so you must wait for each response.
 
 ======  =======  ====================================================================
 Code    Name     When
@@ -291,11 +324,13 @@ Code    Name     When
 00      OKAY     Normal completion, including reserved and read-only words
 10      SLVERR   A write with ``s_axi_wstrb`` other than 4'hF (no effect), or an access
                  answered because the core domain went into reset
-11      DECERR   An address outside every region (no effect, read data 0)
+11      DECERR   A read, or a write with full strobes, to an address outside every
+                 region (no effect, read data 0)
 ======  =======  ====================================================================
 
-A write to an address outside every region gets DECERR whatever its strobes. Read data
-is 0 with every error response. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored.
+The slave checks the strobes before the address is decoded, so a write whose strobes
+are not 4'hF gets SLVERR whatever its address, even outside every region. Read data is
+0 with every error response. ``s_axi_awprot`` and ``s_axi_arprot`` are ignored.
 
 Requests that meet
 ==================
@@ -318,13 +353,15 @@ The table gives the outcome wherever two requests meet on one address or resourc
        any other input for that output is not eligible meanwhile, so it never blocks
        its input arbiter.
    * - Forward and discard on one input in one cycle
-     - Both happen when they are on different VCs. A VC moves at most one flit.
+     - Both happen when they are on different VCs, because a discard uses no allocator
+       slot. A VC moves at most one flit.
    * - Route table write and a head's table read in one cycle
      - The head sees the old entry. A head read in a later cycle sees the new entry.
    * - Exit mask or row write and a head leaving its slot in one cycle
-     - The head is checked against the old value. Mask and row are applied in the cycle
-       in which a head leaves its slot, so a head waiting at the front sees a write made
-       while it waits.
+     - The head is checked against the old value. Mask and row are applied in every
+       cycle in which a head waits at the front of its VC, so a waiting head sees the
+       new value from the cycle after the write. Body and tail flits are not checked,
+       so a write in the middle of a packet never splits it.
    * - Table, mask, row or tuple write and packets in flight
      - Packets already forwarding keep their route, and packets being dropped stay
        dropped. At the slice ports, a head that enters after the write's response sees
@@ -334,9 +371,9 @@ The table gives the outcome wherever two requests meet on one address or resourc
        one cycle all count. A read in a cycle with increments returns the count before
        them.
    * - Gateway SRAM, per cycle
-     - One access at most, in this order: a register access that has waited 8 cycles,
-       then pending lookups oldest first, then the lookup of a newly arrived head, then
-       a waiting register access.
+     - One access at most, in this order: a register access that has lost the SRAM 8
+       times, then pending lookups oldest first, then the lookup of a newly arrived
+       head, then a waiting register access.
    * - Head that cannot look up in its arrival cycle
      - It is written into its slot, marked pending and joins the back of the pending
        queue. It stays in its slot until its verdict is written. Other VCs are not held.
@@ -362,6 +399,10 @@ Both resets are synchronous and active low. ``rst_n`` is registered at the slice
 and once more in the strip. If edge E is the first ``clk`` edge at which the root
 register samples ``rst_n`` high, every core flop takes its first functional value at edge
 E+2. A flit valid at edge E+2 is the first one accepted, and credit counts start at 2.
+In the same way, if edge R is the first edge at which the root register samples
+``rst_n`` low, every core flop is reset at edge R+2. The link outputs ``out_valid`` and
+``in_credit`` keep their last values until edge R+2 and are 0 from then on, which is
+the second cycle in which each unit's own reset is low.
 ``rst_n`` must be low for at least 4 ``clk`` cycles and ``cfg_rst_n`` for at least 2
 ``cfg_clk`` cycles.
 
@@ -403,6 +444,8 @@ Tile ``cfg_rsp_valid``                                  0                       
 An access presented in the first cycle after either reset ends waits with its ready low
 until the slave can take it, and is then taken and answered normally. A flit is accepted
 only at edge E+2 or later. A flit presented earlier is ignored and its credit is lost, so
-a sender outside the slice must not send before then. Neighbouring slices meet this rule,
-because they leave reset on the same edge and their first flit arrives two edges
-later at the earliest.
+a sender outside the slice must not send before then. A sender that leaves reset on its
+own edge E+2 can put its first flit on the link for edge E+3 at the earliest. A receiver
+may therefore leave reset at most one cycle after its sender, and two cycles lose that
+flit and its credit. Neighbouring slices must leave reset within one cycle of each
+other.

@@ -18,12 +18,24 @@ document covers the structure, floorplan, clocking and budgets.
 Sizing and throughput
 =====================
 
-The tenant count ``NUM_TENANTS`` (T) in the package ``noc_pkg`` sets the size. It
-is 4 as planned and may be set from 3 to 5 after the first synthesis, to come
-nearest the estimates of 24,000 cells per tile and 16,000 at the top. Every tenant
-has one virtual channel (VC) on every link, so the VC number is the tenant number.
-The tenant field is three bits wide for every legal T. Figures in this document
-are for T = 4 unless stated otherwise.
+The tenant count ``NUM_TENANTS`` (T) in the package ``noc_pkg`` sets the size. Every
+tenant has one virtual channel (VC) on every link, so the VC number is the tenant
+number. The tenant field is three bits wide for every legal T. T was planned at 4
+and could be set from 3 to 5 after the first synthesis, to come nearest the
+estimates of 24,000 cells per tile and 16,000 at the top. The first synthesis was
+run at each of the three counts, and T is set to 5.
+
+===  ==========  =========
+T    Tile cells  Top cells
+===  ==========  =========
+3    14,334      11,214
+4    18,132      12,201
+5    22,191      13,510
+===  ==========  =========
+
+The counts are mapped cells before scan, taps and repair, as recorded in the run
+record "Cell counts and the tenant count". At T = 5 the slice holds 191,038 mapped
+cells. Figures in this document are for T = 5 unless stated otherwise.
 
 With two or more tenants active, each router output moves one flit per cycle, and
 the slice passes one flit per cycle each way along the row.
@@ -42,11 +54,11 @@ crosses it in two cycles.
    * - Stage
      - Work
    * - Stage 1, input and route
-     - The flit arrives from the upstream output register as late as 400 ps into
-       the cycle (500 ps on the local port). It is written into a free slot of
-       its VC on valid and tenant alone. The 3-bit port code and this input's
-       permitted-turn bit of route entry [tenant][dst_x] are written into the same
-       slot.
+     - The flit arrives from the upstream output register as late as 430 ps into
+       the cycle at the tile pin (530 ps on the local port). It is written into a
+       free slot of its VC on valid and tenant alone. The 3-bit port code and this
+       input's permitted-turn bit of route entry [tenant][dst_x] are written into
+       the same slot.
    * - Stage 2, allocate and traverse
      - The front slot of each VC is checked against the exit mask, the U-turn
        rule and the Y choice, all from registered values. The input arbiter picks
@@ -65,10 +77,11 @@ Module                   Contents
 ``tile_config``          Local configuration target, exit masks, slice row, per-tenant drop counters
 =======================  =====================================================================================
 
-The route result is kept per slot and never per VC, because the head of the next
-packet can arrive while the previous tail still waits. Every flit passes through
-its slot, and stage 2 removes at most one flit per VC per cycle, so each VC returns
-at most one credit per cycle.
+At T = 5 a tile holds 50 buffer slots, two per VC on each of its five inputs. The
+route result is kept per slot and never per VC, because the head of the next packet
+can arrive while the previous tail still waits. Every flit passes through its slot,
+and stage 2 removes at most one flit per VC per cycle, so each VC returns at most
+one credit per cycle.
 
 The crossbar follows the routers of "Costs and Benefits of Flexibility in Spatial
 Division Circuit Switched Networks-on-Chip" (Section 3.2), which never route a
@@ -172,20 +185,21 @@ crossbar is wire-bound. Scan insertion adds about 12% to the synthesized cell
 area, and clock tree and repair buffers about 15% more, so the core is sized as
 follows.
 
-=======================  ===========  =================================================================
-Step                     Factor       Planned figure
-=======================  ===========  =================================================================
-Synthesis cell area A                 From the first synthesis run (to be filled in), planned 3,400 um2
-Scan flops               x 1.12       3,808 um2
-Clock tree and repair    x 1.15       4,379 um2
-Utilization              / 0.54       8,110 um2
-Side of the square core  square root  90 um
-=======================  ===========  =================================================================
+=======================  ===========  ==========================
+Step                     Factor       Figure at T = 5
+=======================  ===========  ==========================
+Synthesis cell area A                 3,422 um2
+Scan flops               x 1.12       3,832 um2
+Clock tree and repair    x 1.15       4,407 um2
+Utilization              / 0.54       8,161 um2
+Side of the square core  square root  90.3 um
+Core as built            rounded up   90.72 um, die 92.88 um
+=======================  ===========  ==========================
 
-After the first synthesis you set the side from the measured A and round it up to a
-multiple of 1.08 um, which is a whole number of 0.054 um sites and 0.27 um rows. A
-margin of 1.08 um on each side makes the die. A core sized from A alone (about 80 um)
-would end at 65 to 75% once scan flops and repair are added.
+The flow computes the side from the measured A and rounds it up to a multiple of
+1.08 um, which is a whole number of 0.054 um sites and 0.27 um rows. A margin of
+1.08 um on each side makes the die. A core sized from A alone (about 80 um) would
+end at 65 to 75% once scan flops and repair are added.
 
 Pins follow the data flow. The west link is on the west edge and the east link on the
 east edge, each east pin level with its west partner. The north link takes the west
@@ -194,22 +208,26 @@ half of the south edge, below the north link, and the reset, configuration, forc
 scan pins take the east half. The clock pin is at the middle of the south edge, so
 that the tile tree reaches east and west registers alike. Input buffers sit beside
 their own side and output registers beside the side they drive. A link carries 72 + 1
-pins one way and T credit pins back in each direction, so it has 2 x (73 + T) pins.
+pins one way and T credit pins back in each direction, so it has 2 x (73 + T) = 156
+pins at T = 5.
 
-=====  ========================================  ============  =======================
-Edge   Pins (T = 4)                              Pins (T = 5)  Spacing on a 90 um tile
-=====  ========================================  ============  =======================
-West   154, one link                             156           584 nm, 12 M4 tracks
-East   154, one link                             156           584 nm, 12 M4 tracks
-North  154 link and 154 local, a half edge each  156 and 156   280 nm, 6 M5 tracks
-South  154 link and 97 others, a half edge each  156 and 97    280 nm and 445 nm on M5
-=====  ========================================  ============  =======================
+=====  ==========================================  =======================================
+Edge   Pins at T = 5                               Pitch on the 90.72 um core
+=====  ==========================================  =======================================
+West   156, one link                               582 nm, about 12 M4 tracks
+East   156, one link                               582 nm, about 12 M4 tracks
+North  156 link and 156 local, a half edge each    278 nm, about 6 M5 tracks
+South  156 link and 96 others, a half edge each,   278 nm and 452 nm on M5
+       and ``clk`` at the middle
+=====  ==========================================  =======================================
 
 Pins on the west and east edges use M4, and pins on the north and south edges use M5.
-Pin pitch is ample on every edge. The west and east crossbar buses span the tile under
-the power grid. About 300 horizontal bus wires (estimate) cross the tile against about
-1,870 M4 and 1,400 M6 tracks in its height, so the M5 and M6 strap pitch must leave
-room for them. The M6 straps therefore run every 10.8 um, half the kit's density.
+Each half edge is 43.36 um long, because the pins keep 2 um clear of the middle. Pin
+pitch is ample on every edge. The west and east crossbar buses span the tile under the
+power grid. About 300 horizontal bus wires (estimate) cross the tile against about
+1,890 M4 and 1,420 M6 tracks in its height, so the M5 and M6 strap pitch must leave
+room for them. The tile's M5 straps therefore run every 5.4 um and its M6 straps every
+10.8 um, half the kit's density, which leaves over 90% of the M6 tracks to signals.
 Tiles route on M1 to M6 with supply pins on M6.
 
 Slice
@@ -217,35 +235,49 @@ Slice
 
 The slice is a long rectangle. The west end holds the AXI slave, the config engine,
 the clock-gate control, the west gateway and its SRAM. The eight tiles follow in one
-row, and the east end holds the east gateway and its SRAM. A strip about 12 um high
-runs along the south edge under all tiles. In ASAP7 M7 is vertical and M8 carries
-supply only, so horizontal top-level nets cannot pass over the tiles. The clock
-spine, the config and reset register stages and the scan connections between tiles
-therefore run in the strip. Top-level signals route on M1 to M7.
+row, all in R0, and the east end holds the east gateway and its SRAM. In ASAP7 M7 is
+vertical and M8 carries supply only, so horizontal top-level nets cannot pass over the
+tiles. The clock spine, the config and reset register stages and the scan connections
+between tiles therefore run in a strip along the south edge under all tiles.
+Top-level signals route on M1 to M7.
 
-=================================================================  ==============
-Part                                                               Width (um)
-=================================================================  ==============
-West end (AXI slave, config engine, west gateway, SRAM), estimate  40
-Channel to tile 0                                                  12
-Eight tiles of 90 um                                               720
-Seven channels between tiles, at most 12 um each                   84
-Channel to the east end                                            12
-East end (east gateway, SRAM), estimate                            28
-Total                                                              896, about 900
-=================================================================  ==============
+The die as built is 871.128 um by 110.160 um. The tiles stand at a pitch of
+101.52 um, which leaves channels of 8.64 um between tile dies, against the limit of
+12 um. A channel holds 6.48 um of rows between the tiles' 1.08 um halos, for taps,
+hold buffers on the tile-to-tile links and the branches of the clock spine. Tile
+positions are multiples of 0.432 um, so that each north and south tile pin lands on a
+top-level M5 track.
 
-The height is the 90 um tile, the 12 um strip and about 4 um at each edge for pins,
-which gives about 110 um. The end widths are estimates from about 9,000 cells at the
-west end and 5,500 at the east end (0.14 um2 a cell, the same factors as the tile)
-plus a 16.72 x 42 um ``fakeram_256x64`` macro at each end. Tile, strip and end sizes
-are set from synthesis.
+===============================================================  ==========
+Part                                                             Width (um)
+===============================================================  ==========
+Margin                                                           1.080
+West end (AXI slave, config engine, west gateway, SRAM)          33.480
+Eight tiles of 92.88 um                                          743.040
+Seven channels of 8.64 um                                        60.480
+East end (east gateway, SRAM)                                    31.968
+Margin                                                           1.080
+Total                                                            871.128
+===============================================================  ==========
 
-The SRAM pins all lie on one 42 um edge on M4, so that edge faces the gateway logic
-and the link port. Each macro sits on the tile side of its gateway logic. The west
-macro is placed in R0 with its pins on its west edge, and the east macro is mirrored
-(MY) with its pins on its east edge. Rows in the channels and the strip are narrow, so
-the flow places tap cells there by script.
+Each end is sized from its own cells, as their area x 1.15 (clock tree and repair) at
+50% utilization, plus the SRAM with its 1.08 um halo, divided by the core height.
+The SRAM stands 4.32 um off the end tile so that wires to the tile pins behind it can
+drop to M4, and at least 8.64 um of rows lie in front of the SRAM pins. The east end
+is set by that minimum. The west end width follows its cell area, so it moves
+slightly when the RTL changes.
+
+The height is 110.16 um, made of a 1.08 um margin, the 11.88 um strip, the 92.88 um
+tile, its 1.08 um halo, 2.16 um of port rows and a 1.08 um margin. The strip has 44
+rows of 0.27 um. Its lowest 40 rows hold cells, and the top 4 are the tile's halo, so
+the tile's origin lands at 12.96 um. The 8 rows above each tile hold the buffers of
+its north and local ports, 2 x 156 of them, which fill about 15% of those rows.
+
+The SRAM pins all lie on one 42 um edge on M4. Each macro sits on the tile side of
+its gateway logic, level with the tiles' top, with its pin edge facing the gateway
+logic and the slice port. The west macro is placed in R0 with its pins on its west
+edge, and the east macro is mirrored (MY) with its pins on its east edge. Rows in the
+channels and the strip are narrow, so the flow places tap cells there by script.
 
 Timing budgets
 ==============
@@ -259,22 +291,23 @@ are measured in the run records.
 ======================================  ============  ==============  =============  =============  ===========
 Path                                    Arrival (ps)  Available (ps)  With OCV (ps)  Estimate (ps)  Margin (ps)
 ======================================  ============  ==============  =============  =============  ===========
-Stage 1, link input                     400           570             543            390            153
-Stage 1, local input                    500           470             448            390            58
+Stage 1, link input at the tile pin     430           540             514            390            124
+Stage 1, local input at the tile pin    530           440             419            390            29
 Stage 2 in RVT                          0             970             924            1,100          -176
 Stage 2, LVT on allocator and crossbar  0             970             924            880            44
 Gateway SRAM read to output register    0             970             924            910            14
 ======================================  ============  ==============  =============  =============  ===========
 
 Stage 1 holds only the slot write and a four-bit table read. Its estimate is input
-buffering 50 ps, one-hot decode of tenant and dst_x 50 ps, select distribution
-70 ps, a 128:1 AND-OR reduction 150 ps, the wire to the slot flops 50 ps and setup
-20 ps. The exit, U-turn and Y checks wait for stage 2, because stage 1 as first
-drawn needed 1,230 to 1,520 ps. The local input has the smaller margin, so
-low-threshold cells may be used on this path within the 25% SLVT share. The slot
-gate enable (pin valid, tenant and write pointer) needs about 120 ps before the
-60 ps setup of the gate, and the gate sits beside its slot flops so that its clock
-arrives only a little earlier than theirs.
+buffering 50 ps, one-hot decode of tenant and dst_x 50 ps, select distribution 70 ps,
+a 160:1 AND-OR reduction 150 ps (four levels of 4-input gates, as for the 128:1
+reduction at T = 4), the wire to the slot flops 50 ps and setup 20 ps. The exit,
+U-turn and Y checks wait for stage 2, because stage 1 as first drawn needed 1,230 to
+1,520 ps. The local input has the smaller margin, so low-threshold cells may be used
+on this path within the 25% SLVT share. The slot gate enable (pin valid, tenant and
+write pointer) needs about 120 ps before the 60 ps setup of the gate, and the gate
+sits beside its slot flops so that its clock arrives only a little earlier than
+theirs.
 
 Stage 2 is clock to output 90 ps, route checks and eligibility 180 ps, input
 arbiter 160 ps, output arbiter 160 ps, grant fan-out to the selects 140 ps, the
@@ -294,40 +327,60 @@ short (400 ps arrival, 150 ps of address select and wire, 55 ps derated SRAM set
 Tile port budgets
 -----------------
 
-The tile's port budgets come from the slice's. Link and local pins connect to slice
-ports or abut the next tile. The configuration and reset pins are driven and received
-by the tile's own register stage in the strip, right under its south edge.
+The tile's port budgets come from the slice's. A link or local pin of the tile is
+reached from a slice port or from the abutting neighbour, so its budget is the slice
+port's 400 ps or 500 ps plus 30 ps for the wire between the slice pin or neighbour
+and the tile pin. The configuration, force and reset pins are driven and received by
+the tile's own register stage in the strip, right under its south edge.
 
 ================================================  =======  ========  ========================================
 Tile pins                                         In (ps)  Out (ps)  Driven or received by
 ================================================  =======  ========  ========================================
-``west_*``, ``east_*``, ``north_*``, ``south_*``  400      400       Neighbour tile, gateway or slice port
-``local_*``                                       500      500       Slice local port
+``west_*``, ``east_*``, ``north_*``, ``south_*``  430      430       Neighbour tile, gateway or slice port
+``local_*``                                       530      530       Slice local port
 ``cfg_req_*``                                     300      none      This tile's strip register
 ``cfg_rsp_*``                                     none     300       This tile's strip register
-``rst_n``                                         500      none      This tile's strip register
-``cfg_clock_force``                               500      none      ``clock_gate_control`` at the west end
+``cfg_clock_force``                               300      none      This tile's strip register
+``rst_n``                                         300      none      This tile's strip register
 ``scan_in``, ``scan_en``, ``scan_out``            500      500       Chain neighbours and the ``scan_en`` pin
 ================================================  =======  ========  ========================================
 
-In shift and capture every tile port has 2.5 ns against ``scan_clk``. A strip
-register reaches its tile's pin in about 170 ps (clock to output 90 ps and up to 100 um
-of wire 80 ps, estimate). The strip stage and its tile share one spine tap, so the skew
-between them is small and the 300 ps configuration budget holds. The 300 ps output
-budget leaves the tile 670 ps for its response registers, which is ample. Every link output
-comes straight from a flop and reaches the neighbour's pin in about 200 ps
-(estimate), well inside the 400 ps that the neighbour assumes. The force bits cross up to
-800 um of strip from the west end. They change only by register writes, but they are
-timed to the same 500 ps, and tile 7 has the longest path. Flat timing across the
-hierarchy checks the real tile-to-tile, strip-to-tile and force paths.
+In shift and capture every tile port has 2.5 ns against ``scan_clk``. These budgets
+are set in the tile's functional SDC and in its sign-off configuration. A strip
+register reaches its tile's pin in about 170 ps (clock to output 90 ps and up to
+100 um of wire 80 ps, estimate). The strip stage and its tile share one spine tap, so
+the skew between them is small and the 300 ps budget holds. The 300 ps output budget
+leaves the tile 670 ps for its response registers, which is ample. Every link output
+comes straight from a flop and reaches the neighbour's pin in about 200 ps (estimate),
+well inside the 430 ps that the neighbour assumes.
+
+The force bits are registered in the strip stage under each tile, and the bits of
+the east half once more midway along the strip, so no force net spans more than half
+the row. A force change therefore reaches its unit a few cycles after the register
+write, which changes power only. Flat timing across the hierarchy checks the real
+tile-to-tile and strip-to-tile paths.
 
 Power grid and IR drop
 ======================
 
 Supply comes from a 50 um bump array with VDD and VSS in a checkerboard over the
-whole slice. M9 runs vertically and M8 horizontally, and the M8 straps drop through
-M7 to the tiles' M6 supply pins. The IR-drop analysis feeds each rail only at its own
-bump sites, spread over each bump's pad footprint on the M9 straps.
+whole slice. The straps are as follows.
+
+=====  ==========================================================  ================================
+Layer  Straps                                                      Level
+=====  ==========================================================  ================================
+M1-M2  Rails along the rows                                        Tile and slice
+M5     0.12 um every 5.4 um                                        Tile, and slice outside the tiles
+M6     0.288 um every 10.8 um, supply pins of the tile             Tile
+M6     0.288 um every 5.4 um                                       Slice outside the tiles
+M7     0.544 um every 10.8 um, dropped onto the tiles' M6 pins     Slice
+M8     1.6 um, 1.0 um apart, a VDD and VSS pair every 8 um         Slice, horizontal
+M9     1.6 um, 1.0 um apart, a VDD and VSS pair every 8 um         Slice, vertical, supply pins
+=====  ==========================================================  ================================
+
+The M8 and M9 pairs every 8 um put two straps of each rail under every 16 um bump
+footprint on M9. The SRAMs' M4 supply pins are reached from the M5 straps that cross
+them.
 
 The limit is a 3% static drop per rail at 1.25 times full-load power. Static drop
 scales with current, so this is 3% / 1.25 = 2.4% at full load. The drops of tile and
@@ -341,17 +394,17 @@ Top level, from the bumps to the tile pins and top-level cells  2.0%
 Total                                                           2.4%
 ==============================================================  =================
 
-In the checkerboard, bumps of one rail are 50 um x 1.414 = 70.7 um apart, and no
-point is more than 50 um from a bump of its own rail. Over a 900 x 110 um slice the
-array has 18 columns and, depending on its vertical offset, two or three rows, so
-each rail has at least 18 bumps. Full load is expected near 1.1 W/mm2, which is about
-110 mW for the slice (estimate) or about 7.6 mW per VDD bump at 1.25 times full load
-with 18 bumps. With ordinary straps the top-level drop was estimated at 3.7%, so the
-M8 and M9 straps are wide. The M9 straps run the full height of the slice and carry
-both rails under every bump footprint, so the grid serves any vertical offset of the
-array, and the analysis uses the offset with the fewest bumps. Each SRAM is counted at
-5 mW, as if read every cycle. Both levels are checked with real bump sources, and the
-figures are measured in the run records.
+In the checkerboard, bumps of one rail are 50 um x 1.414 = 70.7 um apart. The array
+is centred on the die. A 110.16 um high slice holds two or three bump rows depending
+on the array's vertical offset, and the flow lays two, the fewest. The 871 um width
+holds 17 columns, so each rail has 17 bumps. The IR-drop analysis feeds each rail only
+at its own bumps, on the rail's M9 straps under the pad at three heights across it,
+which gives 6 feed points per bump and 102 per rail. Full load is expected near
+1.1 W/mm2, which is about 106 mW for the slice (estimate) or about 7.8 mW per VDD
+bump at 1.25 times full load. With ordinary straps the top-level drop was estimated at
+3.7%, so the M8 and M9 straps are wide. Each SRAM is counted at 5 mW, as if read every
+cycle. Both levels are checked with real bump sources, and the measured drops will
+come from the IR-drop runs, which have not been done yet.
 
 Clock plan
 ==========
@@ -394,16 +447,17 @@ that an arrival changes is clocked by the arrival's own gate, and the core gates
 on registered occupancy. A pulse register keeps its gate open while it is set, so that
 it always gets the edge that clears it. At the top level the gateways' slots, the AXI
 slave and the config pipeline are gated by the same rules. The per-unit force-on bits
-drive ``cfg_clock_force``.
+drive ``cfg_clock_force`` through the strip.
 
-At least 92% of flops must be behind a gate. By this plan every flop is gated except
-the reset registers at the root and in the strip, about 14 of about 42,000 (estimate).
-The clock tree up to the gates is the idle floor. The SRAM is enabled, and its clock
-gate opened, only for a head-flit lookup or a register access, because the macro's
-power view charges clock energy on every edge. Idle power must be at most 15% and
-partial load (one tenant at 25% injection) at most 35% of full load. These shares come
-from the signed-off netlists with the testbench's activity and are measured in the run
-records.
+At least 92% of flops must be behind a gate. The first synthesis at T = 5 has about
+6,000 flops per tile and about 3,700 at the top, about 52,000 in all. Every flop is
+gated except the reset registers and the force copies in the strip, a few dozen in
+all. The clock tree up to the gates is the idle floor. The SRAM is enabled, and its
+clock gate opened, only for a head-flit lookup or a register access, because the
+macro's power view charges clock energy on every edge. Idle power must be at most 15%
+and partial load (one tenant at 25% injection) at most 35% of full load. These shares
+come from the signed-off netlists with the testbench's activity and are measured in
+the run records.
 
 Scan
 ====
@@ -414,10 +468,9 @@ after placement. A lockup latch ends every chain segment, so a chain can pass fr
 clock branch to the next with the spine's skew. At the top, chain i starts at
 ``scan_in[i]``, passes the west-end flops, runs through the eight tiles from west to east
 along the strip, passes the strip and east-end flops and ends at ``scan_out[i]``. The
-top-level flops are spread evenly over the eight chains. With about 4,800 flops per tile
-and 3,200 at the top (estimates), a chain holds about 5,200 flops and shifts in about
-52 us at 100 MHz. The SRAMs are not scanned. Every chain is checked by the project's
-scan shift simulation.
+top-level flops are spread evenly over the eight chains. With the flop counts above, a
+chain holds about 6,500 flops and shifts in about 65 us at 100 MHz (estimate). The
+SRAMs are not scanned. Every chain is checked by the project's scan shift simulation.
 
 Verification and sign-off
 =========================
@@ -429,18 +482,119 @@ Tile   ``router_tile``      ``signoff/router_tile.toml``, tested in place by the
 Slice  ``navelwort_slice``  ``signoff/navelwort_slice.toml``
 =====  ===================  ====================================================================
 
-The credit and wormhole protocol of the link and the tile's two-stage pipeline are
-model-checked in Murphi before the tile RTL is written, and you run the models with
-``make model``. Their sizes,
-what they leave out and what they found are added to this section from the model runs.
-
-The slice testbench has at most twelve short runs. The full-load run ``+test=workload``
-gives the activity for power and prints ``FIGURE router_output_pct``,
-``FIGURE row_east_pct`` and ``FIGURE row_west_pct``. The two-tenant run prints
-``FIGURE two_tenant_pct``, and the latency run prints ``FIGURE hop_cycles`` and
-``FIGURE row_latency_cycles``.
-
 Targets that the sign-off command does not measure are measured by the project's own
 scripts: flat timing across the hierarchy, skew across the slice, idle and partial-load
 power as shares of full load, the clock-gated flop share, the SLVT share, tile
 utilization and the scan shift simulation through every chain.
+
+Model checking
+--------------
+
+The link protocol, the tile pipeline and the gateway's SRAM arbitration are checked in
+Murphi, and you run the models with ``make model``, outside CI. Each model is run as
+written and then once for each rule that it covers, with that rule switched off, and
+each switched run must stop on its counterexample. Every model is cut down to the
+smallest size at which requests collide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 30 14
+
+   * - Model
+     - Checks
+     - Leaves out
+     - Size and run
+   * - Link
+     - Two VCs of two slots, packets of one to three flits, one reset of both sides.
+       Credits are conserved, no pulse reaches a full counter, no flit reaches a full
+       VC, packets of one tenant never interleave, flits leave in order, a dropped
+       packet is dropped whole, and the link drains.
+     - Tenants beyond two, payload and class bits, the route table (the sender picks
+       each head's verdict), the receiver's allocator (it forwards any one VC or
+       none) and more than one reset per run.
+     - 199,232 states, 12 s
+   * - Tile pipeline
+     - Inputs W and L, outputs E and N, two tenants, packets of one or two flits, two
+       route entries per tenant and one exit-mask write during traffic. An output VC
+       is never granted to a second input, a tail leaves only on an output VC that
+       its input owns, and the tile always makes progress.
+     - Inputs E, N and S, outputs W and S, tenants beyond two, the Y code, U-turns,
+       body flits, payload, drop counters and every further table write. A freed
+       slot may refill in the next cycle, and an output VC holds one credit that
+       returns between any two later cycles.
+     - 3,349,552 states, 151 s
+   * - Gateway
+     - Three tenants of two slots, single-flit packets so that every flit needs a
+       lookup, register accesses whenever none waits. Credits are conserved, no
+       lookup is lost, a register access never waits past its limit, and every
+       verdict is written within 4 cycles of the head's arrival.
+     - Tenants beyond three, multi-flit packets, the tuple contents and checks (a
+       lookup passes or drops at random), the staging register, entry-valid bits,
+       drop counters, and the end tile beyond one credit per VC.
+     - 1,253,664 states, 22 s
+
+Times are with four threads. The whole of ``make model``, the switched runs included,
+takes about 4 minutes. Each switch gives the following counterexample.
+
+==============================  ======================================  =============================================================
+Run                             Switch                                  Counterexample
+==============================  ======================================  =============================================================
+``link_late_release``           Receiver leaves reset 2 cycles late     A flit sent in the sender's first cycle is lost with its
+                                                                        credit ("credits conserved" fails)
+``tile_pipeline_blocked_pick``  Ownership checked only at the output    Two inputs each pick the tenant whose output VC the other
+                                arbiter                                 owns, and the tile stops (design review R14)
+``tile_pipeline_route_per_vc``  One route register per VC               A tail leaves on an output VC that its input does not own
+                                                                        (design review R1)
+``gateway_short_limit``         Verdict limit of 3 cycles               A pending head gets its verdict in the fourth cycle after its
+                                                                        arrival, so the limit of 4 is exact
+``gateway_replay_last``         Pending lookups replayed only in        A pending head waits past 16 cycles behind new heads
+                                cycles with no new head                 (design review R15)
+==============================  ======================================  =============================================================
+
+The models settled the following rules, which the interface specification states. Exit
+and turn checks apply to head flits only, and later flits follow the packet's recorded
+output or drop state. A discard uses no allocator slot. A receiver may leave reset at
+most one cycle after its sender, and a run of the link model with its release skew set
+to 1 passes as well. A gateway register access that has lost the SRAM 8 times takes
+the next cycle, and pending lookups are replayed oldest first, ahead of new heads.
+With three tenants every verdict came at most 4 cycles after the head's arrival, and
+the pending queue never held more than 3 entries. The RTL's queue holds 2 x T entries,
+one per skid slot, so it cannot overflow.
+
+Testbench
+---------
+
+The self-checking slice testbench ``navelwort_slice_tb`` checks every delivered flit
+against the reference model ``slice_model_pkg``, checks flit and credit conservation at
+every port, checks the AXI4-Lite protocol and stops on a watchdog. It has twelve short runs,
+selected by ``+test``.
+
+==============  ============================================================  ==============================
+Run             Checks                                                        Figures of the committed run
+==============  ============================================================  ==============================
+``workload``    Full load on all 26 slice inputs with every tenant, the       ``router_output_pct`` 100,
+                activity for power                                            ``row_east_pct`` 100,
+                                                                              ``row_west_pct`` 100
+``two_tenant``  Two tenants on every flow                                     ``two_tenant_pct`` 100
+``partial``     Tenant 0 at 25% injection, the activity for partial load
+``idle``        Clock running with no traffic, no flit and no credit pulse
+``latency``     Single flits into an idle slice, one hop in every tile and    ``hop_cycles`` 2,
+                the whole row both ways                                       ``row_latency_cycles`` 18
+``config``      Every register kind, reset values, staging register, AXI      ``displaced_head_cycles`` 9
+                arbitration, SLVERR and DECERR, tuple accesses during
+                full-rate traffic, a head displaced by forced SRAM accesses
+``drops``       Every tile and gateway drop rule, alternating valid and
+                dropped packets, unknown tenants, saturation, counter writes
+                among drops, drops in idle units
+``reset_core``  ``rst_n`` during traffic and a register read, accesses
+                during it and in the first cycle after it
+``reset_cfg``   ``cfg_rst_n`` during traffic, during an access and while a
+                response waits, accesses in the first cycle after it
+``contention``  Starved tails with the next packet routed elsewhere, two
+                owners of one output
+``random``      Random tables, flows, sinks and register accesses, seeds 1
+                and 2 (two runs)
+==============  ============================================================  ==============================
+
+All twelve runs pass on RTL in the committed run, with 11 s of simulation in all.
+Gate-level runs have not been done yet.
