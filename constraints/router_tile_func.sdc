@@ -46,8 +46,8 @@ set_input_delay {*}$outside -min 0 [get_ports {cfg_req_* rst_n}]
 set_output_delay {*}$outside -max 300 [get_ports {cfg_rsp_*}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_rsp_*}]
 
-# Clock force from the clock-gate control at the slice's west end, unregistered along the strip
-set_input_delay {*}$outside -max 500 [get_ports cfg_clock_force]
+# Clock force from this tile's register stage in the south strip, like the config bus
+set_input_delay {*}$outside -max 300 [get_ports cfg_clock_force]
 set_input_delay {*}$outside -min 0 [get_ports cfg_clock_force]
 
 # Scan

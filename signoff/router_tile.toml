@@ -43,7 +43,7 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 20
 
 [[timing.port]]
-name = ["cfg_req_*", "cfg_rsp_*", "rst_n"]
+name = ["cfg_req_*", "cfg_rsp_*", "cfg_clock_force", "rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.3]
 output_ns = [0.0, 0.3]
@@ -71,3 +71,10 @@ load_ff = 10
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Scan chains are stitched after placement; functional mode holds scan_en low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after placement; the RTL declares the scan ports with outputs tied low"

@@ -120,6 +120,21 @@ estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement {100 60}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
+
+# Repair setup at the slow corner, then hold at the fast corner, in functional mode.
+# Setup is repaired to 40 ps beyond the period, because the global routes of the long top-level nets
+# came out about that much slower than this stage's wire estimate.
+puts "Place: setup repair, [elapsed] s"
+set setup_margin 40
+set hold_margin 10
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+puts "Place: hold repair, [elapsed] s"
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the repair's cells
+puts "Place: second detailed placement, [elapsed] s"
+detailed_placement -max_displacement {100 60}
 optimize_mirroring
 foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage

@@ -72,6 +72,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Count the low-threshold share of the standard cells, taps aside
+set standard_cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr standard_cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+
 # Locate each RTL unit's flops and named cells
 set unit_zones {}
 foreach {unit insts} [rtl_unit_cells] {
@@ -95,7 +109,11 @@ set summary [open $report_dir/summary.rpt w]
 puts $summary [format "die            %.3f x %.3f um" [expr {double([[$block getDieArea] dx]) / $dbu}] [expr {double([[$block getDieArea] dy]) / $dbu}]]
 puts $summary [format "setup WNS      %.1f ps (ss)" [expr {1e12 * [sta::worst_slack_cmd max]}]]
 puts $summary [format "setup TNS      %.1f ps (ss)" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-puts $summary [format "hold WNS       %.1f ps (ff, ideal clocks, before hold repair)" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts $summary [format "setup failing  %d endpoints" [sta::endpoint_violation_count max]]
+puts $summary [format "hold WNS       %.1f ps (ff, ideal clocks)" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts $summary [format "hold TNS       %.1f ps (ff)" [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
+puts $summary [format "hold failing   %d endpoints" [sta::endpoint_violation_count min]]
+puts $summary [format "SLVT share     %.1f%% of %d standard cells" [expr {100.0 * $slvt_cells / max(1, $standard_cells)}] $standard_cells]
 puts $summary "\nzone        cells   cell um2   tap um2   row um2   utilization"
 foreach zone $zones {
   set used [expr {[value_or $zone_area $zone 0.0] + [value_or $zone_taps $zone 0.0]}]

@@ -41,27 +41,35 @@ proc is_clock_net {net} {
 
 # Registers of the strip's stages, by RTL name. Synthesis flattens a packed array of stages into one bit
 # index, so a register's stage is its bit index over its bits per stage. Arrays have a stage for each tile,
-# or one fewer where the last stage needs none (stage_tile). A register that synthesis merged into a
-# neighbour's keeps one bit, whose index is its stage.
+# or one fewer where the last stage needs none. A register that synthesis merged into a neighbour's keeps
+# one bit, whose index is its stage.
 set strip_registers {
   tile_request_valid tile_request_write tile_request_address tile_request_wdata tile_reset_n
-  u_config_bus.stage_valid u_config_bus.stage_tile u_config_bus.strip_response_valid u_config_bus.strip_response_rdata
 }
 
-# Map each strip register to its stage: generate-loop registers by their loop index, arrays by bit index
+# Map each strip register to its stage: cells of the config engine's stage loop by their loop index, the
+# force copies for the east half to the stage midway, the register port's copy of the root reset to
+# stage 1, halfway between the reset pin and the west end, arrays by bit index, and last every flop behind
+# a stage's clock gate by that gate. Synthesis names a flop after any net that it drives, which may be the
+# next stage's name for the same signal, so the gates decide.
 proc strip_stages {} {
   global strip_registers
   set tiles 8
   set bits {}
   set stages {}
+  set stage_gates {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {![[$inst getMaster] isSequential]} {
-      continue
-    }
-    if {[regexp {^u_config_bus\.gen_(request|response)_stage\[(\d+)\]\.} $name -> - stage]} {
+    if {[regexp {^u_config_bus\.gen_stage\[(\d+)\]\.} $name -> stage]} {
       dict set stages [$inst getName] $stage
-    } elseif {[regexp {^([\w.]+)\[(\d+)\]_reg$} $name -> base bit] && $base in $strip_registers} {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set stage_gates $inst $stage
+      }
+    } elseif {[string match u_config_bus.midway_* $name]} {
+      dict set stages [$inst getName] [expr {$tiles / 2 - 1}]
+    } elseif {$name eq "root_reset_n\[2\]_reg"} {
+      dict set stages [$inst getName] 1
+    } elseif {[[$inst getMaster] isSequential] && [regexp {^([\w.]+)\[(\d+)\]_reg$} $name -> base bit] && $base in $strip_registers} {
       dict lappend bits $base [list [$inst getName] $bit]
     }
   }
@@ -71,6 +79,18 @@ proc strip_stages {} {
     foreach register $registers {
       lassign $register name bit
       dict set stages $name [expr {$bit / $per_stage}]
+    }
+  }
+  dict for {gate stage} $stage_gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    foreach iterm [$gated getITerms] {
+      set flop [$iterm getInst]
+      if {$flop ne $gate && [[$flop getMaster] isSequential]} {
+        dict set stages [$flop getName] $stage
+      }
     }
   }
   return $stages
@@ -128,15 +148,15 @@ proc slice_regions {tiles} {
     }
   }
 
-  # Label the config engine's output registers and the drivers of its buses to both gateways and to the
-  # clock-gate control with the engine's region. These keep their RTL names, and each feeds both ends.
+  # Label the config engine's output registers and the drivers of its buses to the west gateway and to the
+  # clock-gate control with the engine's region. These keep their RTL names.
   foreach inst [$block getInsts] {
-    if {[regexp {^(gateway_request|control_request)_} [$inst getName]] && ![dict exists $labels [$inst getName]]} {
+    if {[regexp {^(west_request|control_request)_} [$inst getName]] && ![dict exists $labels [$inst getName]]} {
       dict set labels [$inst getName] west_end
     }
   }
   foreach net [$block getNets] {
-    if {![regexp {^(gateway_request|control_request)_} [$net getName]]} {
+    if {![regexp {^(west_request|control_request)_} [$net getName]]} {
       continue
     }
     foreach iterm [$net getITerms] {

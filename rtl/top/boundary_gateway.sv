@@ -5,6 +5,12 @@ module boundary_gateway
 (
   input  logic                   clk,
   input  logic                   rst_n,
+
+  // Copies of rst_n from flops of their own, one for the arrival and SRAM arbitration logic and one for
+  // the entry-valid flops, so that no reset net fans out to the whole gateway
+  input  logic                   arrival_rst_n,
+  input  logic                   entry_rst_n,
+
   input  logic                   clock_force,
   input  logic                   scan_en,
 
@@ -71,16 +77,18 @@ module boundary_gateway
   logic [ROUTE_WIDTH-1:0]             replay_route;
   logic                               replay_head;
 
-  // Lookup in flight
+  // Lookup in flight, with one-hot selects of its tenant and column
   logic                    lookup_valid;
-  logic [7:0]              lookup_entry;
+  logic [4:0]              lookup_dst_x;
   logic [3:0]              lookup_dst_y;
   logic                    lookup_slot;
-  logic [TENANT_WIDTH-1:0] lookup_vc;
-  logic [4:0]              lookup_dst_x;
+  logic [T-1:0]            lookup_vc_select;
+  logic [31:0]             lookup_x_select;
   logic [7:0]              lookup_entry_next;
   logic [3:0]              lookup_dst_y_next;
   logic                    lookup_slot_next;
+  logic [T-1:0]            lookup_vc_select_next;
+  logic [31:0]             lookup_x_select_next;
   logic                    lookup_entry_valid;
   logic                    lookup_pass;
   logic [4:0]              tuple_x_min;
@@ -88,19 +96,26 @@ module boundary_gateway
   logic [3:0]              tuple_y_min;
   logic [3:0]              tuple_y_max;
 
-  // Per-VC results
+  // Per-VC results. Each comes in two versions, for a passing and a failing lookup, from registered
+  // values alone, and the lookup's verdict selects one late in the cycle.
   logic [T-1:0]            occupied;
   logic [T-1:0]            front_head;
   logic [T-1:0]            front_known;
   logic [T-1:0]            front_discard;
-  logic [T-1:0]            eligible;
+  logic [T-1:0]            discard_settled;
+  logic [T-1:0]            discard_on_fail;
+  logic [T-1:0]            eligible_on_pass;
+  logic [T-1:0]            eligible_on_fail;
   logic [T-1:0]            credit_below_full;
+  logic [T-1:0]            grant_on_pass;
+  logic [T-1:0]            grant_on_fail;
   logic [T-1:0]            grant;
   logic [T-1:0]            leave;
-  logic [T*FLIT_WIDTH-1:0] grant_candidate;
-  logic [FLIT_WIDTH-1:0]   grant_flit;
-  logic [2:0]              arbiter_pointer;
-  logic [2:0]              arbiter_pointer_next;
+  logic [T*FLIT_WIDTH-1:0] front_flits;
+  logic [FLIT_WIDTH-1:0]   flit_on_pass;
+  logic [FLIT_WIDTH-1:0]   flit_on_fail;
+  logic [T-1:0]            arbiter_mask;
+  logic [T-1:0]            mask_after_grant;
   logic [T*16-1:0]         count_candidate;
 
   // Register access
@@ -124,6 +139,8 @@ module boundary_gateway
   // Entry-valid flops
   logic [ENTRY_COUNT-1:0] entry_valid;
   logic                   tuple_commit;
+  logic                   commit_pending;
+  logic [7:0]             commit_entry;
 
   // Gated clocks
   logic lookup_clk;
@@ -139,16 +156,16 @@ module boundary_gateway
 
   // Decode the arriving flit
   assign arrival_tenant = flit_tenant(in_flit);
-  assign arrival_legal = in_valid && rst_n && (arrival_tenant < TENANT_WIDTH'(T));
+  assign arrival_legal = in_valid && arrival_rst_n && (arrival_tenant < TENANT_WIDTH'(T));
   assign arrival_head = arrival_legal && flit_starts_packet(in_flit);
   assign arrival_slot = |(arrival_select & write_slot);
 
   // Arbitrate the SRAM for this cycle
   assign forced_access = access_valid && (access_wait == ACCESS_WAIT_LIMIT);
-  assign replay_launch = rst_n && !forced_access && (queue_count != 4'd0);
+  assign replay_launch = arrival_rst_n && !forced_access && (queue_count != 4'd0);
   assign arrival_launch = !forced_access && (queue_count == 4'd0) && arrival_head;
   assign arrival_defer = arrival_head && !arrival_launch;
-  assign access_launch = rst_n && access_valid && !replay_launch && !arrival_launch;
+  assign access_launch = arrival_rst_n && access_valid && !replay_launch && !arrival_launch;
 
   // Read the replayed head from its slot
   assign replay_vc = queue_vc[TENANT_WIDTH-1:0];
@@ -173,6 +190,16 @@ module boundary_gateway
       lookup_entry_next = {replay_vc, replay_route[4:0]};
       lookup_dst_y_next = replay_route[8:5];
       lookup_slot_next = replay_slot;
+    end
+  end
+
+  // Decode the tenant and column once, for the entry-valid select in the next cycle
+  always_comb begin
+    for (int t = 0; t < T; t++) begin
+      lookup_vc_select_next[t] = lookup_entry_next[7:5] == TENANT_WIDTH'(t);
+    end
+    for (int x = 0; x < 32; x++) begin
+      lookup_x_select_next[x] = lookup_entry_next[4:0] == 5'(x);
     end
   end
 
@@ -203,9 +230,11 @@ module boundary_gateway
 
   always_ff @(posedge lookup_clk) begin
     if (arrival_launch || replay_launch) begin
-      lookup_entry <= lookup_entry_next;
+      lookup_dst_x <= lookup_entry_next[4:0];
       lookup_dst_y <= lookup_dst_y_next;
       lookup_slot <= lookup_slot_next;
+      lookup_vc_select <= lookup_vc_select_next;
+      lookup_x_select <= lookup_x_select_next;
     end
   end
 
@@ -240,10 +269,15 @@ module boundary_gateway
     queue_slot <= queue_slot_next;
   end
 
-  // Judge the tuple read in the previous cycle
-  assign lookup_vc = lookup_entry[7:5];
-  assign lookup_dst_x = lookup_entry[4:0];
-  assign lookup_entry_valid = entry_valid[lookup_entry];
+  // Select the entry-valid flop by the registered one-hot selects, in parallel with the SRAM read
+  always_comb begin
+    lookup_entry_valid = 1'b0;
+    for (int t = 0; t < T; t++) begin
+      lookup_entry_valid = lookup_entry_valid | (lookup_vc_select[t] && ((entry_valid[32*t +: 32] & lookup_x_select) != '0));
+    end
+  end
+
+  // Judge the tuple read in the previous cycle with four parallel comparisons
   assign tuple_x_min = sram_rdata[4:0];
   assign tuple_x_max = sram_rdata[12:8];
   assign tuple_y_min = sram_rdata[19:16];
@@ -282,11 +316,15 @@ module boundary_gateway
     logic                  drop_state;
     logic                  credit_return;
     logic                  front_slot;
-    logic [FLIT_WIDTH-1:0] front_flit;
+    logic                  data_slot;
+    logic [1:0]            front_type;
     logic                  front_tail;
-    logic                  front_pass;
-    logic                  front_forward;
     logic                  lookup_here;
+    logic                  settled_pass;
+    logic                  settled_fail;
+    logic                  forward_settled;
+    logic                  forward_on_pass;
+    logic                  has_credit;
 
     assign arrival_select[v] = arrival_tenant == TENANT_WIDTH'(v);
     assign write_slot[v] = write_pointer[0];
@@ -313,7 +351,7 @@ module boundary_gateway
       end
 
       assign slot_flit[s] = flit;
-      assign lookup_target[s] = lookup_valid && (lookup_vc == TENANT_WIDTH'(v)) && (lookup_slot == 1'(s));
+      assign lookup_target[s] = lookup_valid && lookup_vc_select[v] && (lookup_slot == 1'(s));
 
       // Offer this slot's route to the replay
       assign replay_candidate[(SLOTS_PER_VC*v+s)*ROUTE_WIDTH +: ROUTE_WIDTH] = ((replay_vc == TENANT_WIDTH'(v)) && (replay_slot == 1'(s))) ? flit[ROUTE_WIDTH-1:0] : '0;
@@ -329,20 +367,25 @@ module boundary_gateway
       end
     end
 
-    // Classify the front flit
+    // Classify the front flit. A head is settled by its stored verdict, or by the lookup judged this cycle.
     assign front_slot = read_pointer[0];
-    assign front_flit = front_slot ? slot_flit[1] : slot_flit[0];
+    assign front_type = front_slot ? slot_flit[1][71:70] : slot_flit[0][71:70];
     assign occupied[v] = write_pointer != read_pointer;
-    assign front_head[v] = flit_starts_packet(front_flit);
-    assign front_tail = flit_ends_packet(front_flit);
+    assign front_head[v] = front_type[0];
+    assign front_tail = front_type[1];
     assign lookup_here = lookup_target[front_slot];
     assign front_known[v] = verdict_done[front_slot] || lookup_here;
-    assign front_pass = lookup_here ? lookup_pass : verdict_pass[front_slot];
-    assign front_forward = occupied[v] && (front_head[v] ? (front_known[v] && front_pass) : !drop_state);
-    assign front_discard[v] = occupied[v] && (front_head[v] ? (front_known[v] && !front_pass) : drop_state);
-    assign eligible[v] = front_forward && (credit_count != 2'd0);
+    assign settled_pass = !lookup_here && verdict_done[front_slot] && verdict_pass[front_slot];
+    assign settled_fail = !lookup_here && verdict_done[front_slot] && !verdict_pass[front_slot];
+    assign forward_settled = occupied[v] && (front_head[v] ? settled_pass : !drop_state);
+    assign forward_on_pass = occupied[v] && front_head[v] && lookup_here;
+    assign has_credit = credit_count != 2'd0;
+    assign eligible_on_pass[v] = (forward_settled || forward_on_pass) && has_credit;
+    assign eligible_on_fail[v] = forward_settled && has_credit;
+    assign discard_settled[v] = occupied[v] && (front_head[v] ? settled_fail : drop_state);
+    assign discard_on_fail[v] = forward_on_pass;
+    assign front_discard[v] = discard_settled[v] || (discard_on_fail[v] && !lookup_pass);
     assign credit_below_full[v] = credit_count != 2'd2;
-    assign grant_candidate[v*FLIT_WIDTH +: FLIT_WIDTH] = grant[v] ? front_flit : '0;
 
     // Free the slot and return its credit
     always_ff @(posedge core_clk) begin
@@ -370,6 +413,19 @@ module boundary_gateway
     end
 
     assign in_credit[v] = credit_return;
+
+    // Copy the read slot for the flit multiplexer alone, so that its 72 loads stay off the verdict and
+    // arbiter path, which uses read_pointer. The keep attribute stops synthesis from merging the two.
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      if (!rst_n) begin
+        data_slot <= 1'b0;
+      end else if (leave[v]) begin
+        data_slot <= !data_slot;
+      end
+    end
+
+    assign front_flits[v*FLIT_WIDTH +: FLIT_WIDTH] = data_slot ? slot_flit[1] : slot_flit[0];
 
     // Record verdicts in their slots
     always_ff @(posedge core_clk) begin
@@ -410,55 +466,71 @@ module boundary_gateway
     // Check that a head leaves only with its verdict, and one flit at a time
     head_leaves_judged: assert property (@(posedge clk) disable iff (!rst_n) !(leave[v] && front_head[v]) || front_known[v]);
     one_exit_per_cycle: assert property (@(posedge clk) disable iff (!rst_n) !(grant[v] && front_discard[v]));
+    data_slot_follows: assert property (@(posedge clk) disable iff (!rst_n) data_slot == front_slot);
+    lookup_not_settled: assert property (@(posedge clk) disable iff (!rst_n) !lookup_here || !verdict_done[front_slot]);
     verdict_into_occupied: assert property (@(posedge clk) disable iff (!rst_n) !(|lookup_target) || occupied[v]);
   end
 
-  // Pick one VC, round robin from the pointer
-  always_comb begin
-    logic [3:0] index;
-    logic       found;
+  // Pick one VC, round robin from the VC after the last grant. The mask marks the VCs at or after that one,
+  // and an empty mask starts from VC 0.
+  function automatic logic [T-1:0] round_robin(input logic [T-1:0] request, input logic [T-1:0] mask);
+    logic [T-1:0] masked;
+    logic [T-1:0] candidates;
+    logic [T-1:0] pick;
+    logic         taken;
 
-    grant = '0;
-    found = 1'b0;
-    arbiter_pointer_next = arbiter_pointer;
-    for (int offset = 0; offset < T; offset++) begin
-      index = {1'b0, arbiter_pointer} + 4'(offset);
-      if (index >= 4'(T)) begin
-        index = index - 4'(T);
-      end
-      for (int v = 0; v < T; v++) begin
-        if (!found && (index == 4'(v)) && eligible[v]) begin
-          grant[v] = 1'b1;
-          found = 1'b1;
-          arbiter_pointer_next = (v == T - 1) ? 3'd0 : 3'(v + 1);
-        end
-      end
-    end
-  end
-
-  always_comb begin
-    grant_flit = '0;
+    masked = request & mask;
+    candidates = (masked != '0) ? masked : request;
+    pick = '0;
+    taken = 1'b0;
     for (int v = 0; v < T; v++) begin
-      grant_flit = grant_flit | grant_candidate[v*FLIT_WIDTH +: FLIT_WIDTH];
+      if (candidates[v] && !taken) begin
+        pick[v] = 1'b1;
+        taken = 1'b1;
+      end
     end
-  end
+    return pick;
+  endfunction
 
+  assign grant_on_pass = round_robin(eligible_on_pass, arbiter_mask);
+  assign grant_on_fail = round_robin(eligible_on_fail, arbiter_mask);
+  assign grant = lookup_pass ? grant_on_pass : grant_on_fail;
   assign leave = grant | front_discard;
 
-  // Register the forwarded flit
+  // Select the granted flit for either verdict
+  always_comb begin
+    flit_on_pass = '0;
+    flit_on_fail = '0;
+    for (int v = 0; v < T; v++) begin
+      flit_on_pass = flit_on_pass | (grant_on_pass[v] ? front_flits[v*FLIT_WIDTH +: FLIT_WIDTH] : '0);
+      flit_on_fail = flit_on_fail | (grant_on_fail[v] ? front_flits[v*FLIT_WIDTH +: FLIT_WIDTH] : '0);
+    end
+  end
+
+  // Mark the VCs after the granted one
+  always_comb begin
+    mask_after_grant = '0;
+    for (int v = 1; v < T; v++) begin
+      mask_after_grant[v] = mask_after_grant[v-1] | grant[v-1];
+    end
+  end
+
+  // Register the forwarded flit and move the mask on a grant
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      arbiter_pointer <= 3'd0;
+      arbiter_mask <= '0;
     end else begin
       out_valid <= |grant;
-      arbiter_pointer <= arbiter_pointer_next;
+      if (|grant) begin
+        arbiter_mask <= mask_after_grant;
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (|grant) begin
-      out_flit <= grant_flit;
+      out_flit <= lookup_pass ? flit_on_pass : flit_on_fail;
     end
   end
 
@@ -476,7 +548,7 @@ module boundary_gateway
   end
 
   // Gate register state by pending accesses
-  assign register_enable = register_request_valid | access_valid | read_return | register_response_valid | reset_active | clock_force;
+  assign register_enable = register_request_valid | access_valid | read_return | register_response_valid | commit_pending | reset_active | clock_force;
 
   clock_gate u_register_gate (
     .clk         (clk),
@@ -542,9 +614,25 @@ module boundary_gateway
     end
   end
 
-  // Set entry-valid flops on a tuple commit
+  // Set the entry-valid flop in the cycle after a tuple commit, so that its 256 enables do not wait for this
+  // cycle's SRAM arbitration. The first lookup that can follow a commit is judged a cycle later still.
   assign tuple_commit = access_launch && access_write;
-  assign entry_enable = tuple_commit | reset_active | clock_force;
+
+  always_ff @(posedge register_clk) begin
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+    end else begin
+      commit_pending <= tuple_commit;
+    end
+  end
+
+  always_ff @(posedge register_clk) begin
+    if (tuple_commit) begin
+      commit_entry <= access_entry;
+    end
+  end
+
+  assign entry_enable = commit_pending | !entry_rst_n | clock_force;
 
   clock_gate u_entry_gate (
     .clk         (clk),
@@ -554,10 +642,10 @@ module boundary_gateway
   );
 
   always_ff @(posedge entry_clk) begin
-    if (!rst_n) begin
+    if (!entry_rst_n) begin
       entry_valid <= '0;
-    end else if (tuple_commit) begin
-      entry_valid[access_entry] <= 1'b1;
+    end else if (commit_pending) begin
+      entry_valid[commit_entry] <= 1'b1;
     end
   end
 
@@ -566,6 +654,9 @@ module boundary_gateway
   sram_single_access: assert property (@(posedge clk) disable iff (!rst_n) !(arrival_launch && replay_launch) && !(arrival_launch && access_launch) && !(replay_launch && access_launch));
   sram_write_commit: assert property (@(posedge clk) disable iff (!rst_n) !sram_write || (access_launch && access_write));
   sram_idle_in_reset: assert property (@(posedge clk) rst_n || !sram_enable);
+
+  // Check that the reset copies agree
+  reset_copies_agree: assert property (@(posedge clk) (arrival_rst_n == rst_n) && (entry_rst_n == rst_n));
 
   // Check the register access wait bound and the single outstanding access
   access_wait_bound: assert property (@(posedge clk) disable iff (!rst_n) access_wait <= ACCESS_WAIT_LIMIT);

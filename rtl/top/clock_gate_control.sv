@@ -27,10 +27,12 @@ module clock_gate_control
   logic                  control_enable;
   logic                  global_enable;
   logic [UNIT_COUNT-1:0] force_on;
+  logic [UNIT_COUNT-1:0] force_status;
   logic [UNIT_COUNT-1:0] effective_force;
+  logic                  update_pending;
 
-  // Open the gate for a write or reset
-  assign control_enable = (request_valid & request_write) | !rst_n | config_force;
+  // Open the gate for a write, the update after it, or reset
+  assign control_enable = (request_valid & request_write) | update_pending | !rst_n | config_force;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -55,7 +57,21 @@ module clock_gate_control
   end
 
   // Combine force bits with the global enable
-  assign effective_force = force_on | {UNIT_COUNT{!global_enable}};
+  assign force_status = force_on | {UNIT_COUNT{!global_enable}};
+
+  // Register the effective force in the cycle after a write. The force outputs then come from flops, so
+  // that their long nets along the strip start apart from the read data path.
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      update_pending <= 1'b0;
+      effective_force <= '0;
+    end else begin
+      update_pending <= request_valid && request_write;
+      if (update_pending) begin
+        effective_force <= force_status;
+      end
+    end
+  end
 
   assign tile_force = effective_force[NUM_TILES-1:0];
   assign west_gateway_force = effective_force[NUM_TILES];
@@ -68,7 +84,7 @@ module clock_gate_control
     case (request_word)
       2'd0: read_data[0] = global_enable;
       2'd1: read_data[UNIT_COUNT-1:0] = force_on;
-      2'd2: read_data[UNIT_COUNT-1:0] = effective_force;
+      2'd2: read_data[UNIT_COUNT-1:0] = force_status;
       default: read_data = '0;
     endcase
   end

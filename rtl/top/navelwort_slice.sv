@@ -87,10 +87,10 @@ module navelwort_slice
   logic cfg_tree_clk;
 
   // Reset registers
-  logic                 root_reset_n;
+  logic [2:0]           root_reset_n;
   logic [NUM_TILES-1:0] tile_reset_n;
-  logic                 west_gateway_reset_n;
-  logic                 east_gateway_reset_n;
+  logic [2:0]           west_gateway_reset_n;
+  logic [2:0]           east_gateway_reset_n;
   logic                 config_reset_n;
   logic                 control_reset_n;
   logic                 cfg_reset_n;
@@ -141,24 +141,35 @@ module navelwort_slice
   logic [NUM_TILES-1:0][9:0]  tile_request_address;
   logic [NUM_TILES-1:0][31:0] tile_request_wdata;
   logic [NUM_TILES-1:0]       tile_response_valid;
-  logic [NUM_TILES-1:0][31:0] tile_response_rdata;
-  logic [1:0]                 gateway_request_valid;
-  logic                       gateway_request_write;
-  logic [9:0]                 gateway_request_address;
-  logic [31:0]                gateway_request_wdata;
-  logic [1:0]                 gateway_response_valid;
-  logic [1:0][31:0]           gateway_response_rdata;
+  logic [NUM_TILES-1:0][15:0] tile_response_rdata;
+  logic                       west_request_valid;
+  logic                       west_request_write;
+  logic [9:0]                 west_request_address;
+  logic [31:0]                west_request_wdata;
+  logic                       west_response_valid;
+  logic [31:0]                west_response_rdata;
+  logic                       east_request_valid;
+  logic                       east_response_valid;
+  logic [31:0]                east_response_rdata;
+
+  // The tile's registers are at most 16 bits wide and it ties cfg_rsp_rdata[31:16] low, so the strip leaves
+  // those bits unread and registers no constant.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_TILES-1:0][15:0] tile_response_upper;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic                       control_request_valid;
   logic                       control_request_write;
   logic [1:0]                 control_request_word;
   logic [NUM_TILES+2:0]       control_request_wdata;
   logic [31:0]                control_read_data;
 
-  // Clock-gate force per unit
+  // Clock-gate force per unit, and its copies registered in the strip beside the tiles and the east gateway
   logic [NUM_TILES-1:0] tile_force;
   logic                 west_gateway_force;
   logic                 east_gateway_force;
   logic                 config_force;
+  logic [NUM_TILES-1:0] tile_clock_force;
+  logic                 east_gateway_clock_force;
 
   // Select the scan clock in test modes
   clock_mux u_core_clock_mux (
@@ -175,37 +186,46 @@ module navelwort_slice
     .clk_out        (cfg_tree_clk)
   );
 
-  // Register rst_n at the root, then once per destination
-  always_ff @(posedge core_clk) begin
-    root_reset_n <= rst_n;
+  // Register rst_n at the root, in one copy for each half of the row, so that no root net runs from one end
+  // of the slice to the other. Copy 0 serves the west half, copy 1 the east half and copy 2 the register
+  // port, whose cfg_clk flops can sample it one clk cycle after it changes.
+  for (genvar h = 0; h < 3; h++) begin : gen_root_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      root_reset_n[h] <= rst_n;
+    end
   end
 
-  // Keep one flop per destination. Synthesis would otherwise merge these flops, which share one input.
+  // Register it once more per destination. Keep one flop per destination, since synthesis would otherwise
+  // merge these flops, which share one input.
   for (genvar k = 0; k < NUM_TILES; k++) begin : gen_tile_reset
     (* keep *)
     always_ff @(posedge core_clk) begin
-      tile_reset_n[k] <= root_reset_n;
+      tile_reset_n[k] <= root_reset_n[k / (NUM_TILES / 2)];
+    end
+  end
+
+  // Give each gateway three copies: its state, its arrival logic and its entry-valid flops
+  for (genvar i = 0; i < 3; i++) begin : gen_gateway_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      west_gateway_reset_n[i] <= root_reset_n[0];
+    end
+
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      east_gateway_reset_n[i] <= root_reset_n[1];
     end
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    west_gateway_reset_n <= root_reset_n;
+    config_reset_n <= root_reset_n[0];
   end
 
   (* keep *)
   always_ff @(posedge core_clk) begin
-    east_gateway_reset_n <= root_reset_n;
-  end
-
-  (* keep *)
-  always_ff @(posedge core_clk) begin
-    config_reset_n <= root_reset_n;
-  end
-
-  (* keep *)
-  always_ff @(posedge core_clk) begin
-    control_reset_n <= root_reset_n;
+    control_reset_n <= root_reset_n[0];
   end
 
   // Register cfg_rst_n in its own domain
@@ -214,7 +234,7 @@ module navelwort_slice
   end
 
   // Flag the core reset from the root register too, so that the ready outputs fall no later than the core state
-  assign core_reset = !root_reset_n || !config_reset_n;
+  assign core_reset = !root_reset_n[2] || !config_reset_n;
 
   // Chain the tile scan pins
   assign scan_chain[0] = scan_in;
@@ -289,8 +309,8 @@ module navelwort_slice
       .cfg_req_addr     (tile_request_address[k]),
       .cfg_req_wdata    (tile_request_wdata[k]),
       .cfg_rsp_valid    (tile_response_valid[k]),
-      .cfg_rsp_rdata    (tile_response_rdata[k]),
-      .cfg_clock_force  (tile_force[k]),
+      .cfg_rsp_rdata    ({tile_response_upper[k], tile_response_rdata[k]}),
+      .cfg_clock_force  (tile_clock_force[k]),
       .scan_in          (scan_chain[k]),
       .scan_out         (scan_chain[k+1]),
       .scan_en          (scan_en)
@@ -306,7 +326,9 @@ module navelwort_slice
   // West gateway and its SRAM
   boundary_gateway u_west_gateway (
     .clk                      (core_clk),
-    .rst_n                    (west_gateway_reset_n),
+    .rst_n                    (west_gateway_reset_n[0]),
+    .arrival_rst_n            (west_gateway_reset_n[1]),
+    .entry_rst_n              (west_gateway_reset_n[2]),
     .clock_force              (west_gateway_force),
     .scan_en                  (scan_en),
     .in_flit                  (west_in_flit),
@@ -315,12 +337,12 @@ module navelwort_slice
     .out_flit                 (west_gateway_flit),
     .out_valid                (west_gateway_valid),
     .out_credit               (tile_west_in_credit[0]),
-    .register_request_valid   (gateway_request_valid[0]),
-    .register_request_write   (gateway_request_write),
-    .register_request_address (gateway_request_address),
-    .register_request_wdata   (gateway_request_wdata),
-    .register_response_valid  (gateway_response_valid[0]),
-    .register_response_rdata  (gateway_response_rdata[0]),
+    .register_request_valid   (west_request_valid),
+    .register_request_write   (west_request_write),
+    .register_request_address (west_request_address),
+    .register_request_wdata   (west_request_wdata),
+    .register_response_valid  (west_response_valid),
+    .register_response_rdata  (west_response_rdata),
     .sram_enable              (west_sram_enable),
     .sram_write               (west_sram_write),
     .sram_address             (west_sram_address),
@@ -338,11 +360,13 @@ module navelwort_slice
     .rdata   (west_sram_rdata)
   );
 
-  // East gateway and its SRAM
+  // East gateway and its SRAM. Its register requests come from the last strip stage, under tile 7.
   boundary_gateway u_east_gateway (
     .clk                      (core_clk),
-    .rst_n                    (east_gateway_reset_n),
-    .clock_force              (east_gateway_force),
+    .rst_n                    (east_gateway_reset_n[0]),
+    .arrival_rst_n            (east_gateway_reset_n[1]),
+    .entry_rst_n              (east_gateway_reset_n[2]),
+    .clock_force              (east_gateway_clock_force),
     .scan_en                  (scan_en),
     .in_flit                  (east_in_flit),
     .in_valid                 (east_in_valid),
@@ -350,12 +374,12 @@ module navelwort_slice
     .out_flit                 (east_gateway_flit),
     .out_valid                (east_gateway_valid),
     .out_credit               (tile_east_in_credit[NUM_TILES-1]),
-    .register_request_valid   (gateway_request_valid[1]),
-    .register_request_write   (gateway_request_write),
-    .register_request_address (gateway_request_address),
-    .register_request_wdata   (gateway_request_wdata),
-    .register_response_valid  (gateway_response_valid[1]),
-    .register_response_rdata  (gateway_response_rdata[1]),
+    .register_request_valid   (east_request_valid),
+    .register_request_write   (tile_request_write[NUM_TILES-1]),
+    .register_request_address (tile_request_address[NUM_TILES-1]),
+    .register_request_wdata   (tile_request_wdata[NUM_TILES-1]),
+    .register_response_valid  (east_response_valid),
+    .register_response_rdata  (east_response_rdata),
     .sram_enable              (east_sram_enable),
     .sram_write               (east_sram_write),
     .sram_address             (east_sram_address),
@@ -411,6 +435,7 @@ module navelwort_slice
   config_bus u_config_bus (
     .clk                     (core_clk),
     .rst_n                   (config_reset_n),
+    .stage_rst_n             (tile_reset_n),
     .clock_force             (config_force),
     .scan_en                 (scan_en),
     .request                 (core_request),
@@ -427,17 +452,24 @@ module navelwort_slice
     .tile_request_wdata      (tile_request_wdata),
     .tile_response_valid     (tile_response_valid),
     .tile_response_rdata     (tile_response_rdata),
-    .gateway_request_valid   (gateway_request_valid),
-    .gateway_request_write   (gateway_request_write),
-    .gateway_request_address (gateway_request_address),
-    .gateway_request_wdata   (gateway_request_wdata),
-    .gateway_response_valid  (gateway_response_valid),
-    .gateway_response_rdata  (gateway_response_rdata),
+    .west_request_valid      (west_request_valid),
+    .west_request_write      (west_request_write),
+    .west_request_address    (west_request_address),
+    .west_request_wdata      (west_request_wdata),
+    .west_response_valid     (west_response_valid),
+    .west_response_rdata     (west_response_rdata),
+    .east_request_valid      (east_request_valid),
+    .east_response_valid     (east_response_valid),
+    .east_response_rdata     (east_response_rdata),
     .control_request_valid   (control_request_valid),
     .control_request_write   (control_request_write),
     .control_request_word    (control_request_word),
     .control_request_wdata   (control_request_wdata),
-    .control_read_data       (control_read_data)
+    .control_read_data       (control_read_data),
+    .tile_force              (tile_force),
+    .east_gateway_force      (east_gateway_force),
+    .tile_clock_force        (tile_clock_force),
+    .east_gateway_clock_force (east_gateway_clock_force)
   );
 
   // Clock-gate control
