@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS with 5% OCV and 30 ps
+setup uncertainty (ideal clocks before the clock tree), hold at FF with 8 ps.
+Overflow is the global router's total, where a global route was run. Area is the
+standard-cell area of the level (the slice's own cells, tiles and SRAMs
+excluded). The record of each run is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Tile, T = 4, first placement
+     - placement
+     - -0.4
+     - -0.7
+     - not run
+     - not run
+     - not run
+     - 3,461
+     - ``tile_place.rst``
+   * - Tile, T = 5, scan flops swapped
+     - placement
+     - +1.9
+     - 0
+     - +12.2
+     - not run
+     - not run
+     - 4,237
+     - ``tile_place.rst``
+   * - Tile, T = 5, chains stitched with lockup latches
+     - placement
+     - +1.1 (scan_out -289.5)
+     - -1,848.6 (scan_out only)
+     - +5.6
+     - not run
+     - not run
+     - 4,227
+     - ``tile_place.rst``
+   * - Slice, first placement
+     - placement
+     - -1,103.6
+     - -731,331
+     - -5.5
+     - 2,387
+     - not run
+     - not recorded
+     - ``slice_place.rst``
+   * - Slice, setup and hold repair
+     - placement
+     - -333.6
+     - -173,033
+     - +8.4
+     - 3,469
+     - not run
+     - not recorded
+     - ``slice_place.rst``
+   * - Slice, strip-staged register bus, shallow lookup path
+     - placement
+     - +6.8
+     - 0
+     - +10.9
+     - 0
+     - not run
+     - 2,765
+     - ``slice_place.rst``
+
+Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.
