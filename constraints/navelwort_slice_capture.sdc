@@ -17,6 +17,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# Derate the SRAM macros 10% each way, because fakeram_256x64 has a typical timing view only
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+
 # Drive every input, the clocks too, from the specification's buffer
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
