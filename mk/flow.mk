@@ -3,8 +3,11 @@
 TILE_BUILD := build/router_tile
 SLICE_BUILD := build/navelwort_slice
 FLOW_THREADS := 8
-OPENROAD_RUN := openroad -no_init -threads $(FLOW_THREADS) -exit
+# Pin each run to the last eight processors, or to all of them on a smaller machine
+TILE_CPUS ?= $(shell n=$$(nproc); if [ $$n -gt 8 ]; then echo $$((n - 8))-$$((n - 1)); else echo 0-$$((n - 1)); fi)
+OPENROAD_RUN := taskset -c $(TILE_CPUS) openroad -no_init -threads $(FLOW_THREADS) -exit
 FLOW_SESSION := flow/common/settings.tcl flow/common/session.tcl
+FLOW_BACKEND := $(FLOW_SESSION) flow/common/backend.tcl
 FLOW_TOOLS = $(shell yosys -V; openroad -version)
 FLOW_PYTHON := $(or $(PYTHON_EXE),python3)
 TILE_SOURCES := rtl/common/noc_pkg.sv rtl/common/clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
@@ -13,15 +16,21 @@ SLICE_SOURCES := rtl/common/noc_pkg.sv rtl/common/clock_gate.sv rtl/common/clock
 TILE_MODES := func shift capture
 TILE_SDC := $(foreach mode,$(TILE_MODES),constraints/router_tile_$(mode).sdc) /opt/signoff/sdc.tcl
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-place tile-abstract tile-checks flow-ci slice-synth flow-stamp-force
+.PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-scan tile-place tile-cts tile-global-route tile-detail-route \
+  tile-final tile-abstract tile-checks tile-timing flow-ci slice-synth flow-stamp-force
 
 tile-synth: $(TILE_BUILD)/synth/router_tile.v
 tile-floorplan: $(TILE_BUILD)/floorplan/router_tile.odb
 tile-pdn: $(TILE_BUILD)/pdn/router_tile.odb
 tile-global-place: $(TILE_BUILD)/global_place/router_tile.odb
+tile-scan: $(TILE_BUILD)/scan/router_tile.odb
 tile-place: $(TILE_BUILD)/place/router_tile.odb $(TILE_BUILD)/place/router_tile.png
-tile-abstract: $(TILE_BUILD)/abstract/router_tile.lef $(TILE_BUILD)/abstract/router_tile_ss.lib $(TILE_BUILD)/abstract/router_tile_ff.lib
-tile-checks: $(foreach mode,$(TILE_MODES),$(TILE_BUILD)/checks/place_$(mode).ok)
+tile-cts: $(TILE_BUILD)/cts/router_tile.odb
+tile-global-route: $(TILE_BUILD)/global_route/router_tile.odb
+tile-detail-route: $(TILE_BUILD)/detail_route/router_tile.odb
+tile-final: $(TILE_BUILD)/final/router_tile.odb $(TILE_BUILD)/final/router_tile.gds $(TILE_BUILD)/final/router_tile.png
+tile-abstract: $(foreach view,router_tile.lef router_tile_ss.lib router_tile_tt.lib router_tile_ff.lib,$(TILE_BUILD)/abstract/$(view))
+tile-checks: $(foreach stage,place final,$(foreach mode,$(TILE_MODES),$(TILE_BUILD)/checks/$(stage)_$(mode).ok))
 slice-synth: $(SLICE_BUILD)/synth/navelwort_slice.v
 
 # Tile synthesis through global placement with its checks, for CI
@@ -88,8 +97,17 @@ $(TILE_BUILD)/global_place/router_tile.odb: $(TILE_BUILD)/global_place/stamp
 	$(call run_tile_stage,tile-global-place,global_place)
 	@grep -E "GPL-1014|GPL-1005" $(TILE_BUILD)/global_place/global_place.log
 
+# Scan chains stitched on the global placement
+$(TILE_BUILD)/scan/stamp: $(TILE_BUILD)/global_place/router_tile.odb $(FLOW_BACKEND) flow/common/scan_swap.tcl \
+  flow/common/scan_chains.tcl flow/tile/scan.tcl flow-stamp-force
+	$(write_stamp)
+
+$(TILE_BUILD)/scan/router_tile.odb $(TILE_BUILD)/scan/chains.txt &: $(TILE_BUILD)/scan/stamp
+	$(call run_tile_stage,tile-scan,scan)
+	@grep -E "^Scan:" $(TILE_BUILD)/scan/scan.log
+
 # Repair, legalization, reports and picture
-$(TILE_BUILD)/place/stamp: $(TILE_BUILD)/global_place/router_tile.odb $(FLOW_SESSION) flow/tile/place.tcl \
+$(TILE_BUILD)/place/stamp: $(TILE_BUILD)/scan/router_tile.odb $(FLOW_BACKEND) flow/tile/place.tcl \
   flow/tile/report.tcl $(TILE_SDC) flow-stamp-force
 	$(write_stamp)
 
@@ -100,21 +118,76 @@ $(TILE_BUILD)/place/router_tile.odb: $(TILE_BUILD)/place/stamp
 $(TILE_BUILD)/place/router_tile.png: $(TILE_BUILD)/place/router_tile.odb flow/common/layout_image.py
 	@$(FLOW_PYTHON) flow/common/layout_image.py $(TILE_BUILD)/place/router_tile.def $@
 
-# Abstract, one corner a session
-$(TILE_BUILD)/abstract/stamp: $(TILE_BUILD)/place/router_tile.odb $(FLOW_SESSION) flow/tile/abstract.tcl flow/common/views.tcl \
+# Clock tree, timing repair against the tree and legalization
+$(TILE_BUILD)/cts/stamp: $(TILE_BUILD)/place/router_tile.odb $(FLOW_BACKEND) flow/tile/cts.tcl flow/tile/report.tcl \
+  $(TILE_SDC) flow-stamp-force
+	$(write_stamp)
+
+$(TILE_BUILD)/cts/router_tile.odb: $(TILE_BUILD)/cts/stamp
+	$(call run_tile_stage,tile-cts,cts)
+	@cat $(TILE_BUILD)/cts/summary.rpt
+
+# Global routing with repair on its parasitics, decap cells
+$(TILE_BUILD)/global_route/stamp: $(TILE_BUILD)/cts/router_tile.odb $(FLOW_BACKEND) flow/tile/global_route.tcl \
+  flow/tile/report.tcl $(TILE_SDC) flow-stamp-force
+	$(write_stamp)
+
+$(TILE_BUILD)/global_route/router_tile.odb: $(TILE_BUILD)/global_route/stamp
+	$(call run_tile_stage,tile-global-route,global_route)
+	@grep -E "^Route:" $(TILE_BUILD)/global_route/global_route.log
+	@cat $(TILE_BUILD)/global_route/summary.rpt
+
+# Detailed routing
+$(TILE_BUILD)/detail_route/stamp: $(TILE_BUILD)/global_route/router_tile.odb $(FLOW_BACKEND) flow/tile/detail_route.tcl \
+  $(TILE_SDC) flow-stamp-force
+	$(write_stamp)
+
+$(TILE_BUILD)/detail_route/router_tile.odb: $(TILE_BUILD)/detail_route/stamp
+	$(call run_tile_stage,tile-detail-route,detail_route)
+	@grep -E "^Route:" $(TILE_BUILD)/detail_route/detail_route.log
+
+# Fill, final database, netlist, parasitics and reports
+$(TILE_BUILD)/final/stamp: $(TILE_BUILD)/detail_route/router_tile.odb $(FLOW_BACKEND) flow/common/scan_chains.tcl \
+  flow/tile/final.tcl flow/tile/report.tcl $(TILE_BUILD)/scan/chains.txt $(TILE_SDC) flow-stamp-force
+	$(write_stamp)
+
+$(TILE_BUILD)/final/router_tile.odb: $(TILE_BUILD)/final/stamp
+	$(call run_tile_stage,tile-final,final)
+	@cat $(TILE_BUILD)/final/summary.rpt
+
+# GDS streamed by KLayout with the kit's technology file and cell layouts
+$(TILE_BUILD)/final/router_tile.gds: $(TILE_BUILD)/final/router_tile.odb flow/common/stream_gds.py
+	@echo "tile-final: streaming $@, log $(TILE_BUILD)/final/stream.log"
+	@rm -f $@
+	@$(FLOW_PYTHON) flow/common/stream_gds.py $(TILE_BUILD)/final/router_tile.def router_tile $@ \
+	  > $(TILE_BUILD)/final/stream.log 2>&1 || { tail -n 20 $(TILE_BUILD)/final/stream.log; rm -f $@; exit 1; }
+	@grep -E "^Stream:" $(TILE_BUILD)/final/stream.log
+
+$(TILE_BUILD)/final/router_tile.png: $(TILE_BUILD)/final/router_tile.odb flow/common/layout_image.py
+	@$(FLOW_PYTHON) flow/common/layout_image.py --routed $(TILE_BUILD)/final/router_tile.def $@
+
+# Abstract of the routed tile, one corner a session
+$(TILE_BUILD)/abstract/stamp: $(TILE_BUILD)/final/router_tile.odb $(FLOW_SESSION) flow/tile/abstract.tcl flow/common/views.tcl \
   $(TILE_SDC) flow-stamp-force
 	$(write_stamp)
 
 $(TILE_BUILD)/abstract/router_tile.lef $(TILE_BUILD)/abstract/router_tile_ss.lib &: $(TILE_BUILD)/abstract/stamp
 	$(call run_tile_stage,tile-abstract,abstract,_ss,CORNER=ss)
 
+$(TILE_BUILD)/abstract/router_tile_tt.lib: $(TILE_BUILD)/abstract/stamp
+	$(call run_tile_stage,tile-abstract,abstract,_tt,CORNER=tt)
+
 $(TILE_BUILD)/abstract/router_tile_ff.lib: $(TILE_BUILD)/abstract/stamp
 	$(call run_tile_stage,tile-abstract,abstract,_ff,CORNER=ff)
 
+# Timing and layout sign-off of the routed tile, in a folder of its own
+tile-timing: $(TILE_BUILD)/final/router_tile.odb $(TILE_BUILD)/final/router_tile.gds
+	signoff run signoff/router_tile.toml --only timing,layout --out build/signoff/router_tile_timing
+
 # Checks of a stage in one mode
 define tile_check_rules
-$(TILE_BUILD)/checks/$(1)_$(2).stamp: $(TILE_BUILD)/$(1)/router_tile.odb $(FLOW_SESSION) flow/tile/checks.tcl \
-  $(TILE_SDC) flow-stamp-force
+$(TILE_BUILD)/checks/$(1)_$(2).stamp: $(TILE_BUILD)/$(1)/router_tile.odb $(FLOW_BACKEND) flow/tile/checks.tcl \
+  $(if $(filter global_place,$(1)),,flow/common/scan_chains.tcl $(TILE_BUILD)/scan/chains.txt) $(TILE_SDC) flow-stamp-force
 	$$(write_stamp)
 
 $(TILE_BUILD)/checks/$(1)_$(2).ok: $(TILE_BUILD)/checks/$(1)_$(2).stamp
@@ -125,7 +198,7 @@ $(TILE_BUILD)/checks/$(1)_$(2).ok: $(TILE_BUILD)/checks/$(1)_$(2).stamp
 	@grep -E "^Checks:" $(TILE_BUILD)/checks/$(1)_$(2).log
 	@touch $$@
 endef
-$(foreach stage,global_place place,$(foreach mode,$(TILE_MODES),$(eval $(call tile_check_rules,$(stage),$(mode)))))
+$(foreach stage,global_place place final,$(foreach mode,$(TILE_MODES),$(eval $(call tile_check_rules,$(stage),$(mode)))))
 
 # Slice synthesis with the tile and the SRAM as black boxes
 $(SLICE_BUILD)/synth/stamp: $(SLICE_SOURCES) flow/common/settings.tcl flow/common/synthesis.tcl flow/slice/synth.tcl \

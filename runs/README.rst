@@ -74,4 +74,14 @@ excluded). The record of each run is in the file named in the last column.
      - 2,765
      - ``slice_place.rst``
 
+   * - Tile, clock tree
+     - clock tree
+     - +4.7 (scan_out -327.9)
+     - -2,143.2 (scan_out only)
+     - -2.6
+     - not run
+     - not run
+     - 4,914
+     - ``tile_cts.rst``
+
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

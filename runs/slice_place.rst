@@ -73,5 +73,9 @@ The worst placed paths are the port-to-tile pass-throughs (``south_in_flit`` to
 the tile pin, +6.8 ps), which hold the slice's 400 ps port budget plus the tile's
 430 ps and have no logic to repair.
 
+The slice SDC was then given the 10% derate each way that the SRAM's typical-only
+view needs (signoff's early run on the netlist failed ``sdc`` without it). The
+placement rerun with it gives the same setup WNS, +6.8 ps, and +11.7 ps of hold.
+
 Not run: the clock tree, routing, top-level scan stitching and IR analysis of
 the slice.

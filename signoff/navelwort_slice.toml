@@ -3,6 +3,10 @@ include = "signoff/navelwort_slice.limits.toml"
 design = "design.json"
 patience = 4
 
+# Views of the hardened tile: the routed tile's abstract, or for early runs in CI the placed tile's
+[vars]
+tile_views = "build/router_tile/abstract"
+
 [files]
 synth = "build/navelwort_slice/synth/navelwort_slice.v"
 odb = "build/navelwort_slice/final/navelwort_slice.odb"
@@ -15,9 +19,9 @@ name = "fakeram_256x64"
 # Hardened router tile, eight copies
 [[macro]]
 name = "router_tile"
-lef = "build/router_tile/abstract/router_tile.lef"
+lef = "$tile_views/router_tile.lef"
 gds = "build/router_tile/final/router_tile.gds"
-lib = { slow = "build/router_tile/abstract/router_tile_ss.lib", fast = "build/router_tile/abstract/router_tile_ff.lib", typical = "build/router_tile/abstract/router_tile_tt.lib" }
+lib = { slow = "$tile_views/router_tile_ss.lib", fast = "$tile_views/router_tile_ff.lib", typical = "$tile_views/router_tile_tt.lib" }
 
 # Functional mode
 [[mode]]
@@ -39,3 +43,10 @@ sdc = ["constraints/navelwort_slice_capture.sdc"]
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Scan chains are stitched after synthesis; functional mode holds the test controls low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after placement; the RTL declares the scan ports with outputs tied low"

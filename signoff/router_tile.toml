@@ -7,6 +7,10 @@ synth = "build/router_tile/synth/router_tile.v"
 odb = "build/router_tile/final/router_tile.odb"
 gds = "build/router_tile/final/router_tile.gds"
 
+# Gateway SRAM of the slice bench that tests the tile in place
+[[macro]]
+name = "fakeram_256x64"
+
 # Functional mode
 [[mode]]
 name = "func"

@@ -9,6 +9,10 @@ package link_agent_pkg;
 
   localparam int CREDITS_PER_VC = SLOTS_PER_VC;
 
+  // Edges from a credit pulse driven by a receiver to the first flit that can use it at the receiver, and from a
+  // flit driven by a sender to its credit; both follow from the four-cycle credit loop
+  localparam int CREDIT_LOOP_EDGES = 3;
+
   function automatic flit_t make_flit(logic [1:0] kind, int tenant, logic [2:0] traffic_class, logic [63:0] data);
     return {kind, 3'(tenant), traffic_class, data};
   endfunction
@@ -46,9 +50,17 @@ package link_agent_pkg;
     int dst_x[$];
     int dst_y_min;
     int dst_y_max;
+    longint start_cycle;
+
+    // With in_turn set, each tenant visits the columns in turn from a random start, rather than at random
+    bit in_turn;
+    int next_column [NUM_TENANTS];
 
     function new();
       enable = 0;
+      start_cycle = 0;
+      in_turn = 0;
+      foreach (next_column[tenant]) next_column[tenant] = 0;
       tenant_mask = '0;
       rate_percent = 100;
       min_length = 1;
@@ -69,7 +81,12 @@ package link_agent_pkg;
       int length;
       int column;
       length = random_range(max_length, min_length);
-      column = dst_x[random_range(dst_x.size() - 1)];
+      if (in_turn) begin
+        column = dst_x[next_column[tenant] % dst_x.size()];
+        next_column[tenant]++;
+      end else begin
+        column = dst_x[random_range(dst_x.size() - 1)];
+      end
       build_packet(tenant, length, column, random_range(dst_y_max, dst_y_min), flits);
     endfunction
   endclass
@@ -82,9 +99,12 @@ package link_agent_pkg;
     flit_t vc_queue [][$];
     flit_t trickle [$];
     flit_t illegal [$];
+    flit_t timed [$];
+    longint timed_release [$];
     int credit_count [NUM_TENANTS];
     int round_robin;
     longint credit_pulses [NUM_TENANTS];
+    longint sent_edge [][$];
 
     // Arrays of queues are dynamic: Verilator 5.046 loses the contents of a fixed array's queue element on push
     function new(int link, string name);
@@ -92,6 +112,7 @@ package link_agent_pkg;
       this.name = name;
       flow = new();
       vc_queue = new[NUM_TENANTS];
+      sent_edge = new[NUM_TENANTS];
       foreach (credit_pulses[tenant]) credit_pulses[tenant] = 0;
       reset();
     endfunction
@@ -99,10 +120,13 @@ package link_agent_pkg;
     function void reset();
       for (int tenant = 0; tenant < NUM_TENANTS; tenant++) begin
         vc_queue[tenant].delete();
+        sent_edge[tenant].delete();
         credit_count[tenant] = CREDITS_PER_VC;
       end
       trickle.delete();
       illegal.delete();
+      timed.delete();
+      timed_release.delete();
       round_robin = 0;
     endfunction
 
@@ -114,9 +138,17 @@ package link_agent_pkg;
       end
     endfunction
 
+    // Queue a packet that the source may send from a given edge on
+    function void push_packet_at(flit_t flits[$], longint release_cycle);
+      foreach (flits[index]) begin
+        timed.push_back(flits[index]);
+        timed_release.push_back(release_cycle);
+      end
+    endfunction
+
     function int queued();
       int total;
-      total = trickle.size() + illegal.size();
+      total = trickle.size() + illegal.size() + timed.size();
       for (int tenant = 0; tenant < NUM_TENANTS; tenant++) total += vc_queue[tenant].size();
       return total;
     endfunction
@@ -134,6 +166,14 @@ package link_agent_pkg;
       flit_t flit;
       int tenant;
 
+      // Release packets that were queued for this edge
+      while (timed.size() > 0 && timed_release[0] <= cycle) begin
+        flit = timed.pop_front();
+        void'(timed_release.pop_front());
+        tenant = int'(flit[69:67]);
+        vc_queue[tenant].push_back(flit);
+      end
+
       // Finish a packet begun at a partial rate once the flow stops
       if (!flow.enable) begin
         while (trickle.size() > 0) begin
@@ -143,6 +183,7 @@ package link_agent_pkg;
         end
         return;
       end
+      if (cycle < flow.start_cycle) return;
       if (flow.rate_percent >= 100) begin
         for (tenant = 0; tenant < NUM_TENANTS; tenant++) begin
           if (!flow.tenant_mask[tenant]) continue;
@@ -172,6 +213,7 @@ package link_agent_pkg;
         if (credit_count[tenant] > 0 && vc_queue[tenant].size() > 0) begin
           flit = vc_queue[tenant].pop_front();
           credit_count[tenant]--;
+          sent_edge[tenant].push_back(cycle);
           round_robin = (tenant + 1) % NUM_TENANTS;
           sending = 1;
           break;
@@ -190,6 +232,15 @@ package link_agent_pkg;
             bench_log::error($sformatf("%s_in_credit[%0d]: credit returned with no flit outstanding (count %0d)",
                                   name, tenant, credit_count[tenant]));
           end
+
+          // Check the credit loop: a flit driven at edge e returns its credit at edge e+3 at the earliest
+          if (sent_edge[tenant].size() > 0) begin
+            if (cycle - sent_edge[tenant][0] < CREDIT_LOOP_EDGES) begin
+              bench_log::error($sformatf("%s_in_credit[%0d]: credit %0d cycles after its flit, expected at least %0d",
+                                         name, tenant, cycle - sent_edge[tenant][0], CREDIT_LOOP_EDGES));
+            end
+            void'(sent_edge[tenant].pop_front());
+          end
         end
       end
       return sending;
@@ -202,16 +253,24 @@ package link_agent_pkg;
     string name;
     longint ready_cycle [][$];
     bit hold [NUM_TENANTS];
+    longint stall_until [NUM_TENANTS];
     int delay_percent;
     int delay_max;
+    int stall_permille;
+    int stall_max;
     bit in_packet [NUM_TENANTS];
+    int sender_credit [NUM_TENANTS];
+    longint credit_usable [][$];
 
     function new(int link, string name);
       this.link = link;
       this.name = name;
       ready_cycle = new[NUM_TENANTS];
+      credit_usable = new[NUM_TENANTS];
       delay_percent = 0;
       delay_max = 0;
+      stall_permille = 0;
+      stall_max = 1;
       reset();
     endfunction
 
@@ -219,7 +278,10 @@ package link_agent_pkg;
       for (int tenant = 0; tenant < NUM_TENANTS; tenant++) begin
         ready_cycle[tenant].delete();
         hold[tenant] = 0;
+        stall_until[tenant] = 0;
         in_packet[tenant] = 0;
+        sender_credit[tenant] = CREDITS_PER_VC;
+        credit_usable[tenant].delete();
       end
     endfunction
 
@@ -236,10 +298,25 @@ package link_agent_pkg;
       int tenant;
       int extra;
       credit = '0;
+
+      // Give the sender back the credits that have reached its counter
       for (tenant = 0; tenant < NUM_TENANTS; tenant++) begin
-        if (!hold[tenant] && ready_cycle[tenant].size() > 0 && ready_cycle[tenant][0] <= now) begin
+        while (credit_usable[tenant].size() > 0 && credit_usable[tenant][0] <= now) begin
+          void'(credit_usable[tenant].pop_front());
+          sender_credit[tenant]++;
+        end
+      end
+
+      // Withhold the credits of one VC for a while, now and then
+      if (stall_permille > 0 && random_range(999) < stall_permille) begin
+        stall_until[random_range(NUM_TENANTS - 1)] = now + random_range(stall_max, 1);
+      end
+      for (tenant = 0; tenant < NUM_TENANTS; tenant++) begin
+        if (!hold[tenant] && now >= stall_until[tenant] && ready_cycle[tenant].size() > 0 &&
+            ready_cycle[tenant][0] <= now) begin
           void'(ready_cycle[tenant].pop_front());
           credit[tenant] = 1'b1;
+          credit_usable[tenant].push_back(now + CREDIT_LOOP_EDGES);
         end
       end
       if (valid !== 1'b1) begin
@@ -263,13 +340,17 @@ package link_agent_pkg;
       end
       in_packet[tenant] = !flit_ends_packet(flit);
 
+      // Check that the sender held a credit for this flit
+      if (sender_credit[tenant] == 0) begin
+        bench_log::error($sformatf("%s_out: %s sent with no credit of tenant %0d (%0d slots held)", name, flit_text(flit),
+                                   tenant, ready_cycle[tenant].size()));
+      end else begin
+        sender_credit[tenant]--;
+      end
+
       extra = 0;
       if (delay_percent > 0 && random_range(99) < delay_percent) extra = random_range(delay_max, 1);
       ready_cycle[tenant].push_back(now + 1 + extra);
-      if (ready_cycle[tenant].size() > CREDITS_PER_VC) begin
-        bench_log::error($sformatf("%s_out: tenant %0d flit sent with no credit (%0d slots held)",
-                              name, tenant, ready_cycle[tenant].size()));
-      end
       return credit;
     endfunction
   endclass

@@ -562,7 +562,7 @@ module navelwort_slice_tb;
   endfunction
 
   // Wait until every flit has left and every credit has come home
-  task automatic wait_quiet(string what, int limit = 5000);
+  task automatic wait_quiet(string what, int limit = 5000, bit report = 1);
     int waited;
     int restless;
     env.stop_flows();
@@ -578,7 +578,7 @@ module navelwort_slice_tb;
       @(posedge clk);
       if (!env.quiet()) restless++;
     end
-    env.report_quiet(what, waited, limit, restless);
+    env.report_quiet(what, waited, limit, restless, report);
   endtask
 
   // Count delivered flits per link over a window
@@ -591,7 +591,10 @@ module navelwort_slice_tb;
     @(posedge clk);
     window_start_ns = $realtime;
     window_open = 1;
+    scoreboard.clear_shares();
+    scoreboard.counting = 1;
     wait_cycles(cycles);
+    scoreboard.counting = 0;
     window_open = 0;
     window_end_ns = $realtime;
   endtask

@@ -181,6 +181,167 @@
   endfunction
 
   // ---------------------------------------------------------------------------------------------
+  // Turn sweep
+
+  // Rows that make a column's Y code pick N, S or L
+  localparam int Y_NORTH = WORK_ROW - 2;
+  localparam int Y_SOUTH = WORK_ROW + 2;
+
+  typedef struct {
+    int link;
+    int dst_x;
+    int dst_y;
+  } sweep_packet_t;
+
+  sweep_packet_t sweep_packets[$];
+
+  function automatic void sweep_add(int link, int dst_x, int dst_y);
+    sweep_packet_t entry;
+    entry.link = link;
+    entry.dst_x = dst_x;
+    entry.dst_y = dst_y;
+    sweep_packets.push_back(entry);
+  endfunction
+
+  // Column one or two tiles away, or the end column past the slice edge
+  function automatic int column_toward(int tile, int step);
+    if (tile + step < 0) return WEST_COLUMN;
+    if (tile + step >= NUM_TILES) return EAST_COLUMN;
+    return column(tile + step);
+  endfunction
+
+  // One pattern of the sweep: in every tile each packet takes its own output, so none waits for another.
+  // Patterns 0 and 1 turn between the local links, 2 to 5 enter and leave the row, 6 and 7 cross tiles.
+  function automatic void sweep_pattern(int pattern);
+    int sides[3];
+    sweep_packets.delete();
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      case (pattern)
+        0: begin
+          sweep_add(link_north(tile), column(tile), Y_SOUTH);
+          sweep_add(link_south(tile), column(tile), WORK_ROW);
+          sweep_add(link_local(tile), column(tile), Y_NORTH);
+        end
+        1: begin
+          sweep_add(link_north(tile), column(tile), WORK_ROW);
+          sweep_add(link_south(tile), column(tile), Y_NORTH);
+          sweep_add(link_local(tile), column(tile), Y_SOUTH);
+        end
+        2: begin
+          sweep_add(link_local(tile), column_toward(tile, 1), Y_NORTH);
+          sweep_add(link_north(tile), column_toward(tile, -1), Y_SOUTH);
+          sweep_add(link_south(tile), column(tile), WORK_ROW);
+        end
+        3: begin
+          sweep_add(link_local(tile), column_toward(tile, -1), Y_NORTH);
+          sweep_add(link_north(tile), column_toward(tile, 1), Y_SOUTH);
+          sweep_add(link_south(tile), column(tile), WORK_ROW);
+        end
+        4: begin
+          sweep_add(link_south(tile), column_toward(tile, 1), WORK_ROW);
+          sweep_add(link_north(tile), column_toward(tile, -1), Y_SOUTH);
+          sweep_add(link_local(tile), column(tile), Y_NORTH);
+        end
+        5: begin
+          sweep_add(link_south(tile), column_toward(tile, -1), WORK_ROW);
+          sweep_add(link_north(tile), column_toward(tile, 1), Y_SOUTH);
+          sweep_add(link_local(tile), column(tile), Y_NORTH);
+        end
+        default: begin
+          if (tile % 2 == pattern % 2) begin
+            sweep_add(link_local(tile), column_toward(tile, 2), WORK_ROW);
+            sweep_add(link_north(tile), column_toward(tile, -2), Y_NORTH);
+          end
+        end
+      endcase
+    end
+
+    // The gateways feed the end tiles' outputs that no tile uses in this pattern
+    case (pattern)
+      0, 1: begin
+      end
+      2: begin
+        sweep_add(LINK_WEST, column(0), Y_NORTH);
+        sweep_add(LINK_EAST, column(NUM_TILES - 1), Y_SOUTH);
+      end
+      3: begin
+        sweep_add(LINK_WEST, column(0), Y_SOUTH);
+        sweep_add(LINK_EAST, column(NUM_TILES - 1), Y_NORTH);
+      end
+      4: begin
+        sweep_add(LINK_WEST, column(0), WORK_ROW);
+        sweep_add(LINK_EAST, column(NUM_TILES - 1), Y_SOUTH);
+      end
+      5: begin
+        sweep_add(LINK_WEST, column(0), Y_SOUTH);
+        sweep_add(LINK_EAST, column(NUM_TILES - 1), WORK_ROW);
+      end
+      6: sweep_add(LINK_EAST, column(NUM_TILES - 2), Y_NORTH);
+      default: sweep_add(LINK_WEST, column(1), WORK_ROW);
+    endcase
+  endfunction
+
+  localparam int SWEEP_PATTERNS = 8;
+  localparam int SWEEP_GAP = 6;
+
+  // Send two-flit packets of every tenant on every turn of every tile into an idle slice, pattern by pattern.
+  // Both flits of each packet must take exactly two cycles per tile and two through a gateway, so a lost credit,
+  // an output VC left owned or a clock gate that misses an edge shows as a late flit or a stall. The patterns
+  // come in a new order in each round, and each source starts the tenants at its own offset, so that the
+  // arbiters meet a single request at every pointer position.
+  task automatic turn_sweep(string what);
+    int order[SWEEP_PATTERNS];
+    int offset[NUM_LINKS][SWEEP_PATTERNS];
+    int pattern;
+    int swap;
+    int position;
+    int tenant;
+    int expected;
+    int errors_before;
+    fate_t fates[$];
+    errors_before = error_count;
+    for (int link = 0; link < link_count; link++) begin
+      for (pattern = 0; pattern < SWEEP_PATTERNS; pattern++) offset[link][pattern] = random_range(T - 1);
+    end
+    for (int round = 0; round < T; round++) begin
+      for (pattern = 0; pattern < SWEEP_PATTERNS; pattern++) order[pattern] = pattern;
+      for (int index = SWEEP_PATTERNS - 1; index > 0; index--) begin
+        position = random_range(index);
+        swap = order[index];
+        order[index] = order[position];
+        order[position] = swap;
+      end
+      for (int step = 0; step < SWEEP_PATTERNS; step++) begin
+        pattern = order[step];
+        sweep_pattern(pattern);
+        scoreboard.clear_latency();
+        wait_cycles(SWEEP_GAP);
+        fates.delete();
+        foreach (sweep_packets[index]) begin
+          tenant = (round + offset[sweep_packets[index].link][pattern]) % T;
+          fates.push_back(env.push_packet(sweep_packets[index].link, tenant, 2, sweep_packets[index].dst_x,
+                                          sweep_packets[index].dst_y, 0, what));
+        end
+        wait_quiet(what, 200, 0);
+        foreach (sweep_packets[index]) begin
+          expected = HOP_CYCLES * fates[index].tiles_crossed + (fates[index].through_gateway ? HOP_CYCLES : 0);
+          if (scoreboard.flit_latency_min[sweep_packets[index].link] != expected ||
+              scoreboard.flit_latency_max[sweep_packets[index].link] != expected) begin
+            bench_log::error($sformatf("%s: pattern %0d from %s to x%0d y%0d: flits took %0d to %0d cycles, expected %0d",
+                                       what, pattern, link_name(sweep_packets[index].link),
+                                       sweep_packets[index].dst_x, sweep_packets[index].dst_y,
+                                       scoreboard.flit_latency_min[sweep_packets[index].link],
+                                       scoreboard.flit_latency_max[sweep_packets[index].link], expected));
+          end
+        end
+      end
+    end
+    if (error_count == errors_before) begin
+      bench_log::progress($sformatf("%s: every turn of every tile for every tenant took two cycles a tile", what));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Latency
 
   // Single flits into an idle slice, each after a spell in which every clock gate can close
@@ -190,8 +351,11 @@
     int row_east;
     int row_west;
     while (!(test_started && test_name == "latency")) @(posedge clk);
-    configure_workload();
+    configure_mesh(1);
     wait_quiet("latency setup");
+
+    // Every turn first, while the allocators still hold their reset state
+    turn_sweep("turn sweep after reset");
 
     // One hop, north to south, in every tile
     hop_max = 0;
@@ -235,18 +399,22 @@
   // ---------------------------------------------------------------------------------------------
   // Register port
 
-  // Reset values of the far tile, both gateways and the clock gating registers
+  // Reset values of every tile's registers, both gateways and the clock gating registers
   function automatic void queue_reset_value_reads();
-    for (int tenant = 0; tenant < T; tenant++) begin
-      read_register(tile_address(NUM_TILES - 1, TILE_WORD_EXIT_MASK + tenant));
-      read_register(tile_address(NUM_TILES - 1, TILE_WORD_DROP_COUNT + tenant));
-      read_register(route_address(NUM_TILES - 1, tenant, (tenant * 7) % 32));
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      for (int tenant = 0; tenant < T; tenant++) begin
+        read_register(tile_address(tile, TILE_WORD_EXIT_MASK + tenant));
+        read_register(tile_address(tile, TILE_WORD_DROP_COUNT + tenant));
+      end
+      read_register(tile_address(tile, TILE_WORD_ROW));
+      read_register(route_address(tile, 0, 0));
+      read_register(route_address(tile, T - 1, 31));
+      read_register(route_address(tile, random_range(T - 1), random_range(31)));
+      read_register(route_address(tile, random_range(7, T), random_range(31)));
     end
-    read_register(tile_address(NUM_TILES - 1, TILE_WORD_ROW));
     for (int gateway = 0; gateway < 2; gateway++) begin
-      read_register(entry_valid_address(gateway, 0));
-      read_register(entry_valid_address(gateway, 7));
-      read_register(gateway_count_address(gateway, gateway * (T - 1)));
+      for (int word = 0; word < 8; word++) read_register(entry_valid_address(gateway, word));
+      for (int tenant = 0; tenant < T; tenant++) read_register(gateway_count_address(gateway, tenant));
     end
     read_register(CLOCK_ENABLE_ADDRESS);
     read_register(CLOCK_FORCE_ADDRESS);
@@ -260,8 +428,8 @@
     logic [15:0] write_address;
     logic [15:0] read_address;
     logic [31:0] data;
-    write_address = route_address(0, 0, round);
-    read_address = route_address(1, 0, round);
+    write_address = route_address(0, 1, 20 + round);
+    read_address = route_address(1, 1, 20 + round);
     data = random_word();
     fork
       axi_access(1, write_address, data, 4'hF, write_result, 1);
@@ -280,54 +448,45 @@
   task automatic config_arbitration();
     for (int round = 0; round < 3; round++) begin
       race_write_read(round, round != 1);
-      if (round == 0) write_register(route_address(2, 0, 1), random_word());
-      if (round == 1) read_register(route_address(2, 0, 1));
+      if (round == 0) write_register(route_address(2, 1, 21), random_word());
+      if (round == 1) read_register(route_address(2, 1, 21));
       run_registers();
     end
     bench_log::progress("a write and a read waiting together alternate, the write first after reset");
   endtask
 
-  // Write and read back tile words: every entry of one tenant and some words beyond the tenant count in the far
-  // tile, a spread of entries elsewhere, every register word of the far tile and some reserved words
-  function automatic void queue_tile_word(int tile, int word);
-    write_register(tile_address(tile, word), random_word());
+  // Write and read back tile words in every tile: both ends of the table with all bits set, some random entries,
+  // every register and some reserved words
+  function automatic void queue_tile_word(int tile, int word, logic [31:0] data);
+    write_register(tile_address(tile, word), data);
     read_register(tile_address(tile, word));
   endfunction
 
   task automatic config_tile_words();
-    int tile;
     longint start;
     start = cycle;
-    for (int word = 0; word < 'h100; word++) begin
-      if ((word >> 5) == T - 1 || ((word >> 5) >= T && word % 8 == 3)) begin
-        queue_tile_word(NUM_TILES - 1, word);
-      end
-    end
-    for (tile = 0; tile < NUM_TILES - 1; tile++) begin
-      for (int sample = 0; sample < 4; sample++) queue_tile_word(tile, random_range(T * 32 - 1));
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      queue_tile_word(tile, 0, 32'hFFFF_FFFF);
+      queue_tile_word(tile, T * 32 - 1, 32'hFFFF_FFFF);
+      queue_tile_word(tile, 0, random_word());
+      queue_tile_word(tile, T * 32 - 1, random_word());
+      for (int sample = 0; sample < 3; sample++) queue_tile_word(tile, random_range(T * 32 - 1), random_word());
+      queue_tile_word(tile, random_range(255, T * 32), random_word());
     end
     run_registers();
     bench_log::progress($sformatf("route entries written and read back in %0d cycles", cycle - start));
-    for (tile = 0; tile < NUM_TILES; tile++) begin
-      queue_tile_word(tile, TILE_WORD_ROW);
-      queue_tile_word(tile, TILE_WORD_DROP_COUNT);
-      queue_tile_word(tile, TILE_WORD_EXIT_MASK + T - 1);
-      if (tile == NUM_TILES - 1) begin
-        for (int tenant = 0; tenant < T; tenant++) begin
-          queue_tile_word(tile, TILE_WORD_EXIT_MASK + tenant);
-          queue_tile_word(tile, TILE_WORD_DROP_COUNT + tenant);
-        end
-        queue_tile_word(tile, TILE_WORD_EXIT_MASK + T);
-        queue_tile_word(tile, 'h10F);
-        queue_tile_word(tile, TILE_WORD_ROW + 1);
-        queue_tile_word(tile, TILE_WORD_DROP_COUNT + T);
-        queue_tile_word(tile, 'h12F);
-        queue_tile_word(tile, 'h200);
-        queue_tile_word(tile, 'h3FF);
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      for (int tenant = 0; tenant < T; tenant++) begin
+        queue_tile_word(tile, TILE_WORD_EXIT_MASK + tenant, random_word());
+        queue_tile_word(tile, TILE_WORD_DROP_COUNT + tenant, random_word());
       end
+      queue_tile_word(tile, TILE_WORD_ROW, random_word());
+      queue_tile_word(tile, random_range(TILE_WORD_ROW - 1, TILE_WORD_EXIT_MASK + T), random_word());
+      queue_tile_word(tile, random_range(TILE_WORD_DROP_COUNT - 1, TILE_WORD_ROW + 1), random_word());
+      queue_tile_word(tile, random_range('h3FF, TILE_WORD_DROP_COUNT + T), random_word());
     end
     run_registers();
-    bench_log::progress("exit masks, rows, drop counters and reserved tile words written and read back");
+    bench_log::progress("exit masks, rows, drop counters and reserved words of every tile written and read back");
   endtask
 
   // Write tuples of both gateways through the staging register and read both words back
@@ -490,18 +649,21 @@
   endtask
 
   // Review case: register accesses that keep forcing the SRAM must not starve a displaced head
-  task automatic config_displaced_head();
+  task automatic config_displaced_head(int gateway, output int latency);
     bit heads_done;
-    int latency;
-    set_flow(LINK_WEST, ALL_TENANTS & ~8'h01, 100, 1, 1, '{column(0)}, WORK_ROW, WORK_ROW);
+    int link;
+    int tile;
+    link = gateway == GATEWAY_WEST ? LINK_WEST : LINK_EAST;
+    tile = gateway == GATEWAY_WEST ? 0 : NUM_TILES - 1;
+    set_flow(link, ALL_TENANTS & ~8'h01, 100, 1, 1, '{column(tile)}, WORK_ROW, WORK_ROW);
     model.traffic_active = 1;
     scoreboard.clear_latency();
     heads_done = 0;
-    bench_log::progress("tenants 1 and up fill the west link while tuple reads force the SRAM");
+    bench_log::progress($sformatf("tenants 1 and up fill the %s link while tuple reads force the SRAM", link_name(link)));
     fork
       begin
         while (!heads_done) begin
-          read_register(tuple_address(GATEWAY_WEST, gateway_entry(random_range(T - 1), random_range(31, 16)),
+          read_register(tuple_address(gateway, gateway_entry(random_range(T - 1), random_range(31, 16)),
                                       random_range(1)));
           run_registers();
         end
@@ -509,16 +671,16 @@
       begin
         for (int head = 0; head < 16; head++) begin
           wait_cycles(23 + head % 7);
-          void'(env.push_packet(LINK_WEST, 0, 1, column(0), WORK_ROW - 1, 0, "displaced head"));
+          void'(env.push_packet(link, 0, 1, column(tile), WORK_ROW - 1, 0, "displaced head"));
         end
         wait_cycles(60);
         heads_done = 1;
       end
     join
     wait_quiet("displaced heads");
-    latency = scoreboard.head_latency(LINK_WEST, 0);
-    bench_log::progress($sformatf("tenant 0 heads took at most %0d cycles from west_in to north[0]_out", latency));
-    bench_log::figure("displaced_head_cycles", latency);
+    latency = scoreboard.head_latency(link, 0);
+    bench_log::progress($sformatf("tenant 0 heads took at most %0d cycles from %s_in to north[%0d]_out", latency,
+                                  link_name(link), tile));
     if (latency > DISPLACED_HEAD_BOUND) begin
       bench_log::error($sformatf("a tenant 0 head took %0d cycles behind forced SRAM accesses, bound %0d", latency,
                                  DISPLACED_HEAD_BOUND));
@@ -526,6 +688,8 @@
   endtask
 
   initial begin : run_config
+    int west_latency;
+    int east_latency;
     while (!(test_started && test_name == "config")) @(posedge clk);
     config_arbitration();
     queue_reset_value_reads();
@@ -537,7 +701,9 @@
     config_clock_registers();
     config_errors();
     config_gateway_traffic();
-    config_displaced_head();
+    config_displaced_head(GATEWAY_WEST, west_latency);
+    config_displaced_head(GATEWAY_EAST, east_latency);
+    bench_log::figure("displaced_head_cycles", west_latency > east_latency ? west_latency : east_latency);
     check_unit_counters('{UNIT_WEST_GATEWAY, UNIT_EAST_GATEWAY});
     test_finished = 1;
   end
@@ -612,11 +778,77 @@
     model.drop_count[unit][tenant] = read_result.data[15:0];
   endfunction
 
+  // Drops on all five inputs of a tile in one cycle. From a preset of 0xFFFB they reach the top exactly and
+  // saturate there, and from a random preset they add five. Half the tiles are measured in each pass, and their
+  // neighbours forward columns along the row that the measured tiles do not route.
+  localparam int DROP_LOCAL_COLUMN = 1;
+
+  task automatic simultaneous_drops();
+    int parity;
+    int east_column;
+    int west_column;
+    int units[$];
+    longint release_cycle;
+
+    // Each parity of neighbours forwards its own pair of columns
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      for (int tenant = 0; tenant < T; tenant++) begin
+        set_route(tile, tenant, 4 - 2 * (tile % 2), CODE_E, TURN_ALL);
+        set_route(tile, tenant, 5 - 2 * (tile % 2), CODE_W, TURN_ALL);
+      end
+    end
+    for (int tenant = 0; tenant < T; tenant++) begin
+      for (parity = 0; parity < 2; parity++) begin
+        set_tuple(GATEWAY_WEST, gateway_entry(tenant, 2 + 2 * parity), make_tuple(1, 0, 31, 0, 15));
+        set_tuple(GATEWAY_EAST, gateway_entry(tenant, 3 + 2 * parity), make_tuple(1, 0, 31, 0, 15));
+      end
+    end
+
+    for (int pass = 0; pass < 4; pass++) begin
+      parity = pass % 2;
+      east_column = 2 + 2 * parity;
+      west_column = 3 + 2 * parity;
+      units.delete();
+      for (int tile = parity; tile < NUM_TILES; tile += 2) begin
+        units.push_back(tile);
+        for (int tenant = 0; tenant < T; tenant++) begin
+          write_register(drop_count_address(tile, tenant), pass < 2 ? 32'h0000_FFFB : 32'(random_range(16'hFF00)));
+        end
+      end
+      run_registers();
+
+      // Start the neighbours two cycles early, so that all five heads reach the measured tile in one cycle
+      for (int tenant = 0; tenant < T; tenant++) begin
+        release_cycle = cycle + 4;
+        foreach (units[index]) begin
+          simultaneous_drop(units[index] - 1, link_north(units[index] - 1), LINK_WEST, tenant, east_column,
+                            release_cycle);
+          simultaneous_drop(units[index] + 1, link_south(units[index] + 1), LINK_EAST, tenant, west_column,
+                            release_cycle);
+          simultaneous_drop(0, link_north(units[index]), 0, tenant, DROP_LOCAL_COLUMN, release_cycle + HOP_CYCLES);
+          simultaneous_drop(0, link_south(units[index]), 0, tenant, DROP_LOCAL_COLUMN, release_cycle + HOP_CYCLES);
+          simultaneous_drop(0, link_local(units[index]), 0, tenant, DROP_LOCAL_COLUMN, release_cycle + HOP_CYCLES);
+        end
+        wait_quiet("simultaneous drops", 100, 0);
+      end
+      check_unit_counters(units);
+    end
+    bench_log::progress("five drops in one cycle counted in every tile, saturating at the top");
+  endtask
+
+  // Queue one packet of the measurement; a neighbour beyond the row is the gateway at that end
+  function automatic void simultaneous_drop(int tile, int link, int gateway_link, int tenant, int dst_x,
+                                            longint release_cycle);
+    if (tile < 0 || tile >= NUM_TILES) link = gateway_link;
+    void'(env.push_packet_at(link, tenant, 1, dst_x, random_range(15), release_cycle, -1, "simultaneous drop"));
+  endfunction
+
   initial begin : run_drops
     int tile;
     int tenant;
     int latency;
     while (!(test_started && test_name == "drops")) @(posedge clk);
+    simultaneous_drops();
     tile = 3;
 
     // Tables: tile 3 holds one entry per drop rule
@@ -717,6 +949,10 @@
     write_register(drop_count_address(tile, 2 % T), 32'hABCD_FFFD);
     write_register(drop_count_address(UNIT_WEST_GATEWAY, T - 1), 32'h0000_FFFE);
     write_register(drop_count_address(UNIT_EAST_GATEWAY, 1), 32'h0000_FFFC);
+
+    // Start the counters of the next step from low counts, so that its drops move them
+    write_register(drop_count_address(tile, 0), 32'h0);
+    write_register(drop_count_address(UNIT_WEST_GATEWAY, 1), 32'h0);
     run_registers();
     for (int packet = 0; packet < 6; packet++) begin
       push_packet(link_north(tile), 2 % T, 1 + packet % 2, 21, 3);
@@ -746,6 +982,27 @@
   // Two tenants keep the table writes short
   localparam logic [7:0] RESET_TENANTS = 8'h03;
 
+  // Exit masks, drop counters and route entries of the tenants outside the traffic, and the clock gating registers
+  task automatic set_registers_off_reset();
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      for (int tenant = 0; tenant < T; tenant++) begin
+        if (RESET_TENANTS[tenant]) continue;
+        set_exit_mask(tile, tenant, random_range(15, 1));
+        write_register(drop_count_address(tile, tenant), random_range(16'hFFFF, 1));
+        set_route(tile, tenant, 0, random_range(7, 1), TURN_ALL);
+        set_route(tile, tenant, 31, random_range(7, 1), TURN_ALL);
+      end
+    end
+    for (int tenant = 0; tenant < T; tenant++) begin
+      if (RESET_TENANTS[tenant]) continue;
+      write_register(drop_count_address(UNIT_WEST_GATEWAY, tenant), random_range(16'hFFFF, 1));
+      write_register(drop_count_address(UNIT_EAST_GATEWAY, tenant), random_range(16'hFFFF, 1));
+    end
+    write_register(CLOCK_FORCE_ADDRESS, random_range(16'h7FF, 1));
+    write_register(CLOCK_ENABLE_ADDRESS, 32'h0);
+    run_registers();
+  endtask
+
   initial begin : run_reset_core
     axi_result_t in_flight;
     axi_result_t during_reset;
@@ -757,6 +1014,8 @@
     bit after_done;
     while (!(test_started && test_name == "reset_core")) @(posedge clk);
 
+    // Leave a value other than the reset value in every register the traffic does not use
+    set_registers_off_reset();
     configure_workload(RESET_TENANTS);
     set_uniform_flows(60, RESET_TENANTS);
     model.traffic_active = 1;
@@ -808,6 +1067,9 @@
     wait_quiet("traffic after rst_n");
     check_drop_counters();
     junk_in_reset = 0;
+    queue_reset_value_reads();
+    run_registers();
+    bench_log::progress("every register read back at its reset value");
 
     // The staging register is cleared too
     write_register(tuple_address(GATEWAY_WEST, 40, 1), 32'h1234_5678);
@@ -960,22 +1222,230 @@
     int    dst_x;
     int    second_x;
     int    second_length;
+    int    leading;
   } starve_case_t;
 
+  // A tenant of -1 runs the case on every tenant at once, each on its own VC. A case of seven flits moves the slot
+  // of each VC by one, so that the same case run twice puts the waiting head in each slot once.
   task automatic starved_tail(starve_case_t entry);
-    push_packet(entry.link, entry.tenant, 1, entry.dst_x, entry.first_y);
-    push_packet(entry.link, entry.tenant, 2, entry.dst_x, entry.first_y);
-    push_packet(entry.link, entry.tenant, entry.second_length, entry.second_x, entry.second_y);
-    set_sink_hold(entry.starved_link, entry.tenant, 1);
+    int tenants[$];
+    if (entry.tenant < 0) for (int tenant = 0; tenant < T; tenant++) tenants.push_back(tenant);
+    else tenants.push_back(entry.tenant);
+    foreach (tenants[index]) begin
+      for (int single = 0; single < entry.leading; single++) begin
+        push_packet(entry.link, tenants[index], 1, entry.dst_x, entry.first_y);
+      end
+      push_packet(entry.link, tenants[index], 2, entry.dst_x, entry.first_y);
+      push_packet(entry.link, tenants[index], entry.second_length, entry.second_x, entry.second_y);
+      set_sink_hold(entry.starved_link, tenants[index], 1);
+    end
     model.traffic_active = 1;
     wait_cycles(80);
-    if (sinks[entry.starved_link].occupancy() != CREDITS_PER_VC) begin
+    if (sinks[entry.starved_link].occupancy() != CREDITS_PER_VC * tenants.size()) begin
       bench_log::error($sformatf("%s: %0d flits held at %s_out, expected %0d", entry.what,
                                  sinks[entry.starved_link].occupancy(), link_name(entry.starved_link),
-                                 CREDITS_PER_VC));
+                                 CREDITS_PER_VC * tenants.size()));
     end
-    set_sink_hold(entry.starved_link, entry.tenant, 0);
+    foreach (tenants[index]) set_sink_hold(entry.starved_link, tenants[index], 0);
     wait_quiet(entry.what, 400);
+  endtask
+
+  // Round-robin fairness: every input of a tile streams single flits of every tenant to one output at once, so
+  // that the output arbiter gives each input a quarter and each input arbiter gives each tenant a fifth
+  localparam int FAIR_RAMP = 40;
+  localparam int FAIR_WINDOW = 240;
+  localparam int OWNERSHIP_CYCLES = 150;
+  localparam real FAIR_SHARE_MIN = 20.0;
+  localparam real FAIR_TENANT_MIN = 12.0;
+  localparam real FAIR_BUSY_MIN = 95.0;
+
+  // Route each column of the mesh in the tiles within two of it: W or E toward the column, Y in it. With
+  // full_row set, the end columns are routed in every tile, so that packets cross the whole row.
+  task automatic configure_mesh(bit full_row = 0);
+    longint start;
+    int code;
+    start = cycle;
+    for (int tile = 0; tile < NUM_TILES; tile++) set_row(tile, WORK_ROW);
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      for (int tenant = 0; tenant < T; tenant++) begin
+        for (int target = tile - 2; target <= tile + 2; target++) begin
+          if (target < 0 || target >= NUM_TILES) continue;
+          code = target < tile ? CODE_W : (target > tile ? CODE_E : CODE_Y);
+          set_route(tile, tenant, column(target), code, TURN_ALL);
+        end
+        if (tile < 2 || full_row) set_route(tile, tenant, WEST_COLUMN, CODE_W, TURN_ALL);
+        if (tile >= NUM_TILES - 2 || full_row) set_route(tile, tenant, EAST_COLUMN, CODE_E, TURN_ALL);
+      end
+    end
+    for (int tenant = 0; tenant < T; tenant++) begin
+      set_tuple(GATEWAY_WEST, gateway_entry(tenant, column(0)), make_tuple(1, 0, 31, 0, 15));
+      set_tuple(GATEWAY_WEST, gateway_entry(tenant, column(1)), make_tuple(1, 0, 31, 0, 15));
+      set_tuple(GATEWAY_EAST, gateway_entry(tenant, column(NUM_TILES - 1)), make_tuple(1, 0, 31, 0, 15));
+      set_tuple(GATEWAY_EAST, gateway_entry(tenant, column(NUM_TILES - 2)), make_tuple(1, 0, 31, 0, 15));
+      if (full_row) begin
+        set_tuple(GATEWAY_WEST, gateway_entry(tenant, EAST_COLUMN), make_tuple(1, 0, 31, 0, 15));
+        set_tuple(GATEWAY_EAST, gateway_entry(tenant, WEST_COLUMN), make_tuple(1, 0, 31, 0, 15));
+      end
+    end
+    run_registers();
+    bench_log::progress($sformatf("mesh tables written in %0d cycles", cycle - start));
+  endtask
+
+  // Destination that leaves a tile by one output, and the slice link it then leaves by
+  function automatic int fair_exit(int tile, int output_port, output int dst_x, output int dst_y_min,
+                                   output int dst_y_max);
+    dst_y_min = WORK_ROW;
+    dst_y_max = WORK_ROW;
+    dst_x = column(tile);
+    case (output_port)
+      PORT_N: begin
+        dst_y_min = 0;
+        dst_y_max = WORK_ROW - 1;
+        return link_north(tile);
+      end
+      PORT_S: begin
+        dst_y_min = WORK_ROW + 1;
+        dst_y_max = 15;
+        return link_south(tile);
+      end
+      PORT_W: begin
+        if (tile == 0) begin
+          dst_x = WEST_COLUMN;
+          return LINK_WEST;
+        end
+        dst_x = column(tile - 1);
+        return link_local(tile - 1);
+      end
+      PORT_E: begin
+        if (tile == NUM_TILES - 1) begin
+          dst_x = EAST_COLUMN;
+          return LINK_EAST;
+        end
+        dst_x = column(tile + 1);
+        return link_local(tile + 1);
+      end
+      default: return link_local(tile);
+    endcase
+  endfunction
+
+  // Slice inputs that reach one input of a tile: its own link, or the three of the neighbour or a gateway
+  function automatic void contender_links(int tile, int input_port, ref int links[$]);
+    int neighbour;
+    links.delete();
+    case (input_port)
+      PORT_N: links.push_back(link_north(tile));
+      PORT_S: links.push_back(link_south(tile));
+      PORT_L: links.push_back(link_local(tile));
+      default: begin
+        neighbour = input_port == PORT_W ? tile - 1 : tile + 1;
+        if (neighbour < 0) links.push_back(LINK_WEST);
+        else if (neighbour >= NUM_TILES) links.push_back(LINK_EAST);
+        else links = '{link_north(neighbour), link_south(neighbour), link_local(neighbour)};
+      end
+    endcase
+  endfunction
+
+  // Measure each input's share of one output in each tile of a group
+  task automatic fairness_phase(int group[$], int output_port);
+    string port_names[NUM_PORTS] = '{"W", "E", "N", "S", "L"};
+    int links[$];
+    int dst_x;
+    int dst_y_min;
+    int dst_y_max;
+    int exit_link;
+    longint start;
+    longint counts[NUM_PORTS];
+    longint tenant_counts[NUM_PORTS][T];
+    longint total;
+    real share;
+    real tenant_share;
+    string text;
+
+    // Start the neighbours two cycles early, so that every input's first head reaches the tile in one cycle
+    start = cycle + 4;
+    foreach (group[index]) begin
+      exit_link = fair_exit(group[index], output_port, dst_x, dst_y_min, dst_y_max);
+      for (int input_port = 0; input_port < NUM_PORTS; input_port++) begin
+        if (input_port == output_port) continue;
+        contender_links(group[index], input_port, links);
+        foreach (links[position]) begin
+          set_flow(links[position], ALL_TENANTS, 100, 1, 1, '{dst_x}, dst_y_min, dst_y_max);
+          sources[links[position]].flow.start_cycle = start + (input_port <= PORT_E ? 0 : HOP_CYCLES);
+        end
+      end
+    end
+    model.traffic_active = 1;
+    while (cycle < start + FAIR_RAMP) @(posedge clk);
+    scoreboard.clear_shares();
+    scoreboard.counting = 1;
+    wait_cycles(FAIR_WINDOW);
+    scoreboard.counting = 0;
+
+    // Go on with packets of several flits, so that the inputs also contend for ownership of the output VCs
+    for (int link = 0; link < link_count; link++) begin
+      sources[link].flow.min_length = 2;
+      sources[link].flow.max_length = 5;
+    end
+    wait_cycles(OWNERSHIP_CYCLES);
+    stop_flows();
+
+    // Every input that always has a flit gets a quarter of the output under round robin
+    foreach (group[index]) begin
+      exit_link = fair_exit(group[index], output_port, dst_x, dst_y_min, dst_y_max);
+      total = 0;
+      for (int input_port = 0; input_port < NUM_PORTS; input_port++) begin
+        counts[input_port] = 0;
+        if (input_port == output_port) continue;
+        contender_links(group[index], input_port, links);
+        foreach (links[position]) begin
+          for (int tenant = 0; tenant < T; tenant++) begin
+            if (position == 0) tenant_counts[input_port][tenant] = 0;
+            tenant_counts[input_port][tenant] += scoreboard.delivered_share(exit_link, links[position], tenant);
+            counts[input_port] += scoreboard.delivered_share(exit_link, links[position], tenant);
+          end
+        end
+        total += counts[input_port];
+      end
+      text = "";
+      for (int input_port = 0; input_port < NUM_PORTS; input_port++) begin
+        if (input_port == output_port) continue;
+        share = total == 0 ? 0.0 : 100.0 * real'(counts[input_port]) / real'(total);
+        tenant_share = 100.0;
+        for (int tenant = 0; tenant < T; tenant++) begin
+          if (counts[input_port] > 0 && 100.0 * real'(tenant_counts[input_port][tenant]) / real'(counts[input_port]) < tenant_share) begin
+            tenant_share = 100.0 * real'(tenant_counts[input_port][tenant]) / real'(counts[input_port]);
+          end
+        end
+        text = {text, $sformatf(" %s %0.1f%% (least tenant %0.1f%%)", port_names[input_port], share, tenant_share)};
+        if (tenant_share < FAIR_TENANT_MIN) begin
+          bench_log::error($sformatf("tile %0d output %s: a tenant got %0.1f%% of the flits of input %s, expected about 20%%",
+                                     group[index], port_names[output_port], tenant_share, port_names[input_port]));
+        end
+        if (share < FAIR_SHARE_MIN) begin
+          bench_log::error($sformatf("tile %0d output %s: input %s got %0.1f%% of %0d flits, expected about 25%%",
+                                     group[index], port_names[output_port], port_names[input_port], share, total));
+        end
+      end
+      share = 100.0 * real'(total) / real'(FAIR_WINDOW);
+      if (share < FAIR_BUSY_MIN) begin
+        bench_log::error($sformatf("tile %0d output %s busy %0.1f%% with four inputs waiting", group[index],
+                                   port_names[output_port], share));
+      end
+      bench_log::progress($sformatf("tile %0d output %s: busy %0.1f%%, shares%s", group[index],
+                                    port_names[output_port], share, text));
+    end
+    wait_quiet($sformatf("four inputs to output %s", port_names[output_port]), 2000);
+  endtask
+
+  task automatic fairness_all();
+    int groups[3][$];
+    groups[0] = '{0, 3, 6};
+    groups[1] = '{1, 4, 7};
+    groups[2] = '{2, 5};
+    configure_mesh();
+    for (int output_port = NUM_PORTS - 1; output_port >= 0; output_port--) begin
+      for (int group = 0; group < 3; group++) fairness_phase(groups[group], output_port);
+    end
   endtask
 
   initial begin : run_contention
@@ -984,6 +1454,8 @@
     longint start;
     starve_case_t starve_cases[$];
     while (!(test_started && test_name == "contention")) @(posedge clk);
+    fairness_all();
+    turn_sweep("turn sweep after contention");
 
     for (int tile = 0; tile < NUM_TILES; tile++) set_row(tile, WORK_ROW);
     for (tenant = 0; tenant < T; tenant++) begin
@@ -997,15 +1469,27 @@
     // Review R1 in a tile and at the west gateway
     starve_cases = '{
       '{"R1 north to local starved, next to south", link_north(3), 0, link_local(3), WORK_ROW, WORK_ROW + 4,
-        column(3), column(3), 3},
+        column(3), column(3), 3, 1},
       '{"R1 north to south starved, next to local", link_north(3), 1, link_south(3), WORK_ROW + 2, WORK_ROW,
-        column(3), column(3), 1},
+        column(3), column(3), 1, 1},
       '{"R1 local to north starved, next to south", link_local(6), 2 % T, link_north(6), WORK_ROW - 3, WORK_ROW + 3,
-        column(6), column(6), 4},
+        column(6), column(6), 4, 1},
       '{"R1 at the gateway, next packet dropped", LINK_WEST, 1, link_north(0), WORK_ROW - 1, WORK_ROW, column(0),
-        16, 2},
+        16, 2, 1},
+      '{"R1 at the gateway, dropped heads waiting behind held ones", LINK_WEST, -1, link_north(0), WORK_ROW - 1,
+        WORK_ROW, column(0), 16, 2, 3},
+      '{"R1 at the gateway, dropped heads waiting in the other slot", LINK_WEST, -1, link_north(0), WORK_ROW - 1,
+        WORK_ROW, column(0), 16, 2, 3},
       '{"R1 at the gateway, next to south", LINK_WEST, 0, link_local(0), WORK_ROW, WORK_ROW + 2, column(0),
-        column(0), 3}};
+        column(0), 3, 1},
+      '{"R1 at the east gateway, next packet dropped", LINK_EAST, 3, link_north(7), WORK_ROW - 1, WORK_ROW,
+        column(7), 16, 2, 1},
+      '{"R1 at the east gateway, dropped heads waiting behind held ones", LINK_EAST, -1, link_north(7),
+        WORK_ROW - 1, WORK_ROW, column(7), 16, 2, 3},
+      '{"R1 at the east gateway, dropped heads waiting in the other slot", LINK_EAST, -1, link_north(7),
+        WORK_ROW - 1, WORK_ROW, column(7), 16, 2, 3},
+      '{"R1 at the east gateway, next to south", LINK_EAST, 4, link_local(7), WORK_ROW, WORK_ROW + 2, column(7),
+        column(7), 3, 1}};
     foreach (starve_cases[index]) starved_tail(starve_cases[index]);
     bench_log::progress("review R1 cases delivered every packet by its own route");
     check_drop_counters();
@@ -1050,62 +1534,103 @@
 
   int active_x[$];
 
+  // Rows of the random tables, and the destination rows of random packets around them
+  localparam int RANDOM_ROW_MIN = 3;
+  localparam int RANDOM_ROW_MAX = 7;
+  localparam int RANDOM_Y_MIN = 2;
+  localparam int RANDOM_Y_MAX = 8;
+  localparam int RANDOM_EPOCH_CYCLES = 1500;
+
   function automatic bit x_active(int dst_x);
     foreach (active_x[index]) if (active_x[index] == dst_x) return 1;
     return 0;
   endfunction
 
-  function automatic logic [7:0] random_entry(int tile, int dst_x);
-    int code;
-    int turn_mask;
+  // Any code, invalid ones included, with most turn bits set; a code of -1 is drawn
+  function automatic logic [7:0] random_entry(int code = -1);
     int choice;
-    choice = random_range(99);
-    if (choice < 70) begin
-      if (dst_x < column(tile)) code = CODE_W;
-      else if (dst_x > column(tile)) code = CODE_E;
-      else code = CODE_Y;
-    end else if (choice < 85) begin
-      code = random_range(6, 1);
-    end else begin
-      code = random_range(1) ? 7 : 0;
-    end
+    int turn_mask;
+    choice = code < 0 ? random_range(99) : 100;
+    if (choice < 22) code = CODE_W;
+    else if (choice < 44) code = CODE_E;
+    else if (choice < 56) code = CODE_N;
+    else if (choice < 68) code = CODE_S;
+    else if (choice < 78) code = CODE_L;
+    else if (choice < 92) code = CODE_Y;
+    else if (choice < 96) code = 0;
+    else if (choice < 100) code = 7;
     turn_mask = 0;
-    for (int port = 0; port < 5; port++) if (random_range(99) < 85) turn_mask |= 1 << (3 + port);
+    for (int port = 0; port < NUM_PORTS; port++) if (random_range(99) < 88) turn_mask |= 1 << (3 + port);
     return make_entry(code, turn_mask);
   endfunction
 
-  function automatic logic [63:0] random_tuple();
+  function automatic int random_exit_mask();
+    int choice;
+    choice = random_range(99);
+    if (choice < 65) return 0;
+    if (choice < 95) return 1 << random_range(3);
+    return random_range(15);
+  endfunction
+
+  // A rectangle that usually holds the column and some of the rows in use
+  function automatic logic [63:0] random_tuple(int dst_x);
     int x_low;
+    int x_high;
     int y_low;
-    x_low = random_range(20);
-    y_low = random_range(8);
-    return make_tuple(random_range(99) < 90, x_low, random_range(31, x_low), y_low, random_range(15, y_low),
-                      random_word());
+    if (random_range(99) < 85) begin
+      x_low = random_range(dst_x);
+      x_high = random_range(31, dst_x);
+    end else begin
+      x_low = random_range(31);
+      x_high = random_range(31, x_low);
+    end
+    y_low = random_range(RANDOM_Y_MIN + 2);
+    return make_tuple(random_range(99) < 92, x_low, x_high, y_low, random_range(15, y_low + 2), random_word());
+  endfunction
+
+  // Half the columns, odd ones for an odd seed, so that the two random runs fill every table entry between them.
+  // An unused neighbour column reads as invalid, which exposes a wrong bit of a table read column.
+  function automatic void choose_columns();
+    active_x.delete();
+    for (int dst_x = seed % 2; dst_x < 32; dst_x += 2) active_x.push_back(dst_x);
+  endfunction
+
+  // Give each tenant of each tile every code once over the columns in use, in random order
+  function automatic void shuffle_codes(ref int codes[$]);
+    int position;
+    int swap;
+    codes = '{CODE_W, CODE_E, CODE_N, CODE_S, CODE_L, CODE_Y, 0, 7};
+    while (codes.size() < active_x.size()) codes.push_back(int'(random_entry()) & 7);
+    for (int index = codes.size() - 1; index > 0; index--) begin
+      position = random_range(index);
+      swap = codes[index];
+      codes[index] = codes[position];
+      codes[position] = swap;
+    end
   endfunction
 
   // New tables for an epoch, written while the slice is quiet
   function automatic void randomize_tables();
-    int dst_x;
-    active_x.delete();
-    while (active_x.size() < 3) begin
-      dst_x = random_range(31);
-      if (!x_active(dst_x)) active_x.push_back(dst_x);
-    end
-    for (int mask = 0; mask < 8; mask++) begin
-      set_exit_mask(random_range(NUM_TILES - 1), random_range(T - 1), random_range(99) < 50 ? 0 : (1 << random_range(3)));
-    end
+    int mask;
+    int codes[$];
+    choose_columns();
     for (int tile = 0; tile < NUM_TILES; tile++) begin
-      set_row(tile, random_range(15));
+      set_row(tile, random_range(RANDOM_ROW_MAX, RANDOM_ROW_MIN));
       for (int tenant = 0; tenant < T; tenant++) begin
+        mask = random_exit_mask();
+        if (mask != 0) set_exit_mask(tile, tenant, mask);
+        shuffle_codes(codes);
         foreach (active_x[index]) begin
-          write_register(route_address(tile, tenant, active_x[index]), 32'(random_entry(tile, active_x[index])));
+          write_register(route_address(tile, tenant, active_x[index]), 32'(random_entry(codes[index])));
         end
       end
     end
     for (int gateway = 0; gateway < 2; gateway++) begin
       for (int tenant = 0; tenant < T; tenant++) begin
         foreach (active_x[index]) begin
-          if (random_range(99) < 80) set_tuple(gateway, gateway_entry(tenant, active_x[index]), random_tuple());
+          if (random_range(99) < 30) begin
+            set_tuple(gateway, gateway_entry(tenant, active_x[index]), random_tuple(active_x[index]));
+          end
         end
       end
     end
@@ -1152,13 +1677,18 @@
     endcase
   endfunction
 
-  // Random flows on random inputs, and sinks that sometimes hold their slots
+  // Random flows on most inputs, and sinks that delay and withhold their credits
   function automatic void randomize_flows();
+    logic [7:0] tenant_mask;
     stop_flows();
     for (int link = 0; link < link_count; link++) begin
-      if (random_range(99) < 75) begin
-        set_flow(link, 8'(random_range(ALL_TENANTS, 1)), random_range(100, 10), 1, random_range(6, 1),
-                 active_x, 0, 15);
+      if (random_range(99) < 90) begin
+        if (random_range(99) < 60) tenant_mask = ALL_TENANTS;
+        else do tenant_mask = 8'(random_range(ALL_TENANTS, 1)); while ($countones(tenant_mask) < 2);
+        set_flow(link, tenant_mask, random_range(99) < 50 ? 100 : random_range(99, 30), 1, random_range(6, 2),
+                 active_x, RANDOM_Y_MIN, RANDOM_Y_MAX);
+        sources[link].flow.in_turn = 1;
+        foreach (sources[link].flow.next_column[tenant]) sources[link].flow.next_column[tenant] = random_range(31);
       end
       if (random_range(99) < 20) begin
         for (int flit = 0; flit < 3; flit++) begin
@@ -1168,8 +1698,10 @@
           sources[link].illegal.push_back(junk);
         end
       end
-      sinks[link].delay_percent = random_range(1) ? 0 : random_range(40);
-      sinks[link].delay_max = random_range(8, 1);
+      sinks[link].delay_percent = random_range(2) == 0 ? 0 : random_range(50);
+      sinks[link].delay_max = random_range(6, 1);
+      sinks[link].stall_permille = random_range(2) == 0 ? 0 : random_range(20, 2);
+      sinks[link].stall_max = random_range(60, 10);
     end
   endfunction
 
@@ -1178,17 +1710,17 @@
     int tile;
     int tenant;
     int dst_x;
-    for (int change = 0; change < 24; change++) begin
+    for (int change = 0; change < 40; change++) begin
       tile = random_range(NUM_TILES - 1);
       tenant = random_range(T - 1);
       dst_x = active_x[random_range(active_x.size() - 1)];
-      write_register(route_address(tile, tenant, dst_x), 32'(random_entry(tile, dst_x)));
+      write_register(route_address(tile, tenant, dst_x), 32'(random_entry()));
     end
     for (int change = 0; change < 4; change++) begin
-      set_row(random_range(NUM_TILES - 1), random_range(15));
-      set_exit_mask(random_range(NUM_TILES - 1), random_range(T - 1), random_range(1) ? 0 : (1 << random_range(3)));
-      set_tuple(random_range(1), gateway_entry(random_range(T - 1), active_x[random_range(active_x.size() - 1)]),
-                random_tuple());
+      set_row(random_range(NUM_TILES - 1), random_range(RANDOM_ROW_MAX, RANDOM_ROW_MIN));
+      set_exit_mask(random_range(NUM_TILES - 1), random_range(T - 1), random_exit_mask());
+      dst_x = active_x[random_range(active_x.size() - 1)];
+      set_tuple(random_range(1), gateway_entry(random_range(T - 1), dst_x), random_tuple(dst_x));
     end
   endfunction
 
@@ -1219,12 +1751,15 @@
           end
         end
         begin
-          wait_cycles(1000);
+          wait_cycles(RANDOM_EPOCH_CYCLES);
           traffic_done = 1;
         end
       join
       wait_quiet($sformatf("random epoch %0d (%0d register accesses)", epoch, accesses), 20000);
-      for (int link = 0; link < link_count; link++) sinks[link].delay_percent = 0;
+      for (int link = 0; link < link_count; link++) begin
+        sinks[link].delay_percent = 0;
+        sinks[link].stall_permille = 0;
+      end
       junk_when_idle = 0;
     end
     check_drop_counters();

@@ -62,7 +62,7 @@ package slice_environment_pkg;
       return text;
     endfunction
 
-    function void report_quiet(string what, int waited, int limit, int restless);
+    function void report_quiet(string what, int waited, int limit, int restless, bit report);
       if (waited > limit) begin
         bench_log::error($sformatf("%s: slice not quiet after %0d cycles: %s%s", what, limit, scoreboard.summary(),
                                    credit_summary()));
@@ -73,6 +73,7 @@ package slice_environment_pkg;
                                    credit_summary()));
       end
       model.traffic_active = 0;
+      if (!report) return;
       bench_log::progress($sformatf("%s: quiet; %0d packets sent, %0d delivered, %0d dropped", what,
                                     scoreboard.sent_packets, scoreboard.delivered_packets,
                                     scoreboard.dropped_packets));
@@ -160,6 +161,21 @@ package slice_environment_pkg;
         bench_log::error($sformatf("bench: case '%s' is %s in the model", what, fate.dropped ? "dropped" : "delivered"));
       end
       sources[link].push_packet(flits);
+      model.traffic_active = 1;
+      return fate;
+    endfunction
+
+    // Queue a packet that its source sends at a given edge, when it holds a credit
+    function fate_t push_packet_at(int link, int tenant, int length, int dst_x, int dst_y, longint release_cycle,
+                                   int expect_drop = -1, string what = "");
+      flit_t flits[$];
+      fate_t fate;
+      build_packet(tenant, length, dst_x, dst_y, flits);
+      fate = model.predict(link, flits[0]);
+      if (expect_drop >= 0 && fate.dropped != expect_drop[0]) begin
+        bench_log::error($sformatf("bench: case '%s' is %s in the model", what, fate.dropped ? "dropped" : "delivered"));
+      end
+      sources[link].push_packet_at(flits, release_cycle);
       model.traffic_active = 1;
       return fate;
     endfunction

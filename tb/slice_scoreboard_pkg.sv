@@ -37,10 +37,18 @@ package slice_scoreboard_pkg;
     longint dropped_flits;
     longint last_progress;
 
+    // Flits delivered by exit, source and tenant while counting is set
+    bit counting;
+    longint share [];
+
     // Head latency from source pins to exit pins
     int max_latency [];
     int last_latency [];
     int last_exit [];
+
+    // Least and greatest latency of any flit from each source
+    int flit_latency_min [];
+    int flit_latency_max [];
 
     function new(slice_model model);
       this.model = model;
@@ -53,6 +61,10 @@ package slice_scoreboard_pkg;
       max_latency = new[links * tenants];
       last_latency = new[links];
       last_exit = new[links];
+      flit_latency_min = new[links];
+      flit_latency_max = new[links];
+      share = new[links * links * tenants];
+      counting = 0;
       sent_packets = 0;
       delivered_flits = 0;
       delivered_packets = 0;
@@ -61,6 +73,15 @@ package slice_scoreboard_pkg;
       last_progress = 0;
       flush();
       clear_latency();
+      clear_shares();
+    endfunction
+
+    function void clear_shares();
+      for (int index = 0; index < share.size(); index++) share[index] = 0;
+    endfunction
+
+    function longint delivered_share(int exit_link, int source, int tenant);
+      return share[(exit_link * links + source) * tenants + tenant];
     endfunction
 
     function int queue_index(int exit_link, int tenant, int source);
@@ -82,6 +103,8 @@ package slice_scoreboard_pkg;
       for (int link = 0; link < links; link++) begin
         last_latency[link] = -1;
         last_exit[link] = -1;
+        flit_latency_min[link] = -1;
+        flit_latency_max[link] = -1;
       end
     endfunction
 
@@ -192,9 +215,12 @@ package slice_scoreboard_pkg;
       entry = expected[index].pop_front();
       outstanding--;
       delivered_flits++;
+      if (counting) share[(link * links + source) * tenants + tenant]++;
+      latency = int'(now - entry.wire_cycle);
+      if (flit_latency_min[source] < 0 || latency < flit_latency_min[source]) flit_latency_min[source] = latency;
+      if (latency > flit_latency_max[source]) flit_latency_max[source] = latency;
       last_progress = now;
       if (flit_starts_packet(flit)) begin
-        latency = int'(now - entry.wire_cycle);
         if (latency > max_latency[source * tenants + tenant]) max_latency[source * tenants + tenant] = latency;
         last_latency[source] = latency;
         last_exit[source] = link;

@@ -1,4 +1,4 @@
-"""Layout picture of a placed block"""
+"""Layout picture of a placed or routed block"""
 
 import argparse
 import glob
@@ -11,6 +11,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--size", type=int, default=800)
+parser.add_argument("--routed", action="store_true", help="draw the signal wires on M2 to M4 too")
 arguments = parser.parse_args()
 
 # Read the DEF with the kit's technology and cell LEFs
@@ -26,8 +27,15 @@ options = db.LoadLayoutOptions()
 options.lefdef_config = config
 print(f"Reading {arguments.def_file}")
 
-# Draw cell outlines, the M5 and M6 straps and the pins
+# Draw cell outlines, the M5 and M6 wires and the pins
 colours = {"OUTLINE": 0xa8a8a8, "M5": 0x3070d0, "M6": 0xd09020, "M4.PIN": 0xd02020, "M5.PIN": 0xd02020}
+patterns = {"OUTLINE": 1}
+
+# Draw the lower routing layers stippled, so that the straps above stay visible
+if arguments.routed:
+    colours.update({"M2": 0x40a040, "M3": 0x9050c0, "M4": 0x30b0b0})
+    patterns.update({"M2": 5, "M3": 5, "M4": 5, "M5": 2, "M6": 2})
+
 view = lay.LayoutView()
 view.load_layout(arguments.def_file, options, True)
 view.max_hier()
@@ -41,7 +49,7 @@ while not layers.at_end():
         properties.visible = True
         properties.fill_color = colours[name]
         properties.frame_color = colours[name]
-        properties.dither_pattern = 1 if name == "OUTLINE" else 0
+        properties.dither_pattern = patterns.get(name, 0)
     else:
         properties.visible = False
     view.set_layer_properties(layers, properties)

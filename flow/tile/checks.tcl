@@ -1,13 +1,19 @@
 # Router tile flow checks
 
 source flow/common/session.tcl
+source flow/common/backend.tcl
+source flow/common/scan_chains.tcl
 set stage $::env(CHECK_STAGE)
 set mode $::env(MODE)
 open_stage $stage
 set block [ord::get_db_block]
 set failures 0
 
-# Read the mode's constraints, which fails on an object that matches nothing
+# Read the mode's constraints, which fails on an object that matches nothing.
+# Once the tree is built, port budgets count from its mean arrival.
+if {$stage ni {global_place scan place}} {
+  set ::clock_tree_built 1
+}
 read_constraints $mode
 
 # Find unconstrained endpoints, unclocked registers, loops and missing port delays.
@@ -91,6 +97,16 @@ foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
     puts "Checks: $message"
     incr failures
+  }
+}
+
+# Check that the scan chains run as the scan stage recorded them
+if {$stage ne "global_place"} {
+  set chain_faults [check_scan_chains $scan_chain_count $build_dir/scan/chains.txt]
+  if {$chain_faults > 0} {
+    incr failures
+  } else {
+    puts "Checks: $scan_chain_count scan chains as recorded"
   }
 }
 

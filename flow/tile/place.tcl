@@ -1,8 +1,9 @@
 # Router tile placement repair and legalization
 
 source flow/common/session.tcl
-open_stage global_place
-read_flow_constraints
+source flow/common/backend.tcl
+open_stage scan
+read_repair_constraints
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

@@ -1,0 +1,93 @@
+# Back-end settings
+
+# Scan chains per block, each ended by a negative-level lockup latch
+set scan_chain_count 8
+set lockup_latch_cell DLLx1_ASAP7_75t_R
+set scan_port_buffer_cell BUFx2_ASAP7_75t_R
+
+# Clock tree buffers, RVT like the flops.
+# Clock wires are estimated on M5 (19 ohm/um), since the kit's default clock estimate of 51 ohm/um
+# makes the tree builder space its buffers for a far worse wire than the router gives it.
+set clock_wire_layer M5
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# Clock gate for each count of sinks, the last for any larger count.
+# The kit's stronger DC gates need about 110 ps of enable setup against 60, so ICGx5 is the largest used.
+set clock_gate_sizes {
+  9 ICGx2_ASAP7_75t_R
+  20 ICGx3_ASAP7_75t_R
+  40 ICGx4_ASAP7_75t_R
+  inf ICGx5_ASAP7_75t_R
+}
+
+# Repair margins in ps
+set setup_margin 10
+set hold_margin 8
+
+# Global routing capacity left free on each layer
+set routing_adjustment 0.25
+
+# Fill cells in every flavour used, since the placer fills a gap only with cells of its neighbours' implant.
+# Decap cells take every gap that they fit, and fillers, which hold only the rails, close the rest.
+set decap_cells {}
+set filler_cells {}
+foreach vt $placement_vts {
+  set tag [dict get $vt_tags $vt]
+  foreach size {10 6 4 2 1} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$tag
+  }
+  lappend filler_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+
+# Parasitic extraction rules of the kit
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Layout stream from the kit's technology file and cell layouts
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+proc cell_gds_files {vts} {
+  global platform_dir vt_tags
+  set files {}
+  foreach vt $vts {
+    lappend files $platform_dir/gds/asap7sc7p5t_28_[dict get $vt_tags $vt]_220121a.gds
+  }
+  return $files
+}
+
+# Leave out of the flow's setup repair two test paths, which sign-off still times against the committed SDCs.
+# The flow frees scan_en only so that shift paths get hold repair, and scan_en switches with the 10 ns scan clock
+# alone. Each scan_out comes from a lockup latch that opens on the falling edge, so it misses the functional
+# 500 ps output budget by design, and repair could not mend it. The stage reports give its slack.
+proc release_setup_exceptions {} {
+  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -to [get_ports scan_out*]
+  set ::setup_exceptions_released 1
+}
+
+# Read the flow's constraints for repair, with the exceptions above.
+# Repair may also size the scan flops and change their flavour, which the dont-use list keeps from synthesis alone.
+proc read_repair_constraints {} {
+  read_flow_constraints
+  release_setup_exceptions
+  unset_dont_use [get_lib_cells */SDFH*]
+}
+
+# Read the repair constraints once the clock tree is built, with the clock wires on their layer.
+# The SDC then counts port budgets from the registers' mean clock arrival.
+proc read_routed_constraints {} {
+  global clock_wire_layer
+  set ::clock_tree_built 1
+  read_repair_constraints
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+
+# Repair hold at the fast corner with the kit's hold buffers, which the dont-use list bars from every other repair.
+# They give more delay for their area than BUFx2, so the input and scan paths take fewer of them.
+proc repair_hold_paths {} {
+  global hold_margin
+  set hold_buffers [get_lib_cells */HB*xp67*]
+  unset_dont_use $hold_buffers
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_buffers
+}
+

@@ -12,11 +12,39 @@ ASAP7 for a 1.0 GHz core clock at SS (0.63 V, 100 C), with `NUM_TENANTS` = 5.
 
 ## Status
 
-STATUS_PLACEHOLDER
+The RTL, the testbench and reference model, the Murphi models, the SDC of both
+levels by mode, and the flow from synthesis to placement at both levels are in
+place. The router tile also has scan chains and a clock tree, and its routing
+scripts are being brought up. The design is **not signed off**: no level has been
+routed to GDS, and the full `signoff` run has not been made. Items that are not
+met stand in `signoff/pending`.
 
 ## Targets
 
-TARGETS_PLACEHOLDER
+Figures come from the runs named; `runs/README.rst` has the table of runs and a
+record of each. Bench figures are from `signoff run --only bench` on the slice
+(the testbench's twelve runs).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Router output rate, full load | 100% | 100% (`router_output_pct`) | bench `+test=workload` |
+| Row rate east and west | 100% | 100% and 100% | bench `+test=workload` |
+| Output rate, two tenants per flow | 100% | 100% (`two_tenant_pct`) | bench `+test=two_tenant` |
+| Hop latency | 2 cycles | 2 | bench `+test=latency` |
+| West edge to east edge | at most 21 cycles | 18 | bench `+test=latency` |
+| Tile cells | about 24,000 | 22,191 synthesized, 25,810 placed | `runs/cell_counts.rst`, `runs/tile_place.rst` |
+| Top-level cells | about 16,000 | 13,798 synthesized, 18,501 placed | `runs/slice_place.rst` |
+| Setup at SS, placed tile | within 50 ps of 1.0 ns | +1.1 ps on functional paths; scan_out -289.5 ps (open) | `runs/tile_place.rst` |
+| Setup at SS, placed slice | within 50 ps of 1.0 ns | +6.8 ps | `runs/slice_place.rst` |
+| Setup and hold, every mode, SS and FF, routed | met | not run | |
+| Core clock skew | at most 100 ps | 51.6 ps over the tile alone after its clock tree; slice not run | `runs/tile_cts.rst` |
+| Flops behind clock gates | at least 92% | tile 100%, slice's own flops 99.2% | `make metric-shares` on the placed databases |
+| SLVT share | at most 25% | tile 7.0%, slice's own cells 1.9% | `runs/tile_place.rst`, `runs/slice_place.rst` |
+| Tile utilization | 54% | 51.8% placed, 60.1% after the clock tree (open) | `runs/tile_cts.rst` |
+| Idle power | at most 15% of full load | not run | |
+| Partial-load power | at most 35% of full load | not run | |
+| Static IR drop | at most 3% at 1.25 x full load | not run | |
+| Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` |
 
 ## Tools
 
