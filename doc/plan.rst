@@ -572,7 +572,7 @@ selected by ``+test``.
 ==============  ============================================================  ==============================
 Run             Checks                                                        Figures of the committed run
 ==============  ============================================================  ==============================
-``workload``    Full load on all 26 slice inputs with every tenant, the       ``router_output_pct`` 100,
+``workload``    Full load on all 26 slice inputs over tenants 0 to 3, the     ``router_output_pct`` 100,
                 activity for power                                            ``row_east_pct`` 100,
                                                                               ``row_west_pct`` 100
 ``two_tenant``  Two tenants on every flow                                     ``two_tenant_pct`` 100

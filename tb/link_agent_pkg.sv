@@ -342,8 +342,8 @@ package link_agent_pkg;
 
       // Check that the sender held a credit for this flit
       if (sender_credit[tenant] == 0) begin
-        bench_log::error($sformatf("%s_out: %s sent with no credit of tenant %0d (%0d slots held)", name, flit_text(flit),
-                                   tenant, ready_cycle[tenant].size()));
+        bench_log::error($sformatf("%s_out: %s sent with no credit of tenant %0d (%0d slots held)", name,
+                                   flit_text(flit), tenant, ready_cycle[tenant].size()));
       end else begin
         sender_credit[tenant]--;
       end

@@ -14,6 +14,7 @@ module navelwort_slice_tb;
 
   localparam int T = NUM_TENANTS;
   localparam logic [7:0] ALL_TENANTS = 8'((1 << T) - 1);
+  localparam logic [7:0] FULL_LOAD_TENANTS = 8'h0f;
 
   // Slice placement used by the tests: tile k sits in column 8 + k of row 5
   localparam int BASE_COLUMN = 8;
@@ -591,10 +592,7 @@ module navelwort_slice_tb;
     @(posedge clk);
     window_start_ns = $realtime;
     window_open = 1;
-    scoreboard.clear_shares();
-    scoreboard.counting = 1;
     wait_cycles(cycles);
-    scoreboard.counting = 0;
     window_open = 0;
     window_end_ns = $realtime;
   endtask

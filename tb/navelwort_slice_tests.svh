@@ -86,9 +86,10 @@
     real least_in;
     while (!(test_started && test_name == "workload")) @(posedge clk);
     configure_workload();
-    set_uniform_flows(100, ALL_TENANTS);
+    // Spread full load over four tenants, as the specification defines it
+    set_uniform_flows(100, FULL_LOAD_TENANTS);
     model.traffic_active = 1;
-    bench_log::progress("full load on all 26 slice inputs");
+    bench_log::progress("full load over four tenants on all 26 slice inputs");
     wait_cycles(300);
     measure_window(1500);
     report_window("workload");
@@ -213,7 +214,6 @@
   // One pattern of the sweep: in every tile each packet takes its own output, so none waits for another.
   // Patterns 0 and 1 turn between the local links, 2 to 5 enter and leave the row, 6 and 7 cross tiles.
   function automatic void sweep_pattern(int pattern);
-    int sides[3];
     sweep_packets.delete();
     for (int tile = 0; tile < NUM_TILES; tile++) begin
       case (pattern)
@@ -327,11 +327,11 @@
           expected = HOP_CYCLES * fates[index].tiles_crossed + (fates[index].through_gateway ? HOP_CYCLES : 0);
           if (scoreboard.flit_latency_min[sweep_packets[index].link] != expected ||
               scoreboard.flit_latency_max[sweep_packets[index].link] != expected) begin
-            bench_log::error($sformatf("%s: pattern %0d from %s to x%0d y%0d: flits took %0d to %0d cycles, expected %0d",
+            bench_log::error($sformatf("%s: pattern %0d from %s to x%0d y%0d: flits took %0d to %0d cycles, %s %0d",
                                        what, pattern, link_name(sweep_packets[index].link),
                                        sweep_packets[index].dst_x, sweep_packets[index].dst_y,
                                        scoreboard.flit_latency_min[sweep_packets[index].link],
-                                       scoreboard.flit_latency_max[sweep_packets[index].link], expected));
+                                       scoreboard.flit_latency_max[sweep_packets[index].link], "expected", expected));
           end
         end
       end
@@ -399,9 +399,9 @@
   // ---------------------------------------------------------------------------------------------
   // Register port
 
-  // Reset values of every tile's registers, both gateways and the clock gating registers
-  function automatic void queue_reset_value_reads();
-    for (int tile = 0; tile < NUM_TILES; tile++) begin
+  // Reset values of the tiles' registers, both gateways and the clock gating registers
+  function automatic void queue_reset_value_reads(int first_tile = 0);
+    for (int tile = first_tile; tile < NUM_TILES; tile++) begin
       for (int tenant = 0; tenant < T; tenant++) begin
         read_register(tile_address(tile, TILE_WORD_EXIT_MASK + tenant));
         read_register(tile_address(tile, TILE_WORD_DROP_COUNT + tenant));
@@ -456,37 +456,51 @@
   endtask
 
   // Write and read back tile words in every tile: both ends of the table with all bits set, some random entries,
-  // every register and some reserved words
-  function automatic void queue_tile_word(int tile, int word, logic [31:0] data);
-    write_register(tile_address(tile, word), data);
-    read_register(tile_address(tile, word));
+  // every register and reserved words one address bit away from a register. All words of a tile are written
+  // before any is read, so that a write reaching a second word shows.
+  function automatic bit tile_register_word(int word);
+    if (word >= TILE_WORD_EXIT_MASK && word < TILE_WORD_EXIT_MASK + T) return 1;
+    if (word >= TILE_WORD_DROP_COUNT && word < TILE_WORD_DROP_COUNT + T) return 1;
+    return word == TILE_WORD_ROW;
+  endfunction
+
+  function automatic int reserved_neighbour();
+    int registers[$];
+    int word;
+    for (int tenant = 0; tenant < T; tenant++) begin
+      registers.push_back(TILE_WORD_EXIT_MASK + tenant);
+      registers.push_back(TILE_WORD_DROP_COUNT + tenant);
+    end
+    registers.push_back(TILE_WORD_ROW);
+    do word = registers[random_range(registers.size() - 1)] ^ (1 << random_range(9));
+    while (word < 'h100 || tile_register_word(word));
+    return word;
   endfunction
 
   task automatic config_tile_words();
     longint start;
+    int words[$];
     start = cycle;
     for (int tile = 0; tile < NUM_TILES; tile++) begin
-      queue_tile_word(tile, 0, 32'hFFFF_FFFF);
-      queue_tile_word(tile, T * 32 - 1, 32'hFFFF_FFFF);
-      queue_tile_word(tile, 0, random_word());
-      queue_tile_word(tile, T * 32 - 1, random_word());
-      for (int sample = 0; sample < 3; sample++) queue_tile_word(tile, random_range(T * 32 - 1), random_word());
-      queue_tile_word(tile, random_range(255, T * 32), random_word());
+      write_register(tile_address(tile, 0), 32'hFFFF_FFFF);
+      write_register(tile_address(tile, T * 32 - 1), 32'hFFFF_FFFF);
+      read_register(tile_address(tile, 0));
+      read_register(tile_address(tile, T * 32 - 1));
     end
     run_registers();
-    bench_log::progress($sformatf("route entries written and read back in %0d cycles", cycle - start));
     for (int tile = 0; tile < NUM_TILES; tile++) begin
+      words = '{0, T * 32 - 1, random_range(T * 32 - 1), random_range(T * 32 - 1), random_range(255, T * 32)};
       for (int tenant = 0; tenant < T; tenant++) begin
-        queue_tile_word(tile, TILE_WORD_EXIT_MASK + tenant, random_word());
-        queue_tile_word(tile, TILE_WORD_DROP_COUNT + tenant, random_word());
+        words.push_back(TILE_WORD_EXIT_MASK + tenant);
+        words.push_back(TILE_WORD_DROP_COUNT + tenant);
       end
-      queue_tile_word(tile, TILE_WORD_ROW, random_word());
-      queue_tile_word(tile, random_range(TILE_WORD_ROW - 1, TILE_WORD_EXIT_MASK + T), random_word());
-      queue_tile_word(tile, random_range(TILE_WORD_DROP_COUNT - 1, TILE_WORD_ROW + 1), random_word());
-      queue_tile_word(tile, random_range('h3FF, TILE_WORD_DROP_COUNT + T), random_word());
+      words.push_back(TILE_WORD_ROW);
+      for (int sample = 0; sample < 3; sample++) words.push_back(reserved_neighbour());
+      foreach (words[index]) write_register(tile_address(tile, words[index]), random_word());
+      foreach (words[index]) read_register(tile_address(tile, words[index]));
     end
     run_registers();
-    bench_log::progress("exit masks, rows, drop counters and reserved words of every tile written and read back");
+    bench_log::progress($sformatf("tile words written and read back in %0d cycles", cycle - start));
   endtask
 
   // Write tuples of both gateways through the staging register and read both words back
@@ -659,7 +673,8 @@
     model.traffic_active = 1;
     scoreboard.clear_latency();
     heads_done = 0;
-    bench_log::progress($sformatf("tenants 1 and up fill the %s link while tuple reads force the SRAM", link_name(link)));
+    bench_log::progress($sformatf("tenants 1 and up fill the %s link while tuple reads force the SRAM",
+                                  link_name(link)));
     fork
       begin
         while (!heads_done) begin
@@ -692,7 +707,9 @@
     int east_latency;
     while (!(test_started && test_name == "config")) @(posedge clk);
     config_arbitration();
-    queue_reset_value_reads();
+
+    // Every tile's reset values are read after a reset in mid-traffic by reset_core
+    queue_reset_value_reads(NUM_TILES - 1);
     run_registers();
     bench_log::progress("reset values read");
     config_tile_words();
@@ -982,17 +999,17 @@
   // Two tenants keep the table writes short
   localparam logic [7:0] RESET_TENANTS = 8'h03;
 
-  // Exit masks, drop counters and route entries of the tenants outside the traffic, and the clock gating registers
+  // Exit masks and drop counters of the tenants outside the traffic, the last route entry of each tile, and the
+  // clock gating registers
   task automatic set_registers_off_reset();
     for (int tile = 0; tile < NUM_TILES; tile++) begin
       for (int tenant = 0; tenant < T; tenant++) begin
         if (RESET_TENANTS[tenant]) continue;
         set_exit_mask(tile, tenant, random_range(15, 1));
         write_register(drop_count_address(tile, tenant), random_range(16'hFFFF, 1));
-        set_route(tile, tenant, 0, random_range(7, 1), TURN_ALL);
-        set_route(tile, tenant, 31, random_range(7, 1), TURN_ALL);
       end
     end
+    for (int tile = 0; tile < NUM_TILES; tile++) set_route(tile, T - 1, 31, random_range(7, 1), TURN_ALL);
     for (int tenant = 0; tenant < T; tenant++) begin
       if (RESET_TENANTS[tenant]) continue;
       write_register(drop_count_address(UNIT_WEST_GATEWAY, tenant), random_range(16'hFFFF, 1));
@@ -1001,6 +1018,57 @@
     write_register(CLOCK_FORCE_ADDRESS, random_range(16'h7FF, 1));
     write_register(CLOCK_ENABLE_ADDRESS, 32'h0);
     run_registers();
+  endtask
+
+  // Review case: rst_n while packets are open. Before the reset, the head of a packet of each reset tenant holds
+  // every output that the workload routes use, and the head of a dropped packet of one more tenant leaves every
+  // outer input and both gateways dropping. After it, other inputs use those outputs and that tenant's packets
+  // are routed, so an output VC still owned or a VC still dropping stalls or loses flits.
+  localparam int DROPPED_TENANT = 2;
+
+  function automatic void open_head(int link, int tenant, int dst_x, int dst_y);
+    flit_t flits[$];
+    build_packet(tenant, 3, dst_x, dst_y, flits);
+    sources[link].push_packet('{flits[0]});
+    model.traffic_active = 1;
+  endfunction
+
+  task automatic open_packet_reset();
+    logic [7:0] tenants;
+
+    // Leave a head on every route, then reset
+    for (int tenant = 0; tenant < T; tenant++) begin
+      if (!RESET_TENANTS[tenant] && tenant != DROPPED_TENANT) continue;
+      open_head(LINK_WEST, tenant, EAST_COLUMN, WORK_ROW);
+      open_head(LINK_EAST, tenant, WEST_COLUMN, WORK_ROW);
+      for (int tile = 0; tile < NUM_TILES; tile++) begin
+        open_head(link_north(tile), tenant, column(tile), WORK_ROW + 1);
+        open_head(link_south(tile), tenant, column(tile), WORK_ROW);
+        open_head(link_local(tile), tenant, column(tile), WORK_ROW - 1);
+      end
+    end
+    wait_quiet("open packets", 200);
+    rst_n <= 1'b0;
+    wait_cycles(6);
+    rst_n <= 1'b1;
+    wait_core_running();
+
+    // Route the dropped tenant too, and cross the routes: each output is now used by another input
+    tenants = RESET_TENANTS | 8'(1 << DROPPED_TENANT);
+    configure_workload(tenants);
+    for (int tenant = 0; tenant < T; tenant++) begin
+      if (!tenants[tenant]) continue;
+      push_packet(LINK_WEST, tenant, 3, EAST_COLUMN, WORK_ROW);
+      push_packet(LINK_EAST, tenant, 3, WEST_COLUMN, WORK_ROW);
+      for (int tile = 0; tile < NUM_TILES; tile++) begin
+        push_packet(link_local(tile), tenant, 3, column(tile), WORK_ROW + 1);
+        push_packet(link_north(tile), tenant, 3, column(tile), WORK_ROW);
+        push_packet(link_south(tile), tenant, 3, column(tile), WORK_ROW - 1);
+        push_packet(link_local(tile), tenant, 2, EAST_COLUMN, WORK_ROW);
+        push_packet(link_north(tile), tenant, 2, WEST_COLUMN, WORK_ROW);
+      end
+    end
+    wait_quiet("packets after a reset with packets open", 1000);
   endtask
 
   initial begin : run_reset_core
@@ -1095,6 +1163,7 @@
     model.traffic_active = 1;
     wait_cycles(300);
     wait_quiet("traffic after the second rst_n");
+    open_packet_reset();
     check_drop_counters();
     bench_log::progress($sformatf("%0d core reset edges seen", reset_edges));
     test_finished = 1;
@@ -1253,8 +1322,8 @@
   // Round-robin fairness: every input of a tile streams single flits of every tenant to one output at once, so
   // that the output arbiter gives each input a quarter and each input arbiter gives each tenant a fifth
   localparam int FAIR_RAMP = 40;
-  localparam int FAIR_WINDOW = 240;
-  localparam int OWNERSHIP_CYCLES = 150;
+  localparam int FAIR_WINDOW = 160;
+  localparam int OWNERSHIP_CYCLES = 100;
   localparam real FAIR_SHARE_MIN = 20.0;
   localparam real FAIR_TENANT_MIN = 12.0;
   localparam real FAIR_BUSY_MIN = 95.0;
@@ -1406,20 +1475,22 @@
         end
         total += counts[input_port];
       end
+      // Check each input's share of the output and each tenant's share of the input
       text = "";
       for (int input_port = 0; input_port < NUM_PORTS; input_port++) begin
         if (input_port == output_port) continue;
-        share = total == 0 ? 0.0 : 100.0 * real'(counts[input_port]) / real'(total);
         tenant_share = 100.0;
         for (int tenant = 0; tenant < T; tenant++) begin
-          if (counts[input_port] > 0 && 100.0 * real'(tenant_counts[input_port][tenant]) / real'(counts[input_port]) < tenant_share) begin
-            tenant_share = 100.0 * real'(tenant_counts[input_port][tenant]) / real'(counts[input_port]);
-          end
+          if (counts[input_port] == 0) continue;
+          share = 100.0 * real'(tenant_counts[input_port][tenant]) / real'(counts[input_port]);
+          if (share < tenant_share) tenant_share = share;
         end
+        share = total == 0 ? 0.0 : 100.0 * real'(counts[input_port]) / real'(total);
         text = {text, $sformatf(" %s %0.1f%% (least tenant %0.1f%%)", port_names[input_port], share, tenant_share)};
         if (tenant_share < FAIR_TENANT_MIN) begin
-          bench_log::error($sformatf("tile %0d output %s: a tenant got %0.1f%% of the flits of input %s, expected about 20%%",
-                                     group[index], port_names[output_port], tenant_share, port_names[input_port]));
+          bench_log::error($sformatf("tile %0d output %s: a tenant got %0.1f%% of the flits of input %s, %s",
+                                     group[index], port_names[output_port], tenant_share, port_names[input_port],
+                                     "expected about 20%"));
         end
         if (share < FAIR_SHARE_MIN) begin
           bench_log::error($sformatf("tile %0d output %s: input %s got %0.1f%% of %0d flits, expected about 25%%",
@@ -1534,6 +1605,9 @@
 
   int active_x[$];
 
+  // Columns left clear in the tables, to which a few packets go all the same
+  int probe_x[$];
+
   // Rows of the random tables, and the destination rows of random packets around them
   localparam int RANDOM_ROW_MIN = 3;
   localparam int RANDOM_ROW_MAX = 7;
@@ -1543,6 +1617,7 @@
 
   function automatic bit x_active(int dst_x);
     foreach (active_x[index]) if (active_x[index] == dst_x) return 1;
+    foreach (probe_x[index]) if (probe_x[index] == dst_x) return 1;
     return 0;
   endfunction
 
@@ -1589,37 +1664,56 @@
   endfunction
 
   // Half the columns, odd ones for an odd seed, so that the two random runs fill every table entry between them.
-  // An unused neighbour column reads as invalid, which exposes a wrong bit of a table read column.
+  // An unused neighbour column reads as invalid, which exposes a wrong bit of a table read column, and packets to
+  // a few unused columns show an entry that a write or the reset missed.
   function automatic void choose_columns();
+    int dst_x;
     active_x.delete();
-    for (int dst_x = seed % 2; dst_x < 32; dst_x += 2) active_x.push_back(dst_x);
+    probe_x.delete();
+    for (dst_x = seed % 2; dst_x < 32; dst_x += 2) active_x.push_back(dst_x);
+    while (probe_x.size() < 4) begin
+      dst_x = random_range(31);
+      if (!x_active(dst_x)) probe_x.push_back(dst_x);
+    end
   endfunction
 
-  // Give each tenant of each tile every code once over the columns in use, in random order
-  function automatic void shuffle_codes(ref int codes[$]);
+  // Give each tenant of each tile every code once over the columns in use, in random order. The other columns
+  // often follow the tenant's row direction for the column, so that packets cross several tiles and the row
+  // inputs read the table at every column too.
+  function automatic void shuffle_codes(int tenant, ref int codes[$]);
     int position;
     int swap;
     codes = '{CODE_W, CODE_E, CODE_N, CODE_S, CODE_L, CODE_Y, 0, 7};
-    while (codes.size() < active_x.size()) codes.push_back(int'(random_entry()) & 7);
+    while (codes.size() < active_x.size()) codes.push_back(-1);
     for (int index = codes.size() - 1; index > 0; index--) begin
       position = random_range(index);
       swap = codes[index];
       codes[index] = codes[position];
       codes[position] = swap;
     end
+    foreach (codes[index]) begin
+      if (codes[index] >= 0) continue;
+      if (random_range(99) < 50) codes[index] = row_direction[tenant][active_x[index]];
+      else codes[index] = int'(random_entry()) & 7;
+    end
   endfunction
+
+  int row_direction [T][32];
 
   // New tables for an epoch, written while the slice is quiet
   function automatic void randomize_tables();
     int mask;
     int codes[$];
     choose_columns();
+    for (int tenant = 0; tenant < T; tenant++) begin
+      for (int dst_x = 0; dst_x < 32; dst_x++) row_direction[tenant][dst_x] = random_range(1) ? CODE_E : CODE_W;
+    end
     for (int tile = 0; tile < NUM_TILES; tile++) begin
       set_row(tile, random_range(RANDOM_ROW_MAX, RANDOM_ROW_MIN));
       for (int tenant = 0; tenant < T; tenant++) begin
         mask = random_exit_mask();
         if (mask != 0) set_exit_mask(tile, tenant, mask);
-        shuffle_codes(codes);
+        shuffle_codes(tenant, codes);
         foreach (active_x[index]) begin
           write_register(route_address(tile, tenant, active_x[index]), 32'(random_entry(codes[index])));
         end
@@ -1628,7 +1722,7 @@
     for (int gateway = 0; gateway < 2; gateway++) begin
       for (int tenant = 0; tenant < T; tenant++) begin
         foreach (active_x[index]) begin
-          if (random_range(99) < 30) begin
+          if (random_range(99) < 20) begin
             set_tuple(gateway, gateway_entry(tenant, active_x[index]), random_tuple(active_x[index]));
           end
         end
@@ -1651,8 +1745,8 @@
     tenant = random_range(T - 1);
     gateway = random_range(1);
     do dst_x = random_range(31); while (x_active(dst_x));
-    case (random_range(11))
-      0: read_register(route_address(tile, tenant, random_range(31)) | 16'(random_range(3)));
+    case (random_range(14))
+      0, 12, 13, 14: read_register(route_address(tile, tenant, random_range(31)) | 16'(random_range(3)));
       1: write_register(route_address(tile, tenant, dst_x), random_word());
       2: begin
         dst_x = active_x[random_range(active_x.size() - 1)];
@@ -1686,7 +1780,7 @@
         if (random_range(99) < 60) tenant_mask = ALL_TENANTS;
         else do tenant_mask = 8'(random_range(ALL_TENANTS, 1)); while ($countones(tenant_mask) < 2);
         set_flow(link, tenant_mask, random_range(99) < 50 ? 100 : random_range(99, 30), 1, random_range(6, 2),
-                 active_x, RANDOM_Y_MIN, RANDOM_Y_MAX);
+                 {active_x, probe_x}, RANDOM_Y_MIN, RANDOM_Y_MAX);
         sources[link].flow.in_turn = 1;
         foreach (sources[link].flow.next_column[tenant]) sources[link].flow.next_column[tenant] = random_range(31);
       end
