@@ -99,7 +99,10 @@ open until its run has been done and meets its target.
      - An 80 um tile at 54% of synthesis area ends at 65 to 75% once scan flops and
        repair are added.
      - The core is sized as synthesis area x 1.12 x 1.15 / 0.54, 90.72 um at T = 5.
-     - Utilization of the routed tile by the floorplan check
+       That tile reached 60.1% after its clock tree, because scan and placement repair
+       added 24% and the tree and repair 18%. The factors are now 1.24 and 1.18, which
+       give a 97.20 um core.
+     - Utilization of the routed tile by ``make metric-shares``
      - open
    * - R11
      - high
@@ -142,6 +145,49 @@ open until its run has been done and meets its target.
      - ``+test=config`` (``displaced_head_cycles`` 9) and the gateway model
        (``gateway_replay_last``)
      - passes
+
+Rows R16 to R18 come from the clock tree and scan runs of the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 17 7
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R16
+     - high
+     - Each tile chain ends in a lockup latch that opens on the falling edge, so
+       ``scan_out`` leaves about 760 ps after the mean clock arrival. Against a
+       functional output budget of 500 ps it missed by 289.5 ps, in every tile.
+     - The hop between tiles has half a cycle by design. Its cycle is split as 250 ps
+       outside ``scan_out`` and 750 ps outside ``scan_in`` in the tile's budgets. The
+       slice's own chains end on a rising-edge flop, so the slice ``scan_out`` keeps
+       500 ps.
+     - Tile and slice timing in functional mode, flat timing
+     - open
+   * - R17
+     - high
+     - The tree builder hung a tree of its own under every clock gate. A gate of 107
+       registers was clocked 227 ps before them, and the enables lost that much of the
+       cycle (setup -173 ps at the output gates after the tree).
+     - Gates of more than 20 registers are split into clones beside their registers, and
+       the tree is built to the gates alone, which drive their registers directly.
+     - Tile clock tree run
+     - open
+   * - R18
+     - high
+     - ``rst_n`` and ``cfg_clock_force`` enter every gate enable. They arrive 300 ps into
+       the cycle, and synthesis put them at the far end of a chain of OR gates, so the
+       output gates missed by 154 ps while every enable from a register met.
+     - The tile registers both once for its gate enables. The gates open one cycle after
+       reset asserts and close one cycle after it ends, within the four-cycle minimum
+       reset, and the route table clears its entries in that cycle too.
+     - ``+test=reset_core`` and the tile clock tree run
+     - open
 
 The rows that pass do so on RTL, in the committed run of all twelve testbench runs and
 in ``make model``. Gate-level runs have not been done yet, so the gate-level parts of R5

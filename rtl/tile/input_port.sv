@@ -8,7 +8,8 @@ module input_port
   input  logic                                 clk,
   input  logic                                 state_clk,
   input  logic                                 rst_n,
-  input  logic                                 clock_force,
+  input  logic                                 gates_open,
+  input  logic                                 reset_active,
   input  logic                                 scan_en,
 
   input  logic [FLIT_WIDTH-1:0]                in_flit,
@@ -77,7 +78,7 @@ module input_port
       // has no hold multiplexer and the force input does not open it.
       clock_gate u_slot_gate (
         .clk         (clk),
-        .enable      (slot_write[v][s] | ~rst_n),
+        .enable      (slot_write[v][s] | reset_active),
         .test_enable (scan_en),
         .gated_clk   (slot_clk[v][s])
       );
@@ -97,7 +98,7 @@ module input_port
   // Advance write pointers on the arrival gate
   clock_gate u_arrival_gate (
     .clk         (clk),
-    .enable      (in_valid | ~rst_n | clock_force),
+    .enable      (in_valid | gates_open),
     .test_enable (scan_en),
     .gated_clk   (arrival_clk)
   );

@@ -4,7 +4,7 @@ module route_table
   import noc_pkg::*;
 (
   input  logic                        clk,
-  input  logic                        rst_n,
+  input  logic                        reset_active,
   input  logic                        scan_en,
 
   input  logic [4:0]                  lookup_column [NUM_PORTS],
@@ -22,8 +22,8 @@ module route_table
   logic [7:0] entry [T][COLUMNS];
   logic [7:0] entry_data;
 
-  // Clear every entry during reset
-  assign entry_data = write_data & {8{rst_n}};
+  // Clear every entry while the reset holds the gates open, and in the cycle after it
+  assign entry_data = write_data & {8{~reset_active}};
 
   // Write one entry per access
   for (genvar t = 0; t < T; t++) begin : gen_tenant
@@ -38,7 +38,7 @@ module route_table
       // entry has no hold multiplexer and the force input does not open it.
       clock_gate u_entry_gate (
         .clk         (clk),
-        .enable      (entry_write | ~rst_n),
+        .enable      (entry_write | reset_active),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );

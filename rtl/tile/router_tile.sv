@@ -91,6 +91,8 @@ module router_tile
   logic [P-1:0]            output_grant [P];
   logic [T-1:0]            output_send [P];
   logic [P-1:0]            output_requested;
+  logic                    reset_active;
+  logic                    gates_open;
   logic [FLIT_WIDTH-1:0]   crossbar_flit [P];
   logic [T-1:0]            credit_available [P];
   logic [P-1:0]            credit_low;
@@ -134,6 +136,15 @@ module router_tile
   // Tie off scan until insertion
   assign scan_out = '0;
 
+  // Register the reset and the force bit for the clock gate enables.
+  // Both reach the tile late in the cycle from its strip stage, while each gate needs its enable well before
+  // its own clock, which leads its registers'. The gates therefore open one cycle after reset asserts and
+  // close one cycle after it ends, which the minimum reset of four cycles covers.
+  always_ff @(posedge clk) begin
+    reset_active <= ~rst_n;
+    gates_open <= ~rst_n | cfg_clock_force;
+  end
+
   // Gate per-port state from registered occupancy, credits and pulses.
   // Each gate stays open while a pulse register behind it is set, so the pulse always gets
   // the edge that clears it.
@@ -142,14 +153,14 @@ module router_tile
 
     clock_gate u_input_gate (
       .clk         (clk),
-      .enable      (input_occupied[p] | credit_pending[p] | ~rst_n | cfg_clock_force),
+      .enable      (input_occupied[p] | credit_pending[p] | gates_open),
       .test_enable (scan_en),
       .gated_clk   (input_clk[p])
     );
 
     clock_gate u_output_gate (
       .clk         (clk),
-      .enable      (output_requested[p] | out_valid[p] | credit_low[p] | ~rst_n | cfg_clock_force),
+      .enable      (output_requested[p] | out_valid[p] | credit_low[p] | gates_open),
       .test_enable (scan_en),
       .gated_clk   (output_clk[p])
     );
@@ -164,7 +175,7 @@ module router_tile
 
   route_table u_route_table (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .reset_active  (reset_active),
     .scan_en       (scan_en),
     .lookup_column (lookup_column),
     .lookup_entry  (lookup_entry),
@@ -181,7 +192,8 @@ module router_tile
     .clk            (clk),
     .state_clk      (input_clk[PORT_W]),
     .rst_n          (rst_n),
-    .clock_force    (cfg_clock_force),
+    .gates_open     (gates_open),
+    .reset_active   (reset_active),
     .scan_en        (scan_en),
     .in_flit        (in_flit[PORT_W]),
     .in_valid       (in_valid[PORT_W]),
@@ -205,7 +217,8 @@ module router_tile
     .clk            (clk),
     .state_clk      (input_clk[PORT_E]),
     .rst_n          (rst_n),
-    .clock_force    (cfg_clock_force),
+    .gates_open     (gates_open),
+    .reset_active   (reset_active),
     .scan_en        (scan_en),
     .in_flit        (in_flit[PORT_E]),
     .in_valid       (in_valid[PORT_E]),
@@ -229,7 +242,8 @@ module router_tile
     .clk            (clk),
     .state_clk      (input_clk[PORT_N]),
     .rst_n          (rst_n),
-    .clock_force    (cfg_clock_force),
+    .gates_open     (gates_open),
+    .reset_active   (reset_active),
     .scan_en        (scan_en),
     .in_flit        (in_flit[PORT_N]),
     .in_valid       (in_valid[PORT_N]),
@@ -253,7 +267,8 @@ module router_tile
     .clk            (clk),
     .state_clk      (input_clk[PORT_S]),
     .rst_n          (rst_n),
-    .clock_force    (cfg_clock_force),
+    .gates_open     (gates_open),
+    .reset_active   (reset_active),
     .scan_en        (scan_en),
     .in_flit        (in_flit[PORT_S]),
     .in_valid       (in_valid[PORT_S]),
@@ -277,7 +292,8 @@ module router_tile
     .clk            (clk),
     .state_clk      (input_clk[PORT_L]),
     .rst_n          (rst_n),
-    .clock_force    (cfg_clock_force),
+    .gates_open     (gates_open),
+    .reset_active   (reset_active),
     .scan_en        (scan_en),
     .in_flit        (in_flit[PORT_L]),
     .in_valid       (in_valid[PORT_L]),
@@ -397,7 +413,7 @@ module router_tile
   tile_config u_config (
     .clk              (clk),
     .rst_n            (rst_n),
-    .clock_force      (cfg_clock_force),
+    .gates_open       (gates_open),
     .scan_en          (scan_en),
     .cfg_req_valid    (cfg_req_valid),
     .cfg_req_write    (cfg_req_write),

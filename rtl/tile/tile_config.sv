@@ -5,7 +5,7 @@ module tile_config
 (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   clock_force,
+  input  logic                   gates_open,
   input  logic                   scan_en,
 
   input  logic                   cfg_req_valid,
@@ -78,7 +78,7 @@ module tile_config
   // Open the register clock for accesses, drops and the response pulse
   clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (cfg_req_valid | cfg_rsp_valid | any_drop | ~rst_n | clock_force),
+    .enable      (cfg_req_valid | cfg_rsp_valid | any_drop | gates_open),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
