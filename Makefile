@@ -14,4 +14,4 @@ help:
 	@echo "make check      CI checks (bench, mutants, tile flow to global placement, early sign-off, floorplan rules)"
 	@echo "make model      Murphi models of the link and the tile pipeline (outside CI)"
 	@echo "make tile-place placed router tile"
-	@echo "make signoff    every level to GDS and the full sign-off run"
+	@echo "make signoff    every level to GDS, the full sign-off run at both levels and the project's scripts"

@@ -26,8 +26,11 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
 
-# Drive every input, the clocks too, from the specification's buffer
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drive every input, the clocks too, from the specification's buffer.
+# The timing views are written with timing_view set and no driver, because write_timing_model adds the clock port's driver into every arc.
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 
 # Output loads
 set_load 10 [all_outputs]

@@ -50,8 +50,15 @@ set_output_delay {*}$outside -min 0 [get_ports {cfg_rsp_*}]
 set_input_delay {*}$outside -max 300 [get_ports cfg_clock_force]
 set_input_delay {*}$outside -min 0 [get_ports cfg_clock_force]
 
-# Scan
-set_input_delay {*}$outside -max 500 [get_ports {scan_in* scan_en}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
-set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+# Scan enable
+set_input_delay {*}$outside -max 500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# Scan chains between tiles.
+# Each chain leaves the tile from a lockup latch that opens on the falling edge, so the hop to the next tile's
+# first scan flop has half a cycle. The cycle is split as 250 ps outside scan_out and 750 ps outside scan_in,
+# which sum to one period, in place of 500 ps on each side.
+set_input_delay {*}$outside -max 750 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 250 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

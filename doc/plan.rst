@@ -181,25 +181,27 @@ Tile
 ----
 
 The tile is near square at 54% utilization of its final cell area, since the
-crossbar is wire-bound. Scan insertion adds about 12% to the synthesized cell
-area, and clock tree and repair buffers about 15% more, so the core is sized as
-follows.
+crossbar is wire-bound. Scan flops, lockup latches and placement repair add 24% to
+the synthesized cell area, and the clock tree and its repair 18% more. Both factors
+were measured on this tile: the first estimate of 12% and 15% gave a 90.72 um core,
+which reached 60.1% after the clock tree (run record "Router tile clock tree"). The
+core is sized as follows.
 
 =======================  ===========  ==========================
 Step                     Factor       Figure at T = 5
 =======================  ===========  ==========================
-Synthesis cell area A                 3,422 um2
-Scan flops               x 1.12       3,832 um2
-Clock tree and repair    x 1.15       4,407 um2
-Utilization              / 0.54       8,161 um2
-Side of the square core  square root  90.3 um
-Core as built            rounded up   90.72 um, die 92.88 um
+Synthesis cell area A                 3,412 um2
+Scan and placement       x 1.24       4,231 um2
+Clock tree and repair    x 1.18       4,992 um2
+Utilization              / 0.54       9,245 um2
+Side of the square core  square root  96.2 um
+Core as built            rounded up   97.20 um, die 99.36 um
 =======================  ===========  ==========================
 
 The flow computes the side from the measured A and rounds it up to a multiple of
 1.08 um, which is a whole number of 0.054 um sites and 0.27 um rows. A margin of
 1.08 um on each side makes the die. A core sized from A alone (about 80 um) would
-end at 65 to 75% once scan flops and repair are added.
+end near 75% once scan flops and repair are added.
 
 Pins follow the data flow. The west link is on the west edge and the east link on the
 east edge, each east pin level with its west partner. The north link takes the west
@@ -212,17 +214,17 @@ pins one way and T credit pins back in each direction, so it has 2 x (73 + T) = 
 pins at T = 5.
 
 =====  ==========================================  =======================================
-Edge   Pins at T = 5                               Pitch on the 90.72 um core
+Edge   Pins at T = 5                               Pitch on the 97.20 um core
 =====  ==========================================  =======================================
-West   156, one link                               582 nm, about 12 M4 tracks
-East   156, one link                               582 nm, about 12 M4 tracks
-North  156 link and 156 local, a half edge each    278 nm, about 6 M5 tracks
-South  156 link and 96 others, a half edge each,   278 nm and 452 nm on M5
+West   156, one link                               623 nm, about 13 M4 tracks
+East   156, one link                               623 nm, about 13 M4 tracks
+North  156 link and 156 local, a half edge each    299 nm, about 6 M5 tracks
+South  156 link and 96 others, a half edge each,   299 nm and 485 nm on M5
        and ``clk`` at the middle
 =====  ==========================================  =======================================
 
 Pins on the west and east edges use M4, and pins on the north and south edges use M5.
-Each half edge is 43.36 um long, because the pins keep 2 um clear of the middle. Pin
+Each half edge is 46.6 um long, because the pins keep 2 um clear of the middle. Pin
 pitch is ample on every edge. The west and east crossbar buses span the tile under the
 power grid. About 300 horizontal bus wires (estimate) cross the tile against about
 1,890 M4 and 1,420 M6 tracks in its height, so the M5 and M6 strap pitch must leave
@@ -241,8 +243,8 @@ tiles. The clock spine, the config and reset register stages and the scan connec
 between tiles therefore run in a strip along the south edge under all tiles.
 Top-level signals route on M1 to M7.
 
-The die as built is 871.128 um by 110.160 um. The tiles stand at a pitch of
-101.52 um, which leaves channels of 8.64 um between tile dies, against the limit of
+The die as built is 922.104 um by 116.640 um. The tiles stand at a pitch of
+108.000 um, which leaves channels of 8.64 um between tile dies, against the limit of
 12 um. A channel holds 6.48 um of rows between the tiles' 1.08 um halos, for taps,
 hold buffers on the tile-to-tile links and the branches of the clock spine. Tile
 positions are multiples of 0.432 um, so that each north and south tile pin lands on a
@@ -252,12 +254,12 @@ top-level M5 track.
 Part                                                             Width (um)
 ===============================================================  ==========
 Margin                                                           1.080
-West end (AXI slave, config engine, west gateway, SRAM)          33.480
-Eight tiles of 92.88 um                                          743.040
+West end (AXI slave, config engine, west gateway, SRAM)          32.616
+Eight tiles of 99.36 um                                          794.880
 Seven channels of 8.64 um                                        60.480
 East end (east gateway, SRAM)                                    31.968
 Margin                                                           1.080
-Total                                                            871.128
+Total                                                            922.104
 ===============================================================  ==========
 
 Each end is sized from its own cells, as their area x 1.15 (clock tree and repair) at
@@ -267,7 +269,7 @@ drop to M4, and at least 8.64 um of rows lie in front of the SRAM pins. The east
 is set by that minimum. The west end width follows its cell area, so it moves
 slightly when the RTL changes.
 
-The height is 110.16 um, made of a 1.08 um margin, the 11.88 um strip, the 92.88 um
+The height is 116.64 um, made of a 1.08 um margin, the 11.88 um strip, the 99.36 um
 tile, its 1.08 um halo, 2.16 um of port rows and a 1.08 um margin. The strip has 44
 rows of 0.27 um. Its lowest 40 rows hold cells, and the top 4 are the tile's halo, so
 the tile's origin lands at 12.96 um. The 8 rows above each tile hold the buffers of
@@ -342,8 +344,23 @@ Tile pins                                         In (ps)  Out (ps)  Driven or r
 ``cfg_rsp_*``                                     none     300       This tile's strip register
 ``cfg_clock_force``                               300      none      This tile's strip register
 ``rst_n``                                         300      none      This tile's strip register
-``scan_in``, ``scan_en``, ``scan_out``            500      500       Chain neighbours and the ``scan_en`` pin
+``scan_en``                                       500      none      The slice's ``scan_en`` pin
+``scan_in``                                       750      none      The previous tile's lockup latch
+``scan_out``                                      none     250       The next tile's first scan flop
 ================================================  =======  ========  ========================================
+
+Each tile chain leaves through a lockup latch that opens on the falling edge, so
+``scan_out`` changes about 760 ps after the mean clock arrival (run record "Router tile
+placement"). The hop to the next tile therefore has half a cycle, and its functional
+cycle is split as 250 ps outside ``scan_out`` and 750 ps outside ``scan_in``, which sum to
+one period. In functional mode the hop carries nothing, because ``scan_en`` is low, but
+it is timed like any other path.
+
+The tile registers ``rst_n`` and ``cfg_clock_force`` once more for its clock gate
+enables, because both arrive 300 ps into the cycle and each gate needs its enable well
+before its own clock, which leads its registers' by one gate delay. The gates then
+open one cycle after reset asserts and close one cycle after it ends, within the
+minimum reset of four cycles.
 
 In shift and capture every tile port has 2.5 ns against ``scan_clk``. These budgets
 are set in the tile's functional SDC and in its sign-off configuration. A strip
@@ -416,7 +433,18 @@ The core spine runs east and west from the root along the south strip as a balan
 tree, with one tap below the clock pin at the middle of each tile's south edge and one
 branch into each end region. Each tile builds its own tree from that pin, and all
 eight tiles are identical in one orientation, so the top level balances only the spine
-and the end branches. Core clock skew must stay within 100 ps across the slice. The
+and the end branches. The tree builder starts the tiles' taps earlier than the slice's
+own registers by the clock-tree delay that each tile's timing view gives, so that the
+registers of both levels are clocked together.
+
+At both levels the tree ends at the clock gates and at the few flops that no gate
+serves. A gate with more than 20 registers is split into clones of the same enable,
+each placed beside its share of the registers, and every gate drives its registers
+directly. A gate is then clocked one gate delay before its registers, or two for a
+first-level gate whose registers sit behind a second level. A tree under each gate
+would clock the gate up to 227 ps before its registers (run record "Router tile clock
+tree"), and its enable would lose that time. Each SRAM's clock pin sits behind its
+own gate beside the macro, so it is clocked one gate delay after the slice's gates. Core clock skew must stay within 100 ps across the slice. The
 links between tiles run register to register across the channels, so hold is checked
 at the FF corner with the spine skew between neighbours.
 
@@ -464,11 +492,13 @@ Scan
 
 The design is full scan with synchronous resets. Each tile has eight chains, from
 ``scan_in[7:0]`` to ``scan_out[7:0]`` on its south edge, stitched by placement location
-after placement. A lockup latch ends every chain segment, so a chain can pass from one
-clock branch to the next with the spine's skew. At the top, chain i starts at
-``scan_in[i]``, passes the west-end flops, runs through the eight tiles from west to east
-along the strip, passes the strip and east-end flops and ends at ``scan_out[i]``. The
-top-level flops are spread evenly over the eight chains. With the flop counts above, a
+after global placement, and each ends in a lockup latch. At the top, chain i starts at
+``scan_in[i]``, passes a share of the slice's flops west of the middle and a lockup latch
+beside tile 0, runs through chain i of the eight tiles from west to east, passes a share
+of the flops east of the middle and ends at ``scan_out[i]`` on a rising-edge flop, so that
+the slice's ``scan_out`` keeps its functional 500 ps budget. Each share grows from its
+anchor, the ``scan_in`` pins for the west and tile 7's ``scan_out`` pins for the east, each
+chain in turn taking the free flop nearest its end. With the flop counts above, a
 chain holds about 6,500 flops and shifts in about 65 us at 100 MHz (estimate). The
 SRAMs are not scanned. Every chain is checked by the project's scan shift simulation.
 
@@ -566,35 +596,56 @@ Testbench
 
 The self-checking slice testbench ``navelwort_slice_tb`` checks every delivered flit
 against the reference model ``slice_model_pkg``, checks flit and credit conservation at
-every port, checks the AXI4-Lite protocol and stops on a watchdog. It has twelve short runs,
-selected by ``+test``.
+every port, checks every register response against the model and the AXI4-Lite protocol,
+and stops on a watchdog. It has twelve short runs, selected by ``+test``.
 
-==============  ============================================================  ==============================
-Run             Checks                                                        Figures of the committed run
-==============  ============================================================  ==============================
-``workload``    Full load on all 26 slice inputs over tenants 0 to 3, the     ``router_output_pct`` 100,
-                activity for power                                            ``row_east_pct`` 100,
-                                                                              ``row_west_pct`` 100
-``two_tenant``  Two tenants on every flow                                     ``two_tenant_pct`` 100
-``partial``     Tenant 0 at 25% injection, the activity for partial load
-``idle``        Clock running with no traffic, no flit and no credit pulse
-``latency``     Single flits into an idle slice, one hop in every tile and    ``hop_cycles`` 2,
-                the whole row both ways                                       ``row_latency_cycles`` 18
-``config``      Every register kind, reset values, staging register, AXI      ``displaced_head_cycles`` 9
-                arbitration, SLVERR and DECERR, tuple accesses during
-                full-rate traffic, a head displaced by forced SRAM accesses
-``drops``       Every tile and gateway drop rule, alternating valid and
-                dropped packets, unknown tenants, saturation, counter writes
-                among drops, drops in idle units
-``reset_core``  ``rst_n`` during traffic and a register read, accesses
-                during it and in the first cycle after it
-``reset_cfg``   ``cfg_rst_n`` during traffic, during an access and while a
-                response waits, accesses in the first cycle after it
-``contention``  Starved tails with the next packet routed elsewhere, two
-                owners of one output
-``random``      Random tables, flows, sinks and register accesses, seeds 1
-                and 2 (two runs)
-==============  ============================================================  ==============================
+==============  ==================================================================  =======  ==========================
+Run             Checks                                                              Cycles   Figures
+==============  ==================================================================  =======  ==========================
+``workload``    Full load on all 26 slice inputs over tenants 0 to 3, measured      4,696    ``router_output_pct`` 100,
+                over 1,500 cycles, the activity for power                                    ``row_east_pct`` 100,
+                                                                                             ``row_west_pct`` 100,
+                                                                                             ``input_least_pct`` 100
+``two_tenant``  Two tenants on every flow, a different pair on neighbouring flows,  4,183    ``two_tenant_pct`` 100
+                measured over 1,000 cycles
+``partial``     Tenant 0 at 25% injection on all 26 inputs, the activity for        4,174
+                partial load
+``idle``        Clock running for 1,500 cycles with no traffic, no flit and no      4,352
+                credit pulse
+``latency``     Two-flit packets of every tenant on every turn of every tile,       8,025    ``hop_cycles`` 2,
+                two cycles a tile, then single flits into an idle slice, one hop             ``row_latency_cycles`` 18
+                in every tile and the whole row both ways
+``config``      AXI arbitration, reset values, every tile register in every tile,   14,363   ``displaced_head_cycles`` 9
+                tuples and the staging register, clock gating registers, SLVERR
+                for partial strobes at mapped and unmapped addresses, DECERR
+                outside and between the decoded regions, reserved counter words,
+                tuple accesses during full-rate traffic, heads displaced by
+                forced SRAM accesses
+``drops``       Every column of every tenant dropped on all 26 inputs after         12,851
+                reset, five drops in one cycle in every tile, every tile and
+                gateway drop rule, alternating valid and dropped packets,
+                unknown tenants, saturation, counter writes among drops, drops
+                in idle units
+``reset_core``  ``rst_n`` during traffic and a register read, a write offered        12,829
+                during it and a read in the first cycle after it, reset values,
+                ``rst_n`` at full load and with packets open, a read and a write
+                taken by the slave as ``rst_n`` is asserted
+``reset_cfg``   ``cfg_rst_n`` during traffic, during a write and a read handed to   2,813
+                the core and while a response waits, accesses in the first cycle
+                after it
+``contention``  Four inputs of every tile to each output (round-robin shares and    18,823   ``contention_east_pct`` 100
+                output VC ownership), every turn after contention, starved tails
+                with the next packet routed elsewhere in a tile and at both
+                gateways, two owners of one output
+``random``      Random tables, flows, sinks and register accesses over two epochs   19,403,
+                of 1,500 cycles, seeds 1 and 2 (two runs)                           19,901
+==============  ==================================================================  =======  ==========================
 
-All twelve runs pass on RTL in the committed run, with 11 s of simulation in all.
-Gate-level runs have not been done yet.
+All twelve runs pass on RTL in the bench check of ``signoff run
+signoff/navelwort_slice.toml --only lock,design,bench,coverage,mutants``. Cycles are core
+clock cycles from time zero to the end of each run, as its ``FIGURE cycles`` line gives
+them. The twelve runs simulate 126,413 cycles (126 us) in all, in 23.3 s of Verilator wall
+time. In the same command the runs reach 100% of the slice RTL's 724 lines and 264
+branches, and the mutant check catches 26 of 30 mutants over all modules and 19 of 20 in
+control logic. In the same command on ``signoff/router_tile.toml`` they reach 100% of the
+tile's 305 lines and 67 branches, measured at tile 3. Gate-level runs have not been done yet.

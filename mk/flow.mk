@@ -17,7 +17,7 @@ TILE_MODES := func shift capture
 TILE_SDC := $(foreach mode,$(TILE_MODES),constraints/router_tile_$(mode).sdc) /opt/signoff/sdc.tcl
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-scan tile-place tile-cts tile-global-route tile-detail-route \
-  tile-final tile-abstract tile-checks tile-timing flow-ci slice-synth flow-stamp-force
+  tile-route-repair tile-final tile-abstract tile-checks tile-timing flow-ci slice-synth flow-stamp-force
 
 tile-synth: $(TILE_BUILD)/synth/router_tile.v
 tile-floorplan: $(TILE_BUILD)/floorplan/router_tile.odb
@@ -28,6 +28,7 @@ tile-place: $(TILE_BUILD)/place/router_tile.odb $(TILE_BUILD)/place/router_tile.
 tile-cts: $(TILE_BUILD)/cts/router_tile.odb
 tile-global-route: $(TILE_BUILD)/global_route/router_tile.odb
 tile-detail-route: $(TILE_BUILD)/detail_route/router_tile.odb
+tile-route-repair: $(TILE_BUILD)/route_repair/router_tile.odb
 tile-final: $(TILE_BUILD)/final/router_tile.odb $(TILE_BUILD)/final/router_tile.gds $(TILE_BUILD)/final/router_tile.png
 tile-abstract: $(foreach view,router_tile.lef router_tile_ss.lib router_tile_tt.lib router_tile_ff.lib,$(TILE_BUILD)/abstract/$(view))
 tile-checks: $(foreach stage,place final,$(foreach mode,$(TILE_MODES),$(TILE_BUILD)/checks/$(stage)_$(mode).ok))
@@ -119,7 +120,8 @@ $(TILE_BUILD)/place/router_tile.png: $(TILE_BUILD)/place/router_tile.odb flow/co
 	@$(FLOW_PYTHON) flow/common/layout_image.py $(TILE_BUILD)/place/router_tile.def $@
 
 # Clock tree, timing repair against the tree and legalization
-$(TILE_BUILD)/cts/stamp: $(TILE_BUILD)/place/router_tile.odb $(FLOW_BACKEND) flow/tile/cts.tcl flow/tile/report.tcl \
+$(TILE_BUILD)/cts/stamp: $(TILE_BUILD)/place/router_tile.odb $(FLOW_BACKEND) flow/common/scan_chains.tcl flow/common/clock_gates.tcl \
+  flow/tile/cts.tcl flow/tile/report.tcl \
   $(TILE_SDC) flow-stamp-force
 	$(write_stamp)
 
@@ -146,9 +148,18 @@ $(TILE_BUILD)/detail_route/router_tile.odb: $(TILE_BUILD)/detail_route/stamp
 	$(call run_tile_stage,tile-detail-route,detail_route)
 	@grep -E "^Route:" $(TILE_BUILD)/detail_route/detail_route.log
 
-# Fill, final database, netlist, parasitics and reports
-$(TILE_BUILD)/final/stamp: $(TILE_BUILD)/detail_route/router_tile.odb $(FLOW_BACKEND) flow/common/scan_chains.tcl \
-  flow/tile/final.tcl flow/tile/report.tcl $(TILE_BUILD)/scan/chains.txt $(TILE_SDC) flow-stamp-force
+# Repair on the extracted parasitics of the routed tile, and the changed nets routed again
+$(TILE_BUILD)/route_repair/stamp: $(TILE_BUILD)/detail_route/router_tile.odb $(FLOW_BACKEND) flow/common/views.tcl \
+  flow/tile/route_repair.tcl $(TILE_SDC) flow-stamp-force
+	$(write_stamp)
+
+$(TILE_BUILD)/route_repair/router_tile.odb: $(TILE_BUILD)/route_repair/stamp
+	$(call run_tile_stage,tile-route-repair,route_repair)
+	@grep -E "^Route:" $(TILE_BUILD)/route_repair/route_repair.log
+
+# Final database, netlist, parasitics and reports
+$(TILE_BUILD)/final/stamp: $(TILE_BUILD)/route_repair/router_tile.odb $(FLOW_BACKEND) \
+  flow/tile/final.tcl flow/tile/report.tcl $(TILE_SDC) flow-stamp-force
 	$(write_stamp)
 
 $(TILE_BUILD)/final/router_tile.odb: $(TILE_BUILD)/final/stamp
@@ -214,3 +225,16 @@ $(SLICE_BUILD)/synth/navelwort_slice.v: $(SLICE_BUILD)/synth/stamp
 	@grep -E "cells$$|Chip area" $(SLICE_BUILD)/synth/cells.rpt
 
 flow-stamp-force:
+
+# Views of the tile from an earlier stage, for slice runs before the tile is routed, one corner a session.
+# The slice then reads them with TILE_ABSTRACT=build/router_tile/<stage>_views.
+TILE_VIEW_STAGE ?= cts
+.PHONY: tile-stage-views
+tile-stage-views: $(TILE_BUILD)/$(TILE_VIEW_STAGE)/router_tile.odb
+	@mkdir -p $(TILE_BUILD)/$(TILE_VIEW_STAGE)_views
+	@for corner in ss ff tt; do \
+	  echo "tile-stage-views: $$corner view of the $(TILE_VIEW_STAGE) stage"; \
+	  BUILD_DIR=$(TILE_BUILD) DESIGN=router_tile CORNER=$$corner VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_DIR=$(TILE_BUILD)/$(TILE_VIEW_STAGE)_views \
+	    $(OPENROAD_RUN) flow/tile/abstract.tcl > $(TILE_BUILD)/$(TILE_VIEW_STAGE)_views/abstract_$$corner.log 2>&1 \
+	    || { tail -n 20 $(TILE_BUILD)/$(TILE_VIEW_STAGE)_views/abstract_$$corner.log; exit 1; }; \
+	done

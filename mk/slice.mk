@@ -8,11 +8,13 @@ SLICE_OPENROAD := taskset -c $(SLICE_CPUS) openroad -no_splash -threads $(SLICE_
 SLICE_TIME := /usr/bin/time -f "%e s, %M kB peak"
 
 # Tile views: the tile flow's abstract once it exists, else the stand-in
-TILE_ABSTRACT := build/router_tile/abstract
+TILE_ABSTRACT ?= build/router_tile/abstract
 TILE_LEF := $(or $(wildcard $(TILE_ABSTRACT)/router_tile.lef),$(SLICE_STANDIN)/router_tile.lef)
 TILE_LIB_SS := $(or $(wildcard $(TILE_ABSTRACT)/router_tile_ss.lib),$(SLICE_STANDIN)/router_tile_ss.lib)
 TILE_LIB_FF := $(or $(wildcard $(TILE_ABSTRACT)/router_tile_ff.lib),$(SLICE_STANDIN)/router_tile_ff.lib)
-TILE_STANDIN_SIDE := 92.88
+TILE_LIB_TT := $(wildcard $(TILE_ABSTRACT)/router_tile_tt.lib)
+TILE_GDS ?= build/router_tile/final/router_tile.gds
+TILE_STANDIN_SIDE := 99.36
 
 SLICE_FUNC_SDC := constraints/navelwort_slice_func.sdc
 
@@ -21,15 +23,24 @@ SLICE_NETLIST ?= $(SLICE_DIR)/synth/navelwort_slice.v
 SLICE_COMMON := flow/common/session.tcl flow/common/settings.tcl flow/slice/views.tcl
 SLICE_VIEWS := $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
 
-SLICE_ENV := DESIGN=navelwort_slice BUILD_DIR=$(SLICE_DIR) FLOW_THREADS=$(SLICE_THREADS) NETLIST=$(SLICE_NETLIST) \
-  TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF)
+# Chains of the tile, which the slice's chain file expands
+TILE_CHAINS ?= build/router_tile/scan/chains.txt
 
-.PHONY: slice-standin slice-floorplan slice-pdn slice-place slice-early FORCE
+SLICE_ENV := DESIGN=navelwort_slice BUILD_DIR=$(SLICE_DIR) FLOW_THREADS=$(SLICE_THREADS) NETLIST=$(SLICE_NETLIST) \
+  TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) TILE_LIB_TT=$(TILE_LIB_TT) TILE_CHAINS=$(TILE_CHAINS)
+
+.PHONY: slice-standin slice-floorplan slice-pdn slice-place slice-cts slice-global-route slice-detail-route slice-final \
+  slice-abstract slice-early FORCE
 
 slice-standin: $(SLICE_STANDIN)/router_tile.lef
 slice-floorplan: $(SLICE_DIR)/floorplan/navelwort_slice.odb
 slice-pdn: $(SLICE_DIR)/pdn/navelwort_slice.odb
 slice-place: $(SLICE_DIR)/place/navelwort_slice.odb
+slice-cts: $(SLICE_DIR)/cts/navelwort_slice.odb
+slice-global-route: $(SLICE_DIR)/global_route/navelwort_slice.odb
+slice-detail-route: $(SLICE_DIR)/detail_route/navelwort_slice.odb
+slice-final: $(SLICE_DIR)/final/navelwort_slice.odb $(SLICE_DIR)/final/navelwort_slice.gds $(SLICE_DIR)/final/navelwort_slice.png
+slice-abstract: $(foreach view,navelwort_slice.lef navelwort_slice_ss.lib navelwort_slice_tt.lib navelwort_slice_ff.lib,$(SLICE_DIR)/abstract/$(view))
 
 # Stamp a stage's inputs by content, with the settings it runs with. The stamp is rewritten only when a
 # hash or a setting changes, so that make reruns a stage for changed content and never for a newer date alone.
@@ -47,7 +58,7 @@ SLICE_TILE_ABSTRACT := $(filter-out $(SLICE_STANDIN)/%,$(SLICE_VIEWS))
 $(eval $(call slice_stamp,standin,flow/slice/standin.tcl rtl/common/noc_pkg.sv rtl/tile/router_tile.sv,,side $(TILE_STANDIN_SIDE)))
 $(eval $(call slice_stamp,floorplan,flow/slice/floorplan.tcl flow/slice/units.tcl flow/common/scan_swap.tcl $(SLICE_COMMON) $(SLICE_TILE_OWN) $(SLICE_NETLIST),$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
 $(eval $(call slice_stamp,pdn,flow/slice/pdn.tcl $(SLICE_COMMON) $(SLICE_TILE_OWN) $(SLICE_DIR)/floorplan/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
-$(eval $(call slice_stamp,place,flow/slice/place.tcl flow/slice/units.tcl flow/slice/report.tcl flow/slice/picture.py $(SLICE_COMMON) $(SLICE_TILE_OWN) $(SLICE_FUNC_SDC) $(SLICE_DIR)/pdn/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
+$(eval $(call slice_stamp,place,flow/slice/place.tcl flow/slice/units.tcl flow/slice/scan.tcl flow/slice/report.tcl flow/slice/picture.py flow/common/backend.tcl flow/common/scan_chains.tcl $(SLICE_COMMON) $(SLICE_TILE_OWN) $(SLICE_FUNC_SDC) $(SLICE_DIR)/pdn/navelwort_slice.odb $(TILE_CHAINS),$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
 
 # Write the stand-in tile views
 $(SLICE_STANDIN)/router_tile.lef $(SLICE_STANDIN)/router_tile_ss.lib $(SLICE_STANDIN)/router_tile_ff.lib &: $(SLICE_DIR)/stamps/standin
@@ -65,9 +76,44 @@ $(SLICE_DIR)/$(1)/navelwort_slice.odb: $(SLICE_DIR)/stamps/$(1)
 	@echo "Slice: $(1) took $$$$(cat $$(@D)/time.txt)"
 endef
 
+SLICE_BACKEND := flow/common/backend.tcl flow/common/scan_chains.tcl flow/common/clock_gates.tcl flow/slice/views.tcl flow/slice/units.tcl $(SLICE_COMMON) $(SLICE_TILE_OWN) \
+  $(foreach mode,func shift capture,constraints/navelwort_slice_$(mode).sdc)
+$(eval $(call slice_stamp,cts,flow/slice/cts.tcl $(SLICE_BACKEND) $(SLICE_DIR)/place/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
+$(eval $(call slice_stamp,global_route,flow/slice/global_route.tcl $(SLICE_BACKEND) $(SLICE_DIR)/cts/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
+$(eval $(call slice_stamp,detail_route,flow/slice/detail_route.tcl $(SLICE_BACKEND) $(SLICE_DIR)/global_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
+$(eval $(call slice_stamp,final,flow/slice/final.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/detail_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
+
 $(eval $(call slice_stage,floorplan))
 $(eval $(call slice_stage,pdn))
 $(eval $(call slice_stage,place))
+$(eval $(call slice_stage,cts))
+$(eval $(call slice_stage,global_route))
+$(eval $(call slice_stage,detail_route))
+$(eval $(call slice_stage,final))
+
+# GDS of the slice with the routed tile's layout. The kit ships no layout of fakeram_256x64, so its cells stay empty.
+$(SLICE_DIR)/final/navelwort_slice.gds: $(SLICE_DIR)/final/navelwort_slice.odb flow/common/stream_gds.py $(TILE_GDS)
+	@echo "Slice: streaming $@, log $(SLICE_DIR)/final/stream.log"
+	@rm -f $@
+	@$(FLOW_PYTHON) flow/common/stream_gds.py $(SLICE_DIR)/final/navelwort_slice.def navelwort_slice $@ \
+	  --lef $(TILE_LEF) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --layout $(TILE_GDS) --empty fakeram_256x64 \
+	  > $(SLICE_DIR)/final/stream.log 2>&1 || { tail -n 20 $(SLICE_DIR)/final/stream.log; rm -f $@; exit 1; }
+	@grep -E "^Stream:" $(SLICE_DIR)/final/stream.log
+
+$(SLICE_DIR)/final/navelwort_slice.png: $(SLICE_DIR)/final/navelwort_slice.odb flow/common/layout_image.py
+	@$(FLOW_PYTHON) flow/common/layout_image.py --routed $(SLICE_DIR)/final/navelwort_slice.def $@
+
+# Abstract and timing views of the slice, one corner a session
+$(eval $(call slice_stamp,abstract,flow/slice/abstract.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/final/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
+
+define slice_view
+$(SLICE_DIR)/abstract/navelwort_slice_$(1).lib $(if $(filter ss,$(1)),$(SLICE_DIR)/abstract/navelwort_slice.lef) &: $(SLICE_DIR)/stamps/abstract
+	@mkdir -p $(SLICE_DIR)/abstract
+	@echo "Slice: $(1) views"
+	$(SLICE_ENV) CORNER=$(1) $(SLICE_OPENROAD) flow/slice/abstract.tcl > $(SLICE_DIR)/abstract/abstract_$(1).log 2>&1 \
+	  || (tail -30 $(SLICE_DIR)/abstract/abstract_$(1).log; false)
+endef
+$(foreach corner,ss tt ff,$(eval $(call slice_view,$(corner))))
 
 # Check constraints and taps of the placed slice before routing
 slice-early: $(SLICE_DIR)/place/navelwort_slice.odb

@@ -21,9 +21,30 @@ set clock_gate_sizes {
   inf ICGx5_ASAP7_75t_R
 }
 
-# Repair margins in ps
+# Size each clock gate for the sinks it drives.
+# Every gate arrives as ICGx1, whose weak output the tree builder hides under a tree of its own.
+# Stronger gates keep the tree below them shallow, which shortens the insertion delay and brings the gates' own
+# clock nearer to their registers', so that less of the cycle is lost at each gate's enable.
+proc size_clock_gates {} {
+  global clock_gate_sizes
+  set db [ord::get_db]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    foreach {limit cell} $clock_gate_sizes {
+      if {$sinks <= $limit} {
+        break
+      }
+    }
+    $inst swapMaster [$db findMaster $cell]
+  }
+}
+
+# Repair margins in ps. Hold keeps 12 ps, since flat timing of the slice reads a tile's hold some 5 ps worse than alone.
 set setup_margin 10
-set hold_margin 8
+set hold_margin 12
 
 # Global routing capacity left free on each layer
 set routing_adjustment 0.25
@@ -54,13 +75,10 @@ proc cell_gds_files {vts} {
   return $files
 }
 
-# Leave out of the flow's setup repair two test paths, which sign-off still times against the committed SDCs.
-# The flow frees scan_en only so that shift paths get hold repair, and scan_en switches with the 10 ns scan clock
-# alone. Each scan_out comes from a lockup latch that opens on the falling edge, so it misses the functional
-# 500 ps output budget by design, and repair could not mend it. The stage reports give its slack.
+# Leave scan_en out of the flow's setup repair, which sign-off still times against the committed SDCs.
+# The flow frees scan_en only so that shift paths get hold repair, and scan_en switches with the 10 ns scan clock alone.
 proc release_setup_exceptions {} {
   set_false_path -setup -from [get_ports scan_en]
-  set_false_path -setup -to [get_ports scan_out*]
   set ::setup_exceptions_released 1
 }
 

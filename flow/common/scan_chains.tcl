@@ -5,6 +5,16 @@ proc escaped_bit {name bit} {
   return "${name}\\\[${bit}\\\]"
 }
 
+# Find a port bit, named as a bus bit once the hand-off names are set, or escaped as synthesis left it
+proc port_bit {name bit} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm "${name}\[${bit}\]"]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm [escaped_bit $name $bit]]
+  }
+  return $bterm
+}
+
 # Write a database name without its escapes, as the Verilog netlist's escaped identifiers hold it
 proc plain_name {name} {
   regsub -all {\\(.)} $name {\1} name
@@ -164,7 +174,7 @@ proc stitch_scan_chains {chain_count row_height} {
 }
 
 # Find the scan loads that a net reaches through buffers and inverters, each as {kind object inversion}.
-# Repair adds buffers on the chains, so a chain is traced through them.
+# Repair adds buffers on the chains, so a chain is traced through them. A hardened block's scan input is a load too.
 proc scan_loads {net inversion} {
   global lockup_latch_cell
   set found {}
@@ -183,6 +193,8 @@ proc scan_loads {net inversion} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet] $inversion]
     } elseif {[string match INV* $master]} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {1 - $inversion}]]
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+      lappend found [list block $iterm $inversion]
     }
   }
   foreach bterm [$net getBTerms] {
@@ -199,7 +211,7 @@ proc scan_loads {net inversion} {
 # flop inverts.
 proc trace_scan_chain {chain} {
   set block [ord::get_db_block]
-  set net [[$block findBTerm [escaped_bit scan_in $chain]] getNet]
+  set net [[port_bit scan_in $chain] getNet]
   set inversion 0
   set flops {}
   set latches 0
@@ -221,10 +233,13 @@ proc trace_scan_chain {chain} {
         set net [[$object findITerm Q] getNet]
       }
       port {
-        if {[$object getName] ne [escaped_bit scan_out $chain]} {
+        if {[plain_name [$object getName]] ne "scan_out\[$chain\]"} {
           error "Scan: chain $chain ends at [$object getName]"
         }
         break
+      }
+      default {
+        error "Scan: chain $chain reaches a $kind after [llength $flops] flops"
       }
     }
     if {$net eq "NULL" || [llength $flops] > $limit} {

@@ -11,6 +11,9 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("top")
 parser.add_argument("gds_file")
+parser.add_argument("--lef", action="append", default=[], help="LEF of a macro in the DEF")
+parser.add_argument("--layout", action="append", default=[], help="GDS of a hardened block in the DEF")
+parser.add_argument("--empty", action="append", default=[], help="macro that the kit ships without a layout")
 arguments = parser.parse_args()
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
@@ -26,7 +29,7 @@ print(f"Stream: reading {arguments.def_file} with {tech_file}")
 technology = db.Technology()
 technology.load(tech_file)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [tech_lef] + cell_lefs
+options.lefdef_config.lef_files = [tech_lef] + cell_lefs + arguments.lef
 options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(arguments.def_file, options)
@@ -40,6 +43,14 @@ for path in cell_layouts:
     print(f"Stream: merging {path}")
     layout.read(path)
 
+# Take each hardened block whole from its own layout. Its copies of the library cells are the same cells,
+# so each cell that it brings replaces the one of that name.
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in arguments.layout:
+    print(f"Stream: merging block {path}")
+    layout.read(path, block_options)
+
 # Copy the block's tree alone, which leaves out the library cells it does not use
 output = db.Layout()
 output.dbu = layout.dbu
@@ -49,7 +60,9 @@ top.copy_tree(layout.cell(top_index))
 # Check that every cell has a layout
 faults = 0
 for cell in output.each_cell():
-    if cell.is_empty():
+    if cell.is_empty() and cell.name in arguments.empty:
+        print(f"Stream: cell {cell.name} is left empty, since the kit ships no layout of it")
+    elif cell.is_empty():
         print(f"Stream: cell {cell.name} has no layout")
         faults += 1
 

@@ -6,8 +6,13 @@
 # bus groups with their types, and the supplies become pg_pin groups.
 proc finish_timing_view {file} {
   set channel [open $file]
-  set lines [split [read $channel] "\n"]
+  set text [read $channel]
   close $channel
+  if {[regexp {\n    bus\("} $text]} {
+    finish_supply_pins $file $text
+    return
+  }
+  set lines [split $text "\n"]
 
   # Split the cell's pin groups from the text around them
   set head {}
@@ -98,6 +103,36 @@ proc finish_timing_view {file} {
   puts -nonewline $channel [join $output "\n"]
   close $channel
   puts "Timing view: [dict size $buses] buses in $file"
+}
+
+# Rewrite the supplies of a timing view whose ports the writer already grouped into buses.
+# The writer groups them once the database names the port bits as bus bits, and lists the supplies as signal inputs.
+proc finish_supply_pins {file text} {
+  regexp -line {^\s*nom_voltage\s*:\s*([0-9.]+)} $text -> voltage
+  regsub -line {^(\s*nom_voltage\s*:.*)$} $text "\\1\n  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);" text
+  foreach {name kind} {VDD primary_power VSS primary_ground} {
+    set supply "    pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $kind;\n    \}"
+    regsub "    pin\\(\"$name\"\\) \\{\[^\}\]*\\}" $text $supply text
+  }
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+  puts "Timing view: [regexp -all {\n    bus\("} $text] buses and the supplies in $file"
+}
+
+# Name each port bit of the database as a bit of its bus, as the RTL has it.
+# Synthesis splits the ports into single bits whose names escape the brackets, so the netlist and views written
+# from the database would carry scalar ports in place of the RTL's buses. A session that reads the database
+# back takes the plain names as bus bits.
+proc name_port_buses {} {
+  set renamed 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp {^(.*)\\\[([0-9]+)\\\]$} [$bterm getName] -> base bit]} {
+      $bterm rename "${base}\[$bit\]"
+      incr renamed
+    }
+  }
+  puts "Views: $renamed port bits named as bus bits"
 }
 
 # Write bus bits in a block's abstract LEF as the RTL names them, without the writer's escapes

@@ -1,8 +1,12 @@
 # Slice placement
 
 source flow/common/session.tcl
+source flow/common/backend.tcl
+source flow/common/scan_swap.tcl
+source flow/common/scan_chains.tcl
 source flow/slice/views.tcl
 source flow/slice/units.tcl
+source flow/slice/scan.tcl
 set_thread_count $::env(FLOW_THREADS)
 open_slice_stage pdn
 set block [ord::get_db_block]
@@ -83,6 +87,10 @@ puts "Place: $fenced port buffers added to their edge's fence, [elapsed] s"
 puts "Place: global placement, [elapsed] s"
 global_placement -timing_driven -density 0.55 -keep_resize_below_overflow 0
 
+# Stitch the slice's own flops into the scan chains by their global placement
+set tiles [slice_tiles]
+stitch_slice_chains $scan_chain_count $tiles
+
 # Drop the fences, so that repair and later clock buffers may legalize in any row
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
@@ -96,7 +104,6 @@ foreach region [$block getRegions] {
 # Block the channels between tiles from repair to legalization, because a wire between two channels has
 # to run through the strip or above the tiles anyway. The blockages go once the cells are legal, so that
 # the channels stay open for hold buffers on the tile-to-tile links.
-set tiles [slice_tiles]
 set channel_blockages {}
 for {set index 0} {$index < [llength $tiles] - 1} {incr index} {
   set left [[lindex $tiles $index] getBBox]
@@ -141,6 +148,10 @@ foreach blockage $channel_blockages {
 }
 check_placement -verbose
 estimate_parasitics -placement
+
+# Trace the chains through the tiles and record them for the scan shift simulation
+file mkdir $build_dir/scan
+write_slice_scan_chains $scan_chain_count $::env(TILE_CHAINS) $build_dir/scan/chains.txt
 
 save_stage place
 puts "Place: report, [elapsed] s"

@@ -79,3 +79,47 @@ proc instance_area {insts} {
   }
   return $area
 }
+
+# Read the functional constraints with the flow's wire model and layers. The test controls are freed for
+# repair, so that their buffer trees are repaired and the shift paths get hold repair, except that
+# test_mode keeps the functional clocks selected at the root.
+proc read_slice_flow_constraints {} {
+  global platform_dir dont_use_cells clock_wire_layer
+  read_constraints func
+  unset_case_analysis [get_ports scan_en]
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use_cells
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  if {[info exists ::clock_tree_built]} {
+    set_wire_rc -clock -layer $clock_wire_layer
+  }
+}
+
+# Report a stage's timing, clock skew and cells into its folder
+proc report_slice_stage {stage} {
+  global build_dir
+  set report_dir $build_dir/$stage
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set summary [open $report_dir/summary.rpt w]
+  puts $summary [format "stage %s: %d standard cells, %.1f um2 (taps, fill and macros excluded)" $stage $cells $area]
+  puts $summary [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  close $summary
+  report_clock_skew -digits 1 > $report_dir/skew.rpt
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $report_dir/setup_paths.rpt
+  report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/hold_paths.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+  puts [exec cat $report_dir/summary.rpt]
+}

@@ -2,31 +2,20 @@
 
 source flow/common/session.tcl
 source flow/common/backend.tcl
+source flow/common/scan_chains.tcl
+source flow/common/clock_gates.tcl
 open_stage place
 read_flow_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# Size each clock gate for the sinks it drives.
-# Every gate arrives as ICGx1, whose weak output the tree builder hides under a tree of its own.
-# Stronger gates keep the tree below them shallow, which shortens the insertion delay and brings the gates' own
-# clock nearer to their registers', so that less of the cycle is lost at each gate's enable.
-set db [ord::get_db]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
-  foreach {limit cell} $clock_gate_sizes {
-    if {$sinks <= $limit} {
-      break
-    }
-  }
-  $inst swapMaster [$db findMaster $cell]
-}
+# Split large clock gates, then size each gate for the sinks it drives
+split_clock_gates $clock_gate_sinks
+size_clock_gates
+detailed_placement
 
-# Build the tree from the clock pin at the middle of the south edge, through the clock gates to every flop
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# Build the tree from the clock pin at the middle of the south edge to the clock gates, which drive their flops directly
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets [clock_root_nets] \
   -sink_clustering_enable -repair_clock_nets
 
 # Legalize the tree's buffers

@@ -2,7 +2,7 @@
 
 source flow/common/session.tcl
 source flow/common/backend.tcl
-open_stage detail_route
+open_stage route_repair
 read_routed_constraints
 set final_dir $build_dir/final
 file mkdir $final_dir

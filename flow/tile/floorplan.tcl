@@ -17,10 +17,11 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Size the core as cell area x 1.12 (scan flops) x 1.15 (clock tree and repair) / 0.54 utilization, square.
+# Size the core as cell area x 1.24 (scan flops) x 1.18 (clock tree and repair) / 0.54 utilization, square.
+# Both factors were measured on this tile; the plan's first estimate of 1.12 x 1.15 left it at 60% after the tree.
 # The side is rounded up to 1.08 um, a whole number of sites (0.054 um) and rows (0.27 um).
 set grid 1.08
-set core_side [expr {$grid * ceil(sqrt($cell_area * 1.12 * 1.15 / 0.54) / $grid)}]
+set core_side [expr {$grid * ceil(sqrt($cell_area * 1.24 * 1.18 / 0.54) / $grid)}]
 set margin $grid
 set die_side [expr {$core_side + 2 * $margin}]
 puts [format "Floorplan: synthesis cell area %.1f um2, core %.2f um square, die %.2f um square" $cell_area $core_side $die_side]

@@ -67,11 +67,6 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set taps_area [expr {[dict get $counts tap] * 0.108 * 0.27}]
 set slvt_share [expr {double([dict get $counts SLVT]) / [dict get $counts cells]}]
 
-# Time scan_out again, as sign-off does, where the flow left it out of repair
-if {[info exists ::setup_exceptions_released]} {
-  sta::unset_path_exceptions -setup -to [get_ports scan_out*]
-}
-
 # Find the worst and total negative setup slack of a group of paths
 proc setup_slack {args} {
   set worst inf

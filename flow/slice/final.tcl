@@ -1,0 +1,41 @@
+# Slice final database
+
+source flow/common/session.tcl
+source flow/common/backend.tcl
+source flow/common/views.tcl
+source flow/slice/views.tcl
+set_thread_count $::env(FLOW_THREADS)
+open_slice_stage detail_route
+set ::clock_tree_built 1
+read_slice_flow_constraints
+set final_dir $build_dir/final
+file mkdir $final_dir
+
+# Check that every cell, fill included, is legal and on its supplies
+global_connect
+check_placement -verbose
+
+# Name the port bits as the RTL's bus bits for the netlist and views
+name_port_buses
+
+# Write the database, DEF and netlist before extraction, which drops the router's patches.
+# The netlist leaves out taps, decap and filler cells, which have no signal pins.
+save_stage final
+write_def $final_dir/$design.def
+set physical_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical_cells [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_cells $final_dir/$design.v
+
+# Extract parasitics and read them at both corners
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $final_dir/$design.spef
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner $final_dir/$design.spef
+}
+report_slice_stage final

@@ -1,0 +1,47 @@
+# Slice global routing
+
+source flow/common/session.tcl
+source flow/common/backend.tcl
+source flow/slice/views.tcl
+source flow/slice/units.tcl
+set_thread_count $::env(FLOW_THREADS)
+open_slice_stage cts
+set ::clock_tree_built 1
+read_slice_flow_constraints
+set_global_routing_layer_adjustment M2-M7 $routing_adjustment
+set route_dir $build_dir/global_route
+file mkdir $route_dir
+
+# Route on M2 to M7, failing on any overflow
+pin_access
+global_route -congestion_report_file $route_dir/congestion.rpt -verbose
+puts "Route: global routing without overflow"
+
+# Report timing on the global routes before repair
+estimate_parasitics -global_routing
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -min -digits 1
+
+# Repair on the global routes' parasitics, rerouting the nets that legalization moves
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_hold_paths
+global_route -start_incremental
+detailed_placement -max_displacement {100 60}
+global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
+check_placement -verbose
+
+# Check antennas on the global routes
+set antenna_nets [check_antennas -report_file $route_dir/antenna.rpt]
+puts "Route: $antenna_nets nets break antenna rules on the global routes"
+if {$antenna_nets > 0} {
+  repair_antennas -jumper_only
+}
+
+# Connect the supplies of the cells that repair added
+global_connect
+estimate_parasitics -global_routing
+
+save_stage global_route
+report_slice_stage global_route
