@@ -615,12 +615,12 @@ Run             Checks                                                          
 ``latency``     Two-flit packets of every tenant on every turn of every tile,       8,025    ``hop_cycles`` 2,
                 two cycles a tile, then single flits into an idle slice, one hop             ``row_latency_cycles`` 18
                 in every tile and the whole row both ways
-``config``      AXI arbitration, reset values, every tile register in every tile,   14,363   ``displaced_head_cycles`` 9
-                tuples and the staging register, clock gating registers, SLVERR
-                for partial strobes at mapped and unmapped addresses, DECERR
-                outside and between the decoded regions, reserved counter words,
-                tuple accesses during full-rate traffic, heads displaced by
-                forced SRAM accesses
+``config``      AXI arbitration, reset values, every tile register in every tile,   19,959   ``displaced_head_cycles`` 9
+                every route entry of tile 3, tuples and the staging register,
+                clock gating registers, SLVERR for partial strobes at mapped and
+                unmapped addresses, DECERR outside and between the decoded
+                regions, reserved counter words, tuple accesses during full-rate
+                traffic, heads displaced by forced SRAM accesses
 ``drops``       Every column of every tenant dropped on all 26 inputs after         12,851
                 reset, five drops in one cycle in every tile, every tile and
                 gateway drop rule, alternating valid and dropped packets,
@@ -644,8 +644,9 @@ Run             Checks                                                          
 All twelve runs pass on RTL in the bench check of ``signoff run
 signoff/navelwort_slice.toml --only lock,design,bench,coverage,mutants``. Cycles are core
 clock cycles from time zero to the end of each run, as its ``FIGURE cycles`` line gives
-them. The twelve runs simulate 126,413 cycles (126 us) in all, in 23.3 s of Verilator wall
-time. In the same command the runs reach 100% of the slice RTL's 724 lines and 264
-branches, and the mutant check catches 26 of 30 mutants over all modules and 19 of 20 in
+them. The twelve runs simulate 132,009 cycles (132 us) in all, in 30.5 s of Verilator wall
+time. In the same command the runs reach 100% of the slice RTL's 727 lines and 264
+branches, and the mutant check catches 26 of 30 mutants over all modules and 20 of 20 in
 control logic. In the same command on ``signoff/router_tile.toml`` they reach 100% of the
-tile's 305 lines and 67 branches, measured at tile 3. Gate-level runs have not been done yet.
+tile's 308 lines and 67 branches, measured at tile 3, and catch 30 of 30 and 20 of 20
+mutants. Gate-level runs have not been done yet.

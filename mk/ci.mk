@@ -1,18 +1,24 @@
 # Checks run on every landing
 
-CI_JOBS ?= $(shell nproc)
+CI_JOBS ?= $(shell echo $$(( ($$(nproc) + 1) / 2 )))
 CI_OUT := build/signoff/ci
 CI_TILE_VIEWS := build/router_tile/placed_views
 
-.PHONY: check check-function check-flow check-early ci-tile-views
+.PHONY: check check-function check-function-slice check-function-tile check-flow check-early ci-tile-views
 
-check: check-function check-flow check-early
+# Run the function checks of both levels beside the tile flow
+check:
+	@$(MAKE) --no-print-directory -j 4 check-function check-flow check-early
 	@echo "check: every CI check passes"
 
-# Run lock, design, bench and mutants at both levels
-check-function:
-	signoff run signoff/navelwort_slice.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/slice_function
-	signoff run signoff/router_tile.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/tile_function
+# Run lock, design, bench, coverage and mutants at both levels, side by side
+check-function: check-function-slice check-function-tile
+
+check-function-slice:
+	signoff run signoff/navelwort_slice.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/slice_function
+
+check-function-tile:
+	signoff run signoff/router_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/tile_function
 
 # Run the tile flow through global placement with its checks, and the floorplan and scan rules
 check-flow: flow-ci check-floorplan check-floorplan-fault

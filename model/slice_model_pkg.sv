@@ -52,8 +52,8 @@ package slice_model_pkg;
     REGION_GATEWAY_COUNT,
     REGION_ENTRY_VALID,
     REGION_CLOCK,
-    REGION_NONE,
-    REGION_UNCLEAR
+    REGION_RESERVED,
+    REGION_NONE
   } region_e;
 
   typedef struct {
@@ -327,15 +327,14 @@ package slice_model_pkg;
     function region_e region_of(logic [15:0] address);
       if (address[15] == 1'b0) return REGION_TILE;
       if (address[15:12] == 4'h8) return REGION_TUPLE;
-      if (address >= 16'h9000 && address < 16'h9000 + 4 * NUM_TENANTS) return REGION_GATEWAY_COUNT;
-      if (address >= 16'h9020 && address < 16'h9020 + 4 * NUM_TENANTS) return REGION_GATEWAY_COUNT;
-      if (address[15:2] >= 14'(16'h9100 >> 2) && address[15:2] <= 14'(16'h911C >> 2)) return REGION_ENTRY_VALID;
-      if (address[15:2] >= 14'(16'h9120 >> 2) && address[15:2] <= 14'(16'h913C >> 2)) return REGION_ENTRY_VALID;
+      // Counter words of tenants beyond the count are reserved words of their region
+      if (address[15:6] == 10'(16'h9000 >> 6)) begin
+        return int'(address[4:2]) < NUM_TENANTS ? REGION_GATEWAY_COUNT : REGION_RESERVED;
+      end
+      if (address[15:6] == 10'(16'h9100 >> 6)) return REGION_ENTRY_VALID;
       if (address[15:2] == CLOCK_ENABLE_ADDRESS[15:2]) return REGION_CLOCK;
       if (address[15:2] == CLOCK_FORCE_ADDRESS[15:2]) return REGION_CLOCK;
       if (address[15:2] == CLOCK_STATUS_ADDRESS[15:2]) return REGION_CLOCK;
-      // The map leaves the rest of 0x9000-0xAFFF open between a reserved word and no region
-      if (address < 16'hB000) return REGION_UNCLEAR;
       return REGION_NONE;
     endfunction
 
@@ -348,9 +347,10 @@ package slice_model_pkg;
       int entry;
       int tenant;
 
+      // Check the strobes before the address, as the slave does
+      if (strobe != 4'hF) return RESP_SLVERR;
       region = region_of(address);
       if (region == REGION_NONE) return RESP_DECERR;
-      if (strobe != 4'hF) return RESP_SLVERR;
       case (region)
         REGION_TILE: begin
           tile = int'(address[14:12]);
@@ -406,10 +406,6 @@ package slice_model_pkg;
       region = region_of(address);
       case (region)
         REGION_NONE: return RESP_DECERR;
-        REGION_UNCLEAR: begin
-          check = READ_UNKNOWN;
-          return RESP_OKAY;
-        end
         REGION_TILE: begin
           tile = int'(address[14:12]);
           word = int'(address[11:2]);

@@ -503,6 +503,20 @@
     bench_log::progress($sformatf("tile words written and read back in %0d cycles", cycle - start));
   endtask
 
+  // Write every route entry of one tile with a value of its own, then read them all back, so that an entry that
+  // answers for another index or follows writes meant for another shows. The low bytes are distinct and nonzero.
+  task automatic config_full_table(int tile);
+    longint start;
+    start = cycle;
+    for (int index = 0; index < T * 32; index++) begin
+      write_register(tile_address(tile, index), {24'(random_word() >> 8), 8'(index + 96)});
+    end
+    for (int index = 0; index < T * 32; index++) read_register(tile_address(tile, index));
+    run_registers();
+    bench_log::progress($sformatf("every route entry of tile %0d written and read back in %0d cycles", tile,
+                                  cycle - start));
+  endtask
+
   // Write tuples of both gateways through the staging register and read both words back
   task automatic config_tuples();
     int entry;
@@ -605,13 +619,28 @@
     run_registers();
     bench_log::progress("partial strobes answered SLVERR with no effect");
 
-    addresses = '{16'hB000, 16'hC000, 16'hD124, 16'hE001, 16'hFFFC};
+    // Unmapped addresses, the gaps between the decoded regions among them. Their partial-strobe writes are
+    // answered SLVERR, because the slave checks the strobes before it decodes the address.
+    addresses = '{16'hB000, 16'hC000, 16'hD124, 16'hE001, 16'hFFFC, 16'h9040, 16'h90FC, 16'h9140, 16'h9FFC,
+                  16'hA00C, 16'hAFFC};
     foreach (addresses[index]) begin
       read_register(addresses[index]);
       write_register(addresses[index], random_word());
+      write_register(addresses[index], random_word(), strobes[index % strobes.size()]);
     end
     run_registers();
-    bench_log::progress("unmapped addresses answered DECERR");
+    bench_log::progress("unmapped addresses answered DECERR, and SLVERR with partial strobes");
+
+    // Reserved counter words of tenants beyond the count read 0 and ignore writes
+    addresses = '{gateway_count_address(GATEWAY_WEST, T), gateway_count_address(GATEWAY_WEST, 7),
+                  gateway_count_address(GATEWAY_EAST, T), gateway_count_address(GATEWAY_EAST, 7)};
+    foreach (addresses[index]) begin
+      write_register(addresses[index], 32'h0000_FFFF);
+      write_register(addresses[index], random_word(), strobes[index % strobes.size()]);
+      read_register(addresses[index]);
+    end
+    run_registers();
+    bench_log::progress("reserved counter words read 0 and ignore writes");
 
     // Address bits 1:0 are ignored
     write_register(route_address(3, 2, 17) | 16'h3, 32'h0000_00C9);
@@ -713,6 +742,7 @@
     run_registers();
     bench_log::progress("reset values read");
     config_tile_words();
+    config_full_table(3);
     config_tuples();
     config_staging();
     config_clock_registers();
@@ -860,11 +890,33 @@
     void'(env.push_packet_at(link, tenant, 1, dst_x, random_range(15), release_cycle, -1, "simultaneous drop"));
   endfunction
 
+  // Send a head to every column of every tenant on the outer inputs of every tile and through both gateways
+  // while the tables and entry-valid bits still hold their reset values, so every packet must be dropped where
+  // it enters. An entry that missed the reset routes its packet somewhere.
+  task automatic clear_table_sweep();
+    int links[$];
+    links = '{LINK_WEST, LINK_EAST};
+    for (int tile = 0; tile < NUM_TILES; tile++) begin
+      links.push_back(link_north(tile));
+      links.push_back(link_south(tile));
+      links.push_back(link_local(tile));
+    end
+    for (int dst_x = 0; dst_x < 32; dst_x++) begin
+      for (int tenant = 0; tenant < T; tenant++) begin
+        foreach (links[index]) begin
+          void'(env.push_packet(links[index], tenant, 1, dst_x, random_range(15), 1, "clear table"));
+        end
+      end
+    end
+    wait_quiet("every column of a clear table dropped", 2000);
+  endtask
+
   initial begin : run_drops
     int tile;
     int tenant;
     int latency;
     while (!(test_started && test_name == "drops")) @(posedge clk);
+    clear_table_sweep();
     simultaneous_drops();
     tile = 3;
 
@@ -1164,10 +1216,51 @@
     wait_cycles(300);
     wait_quiet("traffic after the second rst_n");
     open_packet_reset();
+    reset_at_take(0);
+    reset_at_take(1);
     check_drop_counters();
     bench_log::progress($sformatf("%0d core reset edges seen", reset_edges));
     test_finished = 1;
   end
+
+  // Assert rst_n in the edge at which the slave raises its ready, so that the core reset reaches the slave in the
+  // cycle after it takes the access and before it passes the access on. The access must be answered SLVERR.
+  task automatic reset_at_take(bit write);
+    axi_result_t result;
+    bit done;
+    logic [15:0] address;
+    string kind;
+    kind = "read";
+    if (write) kind = "write";
+    address = write ? route_address(4, 1, 30) : tile_address(4, TILE_WORD_ROW);
+
+    // Give the read a value other than the reset value, so that a normal completion shows
+    write_register(tile_address(4, TILE_WORD_ROW), WORK_ROW);
+    run_registers();
+    done = 0;
+    fork
+      begin
+        axi_access(write, address, 32'h0000_0055, 4'hF, result);
+        done = 1;
+      end
+    join_none
+    if (write) @(posedge s_axi_awready);
+    else @(posedge s_axi_arready);
+    rst_n <= 1'b0;
+    wait_cycles(6);
+    rst_n <= 1'b1;
+    while (!done) @(posedge clk);
+    wait_core_running();
+    if (!result.answered || result.resp !== RESP_SLVERR || result.data !== '0) begin
+      bench_log::error($sformatf("%s taken as rst_n was asserted: response %b data %h, expected SLVERR 0", kind,
+                                 result.resp, result.data));
+    end
+
+    // Read the target back at its reset value
+    read_register(address);
+    run_registers();
+    bench_log::progress($sformatf("%s taken as rst_n was asserted answered SLVERR", kind));
+  endtask
 
   function automatic void check_reset_accesses(axi_result_t in_flight, axi_result_t during_reset,
                                                axi_result_t after_reset, longint release_cycle);

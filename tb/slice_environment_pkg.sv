@@ -87,7 +87,6 @@ package slice_environment_pkg;
         return;
       end
       expected = model.register_write(address, data, strobe);
-      if (model.region_of(address) == REGION_UNCLEAR) return;
       if (result.resp !== expected) begin
         bench_log::error($sformatf("register write %h = %h strobe %h: response %b, expected %b", address, data,
                                    strobe, result.resp, expected));
@@ -104,7 +103,6 @@ package slice_environment_pkg;
         return;
       end
       expected = model.register_read(address, expected_data, check);
-      if (model.region_of(address) == REGION_UNCLEAR) return;
       if (result.resp !== expected) begin
         bench_log::error($sformatf("register read %h: response %b, expected %b", address, result.resp, expected));
         return;
