@@ -3,7 +3,7 @@ Navelwort-NoC integration
 =========================
 
 The slice ``navelwort_slice`` is one row segment of eight routers of the packet mesh,
-871.128 um by 110.160 um, with its link ports on the edges that face its neighbours. You
+922.104 um by 116.640 um, with its link ports on the edges that face its neighbours. You
 place 64 slices, 4 in each of the 16 rows, and join abutting links directly. The slice
 is built for five tenants, so each link's credit signal is 5 bits wide. These notes list
 what you receive and what the slice expects from the chip. Ports, registers and protocol
@@ -44,8 +44,8 @@ Port              Frequency  Relation
 There are no synchronizers between ``clk`` and ``cfg_clk``. The slice times the paths
 between them as synchronous, so you must deliver them with aligned rising edges and
 count any skew between the two pins in the chip's clock budget. The three clock pins sit
-side by side at the middle of the south edge. Core clock skew inside the slice is within
-100 ps.
+side by side at the middle of the south edge. Core clock skew inside the slice must be
+within 100 ps; the run records give the measured skew, which this pass has not met.
 
 Port budgets assume 400 ps on the west, east, north and south links, 500 ps on the local
 ports and 1,100 ps on the AXI4-Lite port against ``cfg_clk``. Every other functional port

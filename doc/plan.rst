@@ -412,11 +412,11 @@ Total                                                           2.4%
 ==============================================================  =================
 
 In the checkerboard, bumps of one rail are 50 um x 1.414 = 70.7 um apart. The array
-is centred on the die. A 110.16 um high slice holds two or three bump rows depending
-on the array's vertical offset, and the flow lays two, the fewest. The 871 um width
-holds 17 columns, so each rail has 17 bumps. The IR-drop analysis feeds each rail only
+is centred on the die. A 116.64 um high slice holds two or three bump rows depending
+on the array's vertical offset, and the flow lays two, the fewest. The 922 um width
+holds 18 columns, so each rail has 18 bumps. The IR-drop analysis feeds each rail only
 at its own bumps, on the rail's M9 straps under the pad at three heights across it,
-which gives 6 feed points per bump and 102 per rail. Full load is expected near
+which gives 6 feed points per bump and 108 per rail. Full load is expected near
 1.1 W/mm2, which is about 106 mW for the slice (estimate) or about 7.8 mW per VDD
 bump at 1.25 times full load. With ordinary straps the top-level drop was estimated at
 3.7%, so the M8 and M9 straps are wide. Each SRAM is counted at 5 mW, as if read every

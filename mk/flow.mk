@@ -158,7 +158,7 @@ $(TILE_BUILD)/route_repair/router_tile.odb: $(TILE_BUILD)/route_repair/stamp
 	@grep -E "^Route:" $(TILE_BUILD)/route_repair/route_repair.log
 
 # Final database, netlist, parasitics and reports
-$(TILE_BUILD)/final/stamp: $(TILE_BUILD)/route_repair/router_tile.odb $(FLOW_BACKEND) \
+$(TILE_BUILD)/final/stamp: $(TILE_BUILD)/route_repair/router_tile.odb $(FLOW_BACKEND) flow/common/views.tcl \
   flow/tile/final.tcl flow/tile/report.tcl $(TILE_SDC) flow-stamp-force
 	$(write_stamp)
 
@@ -229,10 +229,11 @@ flow-stamp-force:
 # Views of the tile from an earlier stage, for slice runs before the tile is routed, one corner a session.
 # The slice then reads them with TILE_ABSTRACT=build/router_tile/<stage>_views.
 TILE_VIEW_STAGE ?= cts
+TILE_VIEW_CORNERS ?= ss ff tt
 .PHONY: tile-stage-views
 tile-stage-views: $(TILE_BUILD)/$(TILE_VIEW_STAGE)/router_tile.odb
 	@mkdir -p $(TILE_BUILD)/$(TILE_VIEW_STAGE)_views
-	@for corner in ss ff tt; do \
+	@for corner in $(TILE_VIEW_CORNERS); do \
 	  echo "tile-stage-views: $$corner view of the $(TILE_VIEW_STAGE) stage"; \
 	  BUILD_DIR=$(TILE_BUILD) DESIGN=router_tile CORNER=$$corner VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_DIR=$(TILE_BUILD)/$(TILE_VIEW_STAGE)_views \
 	    $(OPENROAD_RUN) flow/tile/abstract.tcl > $(TILE_BUILD)/$(TILE_VIEW_STAGE)_views/abstract_$$corner.log 2>&1 \

@@ -74,7 +74,7 @@ excluded). The record of each run is in the file named in the last column.
      - 2,765
      - ``slice_place.rst``
 
-   * - Tile, clock tree
+   * - Tile, clock tree, 90.72 um core
      - clock tree
      - +4.7 (scan_out -327.9)
      - -2,143.2 (scan_out only)
@@ -83,5 +83,77 @@ excluded). The record of each run is in the file named in the last column.
      - not run
      - 4,914
      - ``tile_cts.rst``
+   * - Tile, 97.20 um core, first placement
+     - placement
+     - -25.0 (scan_out -14.3)
+     - -1,106.2
+     - +6.8
+     - not run
+     - not run
+     - 4,234
+     - ``tile_place.rst``
+   * - Tile, tree under every gate (stopped)
+     - clock tree
+     - -173.2 before repair
+     - -30,249.0
+     - -43.1
+     - not run
+     - not run
+     - not recorded
+     - ``tile_cts.rst``
+   * - Tile, split gates, tree under each (stopped)
+     - clock tree
+     - -245.9 before repair
+     - -85,948.3
+     - -74.6
+     - not run
+     - not run
+     - not recorded
+     - ``tile_cts.rst``
+   * - Tile, tree to the gates (stopped)
+     - clock tree
+     - -154.0 before repair
+     - -25,543.8
+     - -74.8
+     - not run
+     - not run
+     - not recorded
+     - ``tile_cts.rst``
+   * - Tile, registered reset for gate enables
+     - placement
+     - +0.8 (scan_out +16.6)
+     - 0
+     - +9.4
+     - not run
+     - not run
+     - 4,232
+     - ``tile_place.rst``
+   * - Tile, nested gates flattened, bounded repair
+     - clock tree
+     - -11.4
+     - -126.0
+     - -21.3
+     - not run
+     - not run
+     - 4,461
+     - ``tile_cts.rst``
+   * - Tile, global route
+     - global route
+     - -27.0
+     - -688.2
+     - -21.1
+     - 0
+     - not run
+     - 4,488
+     - ``tile_route.rst``
+   * - Slice, 922 um die, scan stitched, placed views
+     - placement
+     - -0.7
+     - -5.3
+     - +10.5
+     - not run
+     - not run
+     - not recorded
+     - ``slice_place.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

@@ -77,5 +77,20 @@ The slice SDC was then given the 10% derate each way that the SRAM's typical-onl
 view needs (signoff's early run on the netlist failed ``sdc`` without it). The
 placement rerun with it gives the same setup WNS, +6.8 ps, and +11.7 ps of hold.
 
-Not run: the clock tree, routing, top-level scan stitching and IR analysis of
-the slice.
+Larger tile and scan chains
+---------------------------
+
+With the tile resized to 99.36 um the slice floorplan grew to 922.104 um by
+116.640 um, at a tile pitch of 108.000 um with 8.64 um channels. The slice's own
+flops are now stitched into the scan chains right after global placement
+(``flow/slice/scan.tcl``)::
+
+    Scan: stitched 1962 flops west and 1754 east of the tiles into 8 chains
+    Scan: 3716 slice flops, chains of 6498 to 6506 flops through the tiles, written to build/navelwort_slice/scan/chains.txt
+
+This placement read the placed tile's timing view, whose clock is ideal. It gives
+19,326 standard cells, SLVT 2.1%, setup -0.7 ps (TNS -5.3 ps on 8 endpoints) at SS
+and hold +10.5 ps at FF with ideal clocks. The clock tree and later stages read the
+tile's view from its clock-tree stage, in which the tile's clock-tree path is 189 to
+288 ps at SS, and were run from this placement (run record "Slice clock tree and
+routing").

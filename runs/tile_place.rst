@@ -54,6 +54,27 @@ The port budget of ``scan_out`` and ``scan_in`` between tiles in functional mode
 is not settled. The next tile's ``scan_in`` feeds only scan inputs, which
 functional mode holds out of use through ``scan_en``. This miss is open.
 
+Resized core and scan budgets
+-----------------------------
+
+The core was resized to 97.20 um from the measured growth (run record "Router tile
+clock tree"), and the functional budget of the hop between tiles was split as
+250 ps outside ``scan_out`` and 750 ps outside ``scan_in``, since each chain leaves on
+the falling edge. The first placement on the new core missed by 25.0 ps on the drop
+counters' path from ``slice_row`` through the Y choice, and ``scan_out`` by 14.3 ps.
+With the registered reset for the gate enables (design review R18) the tile was
+synthesized again (22,185 cells, 3,411.6 um2) and placed::
+
+    cells          25948 (flops 6039, lockup latches 8, clock gates 251, taps 1263)
+    flavours       RVT 18344, LVT 5890, SLVT 1714 (6.6% SLVT)
+    cell area      4232.2 um2
+    utilization    45.2% (cells and taps over the core)
+    setup WNS      0.8 ps
+      scan_out:            WNS 16.6 ps, TNS 0.0 ps (lockup latches, open on the falling edge)
+    hold WNS       9.4 ps
+
+Both misses of the first placement on this core are gone, ``scan_out`` included.
+
 Checks
 ------
 

@@ -1,5 +1,6 @@
 # Slice sign-off configuration
-include = "signoff/navelwort_slice.limits.toml"
+# The bump feed points for the drop analysis come from the power grid stage
+include = ["signoff/navelwort_slice.limits.toml", "signoff/navelwort_slice.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -50,3 +51,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after placement; the RTL declares the scan ports with outputs tied low"
+
+# The committed bump feed points are the ones the power grid stage writes
+[[rebuilt]]
+committed = "signoff/navelwort_slice.bumps.toml"
+built = "build/navelwort_slice/pdn/power_sources.toml"

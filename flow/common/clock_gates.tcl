@@ -91,3 +91,57 @@ proc clock_root_nets {} {
   puts "Clock gates: tree roots [join $names {, }]"
   return $names
 }
+
+# Clock every second-level gate from the clock of the gate above it, with both enables combined.
+# Synthesis adds gates for enabled registers behind the RTL's own gates, and with the tree built only to the
+# gates those registers came one gate delay, about 85 ps, after every other register, which cost the paths
+# from them 62 ps of setup. A gate behind a gate passes an edge when both latched enables are high, exactly
+# as one gate does with the two enables ANDed, and both latch while the clock is low.
+proc flatten_nested_gates {and_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $and_cell]
+  set flattened 0
+  set emptied {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set upper {}
+    foreach iterm [$clock_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set upper [$iterm getInst]
+      }
+    }
+    if {$upper eq ""} {
+      continue
+    }
+
+    # Combine the enables in front of the lower gate and move it to the upper gate's clock
+    set enable [[$inst findITerm ENA] getNet]
+    set combined [odb::dbNet_create $block "[$inst getName]_combined_enable"]
+    set gate [odb::dbInst_create $block $master "[$inst getName]_combined_enable"]
+    [$gate findITerm A] connect [[$upper findITerm ENA] getNet]
+    [$gate findITerm B] connect $enable
+    [$gate findITerm Y] connect $combined
+    [$inst findITerm ENA] disconnect
+    [$inst findITerm ENA] connect $combined
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect [[$upper findITerm CLK] getNet]
+    place_near $gate [box_centre [$inst getBBox]]
+    dict set emptied $upper 1
+    incr flattened
+  }
+
+  # Remove upper gates that now drive nothing
+  set removed 0
+  foreach upper [dict keys $emptied] {
+    set output [[$upper findITerm GCLK] getNet]
+    if {[llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $upper
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts "Clock gates: $flattened second-level gates moved to the clock of the gate above them, $removed emptied gates removed"
+}

@@ -128,6 +128,13 @@ proc name_port_buses {} {
   set renamed 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[regexp {^(.*)\\\[([0-9]+)\\\]$} [$bterm getName] -> base bit]} {
+      # Give the port's net the port's own name first, because the netlist writer drops the assignment
+      # between a renamed port and a net of another name, which left the slice's scan_out ports floating
+      set net [$bterm getNet]
+      set block [ord::get_db_block]
+      if {$net ne "NULL" && [$net getName] ne [$bterm getName] && [$block findNet [$bterm getName]] eq "NULL"} {
+        $net rename [$bterm getName]
+      }
       $bterm rename "${base}\[$bit\]"
       incr renamed
     }

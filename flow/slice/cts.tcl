@@ -12,21 +12,50 @@ read_slice_flow_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# Split large clock gates, then size each gate for the sinks it drives
+# Clock each lockup latch from the root net beside it, instead of from the far gate of the last flop before it
+set root_net [[[lindex [slice_tiles] 0] findITerm clk] getNet]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_lockup_* [$inst getName]]} {
+    [$inst findITerm CLK] disconnect
+    [$inst findITerm CLK] connect $root_net
+  }
+}
+
+# Give the tiles a tree of their own from a copy of the root clock select, so that their clock pins lead the
+# slice's registers by about the tiles' own tree. On one tree with the slice's gates the tile pins were clocked
+# 65 ps after those gates, the tiles' registers some 350 ps after the slice's, and every port that feeds a tile
+# directly missed hold by up to 234 ps.
+set block [ord::get_db_block]
+set select [$block findInst u_core_clock_mux.u_select]
+set tile_select [odb::dbInst_create $block [$select getMaster] tile_clock_select]
+foreach pin {A1 A2 B1 B2} {
+  [$tile_select findITerm $pin] connect [[$select findITerm $pin] getNet]
+}
+set tile_clock [odb::dbNet_create $block tile_clk]
+$tile_clock setSigType CLOCK
+[$tile_select findITerm Y] connect $tile_clock
+foreach tile [slice_tiles] {
+  [$tile findITerm clk] disconnect
+  [$tile findITerm clk] connect $tile_clock
+}
+place_near $tile_select [box_centre [$select getBBox]]
+
+# Bring every gate to the first level, split large gates, then size each gate for the sinks it drives
+flatten_nested_gates AND2x2_ASAP7_75t_R
 split_clock_gates $clock_gate_sinks
 size_clock_gates
 detailed_placement -max_displacement {100 60}
 
-# Build both trees from the root clock muxes under the clock pins to the clock gates, tiles, and flops
-# that no gate serves. Each gate drives its registers, or its SRAM's clock pin, directly.
-# The tree builder puts the tiles' clock pins on a tree of their own and starts it earlier by each tile's
-# clock-tree-path delay from its Liberty view, so that the tiles' registers are clocked with the slice's own.
+# Build the trees from the root clock selects under the clock pins to the clock gates, the tiles and the flops
+# that no gate serves. Each gate drives its registers, or its SRAM's clock pin, directly. The tiles' tree is
+# built plainly, without the tree builder's allowance for their internal delay, which had clocked their pins
+# as late as the slice's own gates.
 set root_nets [clock_root_nets]
 foreach tile [slice_tiles] {
   lappend root_nets [[[$tile findITerm clk] getNet] getName]
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets [lsort -unique $root_nets] \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 
 # Legalize the tree's buffers. A buffer that the tree builder put over a tile moves to the nearest rows.
 detailed_placement -max_displacement {100 60}
@@ -41,7 +70,7 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup at the slow corner and hold at the fast corner
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
 detailed_placement -max_displacement {100 60}
 optimize_mirroring

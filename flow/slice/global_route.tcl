@@ -25,7 +25,7 @@ report_worst_slack -min -digits 1
 
 # Repair on the global routes' parasitics, rerouting the nets that legalization moves
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
 global_route -start_incremental
 detailed_placement -max_displacement {100 60}

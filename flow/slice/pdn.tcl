@@ -113,7 +113,7 @@ puts $tcl_file "  return \[dict get \{[list VDD [dict get $bumps VDD] VSS [dict 
 puts $tcl_file "\}"
 close $tcl_file
 set toml_file [open $build_dir/pdn/power_sources.toml w]
-puts $toml_file "# Bump feed points of navelwort_slice on the M9 straps under each bump\n\n\[power\]"
+puts $toml_file "# Bump feed points of navelwort_slice on the M9 straps under each bump, written by flow/slice/pdn.tcl\n\n\[power\]"
 foreach net {VDD VSS} {
   set points {}
   foreach point [dict get $sources $net] {

@@ -9,7 +9,8 @@ read_flow_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# Split large clock gates, then size each gate for the sinks it drives
+# Bring every gate to the first level, split large gates, then size each gate for the sinks it drives
+flatten_nested_gates AND2x2_ASAP7_75t_R
 split_clock_gates $clock_gate_sinks
 size_clock_gates
 detailed_placement
@@ -29,8 +30,10 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup at the slow corner and hold at the fast corner, with margins for extraction and the slice
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Repair setup at the slow corner and hold at the fast corner, with margins for extraction and the slice.
+# Setup repair works from the worst path and is bounded: unbounded, it reached -23.9 ps after 147 iterations
+# and had not finished after 45 minutes. Global routing repairs again.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
 detailed_placement
 optimize_mirroring

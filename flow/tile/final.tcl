@@ -2,10 +2,16 @@
 
 source flow/common/session.tcl
 source flow/common/backend.tcl
-open_stage route_repair
+source flow/common/views.tcl
+
+# Start from the post-route repair, or from detailed routing where FINAL_SOURCE names it
+open_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "route_repair"}]
 read_routed_constraints
 set final_dir $build_dir/final
 file mkdir $final_dir
+
+# Name the port bits as the RTL's bus bits, where the post-route repair has not already
+name_port_buses
 
 # Check that every cell, fill included, is legal and on its supplies
 global_connect

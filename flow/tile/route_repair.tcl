@@ -45,7 +45,7 @@ foreach net [$block getNets] {
 # Repair setup and hold with the fill taken out, legalize and fill again
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
 detailed_placement
 filler_placement [concat $decap_cells $filler_cells]
