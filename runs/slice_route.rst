@@ -51,3 +51,19 @@ slice's own registers is the open fault: it needs a spine along the strip that
 brings the far ends and the ungated strip registers within the limit, and it was
 not built in this pass. The flow leaves those link inputs out of its hold repair,
 and sign-off times them.
+
+Global route
+------------
+
+Global routing on M2 to M7 ended with no overflow (318,735 um of wire). After the
+bounded setup repair and hold repair::
+
+    stage global_route: 24864 standard cells, 3481.3 um2 (taps, fill and macros excluded)
+    setup WNS -171.0 ps, TNS -39901.3 ps, hold WNS -45.0 ps
+
+The worst setup path is the functional-mode scan hop from tile 1's lockup latch
+to tile 2's ``scan_in``. Timed through the tiles' views, its launch counts the
+view's longest clock-tree path and its capture the shortest, which the view takes
+from the tile's clock gates (189 ps against 288 ps to the registers at SS), so
+every path between tiles carries about 100 ps of that spread at this level. Flat
+timing, which reads the tiles' netlists, does not.

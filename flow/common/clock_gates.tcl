@@ -120,7 +120,7 @@ proc flatten_nested_gates {and_cell} {
     # Combine the enables in front of the lower gate and move it to the upper gate's clock
     set enable [[$inst findITerm ENA] getNet]
     set combined [odb::dbNet_create $block "[$inst getName]_combined_enable"]
-    set gate [odb::dbInst_create $block $master "[$inst getName]_combined_enable"]
+    set gate [odb::dbInst_create $block $master "[$inst getName]_enable_and"]
     [$gate findITerm A] connect [[$upper findITerm ENA] getNet]
     [$gate findITerm B] connect $enable
     [$gate findITerm Y] connect $combined

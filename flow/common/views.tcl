@@ -128,15 +128,19 @@ proc name_port_buses {} {
   set renamed 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {[regexp {^(.*)\\\[([0-9]+)\\\]$} [$bterm getName] -> base bit]} {
-      # Give the port's net the port's own name first, because the netlist writer drops the assignment
-      # between a renamed port and a net of another name, which left the slice's scan_out ports floating
-      set net [$bterm getNet]
-      set block [ord::get_db_block]
-      if {$net ne "NULL" && [$net getName] ne [$bterm getName] && [$block findNet [$bterm getName]] eq "NULL"} {
-        $net rename [$bterm getName]
-      }
       $bterm rename "${base}\[$bit\]"
       incr renamed
+    }
+  }
+
+  # Give each bus bit port's net the port's own name. Read back, the database writes such ports as buses,
+  # and a net of another name, escaped or not, was left unconnected to its port bit in the netlist.
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [string match {*\[*\]} [$bterm getName]] && [$net getName] ne [$bterm getName]
+        && [$block findNet [$bterm getName]] eq "NULL"} {
+      $net rename [$bterm getName]
     }
   }
   puts "Views: $renamed port bits named as bus bits"
@@ -151,3 +155,21 @@ proc finish_abstract_lef {file} {
   puts -nonewline $channel [string map {\\[ [ \\] ]} $text]
   close $channel
 }
+
+# Set the names of the hand-off netlist and views: port bits as bus bits, and each net that shares its name
+# with an instance renamed, since a parasitics file reads such a net's nodes as that instance's pins.
+# A stage calls this last, just before it saves, because the timer holds the old names until the database
+# is read again.
+proc set_hand_off_names {} {
+  name_port_buses
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+      incr renamed
+    }
+  }
+  puts "Views: $renamed nets renamed apart from instances of the same name"
+}
+

@@ -15,9 +15,6 @@ file mkdir $final_dir
 global_connect
 check_placement -verbose
 
-# Name the port bits as the RTL's bus bits for the netlist and views
-name_port_buses
-
 # Write the database, DEF and netlist before extraction, which drops the router's patches.
 # The netlist leaves out taps, decap and filler cells, which have no signal pins.
 save_stage final

@@ -2,6 +2,7 @@
 
 source flow/common/session.tcl
 source flow/common/backend.tcl
+source flow/common/views.tcl
 open_stage global_route
 read_routed_constraints
 set route_dir $build_dir/detail_route
@@ -25,6 +26,9 @@ if {[file exists $route_dir/drc.rpt]} {
 set antenna_nets [check_antennas -report_file $route_dir/antenna.rpt]
 set routed [design_is_routed -verbose]
 puts "Route: $markers router markers, $antenna_nets nets breaking antenna rules, [expr {$routed ? "every net routed" : "nets left open"}]"
+
+# Set the hand-off names for the netlist and views written from here on
+set_hand_off_names
 
 save_stage detail_route
 if {$markers > 0 || $antenna_nets > 0 || !$routed} {

@@ -10,9 +10,6 @@ read_routed_constraints
 set final_dir $build_dir/final
 file mkdir $final_dir
 
-# Name the port bits as the RTL's bus bits, where the post-route repair has not already
-name_port_buses
-
 # Check that every cell, fill included, is legal and on its supplies
 global_connect
 check_placement -verbose

@@ -48,7 +48,9 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
 detailed_placement
-filler_placement [concat $decap_cells $filler_cells]
+# Refill with fillers alone. Decap cells placed among finished wires break their spacing, and the run that
+# refilled with them reached 391,691 router markers.
+filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
@@ -97,8 +99,8 @@ set antenna_nets [check_antennas -report_file $repair_dir/antenna.rpt]
 set routed [design_is_routed -verbose]
 puts "Route: $markers router markers, $antenna_nets nets breaking antenna rules, [expr {$routed ? "every net routed" : "nets left open"}]"
 
-# Name the port bits as the RTL's bus bits for the netlist and views written from here on
-name_port_buses
+# Set the hand-off names for the netlist and views written from here on
+set_hand_off_names
 
 save_stage route_repair
 if {$markers > 0 || $antenna_nets > 0 || !$routed} {
