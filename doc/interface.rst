@@ -102,7 +102,7 @@ Port                 Dir   Width     Edge   Meaning
 The configuration port accepts a request in any cycle. A write takes effect at the
 end of its request cycle, and a read returns the value held in its request cycle. The
 tile's registers are at most 16 bits wide, so ``cfg_rsp_rdata[31:16]`` always reads 0,
-and the slice uses only bits [15:0].
+``cfg_req_wdata[31:16]`` is ignored, and the slice uses only bits [15:0].
 
 Slice ports
 ===========

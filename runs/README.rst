@@ -73,7 +73,6 @@ excluded). The record of each run is in the file named in the last column.
      - not run
      - 2,765
      - ``slice_place.rst``
-
    * - Tile, clock tree, 90.72 um core
      - clock tree
      - +4.7 (scan_out -327.9)
@@ -146,6 +145,33 @@ excluded). The record of each run is in the file named in the last column.
      - not run
      - 4,488
      - ``tile_route.rst``
+   * - Tile, detailed route
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 markers after 7 iterations (12,244 in the first)
+     - not recorded
+     - ``tile_route.rst``
+   * - Tile, post-route repair (stopped)
+     - detailed route
+     - -22.7 before repair
+     - -272.9
+     - -28.5
+     - not run
+     - 391,691 markers at 50% of the first iteration
+     - not recorded
+     - ``tile_route.rst``
+   * - Tile, final from detailed route
+     - final
+     - -23.7
+     - -280.2
+     - -28.5
+     - 0
+     - 0
+     - 4,488
+     - ``tile_route.rst``
    * - Slice, 922 um die, scan stitched, placed views
      - placement
      - -0.7
@@ -155,5 +181,42 @@ excluded). The record of each run is in the file named in the last column.
      - not run
      - not recorded
      - ``slice_place.rst``
+
+   * - Slice, tree through the tiles' allowance (stopped)
+     - clock tree
+     - -1,521.7 before repair (scan_en chain)
+     - -4,195,858
+     - -344.3
+     - not run
+     - not run
+     - not recorded
+     - ``slice_route.rst``
+   * - Slice, tiles on a tree of their own
+     - clock tree
+     - -169.5
+     - -34,352.7
+     - -183.1
+     - not run
+     - not run
+     - 3,434
+     - ``slice_route.rst``
+   * - Slice, global route
+     - global route
+     - -171.0
+     - -39,901.3
+     - -45.0
+     - 0
+     - not run
+     - 3,481
+     - ``slice_route.rst``
+   * - Slice, detailed route (stopped)
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 10,149 at 90% of the first iteration after 48 minutes
+     - not recorded
+     - ``slice_route.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

@@ -67,3 +67,12 @@ view's longest clock-tree path and its capture the shortest, which the view take
 from the tile's clock gates (189 ps against 288 ps to the registers at SS), so
 every path between tiles carries about 100 ps of that spread at this level. Flat
 timing, which reads the tiles' netlists, does not.
+
+Detailed route
+--------------
+
+Detailed routing of the slice on four threads stood at 10,149 markers at 90% of its
+first iteration after 48 minutes, and was stopped so that the landing could be
+made. The slice has no routed database, GDS, netlist, parasitics or views from this
+pass, and its full sign-off run was not made. Not run on the slice: detailed
+routing to the end, the final stage, its views, IR drop, DRC and LVS.

@@ -103,3 +103,9 @@ reason = "each scan chain ends in a negative-level lockup latch, so that the nex
 what = "constant_output"
 names = ["cfg_rsp_rdata[16]", "cfg_rsp_rdata[17]", "cfg_rsp_rdata[18]", "cfg_rsp_rdata[19]", "cfg_rsp_rdata[20]", "cfg_rsp_rdata[21]", "cfg_rsp_rdata[22]", "cfg_rsp_rdata[23]", "cfg_rsp_rdata[24]", "cfg_rsp_rdata[25]", "cfg_rsp_rdata[26]", "cfg_rsp_rdata[27]", "cfg_rsp_rdata[28]", "cfg_rsp_rdata[29]", "cfg_rsp_rdata[30]", "cfg_rsp_rdata[31]"]
 reason = "every tile register is at most 16 bits wide, and the configuration bus reads the upper half as zero, as the interface specification states"
+
+# The upper half of the 32-bit write data has no register to go to in a tile
+[[allow]]
+what = "unread_input"
+names = ["cfg_req_wdata[16]", "cfg_req_wdata[17]", "cfg_req_wdata[18]", "cfg_req_wdata[19]", "cfg_req_wdata[20]", "cfg_req_wdata[21]", "cfg_req_wdata[22]", "cfg_req_wdata[23]", "cfg_req_wdata[24]", "cfg_req_wdata[25]", "cfg_req_wdata[26]", "cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]", "cfg_req_wdata[30]", "cfg_req_wdata[31]"]
+reason = "every tile register is at most 16 bits wide, so the tile ignores the upper half of the write data, as the interface specification states for the tile's configuration port"

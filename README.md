@@ -8,22 +8,35 @@ own virtual channel on every link, and the route tables and gateways keep a
 tenant's packets inside its rectangle of compute tiles. The slice is built in
 ASAP7 for a 1.0 GHz core clock at SS (0.63 V, 100 C), with `NUM_TENANTS` = 5.
 
-![Placed router tile](runs/pictures/router_tile_placed.png)
+![Routed router tile](runs/pictures/router_tile_routed.png)
 
 ## Status
 
-The RTL, the testbench and reference model, the Murphi models, the SDC of both
-levels by mode, and the flow from synthesis to placement at both levels are in
-place. The router tile also has scan chains and a clock tree, and its routing
-scripts are being brought up. The design is **not signed off**: no level has been
-routed to GDS, and the full `signoff` run has not been made. Items that are not
-met stand in `signoff/pending`.
+The RTL is frozen at commit `1efe629`. A later change of the RTL needs a reason
+from a report, a review or a failing test, named in its commit.
+
+The router tile is routed to GDS with its LEF and Liberty views at SS, TT and FF,
+and its full `signoff` run is recorded in `runs/signoff_tile.rst`. The slice is
+placed with its scan chains, has its clock trees and is globally routed; its
+detailed routing had not finished when this pass ended, so the slice has no GDS or
+views yet and its full `signoff` run has not been made. The design is **not signed
+off**. Every miss of the last runs stands in `signoff/pending` with its figure and
+cause, and the main open faults are:
+
+- the slice's own clock tree, which spreads its registers over 406 ps along the
+  922 um row (`runs/slice_route.rst`);
+- setup (-23.7 ps) and hold (-28.5 ps) of the routed tile at the flow's own
+  extraction, with the post-route repair not yet run to the end
+  (`runs/tile_route.rst`);
+- the slice's detailed routing, final stage, views and every sign-off check that
+  needs them.
 
 ## Targets
 
 Figures come from the runs named; `runs/README.rst` has the table of runs and a
 record of each. Bench figures are from `signoff run --only bench` on the slice
-(the testbench's twelve runs).
+(the testbench's twelve runs). Figures marked as estimates rest on the SRAM's
+typical-only timing view.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -32,19 +45,23 @@ record of each. Bench figures are from `signoff run --only bench` on the slice
 | Output rate, two tenants per flow | 100% | 100% (`two_tenant_pct`) | bench `+test=two_tenant` |
 | Hop latency | 2 cycles | 2 | bench `+test=latency` |
 | West edge to east edge | at most 21 cycles | 18 | bench `+test=latency` |
-| Tile cells | about 24,000 | 22,191 synthesized, 25,810 placed | `runs/cell_counts.rst`, `runs/tile_place.rst` |
-| Top-level cells | about 16,000 | 13,798 synthesized, 18,501 placed | `runs/slice_place.rst` |
-| Setup at SS, placed tile | within 50 ps of 1.0 ns | +1.1 ps on functional paths; scan_out -289.5 ps (open) | `runs/tile_place.rst` |
-| Setup at SS, placed slice | within 50 ps of 1.0 ns | +6.8 ps | `runs/slice_place.rst` |
-| Setup and hold, every mode, SS and FF, routed | met | not run | |
-| Core clock skew | at most 100 ps | 51.6 ps over the tile alone after its clock tree; slice not run | `runs/tile_cts.rst` |
-| Flops behind clock gates | at least 92% | tile 100%, slice's own flops 99.2% | `make metric-shares` on the placed databases |
-| SLVT share | at most 25% | tile 7.0%, slice's own cells 1.9% | `runs/tile_place.rst`, `runs/slice_place.rst` |
-| Tile utilization | 54% | 51.8% placed, 60.1% after the clock tree (open) | `runs/tile_cts.rst` |
-| Idle power | at most 15% of full load | not run | |
-| Partial-load power | at most 35% of full load | not run | |
-| Static IR drop | at most 3% at 1.25 x full load | not run | |
-| Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff run --only coverage`, commit `563defe` |
+| Mutants | 85% of 30, 70% of 20 | slice 26 of 30 and 20 of 20; tile 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit `563defe` |
+| Tile cells | about 24,000 | 22,185 synthesized, 27,935 routed (taps included) | `runs/tile_route.rst` |
+| Top-level cells | about 16,000 | 13,798 synthesized, 24,864 after global routing | `runs/slice_route.rst` |
+| Setup at SS, routed tile | met | -23.7 ps, TNS -280.2 ps (flow extraction); sign-off figures in `runs/signoff_tile.rst` | `runs/tile_route.rst` |
+| Hold at FF, routed tile | met | -28.5 ps, TNS -112.2 ps (flow extraction) | `runs/tile_route.rst` |
+| Setup and hold, slice | met | -171.0 ps setup, -45.0 ps hold after global routing, with the port hold misses of the link inputs into the tiles left to sign-off | `runs/slice_route.rst` |
+| Core clock skew | at most 100 ps | tile 77.2 ps at SS over its registers; slice's own registers 406 ps after its clock tree (not met) | `runs/tile_route.rst`, `runs/slice_route.rst` |
+| Flops behind clock gates | at least 92% | tile 99.97% routed, slice's own flops 98.87% after global routing | `make metric-shares`, `make metric-shares-slice` |
+| SLVT share | at most 25% | tile 16.2% routed, slice's own cells 3.74% after global routing | `make metric-shares`, `make metric-shares-slice` |
+| Tile utilization | 54% | 47.89% routed | `make metric-shares` on the final tile |
+| Idle power | at most 15% of full load | not run: needs the slice's final netlist | |
+| Partial-load power | at most 35% of full load | not run: needs the slice's final netlist | |
+| Static IR drop | at most 3% at 1.25 x full load | tile in `runs/signoff_tile.rst`; slice not run | |
+| Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
+| Flat timing across the hierarchy | met | not run: needs the slice's final netlist | |
+| Scan shift through every chain | every chain flushes | see `runs/signoff_tile.rst` for the tile; slice not run | |
 
 ## Tools
 
@@ -53,10 +70,10 @@ repository besides them.
 
 | Tool | Use |
 |---|---|
-| `signoff` | The project's sign-off: lock, design, bench, mutants and every check of the full run |
-| Verilator 5 | Testbench runs (through `signoff`) |
+| `signoff` | The project's sign-off: lock, design, bench, coverage, mutants and every check of the full run |
+| Verilator 5 | Testbench runs (through `signoff`), scan shift and power simulations of the netlists |
 | Yosys 0.69 with `read_slang` | Synthesis |
-| OpenROAD | Floorplan, power grid, placement, clock tree, routing, views |
+| OpenROAD and OpenSTA | Floorplan, power grid, placement, clock tree, routing, views, flat timing and power |
 | KLayout and its Python module | GDS streaming and layout pictures |
 | Icarus Verilog 13 | Four-state simulation after reset |
 | rumur (Debian package) | Murphi models, `make model`, outside CI |
@@ -71,22 +88,29 @@ The test command is
     make check
 
 which `.ci/run` calls on every landing. It runs `signoff run --only
-lock,design,bench,mutants` at both levels, the tile flow through global
-placement with its checks, the floorplan and scan rules with their planted
-fault, and `signoff run --early` on the placed tile and on the synthesized
-slice.
+lock,design,bench,coverage,mutants` at both levels, side by side with the tile
+flow through global placement and its checks, the floorplan and scan rules with
+their planted fault, and `signoff run --early` on the placed tile and on the
+synthesized slice.
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| `make tile-place` | Placed router tile in `build/router_tile/place/` |
-| `make tile-abstract` | LEF and Liberty of the tile for the slice flow |
-| `make slice-place` | Placed slice in `build/navelwort_slice/place/` |
+| `make signoff` | Both levels from synthesis to GDS, the full `signoff` run at each, and the project's scripts below |
+| `make tile-final`, `make tile-abstract` | Routed tile with GDS, netlist and SPEF; its LEF and Liberty at SS, TT and FF |
+| `make slice-final`, `make slice-abstract` | Routed slice with GDS, netlist and SPEF; its LEF and Liberty |
+| `make metric-shares`, `make metric-shares-slice` | Clock-gated flop share, SLVT share and tile utilization |
+| `make metric-skew` | Core clock skew over every register of the flat slice |
+| `make metric-flat-timing` | Flat timing of both levels' final netlists, every mode at SS and FF |
+| `make metric-power` | Idle, partial-load and full-load power from the final netlists |
+| `make metric-scan-tile`, `make metric-scan-slice` | Scan shift simulation through every chain |
+| `make metric-xprop` | Four-state simulation after reset |
 | `make model` | The three Murphi models and their counterexample switches |
 
-Make `build/` a link to a folder outside the checkout if you want builds to
-survive a fresh checkout. Stages rerun when the content of their inputs
+Each script has a `-fault` target that shows it failing on a planted bad
+input. Make `build/` a link to a folder outside the checkout if you want builds
+to survive a fresh checkout. Stages rerun when the content of their inputs
 changes.
 
 ## Layout of the repository
@@ -100,3 +124,4 @@ changes.
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Table of runs, run records and layout pictures |
+| `tests/cases/` | Bad inputs that the project's own checks must fail on |
