@@ -13,10 +13,11 @@ without post-route repair), on commit ``f72ea37`` with the configuration before 
      - Result
      - Tool's line or figure
    * - lock, placement, size, design, lvs, equiv, crossings, grid, parasitics, corners,
-       rtl, constrained, sdc, bench, power, coverage
+       rtl, constrained, sdc, bench, power, coverage, mutants
      - pass
      - LVS 7 of 7, equiv 5 of 5 (compared with ``scan_en`` = 0), bench 15 of 15,
-       coverage 3 of 3
+       coverage 3 of 3, mutants 2 of 2; power of the tested tile under the full-load
+       workload 10.307 mW
    * - structure
      - fail
      - 16 unread inputs ``cfg_req_wdata[31:16]``, since listed under ``[[allow]]``
@@ -44,6 +45,17 @@ without post-route repair), on commit ``f72ea37`` with the configuration before 
      - fail
      - the synthesized netlist carries single-bit ports; the final netlist's runs stop
        on the slice RTL's assertion ``one_tile_request`` before reset
-   * - antenna, macros, frozen, rebuilt
+   * - antenna, macros, frozen, rebuilt, levels, goals, faults, record
      - not applicable
-     - the kit has no antenna rules; the tile holds no macro
+     - the kit has no antenna rules; the tile holds no macro; the run wrote its 28
+       figures to ``runs/signoff.csv``
+
+The run took 1,534 s on eight cores and ended::
+
+    SIGNOFF FAIL router_tile (not signed off): 18 passed; failed: gatesim, structure, routing, ir, drc, slack, clocks, electrical; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Every failure stands in ``signoff/pending`` with its figure and cause, except the
+``structure`` item, which the ``[[allow]]`` entry added after the run covers. The
+scan shift simulation of the same final netlist (``make metric-scan-tile``) flushed
+all eight chains with the chain file's lengths and inversions in 459 s, and its
+planted fault (one flop skipped in chain 3) failed it as expected.

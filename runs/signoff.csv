@@ -1,0 +1,29 @@
+name,figure,value
+router_tile,bench_contention_east_pct,100
+router_tile,bench_cycles,4696
+router_tile,bench_displaced_head_cycles,9
+router_tile,bench_hop_cycles,2
+router_tile,bench_idle_end_ns,4335.5
+router_tile,bench_idle_start_ns,2835.5
+router_tile,bench_input_least_pct,100
+router_tile,bench_partial_end_ns,4119.5
+router_tile,bench_partial_start_ns,3119.5
+router_tile,bench_router_output_pct,100
+router_tile,bench_row_east_pct,100
+router_tile,bench_row_latency_cycles,18
+router_tile,bench_row_west_pct,100
+router_tile,bench_two_tenant_pct,100
+router_tile,bench_workload_end_ns,4619.5
+router_tile,bench_workload_start_ns,3119.5
+router_tile,cell_area_um2,4488.04
+router_tile,core_area_um2,9447.84
+router_tile,die_area_um2,9872.41
+router_tile,excepted_endpoints,0
+router_tile,exceptions,3
+router_tile,hold_slack_ns,-0.028413
+router_tile,period_ns,1
+router_tile,power_mw,10.3067
+router_tile,setup_slack_ns,-0.024225
+router_tile,synth_cells,22185
+router_tile,timed_endpoints,38814
+router_tile,wire_length_um,208022

@@ -49,19 +49,19 @@ typical-only timing view.
 | Mutants | 85% of 30, 70% of 20 | slice 26 of 30 and 20 of 20; tile 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit `563defe` |
 | Tile cells | about 24,000 | 22,185 synthesized, 27,935 routed (taps included) | `runs/tile_route.rst` |
 | Top-level cells | about 16,000 | 13,798 synthesized, 24,864 after global routing | `runs/slice_route.rst` |
-| Setup at SS, routed tile | met | -23.7 ps, TNS -280.2 ps (flow extraction); sign-off figures in `runs/signoff_tile.rst` | `runs/tile_route.rst` |
-| Hold at FF, routed tile | met | -28.5 ps, TNS -112.2 ps (flow extraction) | `runs/tile_route.rst` |
+| Setup, routed tile, every mode, SS and FF | met | sign-off: -24.2 ps at SS in func on 38 endpoints, met in shift and capture | `runs/signoff_tile.rst` |
+| Hold, routed tile, every mode, SS and FF | met | sign-off: -28.4 ps at SS and -13.8 ps at FF on 6 or 7 endpoints in every mode | `runs/signoff_tile.rst` |
 | Setup and hold, slice | met | -171.0 ps setup, -45.0 ps hold after global routing, with the port hold misses of the link inputs into the tiles left to sign-off | `runs/slice_route.rst` |
 | Core clock skew | at most 100 ps | tile 77.2 ps at SS over its registers; slice's own registers 406 ps after its clock tree (not met) | `runs/tile_route.rst`, `runs/slice_route.rst` |
 | Flops behind clock gates | at least 92% | tile 99.97% routed, slice's own flops 98.87% after global routing | `make metric-shares`, `make metric-shares-slice` |
 | SLVT share | at most 25% | tile 16.2% routed, slice's own cells 3.74% after global routing | `make metric-shares`, `make metric-shares-slice` |
 | Tile utilization | 54% | 47.89% routed | `make metric-shares` on the final tile |
-| Idle power | at most 15% of full load | not run: needs the slice's final netlist | |
-| Partial-load power | at most 35% of full load | not run: needs the slice's final netlist | |
-| Static IR drop | at most 3% at 1.25 x full load | tile in `runs/signoff_tile.rst`; slice not run | |
+| Idle power | at most 15% of full load | not run: the power script has not landed, and it needs the slice's final netlist | |
+| Partial-load power | at most 35% of full load | not run, as for idle power | |
+| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.651% VDD and 0.716% VSS at full load (not met); slice not run | `runs/signoff_tile.rst` |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
 | Flat timing across the hierarchy | met | not run: needs the slice's final netlist | |
-| Scan shift through every chain | every chain flushes | see `runs/signoff_tile.rst` for the tile; slice not run | |
+| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush with their inversions, 40 of 40 probed flops hold their bit; slice not run | `make metric-scan-tile` on the final tile |
 
 ## Tools
 
@@ -103,7 +103,6 @@ Other targets:
 | `make metric-shares`, `make metric-shares-slice` | Clock-gated flop share, SLVT share and tile utilization |
 | `make metric-skew` | Core clock skew over every register of the flat slice |
 | `make metric-flat-timing` | Flat timing of both levels' final netlists, every mode at SS and FF |
-| `make metric-power` | Idle, partial-load and full-load power from the final netlists |
 | `make metric-scan-tile`, `make metric-scan-slice` | Scan shift simulation through every chain |
 | `make metric-xprop` | Four-state simulation after reset |
 | `make model` | The three Murphi models and their counterexample switches |
