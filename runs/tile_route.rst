@@ -98,3 +98,16 @@ left with escaped names were not connected to their bus ports in the netlist,
 which the sign-off structure check showed as 435 unread inputs and 419 undriven
 pins. The names are now set at the end of the stage that saves the routed
 database.
+
+Scan chains on the routed tile
+------------------------------
+
+``make metric-scan-tile`` on the final netlist flushed all eight chains (754 and
+755 flops) with the chain file's lengths and inversions, and 40 of 40 probed flops
+held their bit; the planted skipped flop failed it. Repair had resized two lockup
+latches to ``DLLx1_ASAP7_75t_SL`` in the placed and clock-tree databases, while the
+flow's chain tracer (``scan_loads``) matches only the RVT latch, so the chain check
+of ``flow/tile/checks.tcl`` would fail on those stages. That check was not run in
+this pass. A full scan shift of the slice is estimated at about 2 CPU-hours in Icarus
+from a partial run on the placed slice (8,049 of 13,044 cycles, every chain correct
+so far).
