@@ -26,7 +26,7 @@ signoff-slice: tile-final tile-abstract
 
 # Scripts for the targets that sign-off does not measure, each run even when another fails
 SIGNOFF_SCRIPTS := metric-xprop metric-shares metric-shares-slice metric-skew metric-scan-tile metric-scan-slice \
-  metric-flat-timing
+  metric-power metric-flat-timing
 signoff-scripts:
 	@failed=""; \
 	  for target in $(SIGNOFF_SCRIPTS); do \

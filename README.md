@@ -56,8 +56,8 @@ typical-only timing view.
 | Flops behind clock gates | at least 92% | tile 99.97% routed, slice's own flops 98.87% after global routing | `make metric-shares`, `make metric-shares-slice` |
 | SLVT share | at most 25% | tile 16.2% routed, slice's own cells 3.74% after global routing | `make metric-shares`, `make metric-shares-slice` |
 | Tile utilization | 54% | 47.89% routed | `make metric-shares` on the final tile |
-| Idle power | at most 15% of full load | not run: the power script has not landed, and it needs the slice's final netlist | |
-| Partial-load power | at most 35% of full load | not run, as for idle power | |
+| Idle power | at most 15% of full load | 0.44% on the synthesized netlists (estimate: no clock tree, no parasitics, TT); not run on the final netlists | `make metric-power-synth` |
+| Partial-load power | at most 35% of full load | 38.03% on the synthesized netlists (estimate, not met); full load 43.87 mW of standard cells | `make metric-power-synth` |
 | Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.651% VDD and 0.716% VSS at full load (not met); slice not run | `runs/signoff_tile.rst` |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
 | Flat timing across the hierarchy | met | not run: needs the slice's final netlist | |
@@ -103,6 +103,7 @@ Other targets:
 | `make metric-shares`, `make metric-shares-slice` | Clock-gated flop share, SLVT share and tile utilization |
 | `make metric-skew` | Core clock skew over every register of the flat slice |
 | `make metric-flat-timing` | Flat timing of both levels' final netlists, every mode at SS and FF |
+| `make metric-power` | Idle, partial-load and full-load standard-cell power from the final netlists, with the bench's activity |
 | `make metric-scan-tile`, `make metric-scan-slice` | Scan shift simulation through every chain |
 | `make metric-xprop` | Four-state simulation after reset |
 | `make model` | The three Murphi models and their counterexample switches |
