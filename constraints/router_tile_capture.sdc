@@ -28,8 +28,17 @@ set_load 20 [get_ports -filter "direction == output" local_*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 
-# Every port against the scan clock
+# Every port against the scan clock.
+# Each scan_in is driven by a lockup latch that opens on the falling edge, as in the functional SDC, so its
+# earliest arrival counts from the falling edge.
 set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set other_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_in* [get_full_name $port]]} {
+    lappend other_inputs $port
+  }
+}
+set_input_delay {*}$outside -min 0 $other_inputs
+set_input_delay {*}$outside -clock_fall -min 0 -add_delay [get_ports scan_in*]
 set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

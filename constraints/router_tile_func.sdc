@@ -58,7 +58,12 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # Each chain leaves the tile from a lockup latch that opens on the falling edge, so the hop to the next tile's
 # first scan flop has half a cycle. The cycle is split as 250 ps outside scan_out and 750 ps outside scan_in,
 # which sum to one period, in place of 500 ps on each side.
+# Every tile's scan_in is driven by such a lockup latch (the previous tile's, or the slice's own ahead of the
+# first tile), whose output cannot change before the falling edge. Its earliest arrival therefore counts from
+# the falling edge. Counted from the rising edge, the first flop of each chain, 55 um from its pin, needed
+# 92 ps of path for hold and allowed 140 ps for setup at SS, and hold repair could not place its buffers
+# (-28.4 ps at SS). The slice times the real hop from the latch's falling-edge launch.
 set_input_delay {*}$outside -max 750 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -clock_fall -min 0 -add_delay [get_ports scan_in*]
 set_output_delay {*}$outside -max 250 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -26,8 +26,12 @@ SLICE_VIEWS := $(TILE_LEF) $(TILE_LIB_SS) $(TILE_LIB_FF)
 # Chains of the tile, which the slice's chain file expands
 TILE_CHAINS ?= build/router_tile/scan/chains.txt
 
+# The tile stage's summary, whose mean register clock arrival at SS the slice's clock spines are balanced to
+TILE_SUMMARY ?= build/router_tile/final/summary.rpt
+
 SLICE_ENV := DESIGN=navelwort_slice BUILD_DIR=$(SLICE_DIR) FLOW_THREADS=$(SLICE_THREADS) NETLIST=$(SLICE_NETLIST) \
-  TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) TILE_LIB_TT=$(TILE_LIB_TT) TILE_CHAINS=$(TILE_CHAINS)
+  TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) TILE_LIB_TT=$(TILE_LIB_TT) TILE_CHAINS=$(TILE_CHAINS) \
+  TILE_SUMMARY=$(TILE_SUMMARY)
 
 .PHONY: slice-standin slice-floorplan slice-pdn slice-place slice-cts slice-global-route slice-detail-route slice-final \
   slice-abstract slice-early FORCE
@@ -78,7 +82,7 @@ endef
 
 SLICE_BACKEND := flow/common/backend.tcl flow/common/scan_chains.tcl flow/common/clock_gates.tcl flow/slice/views.tcl flow/slice/units.tcl $(SLICE_COMMON) $(SLICE_TILE_OWN) \
   $(foreach mode,func shift capture,constraints/navelwort_slice_$(mode).sdc)
-$(eval $(call slice_stamp,cts,flow/slice/cts.tcl $(SLICE_BACKEND) $(SLICE_DIR)/place/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
+$(eval $(call slice_stamp,cts,flow/slice/cts.tcl flow/slice/clock_spine.tcl $(SLICE_BACKEND) $(SLICE_DIR)/place/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT) $(TILE_SUMMARY),$(SLICE_ENV)))
 $(eval $(call slice_stamp,global_route,flow/slice/global_route.tcl $(SLICE_BACKEND) $(SLICE_DIR)/cts/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
 $(eval $(call slice_stamp,detail_route,flow/slice/detail_route.tcl $(SLICE_BACKEND) $(SLICE_DIR)/global_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
 $(eval $(call slice_stamp,final,flow/slice/final.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/detail_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))

@@ -9,7 +9,7 @@ patience = 4
 tile_views = "build/router_tile/abstract"
 
 [files]
-synth = "build/navelwort_slice/synth/navelwort_slice.v"
+synth = "build/navelwort_slice/synth/navelwort_slice.bus.v"
 odb = "build/navelwort_slice/final/navelwort_slice.odb"
 gds = "build/navelwort_slice/final/navelwort_slice.gds"
 

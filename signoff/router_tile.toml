@@ -3,7 +3,7 @@ include = "signoff/router_tile.limits.toml"
 design = "designs/router_tile.json"
 
 [files]
-synth = "build/router_tile/synth/router_tile.v"
+synth = "build/router_tile/synth/router_tile.bus.v"
 odb = "build/router_tile/final/router_tile.odb"
 gds = "build/router_tile/final/router_tile.gds"
 

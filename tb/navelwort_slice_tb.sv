@@ -689,6 +689,10 @@ module navelwort_slice_tb;
   // Run
 
   initial begin
+    // Arm the design's assertions only once reset has acted. Runs that start every register at random (the
+    // gate-level ones) hold the slice's registered resets high until the bench's reset has passed through
+    // them, and the assertions judge that state.
+    $assertoff;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
@@ -708,6 +712,7 @@ module navelwort_slice_tb;
     // Reset both domains together
     apply_reset(1, 1, 8);
     wait_core_running();
+    $asserton;
     bench_log::progress("reset released");
 
     // Start the run's own process

@@ -14,10 +14,12 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # Clock gate for each count of sinks, the last for any larger count.
 # The kit's stronger DC gates need about 110 ps of enable setup against 60, so ICGx5 is the largest used.
+# Into 23 fF at TT the kit's ICGx3 gives a 71 ps edge, ICGx4 55 ps and ICGx5 46 ps (its Liberty tables),
+# and 16 registers with their wire come to about 14 fF, under the 60 ps limit on clock pins.
 set clock_gate_sizes {
-  9 ICGx2_ASAP7_75t_R
-  20 ICGx3_ASAP7_75t_R
-  40 ICGx4_ASAP7_75t_R
+  6 ICGx2_ASAP7_75t_R
+  12 ICGx3_ASAP7_75t_R
+  16 ICGx4_ASAP7_75t_R
   inf ICGx5_ASAP7_75t_R
 }
 
@@ -40,6 +42,40 @@ proc size_clock_gates {} {
     }
     $inst swapMaster [$db findMaster $cell]
   }
+}
+
+# Keep timing repair off the clock tree: every cell on the way from a clock pin up to the root (tree and spine
+# buffers, delay chains, clock gates, the root clock selects) is marked don't-touch in the database, so that
+# later stages keep it too. Left free, setup repair swapped a spine buffer here and a tree buffer there for the
+# faster SLVT flavour, and the slice's leaf arrivals, matched to within 40 ps, spread over 185 ps.
+proc protect_clock_tree {} {
+  set block [ord::get_db_block]
+  set marked [dict create]
+  foreach inst [$block getInsts] {
+    set pin [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]
+    set iterm [$inst findITerm $pin]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set upper [$driver getInst]
+      if {[dict exists $marked [$upper getName]]} {
+        break
+      }
+      dict set marked [$upper getName] 1
+      $upper setDoNotTouch 1
+      set master [[$upper getMaster] getName]
+      if {[regexp {^(BUF|INV|HB)} $master]} {
+        set iterm [$upper findITerm A]
+      } elseif {[string match ICG* $master]} {
+        set iterm [$upper findITerm CLK]
+      } else {
+        break
+      }
+    }
+  }
+  puts "Clock tree: [dict size $marked] cells between the clock pins and the roots marked don't-touch"
 }
 
 # Repair margins in ps. Hold keeps 12 ps, since flat timing of the slice reads a tile's hold some 5 ps worse than alone.

@@ -1,14 +1,40 @@
 # Clock gate splitting
 
-# Registers under one clock gate
-set clock_gate_sinks 20
+# Registers under one clock gate, and the widest spread of one gate's registers in um
+set clock_gate_sinks 16
+set clock_gate_span 20
 
-# Split every clock gate of more than a buffer's load into clones of the same enable, each beside its own
-# group of registers. A gate that drives a deep tree of its own receives its clock that much earlier than its
-# registers, and that time is lost from its enable's cycle: one gate of 107 registers was clocked 227 ps
-# ahead of them.
-proc split_clock_gates {limit} {
+# Cut sinks, each a list {x y iterm}, into groups of at most $limit sinks that spread over at most $span
+# database units in x and in y. Each cut runs across the longer side and leaves each part a whole number of
+# groups' share, so that the groups come out compact and of nearly equal size.
+proc bisect_sinks {keyed limit span} {
+  set xs [lmap item $keyed {lindex $item 0}]
+  set ys [lmap item $keyed {lindex $item 1}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $keyed]
+  if {$count <= 1 || ($count <= $limit && max($dx, $dy) <= $span)} {
+    return [list $keyed]
+  }
+  set ordered [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $keyed]
+  set groups [expr {max(2, ($count + $limit - 1) / $limit)}]
+  set cut [expr {max(1, min($count - 1, ($groups / 2) * $count / $groups))}]
+  return [concat [bisect_sinks [lrange $ordered 0 [expr {$cut - 1}]] $limit $span] \
+    [bisect_sinks [lrange $ordered $cut end] $limit $span]]
+}
+
+# Split every clock gate whose registers are too many or too far apart for one gate to drive with a clean
+# edge into clones of the same enable, each beside its own compact group of registers. A gate that drives a
+# deep tree of its own receives its clock that much earlier than its registers, and that time is lost from
+# its enable's cycle: one gate of 107 registers was clocked 227 ps ahead of them. Groups cut along one axis
+# alone ran across the whole tile, and their far pins saw edges of 116 ps at TT against the 60 ps limit.
+proc split_clock_gates {limit {span_um 0}} {
+  global clock_gate_span
+  if {$span_um == 0} {
+    set span_um $clock_gate_span
+  }
   set block [ord::get_db_block]
+  set span [expr {int($span_um * [$block getDbUnitsPerMicron])}]
   set split 0
   set clones 0
   foreach inst [$block getInsts] {
@@ -16,56 +42,56 @@ proc split_clock_gates {limit} {
       continue
     }
     set output [[$inst findITerm GCLK] getNet]
-    set sinks {}
+    set keyed {}
     foreach iterm [$output getITerms] {
       if {[$iterm getInst] ne $inst} {
-        lappend sinks $iterm
+        lassign [box_centre [[$iterm getInst] getBBox]] x y
+        lappend keyed [list $x $y $iterm]
       }
     }
-    set count [llength $sinks]
-    if {$count <= $limit} {
+    if {[llength $keyed] == 0} {
       continue
     }
+    set groups [bisect_sinks $keyed $limit $span]
 
-    # Cut the sinks into groups of equal size along the longer side of their spread
-    set groups [expr {($count + $limit - 1) / $limit}]
-    set keyed {}
-    set xs {}
-    set ys {}
-    foreach iterm $sinks {
-      lassign [box_centre [[$iterm getInst] getBBox]] x y
-      lappend keyed [list $x $y $iterm]
-      lappend xs $x
-      lappend ys $y
-    }
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set ordered [lsort -integer -index $axis $keyed]
-
-    # Move each group after the first to a clone of the gate, placed at the group's centre
-    for {set group 1} {$group < $groups} {incr group} {
-      set members [lrange $ordered [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
-      set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$group"]
-      foreach pin {CLK ENA SE} {
-        [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-      }
-      set net [odb::dbNet_create $block "[$output getName]_split$group"]
-      $net setSigType CLOCK
-      [$clone findITerm GCLK] connect $net
+    # The gate keeps the first group and moves to its centre; each other group moves to a clone at its centre
+    set index 0
+    foreach members $groups {
       set sum_x 0
       set sum_y 0
       foreach member $members {
-        lassign $member x y iterm
-        $iterm disconnect
-        $iterm connect $net
+        lassign $member x y
         incr sum_x $x
         incr sum_y $y
       }
-      place_near $clone [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-      incr clones
+      set centre [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+      if {$index == 0} {
+        if {[llength $groups] > 1} {
+          place_near $inst $centre
+        }
+      } else {
+        set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$index"]
+        foreach pin {CLK ENA SE} {
+          [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$output getName]_split$index"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach member $members {
+          set iterm [lindex $member 2]
+          $iterm disconnect
+          $iterm connect $net
+        }
+        place_near $clone $centre
+        incr clones
+      }
+      incr index
     }
-    incr split
+    if {[llength $groups] > 1} {
+      incr split
+    }
   }
-  puts "Clock gates: split $split gates of more than $limit registers into $clones more clones"
+  puts "Clock gates: split $split gates of more than $limit registers or a spread over $span_um um into $clones more clones"
 }
 
 # Name the nets that clock the first level of gates, which are the roots of the tree. The tree builder is

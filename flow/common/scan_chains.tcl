@@ -173,6 +173,12 @@ proc stitch_scan_chains {chain_count row_height} {
   return $chains
 }
 
+# The lockup latch cell without its threshold-voltage suffix, since repair may swap it for another flavour
+proc lockup_flavour {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {} base
+  return $base
+}
+
 # Find the scan loads that a net reaches through buffers and inverters, each as {kind object inversion}.
 # Repair adds buffers on the chains, so a chain is traced through them. A hardened block's scan input is a load too.
 proc scan_loads {net inversion} {
@@ -187,7 +193,7 @@ proc scan_loads {net inversion} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} {
       lappend found [list flop $inst $inversion]
-    } elseif {$master eq $lockup_latch_cell && $pin eq "D"} {
+    } elseif {[lockup_flavour $master] eq [lockup_flavour $lockup_latch_cell] && $pin eq "D"} {
       lappend found [list latch $inst $inversion]
     } elseif {[regexp {^(BUF|HB)} $master]} {
       lappend found {*}[scan_loads [[$inst findITerm Y] getNet] $inversion]

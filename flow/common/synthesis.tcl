@@ -68,6 +68,15 @@ opt_clean -purge
 
 # Tie constants and buffer feedthroughs
 hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
+
+# Write the netlist for sign-off with the RTL's bus ports, which its gate-level bench binds to
+design -save mapped
+opt_clean -purge
+insbuf -buf {*}$buffer_cell
+write_verilog -noattr -noexpr -nohex -nodec $output_dir/$design.bus.v
+design -load mapped
+
+# Write the flow's netlist with one port a bit
 splitnets -ports
 opt_clean -purge
 insbuf -buf {*}$buffer_cell

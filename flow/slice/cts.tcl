@@ -12,7 +12,8 @@ read_slice_flow_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# Clock each lockup latch from the root net beside it, instead of from the far gate of the last flop before it
+# Clock each lockup latch from the root net, which the core spine below hands to the leaf nearest the latch,
+# instead of from the far gate of the last flop before it
 set root_net [[[lindex [slice_tiles] 0] findITerm clk] getNet]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match scan_lockup_* [$inst getName]]} {
@@ -46,19 +47,45 @@ split_clock_gates $clock_gate_sinks
 size_clock_gates
 detailed_placement -max_displacement {100 60}
 
-# Build the trees from the root clock selects under the clock pins to the clock gates, the tiles and the flops
-# that no gate serves. Each gate drives its registers, or its SRAM's clock pin, directly. The tiles' tree is
-# built plainly, without the tree builder's allowance for their internal delay, which had clocked their pins
-# as late as the slice's own gates.
-set root_nets [clock_root_nets]
-foreach tile [slice_tiles] {
-  lappend root_nets [[[$tile findITerm clk] getNet] getName]
+# Lay the tile spine and the core spine by hand (flow/slice/clock_spine.tcl)
+source flow/slice/clock_spine.tcl
+set tile_leaves [build_tile_spine $tile_clock [slice_tiles]]
+set core_leaves [build_core_spine $root_net $select]
+detailed_placement -max_displacement {100 60}
+
+# Build a local tree under each core leaf and the configuration clock's tree. Each gate drives its registers,
+# or its SRAM's clock pin, directly. The spines above the leaves are left as laid.
+set tree_nets [clock_root_nets]
+foreach leaf $core_leaves {
+  lappend tree_nets [[lindex $leaf 0] getName]
 }
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets [lsort -unique $root_nets] \
-  -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets [lsort -unique $tree_nets] \
+  -sink_clustering_enable -repair_clock_nets
 
 # Legalize the tree's buffers. A buffer that the tree builder put over a tile moves to the nearest rows.
 detailed_placement -max_displacement {100 60}
+
+# Match the leaves' mean register arrivals, then the tiles' registers to the slice's
+set ::clock_tree_built 1
+read_slice_flow_constraints
+set leaf_means [match_leaves $core_leaves $setup_corner 3]
+match_registers $core_leaves $leaf_means $setup_corner
+detailed_placement -max_displacement {100 60}
+estimate_parasitics -placement
+set leaf_means [leaf_arrivals $core_leaves $setup_corner]
+balance_spines $tile_clock $root_net [slice_tiles] $leaf_means [tile_insertion $::env(TILE_SUMMARY)] $setup_corner
+detailed_placement -max_displacement {100 60}
+estimate_parasitics -placement
+set leaf_means [leaf_arrivals $core_leaves $setup_corner]
+balance_spines $tile_clock $root_net [slice_tiles] $leaf_means [tile_insertion $::env(TILE_SUMMARY)] $setup_corner
+set config_clock [[$block findInst u_cfg_clock_mux.u_select] findITerm Y]
+balance_clock_root [$config_clock getNet] $leaf_means $setup_corner
+detailed_placement -max_displacement {100 60}
+estimate_parasitics -placement
+balance_clock_root [$config_clock getNet] [leaf_arrivals $core_leaves $setup_corner] $setup_corner
+
+# Keep repair off the tree and the spines
+protect_clock_tree
 
 # Read the SDC again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1

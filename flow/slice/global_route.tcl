@@ -8,7 +8,11 @@ set_thread_count $::env(FLOW_THREADS)
 open_slice_stage cts
 set ::clock_tree_built 1
 read_slice_flow_constraints
+# Leave more of M2 and M3 free than above them: the first detailed route of the slice, with 0.25 on every
+# layer, stood at 10,149 markers at 90% of its first iteration after 48 minutes, most of them in the dense strip
 set_global_routing_layer_adjustment M2-M7 $routing_adjustment
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
 set route_dir $build_dir/global_route
 file mkdir $route_dir
 
@@ -23,8 +27,9 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on the global routes' parasitics, rerouting the nets that legalization moves
-repair_design
+# Repair on the global routes' parasitics, rerouting the nets that legalization moves.
+# Slew keeps a 20% margin for the extracted wires, as in the tile's flow.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
 global_route -start_incremental

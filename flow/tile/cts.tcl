@@ -22,6 +22,9 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_
 # Legalize the tree's buffers
 detailed_placement
 
+# Keep repair off the tree
+protect_clock_tree
+
 # Read the SDC again, so that the port budgets count from the tree's mean arrival
 read_routed_constraints
 estimate_parasitics -placement

@@ -19,8 +19,10 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on the global routes' parasitics, rerouting the nets that legalization moves
-repair_design
+# Repair on the global routes' parasitics, rerouting the nets that legalization moves.
+# Slew keeps a 20% margin: the scan enable's buffer tree, repaired to the limit here, ended 52 ps over the
+# 320 ps limit on its extracted wires.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
 global_route -start_incremental
