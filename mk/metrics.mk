@@ -8,10 +8,13 @@ METRICS_STA := sta -no_init -no_splash -threads $(METRICS_THREADS) -exit
 # Databases and netlists, placed now and routed later
 TILE_DB ?= build/router_tile/place/router_tile.odb
 SLICE_DB ?= build/navelwort_slice/place/navelwort_slice.odb
+# The skew reads the parasitics that metric-flat-timing prepares from the final ones, in which each tile's port
+# nets are joined into the slice's nets: read apart, a tile's own parasitics left out the slice's wire to its
+# clock pin.
 SKEW_NETLIST ?= build/navelwort_slice/final/navelwort_slice.v
-SKEW_SPEF ?= build/navelwort_slice/final/navelwort_slice.spef
-SKEW_TILE_NETLIST ?= build/router_tile/final/router_tile.v
-SKEW_TILE_SPEF ?= build/router_tile/final/router_tile.spef
+SKEW_SPEF ?= build/flat_timing/run/inputs/navelwort_slice_ss.spef
+SKEW_TILE_NETLIST ?= build/flat_timing/run/inputs/router_tile.v
+SKEW_TILE_SPEF ?= build/flat_timing/run/inputs/router_tile_ss.spef
 SKEW_SDC ?= constraints/navelwort_slice_func.sdc
 
 # The tile's clock tree database once it exists, else the placed one. The clock is propagated from the clock

@@ -25,8 +25,8 @@ signoff-slice: tile-final tile-abstract
 	signoff run signoff/navelwort_slice.toml -j 8
 
 # Scripts for the targets that sign-off does not measure, each run even when another fails
-SIGNOFF_SCRIPTS := metric-xprop metric-shares metric-shares-slice metric-skew metric-scan-tile metric-scan-slice \
-  metric-power metric-flat-timing
+SIGNOFF_SCRIPTS := metric-xprop metric-shares metric-shares-slice metric-flat-timing metric-skew metric-scan-tile \
+  metric-scan-slice metric-power
 signoff-scripts:
 	@failed=""; \
 	  for target in $(SIGNOFF_SCRIPTS); do \

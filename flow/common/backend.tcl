@@ -44,10 +44,11 @@ proc size_clock_gates {} {
   }
 }
 
-# Keep timing repair off the clock tree: every cell on the way from a clock pin up to the root (tree and spine
-# buffers, delay chains, clock gates, the root clock selects) is marked don't-touch in the database, so that
-# later stages keep it too. Left free, setup repair swapped a spine buffer here and a tree buffer there for the
+# Keep timing repair off the clock tree: every buffer on the way from a clock pin up to the root (tree and
+# spine buffers, delay chains, the root clock selects) is marked don't-touch in the database, so that later
+# stages keep it too. Left free, setup repair swapped a spine buffer here and a tree buffer there for the
 # faster SLVT flavour, and the slice's leaf arrivals, matched to within 40 ps, spread over 185 ps.
+# Clock gates stay free, since repair must be able to buffer their enables (RSZ-3006 on a don't-touch gate).
 proc protect_clock_tree {} {
   set block [ord::get_db_block]
   set marked [dict create]
@@ -64,8 +65,8 @@ proc protect_clock_tree {} {
         break
       }
       dict set marked [$upper getName] 1
-      $upper setDoNotTouch 1
       set master [[$upper getMaster] getName]
+      $upper setDoNotTouch [expr {![string match ICG* $master]}]
       if {[regexp {^(BUF|INV|HB)} $master]} {
         set iterm [$upper findITerm A]
       } elseif {[string match ICG* $master]} {
@@ -75,7 +76,7 @@ proc protect_clock_tree {} {
       }
     }
   }
-  puts "Clock tree: [dict size $marked] cells between the clock pins and the roots marked don't-touch"
+  puts "Clock tree: [dict size $marked] cells between the clock pins and the roots, all but the clock gates marked don't-touch"
 }
 
 # Repair margins in ps. Hold keeps 12 ps, since flat timing of the slice reads a tile's hold some 5 ps worse than alone.

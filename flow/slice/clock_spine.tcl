@@ -416,3 +416,17 @@ proc match_registers {leaves leaf_means corner} {
   puts [format "Clock spine: %d registers more than %.1f ps ahead of the mean %.1f ps delayed by %d buffers" \
     $delayed [expr {1.5 * $spine_delay_step}] $target $buffers]
 }
+
+# Free the clock selects again after protect_clock_tree, which marks every cell above the clock pins: repair
+# must buffer their select and test-clock inputs (RSZ-3006 on u_cfg_clock_mux.u_select/B1). Only buffers,
+# inverters and delay cells stay don't-touch.
+proc release_clock_selects {} {
+  set released {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 0
+      lappend released [$inst getName]
+    }
+  }
+  puts "Clock tree: don't-touch taken off [llength $released] cells that are no buffers: [join $released {, }]"
+}

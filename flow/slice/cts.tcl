@@ -86,6 +86,7 @@ balance_clock_root [$config_clock getNet] [leaf_arrivals $core_leaves $setup_cor
 
 # Keep repair off the tree and the spines
 protect_clock_tree
+release_clock_selects
 
 # Read the SDC again, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
