@@ -44,6 +44,22 @@ proc size_clock_gates {} {
   }
 }
 
+# Connect every cell's supply pins, the don't-touch clock buffers too: global_connect passes over a don't-touch
+# cell, which left the 322 tree buffers of the tile on no supply net (sign-off's grid check).
+proc connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Keep timing repair off the clock tree: every buffer on the way from a clock pin up to the root (tree and
 # spine buffers, delay chains, the root clock selects) is marked don't-touch in the database, so that later
 # stages keep it too. Left free, setup repair swapped a spine buffer here and a tree buffer there for the

@@ -106,7 +106,7 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # Connect the supplies of the cells that the tree and repair added
-global_connect
+connect_supplies
 
 save_stage cts
 report_slice_stage cts

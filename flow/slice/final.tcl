@@ -12,7 +12,7 @@ set final_dir $build_dir/final
 file mkdir $final_dir
 
 # Check that every cell, fill included, is legal and on its supplies
-global_connect
+connect_supplies
 check_placement -verbose
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches.

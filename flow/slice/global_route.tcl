@@ -45,7 +45,7 @@ if {$antenna_nets > 0} {
 }
 
 # Connect the supplies of the cells that repair added
-global_connect
+connect_supplies
 estimate_parasitics -global_routing
 
 save_stage global_route

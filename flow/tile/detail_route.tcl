@@ -10,7 +10,7 @@ file mkdir $route_dir
 
 # Fill every gap before routing, because the decap cells' M1 would break spacing to finished wires
 filler_placement [concat $decap_cells $filler_cells]
-global_connect
+connect_supplies
 check_placement -verbose
 
 # Route on the flow's layers, M2 to M6, with the session's pinned thread count

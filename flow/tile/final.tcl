@@ -4,14 +4,15 @@ source flow/common/session.tcl
 source flow/common/backend.tcl
 source flow/common/views.tcl
 
-# Start from the post-route repair, or from detailed routing where FINAL_SOURCE names it
-open_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "route_repair"}]
+# Start from detailed routing, or from the post-route repair where FINAL_SOURCE names it. The post-route repair
+# does not route clean yet (its incremental route stood at 431,775 markers), so the flow takes detailed routing.
+open_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "detail_route"}]
 read_routed_constraints
 set final_dir $build_dir/final
 file mkdir $final_dir
 
 # Check that every cell, fill included, is legal and on its supplies
-global_connect
+connect_supplies
 check_placement -verbose
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches.

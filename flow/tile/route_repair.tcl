@@ -47,11 +47,29 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
+
+# Legalize only the cells that repair added or resized: every other cell is locked in place meanwhile. Legalized
+# whole, the placement moved 22,853 cells under their finished wires, and the incremental route stood at
+# 413,703 markers.
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "Route: $locked unchanged cells held in place while the repaired ones were legalized"
 # Refill with fillers alone. Decap cells placed among finished wires break their spacing, and the run that
 # refilled with them reached 391,691 router markers.
 filler_placement $filler_cells
-global_connect
+connect_supplies
 check_placement -verbose
 
 # Drop the wires of every net whose pins changed, or whose cells moved or changed size, and route those nets again.
