@@ -105,7 +105,8 @@ $(SLICE_DIR)/final/navelwort_slice.gds: $(SLICE_DIR)/final/navelwort_slice.odb f
 	@grep -E "^Stream:" $(SLICE_DIR)/final/stream.log
 
 $(SLICE_DIR)/final/navelwort_slice.png: $(SLICE_DIR)/final/navelwort_slice.odb flow/common/layout_image.py
-	@$(FLOW_PYTHON) flow/common/layout_image.py --routed $(SLICE_DIR)/final/navelwort_slice.def $@
+	@$(FLOW_PYTHON) flow/common/layout_image.py --routed --lef $(TILE_LEF) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+	  --width 2400 --height 320 $(SLICE_DIR)/final/navelwort_slice.def $@
 
 # Abstract and timing views of the slice, one corner a session
 $(eval $(call slice_stamp,abstract,flow/slice/abstract.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/final/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))

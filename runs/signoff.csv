@@ -15,15 +15,15 @@ router_tile,bench_row_west_pct,100
 router_tile,bench_two_tenant_pct,100
 router_tile,bench_workload_end_ns,4619.5
 router_tile,bench_workload_start_ns,3119.5
-router_tile,cell_area_um2,4488.04
+router_tile,cell_area_um2,4514.71
 router_tile,core_area_um2,9447.84
 router_tile,die_area_um2,9872.41
 router_tile,excepted_endpoints,0
 router_tile,exceptions,3
-router_tile,hold_slack_ns,-0.028413
+router_tile,hold_slack_ns,0.00781
 router_tile,period_ns,1
-router_tile,power_mw,10.3067
-router_tile,setup_slack_ns,-0.024225
-router_tile,synth_cells,22185
-router_tile,timed_endpoints,38814
-router_tile,wire_length_um,208022
+router_tile,power_mw,10.7882
+router_tile,setup_slack_ns,-0.011306
+router_tile,synth_cells,22224
+router_tile,timed_endpoints,39078
+router_tile,wire_length_um,208931

@@ -4,6 +4,10 @@ include = ["signoff/navelwort_slice.limits.toml", "signoff/navelwort_slice.bumps
 design = "design.json"
 patience = 4
 
+# The register-port clock is edge-aligned with the core clock and timed together with it in every SDC,
+# as the integration notes require of the chip's clock source
+related_clocks = [["clk", "cfg_clk"]]
+
 # Views of the hardened tile: the routed tile's abstract, or for early runs in CI the placed tile's
 [vars]
 tile_views = "build/router_tile/abstract"
@@ -56,3 +60,15 @@ reason = "scan chains and lockup latches are stitched after placement; the RTL d
 [[rebuilt]]
 committed = "signoff/navelwort_slice.bumps.toml"
 built = "build/navelwort_slice/pdn/power_sources.toml"
+
+# The slice's own scan segments end in lockup latches like the tiles' chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the slice's share of each scan chain ends in a negative-level lockup latch, so that the first tile's first flop, clocked later on its own branch, still captures the old bit"
+
+# Address bits [1:0] and the protection inputs are ignored, as the interface specification states
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot[0]", "s_axi_awprot[1]", "s_axi_awprot[2]", "s_axi_arprot[0]", "s_axi_arprot[1]", "s_axi_arprot[2]"]
+reason = "AXI byte addresses name 32-bit registers, so address bits [1:0] are ignored, and s_axi_awprot and s_axi_arprot are ignored, as the interface specification's register map and error responses state"

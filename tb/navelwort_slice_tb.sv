@@ -314,8 +314,9 @@ module navelwort_slice_tb;
     cycle++;
     core_in_reset = !reset_strip;
 
-    // Check the scan output, tied low in functional mode
-    if (reset_seen && scan_out !== 8'h00) bench_log::error($sformatf("scan_out is %h in functional mode", scan_out));
+    // Check the scan output in functional mode. The RTL ties it low, and layout stitches the chains behind it,
+    // so that in the routed netlist it carries the last bit of each chain: it must be known, not low.
+    if (reset_seen && $isunknown(scan_out)) bench_log::error($sformatf("scan_out is %b in functional mode", scan_out));
 
     // Check that a core reset edge leaves every link quiet
     if (core_reset_last && reset_seen) begin

@@ -12,6 +12,9 @@ parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--size", type=int, default=800)
 parser.add_argument("--routed", action="store_true", help="draw the signal wires on M2 to M4 too")
+parser.add_argument("--lef", action="append", default=[], help="LEF of a macro in the DEF")
+parser.add_argument("--width", type=int, help="picture width, with --height, for a block that is not square")
+parser.add_argument("--height", type=int)
 arguments = parser.parse_args()
 
 # Read the DEF with the kit's technology and cell LEFs
@@ -20,7 +23,7 @@ config = db.LEFDEFReaderConfiguration()
 config.read_lef_with_def = False
 config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + sorted(
     glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
-)
+) + arguments.lef
 config.produce_cell_outlines = True
 config.macro_resolution_mode = 1
 options = db.LoadLayoutOptions()
@@ -28,13 +31,13 @@ options.lefdef_config = config
 print(f"Reading {arguments.def_file}")
 
 # Draw cell outlines, the M5 and M6 wires and the pins
-colours = {"OUTLINE": 0xa8a8a8, "M5": 0x3070d0, "M6": 0xd09020, "M4.PIN": 0xd02020, "M5.PIN": 0xd02020}
+colours = {"OUTLINE": 0xa8a8a8, "M5": 0x3070d0, "M6": 0xd09020, "M7": 0x808080, "M4.PIN": 0xd02020, "M5.PIN": 0xd02020}
 patterns = {"OUTLINE": 1}
 
 # Draw the lower routing layers stippled, so that the straps above stay visible
 if arguments.routed:
     colours.update({"M2": 0x40a040, "M3": 0x9050c0, "M4": 0x30b0b0})
-    patterns.update({"M2": 5, "M3": 5, "M4": 5, "M5": 2, "M6": 2})
+    patterns.update({"M2": 5, "M3": 5, "M4": 5, "M5": 2, "M6": 2, "M7": 2})
 
 view = lay.LayoutView()
 view.load_layout(arguments.def_file, options, True)
@@ -60,5 +63,5 @@ view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("inst-visible", "false")
 view.set_config("ghost-cells-visible", "false")
-view.save_image(arguments.png_file, arguments.size, arguments.size)
+view.save_image(arguments.png_file, arguments.width or arguments.size, arguments.height or arguments.size)
 print(f"Wrote {arguments.png_file}")
