@@ -45,7 +45,9 @@ There are no synchronizers between ``clk`` and ``cfg_clk``. The slice times the 
 between them as synchronous, so you must deliver them with aligned rising edges and
 count any skew between the two pins in the chip's clock budget. The three clock pins sit
 side by side at the middle of the south edge. Core clock skew inside the slice must be
-within 100 ps; the run records give the measured skew, which this pass has not met.
+within 100 ps; on the final netlists the flat skew over every register, tile registers and
+SRAM clock pins included, is 147.8 ps at SS and 76.7 ps at FF (run record "Slice clock
+spines"), so the target is not met at SS.
 
 Port budgets assume 400 ps on the west, east, north and south links, 500 ps on the local
 ports and 1,100 ps on the AXI4-Lite port against ``cfg_clk``. Every other functional port

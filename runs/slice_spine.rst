@@ -89,3 +89,23 @@ scan hop between tiles through the tile views (tile 3's ``scan_out[0]`` to tile
 Not done: the SRAM clock pins are not matched, and the end leaves' local trees,
 which carry 1,555 and 1,450 registers, keep a spread of their own (the west end
 620 to 702 ps).
+
+Skew on the final netlists
+--------------------------
+
+``make metric-skew`` read both final netlists with the parasitics that flat timing
+prepares (each tile's port nets joined into the slice's nets), without derates::
+
+    Skew: 51937 of 52030 register clock pins clocked by clk
+    Skew: ss earliest 272.1 ps at gen_tile[0].u_tile/u_south_input.gen_vc[2].gen_slot[0].flit[10]_reg/CLK
+    Skew: ss latest 419.9 ps at u_east_sram.u_macro/clk
+    METRIC navelwort_slice_clock_skew_ss_ps 147.8
+    Skew: ff earliest 145.9 ps at gen_tile[0].u_tile/u_south_input.gen_vc[2].gen_slot[0].flit[10]_reg/CLK
+    Skew: ff latest 222.7 ps at gen_tile[7].u_tile/u_route_table.entry[376]_reg/CLK
+    METRIC navelwort_slice_clock_skew_ff_ps 76.7
+    Skew: FAIL clock skew 147.8 ps is over the 100 ps limit
+
+The latest pin at SS is the east SRAM's clock pin, which the spine stage does not
+match (it came 60 to 90 ps after the mean already at the clock stage); the figure
+over the registers alone was not taken. The 100 ps target is met at FF and not
+at SS.
