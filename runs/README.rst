@@ -218,5 +218,86 @@ excluded). The record of each run is in the file named in the last column.
      - 10,149 at 90% of the first iteration after 48 minutes
      - not recorded
      - ``slice_route.rst``
+   * - Tile, second pass, compact gates
+     - clock tree
+     - -12.7
+     - -382.6
+     - +9.5
+     - not run
+     - not run
+     - 4,499
+     - ``tile_second_pass.rst``
+   * - Tile, second pass
+     - global route
+     - -19.4
+     - -438.2
+     - +9.3
+     - 0
+     - not run
+     - 4,515
+     - ``tile_second_pass.rst``
+   * - Tile, second pass
+     - detailed route, final
+     - -10.8
+     - -104.8
+     - +7.8
+     - 0
+     - 0 router markers
+     - 4,515
+     - ``tile_second_pass.rst``
+   * - Tile, post-route repair with cells locked (stopped)
+     - post-route repair
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 431,775 at 30% of the first iteration
+     - not recorded
+     - ``tile_second_pass.rst``
+   * - Tile, second pass, sign-off
+     - sign-off
+     - -11.3
+     - -122.5
+     - +7.8
+     - not applicable
+     - pass
+     - 4,515
+     - ``signoff_tile.rst``
+   * - Slice, clock spines
+     - clock tree
+     - -87.5
+     - -6,596.7
+     - -64.9
+     - not run
+     - not run
+     - 3,104
+     - ``slice_spine.rst``
+   * - Slice, second pass
+     - global route
+     - -94.8
+     - -7,474.3
+     - -74.8
+     - 0
+     - not run
+     - 3,164
+     - ``slice_route2.rst``
+   * - Slice, second pass
+     - detailed route, final
+     - -77.5
+     - -4,013.2
+     - -71.4
+     - 0
+     - 0 router markers
+     - 3,164
+     - ``slice_route2.rst``
+   * - Slice, sign-off
+     - sign-off
+     - -86.9
+     - -5,895
+     - -67.8
+     - not applicable
+     - pass
+     - 3,164
+     - ``signoff_slice.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

@@ -10,26 +10,45 @@ ASAP7 for a 1.0 GHz core clock at SS (0.63 V, 100 C), with `NUM_TENANTS` = 5.
 
 ![Routed router tile](runs/pictures/router_tile_routed.png)
 
+![Routed slice](runs/pictures/navelwort_slice_routed.png)
+
 ## Status
 
 The RTL is frozen at commit `1efe629`. A later change of the RTL needs a reason
-from a report, a review or a failing test, named in its commit.
+from a report, a review or a failing test, named in its commit. Since the freeze
+only the bench changed: it arms the design's assertions once reset has acted, for
+the gate-level runs that start every register at random (sign-off's `gatesim`
+stopped on `config_bus` `one_tile_request` before reset), and it requires `scan_out`
+to be known in functional mode rather than low, since the routed chains drive it
+(`gatesim` on the routed slice: `scan_out is 6d in functional mode`).
 
-The router tile is routed to GDS with its LEF and Liberty views at SS, TT and FF,
-and its full `signoff` run is recorded in `runs/signoff_tile.rst`. The slice is
-placed with its scan chains, has its clock trees and is globally routed; its
-detailed routing had not finished when this pass ended, so the slice has no GDS or
-views yet and its full `signoff` run has not been made. The design is **not signed
-off**. Every miss of the last runs stands in `signoff/pending` with its figure and
-cause, and the main open faults are:
+Both levels were built again in this pass with the committed scripts, stage by
+stage as the run records say: the tile with compact clock-gate groups, its M6
+straps centred and the scan inputs timed from the falling edge of the lockup latch
+that drives them, and the slice with clock spines laid by hand along the strip
+(`runs/slice_spine.rst`). Both levels are routed to GDS with their LEF and Liberty
+views at SS, TT and FF (`runs/tile_second_pass.rst`, `runs/slice_route2.rst`), and
+the full `signoff` run of each level is recorded (`runs/signoff_tile.rst`,
+`runs/signoff_slice.rst`). The tile's post-route repair does not yet route clean,
+and the slice has none, so both final databases come from detailed routing.
 
-- the slice's own clock tree, which spreads its registers over 406 ps along the
-  922 um row (`runs/slice_route.rst`);
-- setup (-23.7 ps) and hold (-28.5 ps) of the routed tile at the flow's own
-  extraction, with the post-route repair not yet run to the end
-  (`runs/tile_route.rst`);
-- the slice's detailed routing, final stage, views and every sign-off check that
-  needs them.
+The design is **not signed off**: both full runs end in SIGNOFF FAIL. Every miss
+stands in `signoff/pending` with its figure and cause, and the main open faults
+are:
+
+- hold and setup on the slice's link inputs into the end gateways and their SRAMs
+  (-67.8 ps hold, -86.9 ps setup at sign-off; the same paths lead flat timing),
+  which the slice flow still leaves out of its hold repair;
+- core clock skew 147.8 ps at SS on the flat slice, the east SRAM's clock pin
+  latest (76.7 ps at FF);
+- idle and partial-load power at 19.97% and 49.76% of full load on the final
+  netlists, against 15% and 35%;
+- the tile's setup (-11.3 ps on 24 endpoints) and VSS drop (0.416% against 0.4%),
+  with no post-route repair, whose incremental route does not route clean yet;
+- at the slice: gate-level runs, power and IR, which stopped on a bench check of
+  `scan_out` since changed and not rerun; LVS shorts among the tiles' tied
+  response outputs; tile 0's stitched `scan_in` pins in equivalence (a tool
+  limit, `tool:` row).
 
 ## Targets
 
@@ -45,23 +64,24 @@ typical-only timing view.
 | Output rate, two tenants per flow | 100% | 100% (`two_tenant_pct`) | bench `+test=two_tenant` |
 | Hop latency | 2 cycles | 2 | bench `+test=latency` |
 | West edge to east edge | at most 21 cycles | 18 | bench `+test=latency` |
-| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | `signoff run --only coverage`, commit `563defe` |
-| Mutants | 85% of 30, 70% of 20 | slice 26 of 30 and 20 of 20; tile 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit `563defe` |
-| Tile cells | about 24,000 | 22,185 synthesized, 27,935 routed (taps included) | `runs/tile_route.rst` |
-| Top-level cells | about 16,000 | 13,798 synthesized, 24,864 after global routing | `runs/slice_route.rst` |
-| Setup, routed tile, every mode, SS and FF | met | sign-off: -24.2 ps at SS in func on 38 endpoints, met in shift and capture | `runs/signoff_tile.rst` |
-| Hold, routed tile, every mode, SS and FF | met | sign-off: -28.4 ps at SS and -13.8 ps at FF on 6 or 7 endpoints in every mode | `runs/signoff_tile.rst` |
-| Setup and hold, slice | met | -171.0 ps setup, -45.0 ps hold after global routing, with the port hold misses of the link inputs into the tiles left to sign-off | `runs/slice_route.rst` |
-| Core clock skew | at most 100 ps | tile 77.2 ps at SS over its registers; slice's own registers 406 ps after its clock tree (not met) | `runs/tile_route.rst`, `runs/slice_route.rst` |
-| Flops behind clock gates | at least 92% | tile 99.97% routed, slice's own flops 98.87% after global routing | `make metric-shares`, `make metric-shares-slice` |
-| SLVT share | at most 25% | tile 16.2% routed, slice's own cells 3.74% after global routing | `make metric-shares`, `make metric-shares-slice` |
-| Tile utilization | 54% | 47.89% routed | `make metric-shares` on the final tile |
-| Idle power | at most 15% of full load | 0.44% on the synthesized netlists (estimate: no clock tree, no parasitics, TT); not run on the final netlists | `make metric-power-synth` |
-| Partial-load power | at most 35% of full load | 38.03% on the synthesized netlists (estimate, not met); full load 43.87 mW of standard cells | `make metric-power-synth` |
-| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.651% VDD and 0.716% VSS at full load (not met); slice not run | `runs/signoff_tile.rst` |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make check` (CI), commit `f67a7ad` |
+| Mutants | 85% of 30, 70% of 20 | pass at both levels (slice 26 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 at commit `563defe`) | `make check` (CI), commit `f67a7ad` |
+| Tile cells | about 24,000 | 22,185 synthesized, 27,971 routed (taps included) | `runs/tile_second_pass.rst` |
+| Top-level cells | about 16,000 | 13,798 synthesized, 21,333 routed (taps, fill and macros excluded) | `runs/slice_route2.rst` |
+| Setup, routed tile, every mode, SS and FF | met | sign-off: -11.3 ps at SS in func on 24 of 12,611 endpoints (not met), met in shift and capture | `runs/signoff_tile.rst` |
+| Hold, routed tile, every mode, SS and FF | met | sign-off: met (+7.81 ps) | `runs/signoff_tile.rst` |
+| Clock-pin slew, tile | at most 60 ps at TT | 53.159 ps, 0 of 6,047 pins over | `runs/signoff_tile.rst` |
+| Setup and hold, slice | met | sign-off: setup -86.9 ps at SS in func on 303 of 11,317 endpoints and -18.5 ps to `scan_out[1]`; hold -50.7 to -67.8 ps in every mode and corner (not met: link inputs into the end gateways and SRAMs) | `runs/signoff_slice.rst` |
+| Core clock skew | at most 100 ps | 147.8 ps at SS (not met), 76.7 ps at FF, over 51,937 register clock pins of the flat slice: earliest a tile 0 register at 272.1 ps, latest the east SRAM's clock pin at 419.9 ps | `make metric-skew` on the final netlists (`runs/slice_spine.rst`) |
+| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares`, `make metric-shares-slice` |
+| SLVT share | at most 25% | tile 19.33% routed; slice's own cells 3.94% routed | `make metric-shares`, `make metric-shares-slice` |
+| Tile utilization | 54% | 48.18% routed | `make metric-shares` on the final tile |
+| Idle power | at most 15% of full load | 19.97% (18.64 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` (`runs/power.rst`) |
+| Partial-load power | at most 35% of full load | 49.76% (46.46 mW) of a full load of 93.36 mW of standard cells (not met) | `make metric-power` (`runs/power.rst`) |
+| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile VDD 0.341%, VSS 0.416% at full load (VSS not met); slice: no figure, its sign-off workload run stopped on the bench's `scan_out` check, since changed | `runs/signoff_tile.rst`, `runs/signoff_slice.rst` |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
-| Flat timing across the hierarchy | met | not run: needs the slice's final netlist | |
-| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush with their inversions, 40 of 40 probed flops hold their bit; slice not run | `make metric-scan-tile` on the final tile |
+| Flat timing across the hierarchy | met | func: setup -80.3 ps at SS (1,416 endpoints, met at FF), hold -72.4 ps at SS and -59.8 ps at FF; shift and capture: setup met, hold -62.0 and -73.1 ps at SS and -46.2 and -59.7 ps at FF (not met: link inputs into the end gateways and their SRAMs) | `flow/checks/flat_timing.sh` on the final netlists, func from `make metric-flat-timing`, shift and capture in runs of their own (`runs/flat_timing.rst`) |
+| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush on the final netlist; slice: 8 chains of 6,498 to 6,506 flops flush (13,044 cycles, 9,503 s in Icarus) on the slice netlist of its global-route stage, whose 21,343 instances and cells equal the final netlist's, with the tile's clock-tree-stage netlist | `make metric-scan-tile`, `make metric-scan-slice` |
 
 ## Tools
 
@@ -98,7 +118,8 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make signoff` | Both levels from synthesis to GDS, the full `signoff` run at each, and the project's scripts below |
-| `make tile-final`, `make tile-abstract` | Routed tile with GDS, netlist and SPEF; its LEF and Liberty at SS, TT and FF |
+| `make tile-final`, `make tile-abstract` | Routed tile with GDS, netlist and SPEF (final stage from detailed routing); its LEF and Liberty at SS, TT and FF |
+| `make tile-route-repair` | Post-route repair of the routed tile, outside the chain: its incremental route does not yet route clean |
 | `make slice-final`, `make slice-abstract` | Routed slice with GDS, netlist and SPEF; its LEF and Liberty |
 | `make metric-shares`, `make metric-shares-slice` | Clock-gated flop share, SLVT share and tile utilization |
 | `make metric-skew` | Core clock skew over every register of the flat slice |
