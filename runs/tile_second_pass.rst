@@ -124,7 +124,7 @@ Final (from detailed routing)
 
 against -23.7 ps, -28.5 ps and 77.2 ps in the first pass. The GDS, LEF and the
 Liberty views at SS, TT and FF (one corner a session) were written from it by the
-commands of ``mk/flow.mk``, started by hand after the stopped repair. Its
+commands of ``mk/flow.mk``, started one by one outside make after the stopped repair. Its
 sign-off run is in ``signoff_tile.rst``.
 
 ``make metric-shares`` on the final database::

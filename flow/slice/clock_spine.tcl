@@ -1,7 +1,7 @@
 # Slice clock spines: symmetric buffer trees along the south strip, then delay matching by measurement.
 #
 # The tree builder, given the whole 922 um strip, clocked the slice's registers over 466 to 760 ps at SS and the
-# tiles' pins over 336 to 544 ps, the middle tiles first. Here the trunks are laid by hand as binary trees whose
+# tiles' pins over 336 to 544 ps, the middle tiles first. Here the trunks are laid by script as binary trees whose
 # every branch has the same length and the same cells, so that each leaf sees the same delay:
 # - the tile spine from the tiles' copy of the root clock select to the eight tile clock pins, one leaf a pin;
 # - the core spine from the root clock select to sixteen leaves spread evenly along the strip, each of which

@@ -47,7 +47,7 @@ split_clock_gates $clock_gate_sinks
 size_clock_gates
 detailed_placement -max_displacement {100 60}
 
-# Lay the tile spine and the core spine by hand (flow/slice/clock_spine.tcl)
+# Lay the tile spine and the core spine by script (flow/slice/clock_spine.tcl)
 source flow/slice/clock_spine.tcl
 set tile_leaves [build_tile_spine $tile_clock [slice_tiles]]
 set core_leaves [build_core_spine $root_net $select]

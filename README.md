@@ -25,7 +25,7 @@ to be known in functional mode rather than low, since the routed chains drive it
 Both levels were built again in this pass with the committed scripts, stage by
 stage as the run records say: the tile with compact clock-gate groups, its M6
 straps centred and the scan inputs timed from the falling edge of the lockup latch
-that drives them, and the slice with clock spines laid by hand along the strip
+that drives them, and the slice with clock spines laid by script along the strip
 (`runs/slice_spine.rst`). Both levels are routed to GDS with their LEF and Liberty
 views at SS, TT and FF (`runs/tile_second_pass.rst`, `runs/slice_route2.rst`), and
 the full `signoff` run of each level is recorded (`runs/signoff_tile.rst`,
