@@ -64,8 +64,8 @@ typical-only timing view.
 | Output rate, two tenants per flow | 100% | 100% (`two_tenant_pct`) | bench `+test=two_tenant` |
 | Hop latency | 2 cycles | 2 | bench `+test=latency` |
 | West edge to east edge | at most 21 cycles | 18 | bench `+test=latency` |
-| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make check` (CI), commit `f67a7ad` |
-| Mutants | 85% of 30, 70% of 20 | pass at both levels (slice 26 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 at commit `563defe`) | `make check` (CI), commit `f67a7ad` |
+| Coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make check` (CI), commit `12507cb` |
+| Mutants | 85% of 30, 70% of 20 | pass at both levels (slice 26 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 at commit `563defe`) | `make check` (CI), commit `12507cb` |
 | Tile cells | about 24,000 | 22,185 synthesized, 27,971 routed (taps included) | `runs/tile_second_pass.rst` |
 | Top-level cells | about 16,000 | 13,798 synthesized, 21,333 routed (taps, fill and macros excluded) | `runs/slice_route2.rst` |
 | Setup, routed tile, every mode, SS and FF | met | sign-off: -11.3 ps at SS in func on 24 of 12,611 endpoints (not met), met in shift and capture | `runs/signoff_tile.rst` |
