@@ -4,6 +4,7 @@ module output_port
   import noc_pkg::*;
 (
   input  logic                    output_clk,
+  input  logic                    flit_clk,
   input  logic                    input_clk,
   input  logic                    rst_n,
 
@@ -25,8 +26,10 @@ module output_port
 
   logic [T-1:0][1:0] credit_count;
 
-  // Register the crossbar output
-  always_ff @(posedge output_clk) begin
+  // Register the crossbar output on the flit's own gate, which opens only while an input requests this output.
+  // Between flits the register holds the last one, and in a requested cycle without a grant it loads the
+  // crossbar's idle zero while out_valid stays low.
+  always_ff @(posedge flit_clk) begin
     out_flit <= crossbar_flit;
   end
 

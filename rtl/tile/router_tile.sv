@@ -46,7 +46,7 @@ module router_tile
   input  logic [9:0]              cfg_req_addr,
   input  logic [31:0]             cfg_req_wdata,
   output logic                    cfg_rsp_valid,
-  output logic [31:0]             cfg_rsp_rdata,
+  output logic [15:0]             cfg_rsp_rdata,
   input  logic                    cfg_clock_force,
 
   input  logic [7:0]              scan_in,
@@ -66,6 +66,7 @@ module router_tile
 
   logic [P-1:0]            input_clk;
   logic [P-1:0]            output_clk;
+  logic [P-1:0]            flit_clk;
   logic [P-1:0]            credit_pending;
 
   logic [4:0]              lookup_column [P];
@@ -163,6 +164,14 @@ module router_tile
       .enable      (output_requested[p] | out_valid[p] | credit_low[p] | gates_open),
       .test_enable (scan_en),
       .gated_clk   (output_clk[p])
+    );
+
+    // Open the wide output register only in cycles that can load it
+    clock_gate u_flit_gate (
+      .clk         (clk),
+      .enable      (output_requested[p] | gates_open),
+      .test_enable (scan_en),
+      .gated_clk   (flit_clk[p])
     );
   end
 
@@ -336,6 +345,7 @@ module router_tile
   // Output ports
   output_port u_west_output (
     .output_clk       (output_clk[PORT_W]),
+    .flit_clk         (flit_clk[PORT_W]),
     .input_clk        (input_clk[PORT_W]),
     .rst_n            (rst_n),
     .crossbar_flit    (crossbar_flit[PORT_W]),
@@ -351,6 +361,7 @@ module router_tile
 
   output_port u_east_output (
     .output_clk       (output_clk[PORT_E]),
+    .flit_clk         (flit_clk[PORT_E]),
     .input_clk        (input_clk[PORT_E]),
     .rst_n            (rst_n),
     .crossbar_flit    (crossbar_flit[PORT_E]),
@@ -366,6 +377,7 @@ module router_tile
 
   output_port u_north_output (
     .output_clk       (output_clk[PORT_N]),
+    .flit_clk         (flit_clk[PORT_N]),
     .input_clk        (input_clk[PORT_N]),
     .rst_n            (rst_n),
     .crossbar_flit    (crossbar_flit[PORT_N]),
@@ -381,6 +393,7 @@ module router_tile
 
   output_port u_south_output (
     .output_clk       (output_clk[PORT_S]),
+    .flit_clk         (flit_clk[PORT_S]),
     .input_clk        (input_clk[PORT_S]),
     .rst_n            (rst_n),
     .crossbar_flit    (crossbar_flit[PORT_S]),
@@ -396,6 +409,7 @@ module router_tile
 
   output_port u_local_output (
     .output_clk       (output_clk[PORT_L]),
+    .flit_clk         (flit_clk[PORT_L]),
     .input_clk        (input_clk[PORT_L]),
     .rst_n            (rst_n),
     .crossbar_flit    (crossbar_flit[PORT_L]),

@@ -151,6 +151,10 @@ module boundary_gateway
   logic register_enable;
   logic entry_clk;
   logic entry_enable;
+  logic flit_clk;
+  logic flit_enable;
+  logic count_clk;
+  logic count_enable;
 
   assign reset_active = !rst_n;
 
@@ -293,6 +297,16 @@ module boundary_gateway
     .enable      (core_enable),
     .test_enable (scan_en),
     .gated_clk   (core_clk)
+  );
+
+  // Open the drop counters only for a counter write or a VC that can discard this cycle
+  assign count_enable = request_counter_write | (|discard_settled) | (|discard_on_fail) | reset_active | clock_force;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
   );
 
   // Decode register requests
@@ -446,7 +460,7 @@ module boundary_gateway
     end
 
     // Count dropped packets, a write wins
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge count_clk) begin
       if (!rst_n) begin
         drop_count <= '0;
       end else if (request_counter_write && (request_index == 3'(v))) begin
@@ -528,7 +542,17 @@ module boundary_gateway
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Open the flit register only while a VC can be granted, since grant itself waits for the SRAM's verdict
+  assign flit_enable = (|eligible_on_pass) | clock_force;
+
+  clock_gate u_flit_gate (
+    .clk         (clk),
+    .enable      (flit_enable),
+    .test_enable (scan_en),
+    .gated_clk   (flit_clk)
+  );
+
+  always_ff @(posedge flit_clk) begin
     if (|grant) begin
       out_flit <= lookup_pass ? flit_on_pass : flit_on_fail;
     end
