@@ -98,12 +98,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "each scan chain ends in a negative-level lockup latch, so that the next tile's first flop, clocked later on its own branch, still captures the old bit"
 
-# The tile's registers are 16 bits wide; the upper half of the 32-bit response bus is tied low
-[[allow]]
-what = "constant_output"
-names = ["cfg_rsp_rdata[16]", "cfg_rsp_rdata[17]", "cfg_rsp_rdata[18]", "cfg_rsp_rdata[19]", "cfg_rsp_rdata[20]", "cfg_rsp_rdata[21]", "cfg_rsp_rdata[22]", "cfg_rsp_rdata[23]", "cfg_rsp_rdata[24]", "cfg_rsp_rdata[25]", "cfg_rsp_rdata[26]", "cfg_rsp_rdata[27]", "cfg_rsp_rdata[28]", "cfg_rsp_rdata[29]", "cfg_rsp_rdata[30]", "cfg_rsp_rdata[31]"]
-reason = "every tile register is at most 16 bits wide, and the configuration bus reads the upper half as zero, as the interface specification states"
-
 # The upper half of the 32-bit write data has no register to go to in a tile
 [[allow]]
 what = "unread_input"

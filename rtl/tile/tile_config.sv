@@ -13,7 +13,7 @@ module tile_config
   input  logic [9:0]             cfg_req_addr,
   input  logic [31:0]            cfg_req_wdata,
   output logic                   cfg_rsp_valid,
-  output logic [31:0]            cfg_rsp_rdata,
+  output logic [15:0]            cfg_rsp_rdata,
 
   output logic                   table_write,
   output logic [7:0]             table_index,
@@ -40,7 +40,7 @@ module tile_config
   logic [T-1:0] drop_count_hit;
   logic [15:0]  drop_count [T];
   logic [2:0]   drop_increment [T];
-  logic [31:0]  read_value;
+  logic [15:0]  read_value;
 
   // Decode the register address
   assign write_access = cfg_req_valid & cfg_req_write;

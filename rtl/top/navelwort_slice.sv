@@ -152,11 +152,6 @@ module navelwort_slice
   logic                       east_response_valid;
   logic [31:0]                east_response_rdata;
 
-  // The tile's registers are at most 16 bits wide and it ties cfg_rsp_rdata[31:16] low, so the strip leaves
-  // those bits unread and registers no constant.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [NUM_TILES-1:0][15:0] tile_response_upper;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic                       control_request_valid;
   logic                       control_request_write;
   logic [1:0]                 control_request_word;
@@ -309,7 +304,7 @@ module navelwort_slice
       .cfg_req_addr     (tile_request_address[k]),
       .cfg_req_wdata    (tile_request_wdata[k]),
       .cfg_rsp_valid    (tile_response_valid[k]),
-      .cfg_rsp_rdata    ({tile_response_upper[k], tile_response_rdata[k]}),
+      .cfg_rsp_rdata    (tile_response_rdata[k]),
       .cfg_clock_force  (tile_clock_force[k]),
       .scan_in          (scan_chain[k]),
       .scan_out         (scan_chain[k+1]),
