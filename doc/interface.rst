@@ -54,6 +54,10 @@ Flow control is wormhole. On one link the flits of a packet of tenant v are neve
 interleaved with another packet of tenant v, while flits of different tenants
 interleave freely.
 
+While ``valid`` is low, the flit lines carry no flit and every receiver ignores them.
+A sender holds its last flit on them, so that an idle link does not toggle, although
+a tile output can also show zero in a cycle without a flit.
+
 The credit loop is four cycles, as the following single flit of VC v shows.
 
 =====  ===============================================  =================================================
@@ -92,8 +96,8 @@ Port                 Dir   Width     Edge   Meaning
 ``cfg_req_addr``     in    10        south  Tile word address
 ``cfg_req_wdata``    in    32        south  Write data
 ``cfg_rsp_valid``    out   1         south  One-cycle pulse, one cycle after the request
-``cfg_rsp_rdata``    out   32        south  Read data with ``cfg_rsp_valid``, 0 for writes
-``cfg_clock_force``  in    1         south  Holds every clock gate of the tile open
+``cfg_rsp_rdata``    out   16        south  Read data with ``cfg_rsp_valid``, 0 for writes
+``cfg_clock_force``  in    1         south  Holds the tile's clock gates open, the route table's aside
 ``scan_in``          in    8         south  Scan chain inputs
 ``scan_out``         out   8         south  Scan chain outputs, tied low in the RTL
 ``scan_en``          in    1         south  Scan shift enable, test enable of every clock gate
@@ -101,8 +105,9 @@ Port                 Dir   Width     Edge   Meaning
 
 The configuration port accepts a request in any cycle. A write takes effect at the
 end of its request cycle, and a read returns the value held in its request cycle. The
-tile's registers are at most 16 bits wide, so ``cfg_rsp_rdata[31:16]`` always reads 0,
-``cfg_req_wdata[31:16]`` is ignored, and the slice uses only bits [15:0].
+tile's registers are at most 16 bits wide, so the response has 16 bits,
+``cfg_req_wdata[31:16]`` is ignored, and the slice reads the upper half of a tile
+register as 0.
 
 Slice ports
 ===========

@@ -106,6 +106,9 @@ package link_agent_pkg;
     longint credit_pulses [NUM_TENANTS];
     longint sent_edge [][$];
 
+    // Flit held in the neighbour's output register, which keeps the last flit while valid is low
+    flit_t held_flit;
+
     // Arrays of queues are dynamic: Verilator 5.046 loses the contents of a fixed array's queue element on push
     function new(int link, string name);
       this.link = link;
@@ -114,6 +117,7 @@ package link_agent_pkg;
       vc_queue = new[NUM_TENANTS];
       sent_edge = new[NUM_TENANTS];
       foreach (credit_pulses[tenant]) credit_pulses[tenant] = 0;
+      held_flit = '0;
       reset();
     endfunction
 
@@ -202,12 +206,13 @@ package link_agent_pkg;
       vc_queue[tenant].push_back(flit);
     endfunction
 
-    // Pick this cycle's flit from the counters held before the edge, then add the returned credits
+    // Pick this cycle's flit from the counters held before the edge, then add the returned credits. Without a flit
+    // to send, return the held one.
     function bit step(logic [NUM_TENANTS-1:0] credit, output flit_t flit);
       bit sending;
       int tenant;
       sending = 0;
-      flit = '0;
+      flit = held_flit;
       for (int offset = 0; offset < NUM_TENANTS; offset++) begin
         tenant = (round_robin + offset) % NUM_TENANTS;
         if (credit_count[tenant] > 0 && vc_queue[tenant].size() > 0) begin
@@ -223,6 +228,7 @@ package link_agent_pkg;
         flit = illegal.pop_front();
         sending = 1;
       end
+      held_flit = flit;
 
       for (tenant = 0; tenant < NUM_TENANTS; tenant++) begin
         if (credit[tenant]) begin

@@ -146,6 +146,12 @@ module navelwort_slice_tb;
   realtime window_start_ns;
   realtime window_end_ns;
 
+  // Slice input flits over the window, counted at the falling edge, and the window's first and last cycle
+  longint window_flits_in [NUM_LINKS];
+  longint window_samples = 0;
+  longint window_first_cycle = 0;
+  longint window_last_cycle = 0;
+
   // Review-case observations
   longint east_busy_cycles = 0;
   longint east_idle_cycles = 0;
@@ -364,11 +370,14 @@ module navelwort_slice_tb;
         sending = sources[link].step(link_in_credit[link], flit);
         if (sending) begin
           scoreboard.sent(link, flit, cycle + 1);
-          link_in_flit[link] <= flit;
           if (window_open) window_in[link]++;
         end else if (junk_when_idle) begin
-          link_in_flit[link] <= junk_flit();
+          flit = junk_flit();
         end
+
+        // Drive the new or the held flit. Random runs may drive junk on an idle link instead, to show that the slice
+        // ignores the flit lines while valid is low.
+        link_in_flit[link] <= flit;
         link_in_valid[link] <= sending;
       end
       if (window_open) window_cycles++;
@@ -386,6 +395,19 @@ module navelwort_slice_tb;
       end
     end
     core_reset_last = core_in_reset;
+  end
+
+  // Count the flits on the slice inputs over the window. At the falling edge the cycle count names the cycle that
+  // ends at the next rising edge, as the scoreboard's wire and exit cycles do.
+  always @(negedge clk) begin
+    if (window_open) begin
+      if (window_samples == 0) window_first_cycle = cycle + 1;
+      window_last_cycle = cycle + 1;
+      window_samples++;
+      for (int link = 0; link < link_count; link++) begin
+        if (link_in_valid[link] === 1'b1) window_flits_in[link]++;
+      end
+    end
   end
 
   // Stop a run that hangs
@@ -588,8 +610,10 @@ module navelwort_slice_tb;
     for (int link = 0; link < link_count; link++) begin
       window_out[link] = 0;
       window_in[link] = 0;
+      window_flits_in[link] = 0;
     end
     window_cycles = 0;
+    window_samples = 0;
     @(posedge clk);
     window_start_ns = $realtime;
     window_open = 1;
@@ -682,6 +706,30 @@ module navelwort_slice_tb;
     for (link = 0; link < link_count; link++) text = {text, $sformatf(" %0.1f", window_rate(window_out[link]))};
     bench_log::progress($sformatf("%s: output rates over %0d cycles (west east then N S L by tile):%s", what, window_cycles,
                        text));
+  endfunction
+
+  // Report the share of cycles over the window in which the tiles' inputs, and the slice's own inputs, take a flit.
+  // The tiles' column and local inputs are the slice's pins. Their row inputs are inside the slice, where the bench
+  // does not reach, so they are counted from the crossings that the scoreboard traced.
+  function automatic void report_input_load(string what);
+    longint column_flits;
+    longint slice_flits;
+    longint row_flits;
+    longint unsure;
+    column_flits = 0;
+    slice_flits = 0;
+    for (int link = 0; link < link_count; link++) begin
+      slice_flits += window_flits_in[link];
+      if (link != LINK_WEST && link != LINK_EAST) column_flits += window_flits_in[link];
+    end
+    scoreboard.count_row_arrivals(HOP_CYCLES, window_first_cycle, window_last_cycle, row_flits, unsure);
+    bench_log::progress($sformatf("%s: tile inputs took %0d flits in %0d cycles, %0d at the column and local pins",
+                                  what, column_flits + row_flits, window_samples, column_flits));
+    bench_log::progress($sformatf("%s: %0d over row links, %0d of which cross a window edge and count at their earliest cycle",
+                                  what, row_flits, unsure));
+    bench_log::figure({what, "_router_input_load_pct"},
+                      100.0 * real'(column_flits + row_flits) / real'(window_samples * NUM_TILES * NUM_PORTS));
+    bench_log::figure({what, "_slice_input_load_pct"}, 100.0 * real'(slice_flits) / real'(window_samples * link_count));
   endfunction
 
   `include "navelwort_slice_tests.svh"

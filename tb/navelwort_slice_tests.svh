@@ -137,6 +137,10 @@
     while (!(test_started && test_name == "partial")) @(posedge clk);
     configure_workload();
     set_uniform_flows(25, 8'h01);
+
+    // Trace the flits' crossings, which give the load of the tiles' row inputs
+    scoreboard.crossings.delete();
+    scoreboard.tracing = 1;
     model.traffic_active = 1;
     bench_log::progress("tenant 0 at 25% on all 26 slice inputs");
     wait_cycles(300);
@@ -147,6 +151,8 @@
     bench_log::figure("partial_start_ns", window_start_ns);
     bench_log::figure("partial_end_ns", window_end_ns);
     wait_quiet("partial");
+    scoreboard.tracing = 0;
+    report_input_load("partial");
     test_finished = 1;
   end
 

@@ -10,7 +10,17 @@ package slice_scoreboard_pkg;
   typedef struct {
     flit_t  flit;
     longint wire_cycle;
+    int     tiles;
+    bit     through_gateway;
   } expected_flit_t;
+
+  // One flit's way through the tiles, as seen at the slice's pins. The exit cycle is -1 for a dropped flit.
+  typedef struct {
+    longint wire_cycle;
+    longint exit_cycle;
+    int     tiles;
+    bit     through_gateway;
+  } crossing_t;
 
   typedef expected_flit_t expected_queue_t[$];
 
@@ -41,6 +51,10 @@ package slice_scoreboard_pkg;
     bit counting;
     longint share [];
 
+    // Crossings recorded while tracing is set
+    bit tracing;
+    crossing_t crossings[$];
+
     // Head latency from source pins to exit pins
     int max_latency [];
     int last_latency [];
@@ -65,6 +79,7 @@ package slice_scoreboard_pkg;
       flit_latency_max = new[links];
       share = new[links * links * tenants];
       counting = 0;
+      tracing = 0;
       sent_packets = 0;
       delivered_flits = 0;
       delivered_packets = 0;
@@ -141,10 +156,17 @@ package slice_scoreboard_pkg;
       packet_open[stream] = !flit_ends_packet(flit);
       if (fate.dropped) begin
         dropped_flits++;
+
+        // Trace a flit that a tile drops up to the input of that tile
+        if (tracing && fate.drop_unit < NUM_TILES) begin
+          trace(wire_cycle, -1, fate.tiles_crossed + 1, fate.through_gateway);
+        end
         return;
       end
       entry.flit = flit;
       entry.wire_cycle = wire_cycle;
+      entry.tiles = fate.tiles_crossed;
+      entry.through_gateway = fate.through_gateway;
       expected[queue_index(fate.exit_link, tenant, link)].push_back(entry);
       outstanding++;
     endfunction
@@ -216,6 +238,7 @@ package slice_scoreboard_pkg;
       outstanding--;
       delivered_flits++;
       if (counting) share[(link * links + source) * tenants + tenant]++;
+      if (tracing) trace(entry.wire_cycle, now, entry.tiles, entry.through_gateway);
       latency = int'(now - entry.wire_cycle);
       if (flit_latency_min[source] < 0 || latency < flit_latency_min[source]) flit_latency_min[source] = latency;
       if (latency > flit_latency_max[source]) flit_latency_max[source] = latency;
@@ -230,6 +253,52 @@ package slice_scoreboard_pkg;
         current_source[link * tenants + tenant] = -1;
       end else begin
         current_source[link * tenants + tenant] = source;
+      end
+    endfunction
+
+    // Record one flit's crossing
+    function void trace(longint wire_cycle, longint exit_cycle, int tiles, bit through_gateway);
+      crossing_t crossing;
+      crossing.wire_cycle = wire_cycle;
+      crossing.exit_cycle = exit_cycle;
+      crossing.tiles = tiles;
+      crossing.through_gateway = through_gateway;
+      crossings.push_back(crossing);
+    endfunction
+
+    // Count the traced flits that reach a tile input over a row link inside the slice (the end tiles' inputs from
+    // the gateways and the links between tiles) in cycles first to last. These inputs are not at the pins, so each
+    // arrival is bounded by one hop of hop_cycles per tile after the flit's entry and before its exit. An arrival
+    // whose bounds cross an edge of the window is placed at its earliest cycle and counted as unsure.
+    function void count_row_arrivals(int hop_cycles, longint first, longint last, output longint placed,
+                                      output longint unsure);
+      crossing_t crossing;
+      bit dropped;
+      longint earliest;
+      longint latest;
+      placed = 0;
+      unsure = 0;
+      foreach (crossings[index]) begin
+        crossing = crossings[index];
+        dropped = crossing.exit_cycle < 0;
+
+        // Skip the first tile of a flit that entered at a column or local pin
+        for (int hop = crossing.through_gateway ? 0 : 1; hop < crossing.tiles; hop++) begin
+          earliest = crossing.wire_cycle + hop_cycles * (hop + crossing.through_gateway);
+          latest = crossing.exit_cycle - hop_cycles * (crossing.tiles - hop);
+          if (!dropped && latest < earliest) begin
+            bench_log::error($sformatf("a flit crossed %0d tiles%s in %0d cycles, under %0d cycles a hop", crossing.tiles,
+                                       crossing.through_gateway ? " and a gateway" : "",
+                                       crossing.exit_cycle - crossing.wire_cycle, hop_cycles));
+            return;
+          end
+          if (!dropped && earliest >= first && latest <= last) begin
+            placed++;
+          end else if ((dropped || latest >= first) && earliest <= last) begin
+            unsure++;
+            if (earliest >= first) placed++;
+          end
+        end
       end
     endfunction
 
