@@ -148,7 +148,7 @@ $(TILE_BUILD)/detail_route/router_tile.odb: $(TILE_BUILD)/detail_route/stamp
 	$(call run_tile_stage,tile-detail-route,detail_route)
 	@grep -E "^Route:" $(TILE_BUILD)/detail_route/detail_route.log
 
-# Repair on the extracted parasitics of the routed tile, and the changed nets routed again
+# Repair on the extracted parasitics of the routed tile where it misses timing, and the tile routed again
 $(TILE_BUILD)/route_repair/stamp: $(TILE_BUILD)/detail_route/router_tile.odb $(FLOW_BACKEND) flow/common/views.tcl \
   flow/tile/route_repair.tcl $(TILE_SDC) flow-stamp-force
 	$(write_stamp)
@@ -157,9 +157,8 @@ $(TILE_BUILD)/route_repair/router_tile.odb: $(TILE_BUILD)/route_repair/stamp
 	$(call run_tile_stage,tile-route-repair,route_repair)
 	@grep -E "^Route:" $(TILE_BUILD)/route_repair/route_repair.log
 
-# Final database, netlist, parasitics and reports, from detailed routing while the post-route repair does not
-# route clean (make tile-route-repair runs it on its own)
-$(TILE_BUILD)/final/stamp: $(TILE_BUILD)/detail_route/router_tile.odb $(FLOW_BACKEND) flow/common/views.tcl \
+# Final database, netlist, parasitics and reports
+$(TILE_BUILD)/final/stamp: $(TILE_BUILD)/route_repair/router_tile.odb $(FLOW_BACKEND) flow/common/views.tcl \
   flow/tile/final.tcl flow/tile/report.tcl $(TILE_SDC) flow-stamp-force
 	$(write_stamp)
 

@@ -110,3 +110,8 @@ max = 2
 [[goal]]
 figure = "bench_row_latency_cycles"
 max = 21
+
+# Outline from eight tiles at 54% utilization, seven channels and the two ends
+[[goal]]
+figure = "die_area_um2"
+max = 100000

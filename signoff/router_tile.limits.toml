@@ -27,3 +27,9 @@ name = "scan_clk"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the specification's 54% utilization: the routed tile's 4,515 um2 of cells and taps
+# over a 91.4 um square core, with its 1.08 um margins
+[[goal]]
+figure = "die_area_um2"
+max = 8800

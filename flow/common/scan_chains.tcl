@@ -108,6 +108,11 @@ proc connect_scan_chain {chain flops} {
   set old_net [$out_term getNet]
   if {$old_net ne "NULL"} {
     $out_term disconnect
+
+    # A tie net shared with other constant outputs may carry this port's name: give it another
+    if {[$old_net getName] eq [escaped_bit scan_out $chain]} {
+      $old_net rename "[$old_net getName]_tie"
+    }
     drop_idle_tie $old_net
   }
   set out_net [$block findNet [escaped_bit scan_out $chain]]

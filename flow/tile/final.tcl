@@ -4,9 +4,8 @@ source flow/common/session.tcl
 source flow/common/backend.tcl
 source flow/common/views.tcl
 
-# Start from detailed routing, or from the post-route repair where FINAL_SOURCE names it. The post-route repair
-# does not route clean yet (its incremental route stood at 431,775 markers), so the flow takes detailed routing.
-open_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "detail_route"}]
+# Start from the post-route repair
+open_stage route_repair
 read_routed_constraints
 set final_dir $build_dir/final
 file mkdir $final_dir

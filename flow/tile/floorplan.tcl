@@ -17,14 +17,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Size the core as cell area x 1.24 (scan flops) x 1.18 (clock tree and repair) / 0.54 utilization, square.
-# Both factors were measured on this tile; the plan's first estimate of 1.12 x 1.15 left it at 60% after the tree.
-# The side is rounded up to 1.08 um, a whole number of sites (0.054 um) and rows (0.27 um).
-set grid 1.08
-set core_side [expr {$grid * ceil(sqrt($cell_area * 1.24 * 1.18 / 0.54) / $grid)}]
-set margin $grid
+# Size the core for the specification's 54% utilization of the routed cells and taps, square. Routing grew the
+# synthesis cell area by 1.32 (3,411.6 to 4,515 um2 with scan, taps, the tree and repair, run record "Tile,
+# second pass"). The side is rounded to 0.54 um, an even number of rows (0.27 um) and a whole number of
+# sites (0.054 um).
+set grid 0.54
+set growth 1.32
+set utilization 0.54
+set core_side [expr {$grid * round(sqrt($cell_area * $growth / $utilization) / $grid)}]
+set margin 1.08
 set die_side [expr {$core_side + 2 * $margin}]
-puts [format "Floorplan: synthesis cell area %.1f um2, core %.2f um square, die %.2f um square" $cell_area $core_side $die_side]
+puts [format "Floorplan: synthesis cell area %.1f um2, core %.2f um square, die %.2f um square, %.0f um2" \
+  $cell_area $core_side $die_side [expr {$die_side * $die_side}]]
 
 # Swap flops for scan flops and drop the synthesis buffers
 swap_scan_flops scan_en

@@ -7,6 +7,7 @@ open_stage detail_route
 read_routed_constraints
 set repair_dir $build_dir/route_repair
 file mkdir $repair_dir
+file delete -force $repair_dir/drc.rpt
 set block [ord::get_db_block]
 
 # Time the routed tile on its extracted parasitics, read at each corner
@@ -18,93 +19,76 @@ foreach corner [list $setup_corner $hold_corner] {
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
-# Record each cell's place and each net's pins, to find the nets that repair changes
+# Record each cell's place and size
 proc cell_key {inst} {
   regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} base
   return [list $base {*}[$inst getLocation] [$inst getOrient]]
 }
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  return [lsort $pins]
-}
-set cells_before [dict create]
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_key $inst]
-}
-set nets_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets_before [$net getName] [net_pins $net]
-  }
-}
 
-# Repair setup and hold with the fill taken out, legalize and fill again
-remove_fillers
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
-repair_hold_paths
+# Repair setup and hold, legalize the changes and route the tile again
+proc repair_routed_tile {repair_dir} {
+  global setup_margin decap_cells filler_cells
+  set block [ord::get_db_block]
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_key $inst]
+  }
 
-# Legalize only the cells that repair added or resized: every other cell is locked in place meanwhile. Legalized
-# whole, the placement moved 22,853 cells under their finished wires, and the incremental route stood at
-# 413,703 markers.
-set locked 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    incr locked
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-puts "Route: $locked unchanged cells held in place while the repaired ones were legalized"
-# Refill with fillers alone. Decap cells placed among finished wires break their spacing, and the run that
-# refilled with them reached 391,691 router markers.
-filler_placement $filler_cells
-connect_supplies
-check_placement -verbose
+  # Repair with the fill taken out
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
+  repair_hold_paths
 
-# Drop the wires of every net whose pins changed, or whose cells moved or changed size, and route those nets again.
-# A change of flavour alone keeps the cell's pins, so its nets keep their wires.
-set changed_cells [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] ne [cell_key $inst]} {
-    dict set changed_cells $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  set dirty [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
-  if {!$dirty} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-        set dirty 1
-        break
-      }
+  # Legalize only the cells that repair added or resized, with every other cell locked in place. Legalized
+  # whole, the placement moved 22,853 cells under their finished wires.
+  set locked 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      incr locked
     }
   }
-  if {$dirty} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
+  puts "Route: $locked unchanged cells held in place while the repaired ones were legalized"
+  global_route -end_incremental -congestion_report_file $repair_dir/congestion.rpt
+
+  # Route every net again along its guides. Given the finished wires of the unchanged nets, the router counted
+  # about 431,000 markers in its first pass, with guides on the changed nets alone as with guides on every net,
+  # so the wires are dropped and the unchanged nets keep their global routes.
+  set dropped 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  puts "Route: wires of $dropped nets dropped for a full detailed route"
+
+  # Fill every gap before routing, as the detailed routing stage does
+  filler_placement [concat $decap_cells $filler_cells]
+  connect_supplies
+  check_placement -verbose
+  detailed_route -output_drc $repair_dir/drc.rpt -verbose 1
+  set_hand_off_names
 }
-puts "Route: [dict size $changed_cells] cells moved or resized, wires of $rerouted nets dropped"
-# Let the few rerouted nets share crowded global cells, which the finished wires around them fill
-global_route -end_incremental -allow_congestion -congestion_report_file $repair_dir/congestion.rpt
-detailed_route -output_drc $repair_dir/drc.rpt -verbose 1
+
+# Repair only a tile that misses timing on its extracted routes
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+  puts [format "Route: setup %.1f ps and hold %.1f ps on the extracted routes, no repair" $setup_slack $hold_slack]
+} else {
+  puts [format "Route: setup %.1f ps and hold %.1f ps on the extracted routes, repairing" $setup_slack $hold_slack]
+  repair_routed_tile $repair_dir
+}
 
 # Check that every net is routed, clear of markers and antenna faults
 set markers 0
@@ -116,9 +100,6 @@ if {[file exists $repair_dir/drc.rpt]} {
 set antenna_nets [check_antennas -report_file $repair_dir/antenna.rpt]
 set routed [design_is_routed -verbose]
 puts "Route: $markers router markers, $antenna_nets nets breaking antenna rules, [expr {$routed ? "every net routed" : "nets left open"}]"
-
-# Set the hand-off names for the netlist and views written from here on
-set_hand_off_names
 
 save_stage route_repair
 if {$markers > 0 || $antenna_nets > 0 || !$routed} {
