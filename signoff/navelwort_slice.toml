@@ -54,18 +54,12 @@ to_ns = "workload_end_ns"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains and lockup latches are stitched after placement; the RTL declares the scan ports with outputs tied low"
+reason = "scan chains are stitched after placement, from the last tile through the slice's own flops to scan_out; the RTL declares the scan ports with outputs tied low"
 
 # The committed bump feed points are the ones the power grid stage writes
 [[rebuilt]]
 committed = "signoff/navelwort_slice.bumps.toml"
 built = "build/navelwort_slice/pdn/power_sources.toml"
-
-# The slice's own scan segments end in lockup latches like the tiles' chains
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "the slice's share of each scan chain ends in a negative-level lockup latch, so that the first tile's first flop, clocked later on its own branch, still captures the old bit"
 
 # Address bits [1:0] and the protection inputs are ignored, as the interface specification states
 [[allow]]

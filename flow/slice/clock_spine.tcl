@@ -417,6 +417,46 @@ proc match_registers {leaves leaf_means corner} {
     $delayed [expr {1.5 * $spine_delay_step}] $target $buffers]
 }
 
+# Hang the clock gate of each register clocked well after the mean, such as an SRAM's clock pin behind its gate,
+# directly on its leaf net, above the local tree that the tree builder laid under the leaf. The east SRAM's clock
+# pin was the slice's latest at 419.9 ps at SS, 60 to 90 ps after the mean (run record "Slice clock spines").
+proc advance_late_registers {leaves leaf_means corner} {
+  global spine_delay_step spine_leaf_memo
+  set target [weighted_mean $leaf_means]
+  array unset spine_leaf_memo
+  set leaf_names [dict create]
+  foreach leaf $leaves {
+    dict set leaf_names [[lindex $leaf 0] getName] 1
+  }
+  set block [ord::get_db_block]
+  set moved 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set leaf [leaf_of_net [$iterm getNet] $leaf_names]
+    set arrival [spine_arrival $pin $corner]
+    if {$leaf eq "" || $arrival eq "" || $arrival - $target < 1.5 * $spine_delay_step} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set gate_clock [[$driver getInst] findITerm CLK]
+    if {[[$gate_clock getNet] getName] eq $leaf} {
+      continue
+    }
+    $gate_clock disconnect
+    $gate_clock connect [$block findNet $leaf]
+    incr moved
+    puts [format "Clock spine: gate %s of %s (%.1f ps, mean %.1f ps) moved onto leaf %s" \
+      [[$driver getInst] getName] [[$iterm getInst] getName] $arrival $target $leaf]
+  }
+  puts "Clock spine: $moved late gates moved onto their leaves"
+}
+
 # Free the clock selects again after protect_clock_tree, which marks every cell above the clock pins: repair
 # must buffer their select and test-clock inputs (RSZ-3006 on u_cfg_clock_mux.u_select/B1). Only buffers,
 # inverters and delay cells stay don't-touch.

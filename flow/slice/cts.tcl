@@ -12,15 +12,8 @@ read_slice_flow_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-# Clock each lockup latch from the root net, which the core spine below hands to the leaf nearest the latch,
-# instead of from the far gate of the last flop before it
+# Find the core clock's root net at the tiles' clock pins
 set root_net [[[lindex [slice_tiles] 0] findITerm clk] getNet]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match scan_lockup_* [$inst getName]]} {
-    [$inst findITerm CLK] disconnect
-    [$inst findITerm CLK] connect $root_net
-  }
-}
 
 # Give the tiles a tree of their own from a copy of the root clock select, so that their clock pins lead the
 # slice's registers by about the tiles' own tree. On one tree with the slice's gates the tile pins were clocked
@@ -40,6 +33,19 @@ foreach tile [slice_tiles] {
   [$tile findITerm clk] connect $tile_clock
 }
 place_near $tile_select [box_centre [$select getBBox]]
+
+# Drive both selects from one buffer beside them, so that the clock port has a single load
+set port_net [[$block findBTerm clk] getNet]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clk_port_buffer]
+set buffered [odb::dbNet_create $block clk_port_buffered]
+$buffered setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $buffered
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $buffered
+place_near $port_buffer [box_centre [$select getBBox]]
 
 # Bring every gate to the first level, split large gates, then size each gate for the sinks it drives
 flatten_nested_gates AND2x2_ASAP7_75t_R
@@ -69,6 +75,9 @@ detailed_placement -max_displacement {100 60}
 set ::clock_tree_built 1
 read_slice_flow_constraints
 set leaf_means [match_leaves $core_leaves $setup_corner 3]
+advance_late_registers $core_leaves $leaf_means $setup_corner
+detailed_placement -max_displacement {100 60}
+estimate_parasitics -placement
 match_registers $core_leaves $leaf_means $setup_corner
 detailed_placement -max_displacement {100 60}
 estimate_parasitics -placement

@@ -267,8 +267,9 @@ place_south_pins clk $middle 0.48
 place_south_pins {cfg_clk scan_clk test_mode} [expr {$middle - 0.96}] -0.96
 place_south_pins {rst_n scan_en} [expr {$middle + 0.96}] 0.96
 
-# Place scan inputs below tile 0's scan pins and scan outputs below tile 7's
-foreach {pattern tile} [list scan_in* [lindex $tiles 0] scan_out* [lindex $tiles end]] {
+# Place the scan ports below tile 0's scan pins, where the chains start and, after the tiles and the slice's
+# own flops, end
+foreach {pattern tile} [list scan_in* [lindex $tiles 0] scan_out* [lindex $tiles 0]] {
   set names [port_names [list $pattern]]
   set pin_box [[$tile findITerm "[string trimright $pattern *]\[0\]"] getBBox]
   place_south_pins $names [expr {double([$pin_box xMin]) / $dbu}] 0.48

@@ -1,9 +1,10 @@
 # Slice scan chains
 
-# Each chain c runs from scan_in[c] through a share of the slice's own flops west of the middle, a lockup
-# latch, chain c of every tile from west to east, and a share of the flops east of the middle to scan_out[c].
-# The tiles' chains each end in their own lockup latch. The slice's chains end on a rising-edge flop, so that
-# scan_out keeps the functional 500 ps output budget.
+# Each chain c runs from scan_in[c] straight into chain c of tile 0, as the RTL connects it, through chain c
+# of every tile from west to east, each ending in the tile's own lockup latch, then through a share of the
+# slice's flops east of the middle and a share west of it to scan_out[c], below tile 0. Stitching thus rewires
+# tile 7's scan outputs and the scan_out ports alone. The chains end on a rising-edge flop, so that scan_out
+# keeps the functional 500 ps output budget.
 
 # Grow chains from an anchor, each in turn taking the free flop nearest its end
 proc grow_chains {flops anchor chain_count} {
@@ -44,13 +45,12 @@ proc link_flops {net flops} {
   return $net
 }
 
-# Stitch the slice's own flops into the tiles' chains
+# Stitch the slice's own flops behind the tiles' chains
 proc stitch_slice_chains {chain_count tiles} {
-  global lockup_latch_cell scan_port_buffer_cell
+  global scan_port_buffer_cell
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set middle [expr {([$die xMin] + [$die xMax]) / 2}]
-  set first_tile [lindex $tiles 0]
   set last_tile [lindex $tiles end]
 
   # Split the scan flops at the middle of the slice
@@ -69,36 +69,14 @@ proc stitch_slice_chains {chain_count tiles} {
     error "Scan: [llength $west] flops west and [llength $east] east for $chain_count chains"
   }
 
-  # Grow the west chains from the scan inputs and the east ones from the last tile's scan outputs
-  set in_anchor [box_centre [[lindex [[port_bit scan_in 0] getBPins] 0] getBBox]]
-  set out_anchor [box_centre [[$last_tile findITerm "scan_out\[0\]"] getBBox]]
-  set west_chains [grow_chains $west $in_anchor $chain_count]
-  set east_chains [grow_chains $east $out_anchor $chain_count]
+  # Grow the east chains from the last tile's scan outputs, and the west chains back from the scan outputs
+  set tile_anchor [box_centre [[$last_tile findITerm "scan_out\[0\]"] getBBox]]
+  set out_anchor [box_centre [[lindex [[port_bit scan_out 0] getBPins] 0] getBBox]]
+  set east_chains [grow_chains $east $tile_anchor $chain_count]
+  set west_chains [grow_chains $west $out_anchor $chain_count]
 
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    # Take the first tile's scan input off the port, behind a buffer beside the pin
-    set in_term [port_bit scan_in $chain]
-    set in_net [$in_term getNet]
-    set tile_input [$first_tile findITerm "scan_in\[$chain\]"]
-    $tile_input disconnect
-    set in_buffer [create_cell $scan_port_buffer_cell scan_in_buffer_$chain]
-    [$in_buffer findITerm A] connect $in_net
-    set head [odb::dbNet_create $block scan_chain_${chain}_head]
-    [$in_buffer findITerm Y] connect $head
-    place_near $in_buffer [box_centre [[lindex [$in_term getBPins] 0] getBBox]]
-
-    # Link the west flops and end them in a lockup latch beside the first tile's pin
-    set flops [lindex $west_chains $chain]
-    set net [link_flops $head $flops]
-    set latch [create_cell $lockup_latch_cell scan_lockup_$chain]
-    [$latch findITerm D] connect $net
-    [$latch findITerm CLK] connect [[[lindex $flops end] findITerm CLK] getNet]
-    set into_tiles [odb::dbNet_create $block scan_chain_${chain}_tiles]
-    [$latch findITerm Q] connect $into_tiles
-    $tile_input connect $into_tiles
-    place_near $latch [box_centre [$tile_input getBBox]]
-
-    # Take the last tile's scan output into the east flops
+    # Take the last tile's scan output through the east flops and then the west ones
     set tile_output [$last_tile findITerm "scan_out\[$chain\]"]
     set net [$tile_output getNet]
     if {$net eq "NULL"} {
@@ -108,6 +86,7 @@ proc stitch_slice_chains {chain_count tiles} {
       error "Scan: [$net getName] on the last tile's scan_out\[$chain\] already has loads"
     }
     set net [link_flops $net [lindex $east_chains $chain]]
+    set net [link_flops $net [lreverse [lindex $west_chains $chain]]]
 
     # Free the scan output from its tie cell and drive it through a buffer beside its pin
     set out_term [port_bit scan_out $chain]
@@ -123,7 +102,7 @@ proc stitch_slice_chains {chain_count tiles} {
     [$out_buffer findITerm Y] connect $out_net
     place_near $out_buffer [box_centre [[lindex [$out_term getBPins] 0] getBBox]]
   }
-  puts "Scan: stitched [llength $west] flops west and [llength $east] east of the tiles into $chain_count chains"
+  puts "Scan: stitched [llength $east] flops east and [llength $west] west of the middle behind the tiles into $chain_count chains"
 }
 
 # Read a tile's chain file as a dict of chain to {flops port_inversion}, each flop {position inversion name}
@@ -165,6 +144,7 @@ proc write_slice_scan_chains {chain_count tile_chain_file file} {
     set position 0
     set latches 0
     set tiles_passed 0
+    set tiles_first_position -1
     while {1} {
       set loads [scan_loads $net $inversion]
       if {[llength $loads] != 1} {
@@ -192,6 +172,9 @@ proc write_slice_scan_chains {chain_count tile_chain_file file} {
             error "Scan: slice chain $chain enters [plain_name [$tile getName]] at $pin"
           }
           set tile_name [plain_name [$tile getName]]
+          if {$tiles_passed == 0} {
+            set tiles_first_position $position
+          }
           foreach flop [dict get $tile_chains $chain flops] {
             lassign $flop name flop_inversion
             puts $channel "$chain $position [expr {$inversion ^ $flop_inversion}] $tile_name/$name"
@@ -215,9 +198,9 @@ proc write_slice_scan_chains {chain_count tile_chain_file file} {
         error "Scan: slice chain $chain is open after $position flops"
       }
     }
-    if {$latches != 1 || $tiles_passed != 8} {
+    if {$latches != 0 || $tiles_passed != 8 || $tiles_first_position != 0} {
       close $channel
-      error "Scan: slice chain $chain passes $latches lockup latches of its own and $tiles_passed tiles"
+      error "Scan: slice chain $chain passes $latches lockup latches of its own and $tiles_passed tiles, the first after $tiles_first_position flops"
     }
     lappend lengths $position
   }

@@ -89,10 +89,6 @@ proc read_slice_flow_constraints {} {
   unset_case_analysis [get_ports scan_en]
   release_setup_exceptions
 
-  # Leave the link inputs that run straight into the tiles out of the flow's hold repair, which sign-off still
-  # times. The slice's tree clocks the tiles' registers about 200 ps after the slice's own at FF, and delay
-  # cells on every such bit would not mend that.
-  set_false_path -hold -from [get_ports -filter "direction == input" {north_in_* south_in_* local_in_*}]
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use_cells
   set_routing_layers -signal M2-M7 -clock M4-M7
