@@ -4,8 +4,9 @@ Design review
 
 Each row is a fault found by working a concrete case through the plan, with the fix
 now in the plan and the test or run that covers it. Rows R13 to R15 come from a second
-reading of the plan. A row passes when its testbench runs and models pass, and stays
-open until its run has been done and meets its target.
+reading of the plan, and rows R19 to R24 from a reading of the gates added to the output
+flit registers, the route table and the gateway. A row passes when its testbench runs
+and models pass, and stays open until its run has been done and meets its target.
 
 .. list-table::
    :header-rows: 1
@@ -187,6 +188,71 @@ Rows R16 to R18 come from the clock tree and scan runs of the tile.
        reset asserts and close one cycle after it ends, within the four-cycle minimum
        reset, and the route table clears its entries in that cycle too.
      - ``+test=reset_core`` and the tile clock tree run
+     - open
+   * - R19
+     - medium
+     - A tile output sends flit A and nothing follows. The flit gate stays shut and the
+       output shows A while ``out_valid`` is low, and a requested cycle without a grant
+       loads 0. Before the change the lines were 0 whenever ``out_valid`` was low. A
+       mutant of the flit gate's enable changes only those cycles, which no check reads.
+     - The hold is kept, since clearing the lines after each flit clocks the register a
+       second time. The interface specification states that the flit lines carry no
+       meaning while valid is low, and what a tile drives there. A surviving mutant of
+       that enable is a power fault that the bench cannot see, and is listed if drawn.
+     - Mutants check at both levels, ``+test=partial`` and the power scripts
+     - open
+   * - R20
+     - high
+     - A gate's clock pin is 2.19 fF against 0.48 fF for a flop. With the 160 entry gates
+       behind one table gate, in clones of at most four, the tile's clock stage clocked
+       the 1,280 entries at 330.9 ps on average at SS against 272.4 ps for the other
+       registers, and skew rose to 116.1 ps. The mean that the port budgets count from
+       moved with them, and setup fell to -29.0 ps on the link inputs. Hanging the clones
+       one or two tree levels higher made the other registers later, not the entries
+       earlier.
+     - The table gate is dropped. The flow flattens every nested gate, so the entry gates
+       stay at the first level and the idle tree keeps their 160 clock pins.
+     - Tile clock tree run (run record "Tile, third pass")
+     - passes
+   * - R21
+     - medium
+     - If each entry gate opened only for its own write, no entry would clear during
+       ``rst_n``, and a read after a reset that follows table writes would return the old
+       entry.
+     - Each entry gate takes the tile's registered reset as well, like the table gate.
+       The plan's gate table had left it out.
+     - ``+test=reset_core`` and ``+test=config``
+     - open
+   * - R22
+     - medium
+     - A head's verdict is registered only at the end of the cycle in which it leaves. If
+       the gateway's flit and drop counter enables read registered verdicts alone, a
+       single flit passing in its lookup cycle finds the flit gate shut, and tile 0 gets
+       the previous flit. A failing tuple loses its drop count the same way.
+     - Both enables include a VC whose head is judged in this cycle (the lookup in
+       flight), which comes from flops early in the cycle.
+     - ``+test=latency``, ``+test=drops`` and ``+test=config``
+     - open
+   * - R23
+     - low
+     - The plan said that reset and force open every gate. The gateway's forwarded flit
+       gate has no reset term, and the route table's gates take no force.
+     - The plan lists both exceptions with their reasons. Force stays off the entry gates,
+       since an entry held only by its gate would take every table write.
+     - ``+test=config``
+     - open
+   * - R24
+     - low
+     - Partial and idle power depend on what the flit lines carry while valid is low. A
+       testbench source that returns to 0 after each flit switches the gateway's decode
+       and the SRAM address pins where a neighbour would not.
+     - The testbench's sources already hold their last flit, and the interface
+       specification now states the rule. A count of flit-line changes while valid is low
+       in the RTL partial run found none at the slice's inputs, but 93,645 at the tiles'
+       row inputs, where each tile output reloaded the crossbar's zero. With the output
+       flit gate the count there is 0.
+     - Idle and partial-load power scripts, and the count above (a probe kept outside the
+       repository, on the RTL partial run)
      - open
 
 The rows that pass do so on RTL, in the committed run of all twelve testbench runs and

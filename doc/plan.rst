@@ -438,7 +438,7 @@ own registers by the clock-tree delay that each tile's timing view gives, so tha
 registers of both levels are clocked together.
 
 At both levels the tree ends at the clock gates and at the few flops that no gate
-serves. A gate with more than 20 registers is split into clones of the same enable,
+serves. A gate with more than 16 registers is split into clones of the same enable,
 each placed beside its share of the registers, and every gate drives its registers
 directly. A gate is then clocked one gate delay before its registers, or two for a
 first-level gate whose registers sit behind a second level. A tree under each gate
@@ -466,9 +466,25 @@ One per VC slot               Pin valid, tenant and write pointer, reset, force
 One arrival gate per input    Pin valid, reset, force (holds the write pointers)
 Core gates                    Registered occupancy, a credit counter below 2, a set output valid or credit
                               pulse register, a config request, reset, force
-Route table, exit masks, row  A config write to them, reset, force
+Output flit register          An input requests the output, reset, force
+Route table entries           The entry's own write, reset
+Exit masks, row               A config write to them, reset, force
+Gateway forwarded flit        A VC that can be granted this cycle, force
+Gateway drop counters         A counter write, a VC that can discard this cycle, reset, force
 Gateway SRAM                  This cycle's SRAM access (lookup or register access)
 ============================  ============================================================================
+
+A wide data register is clocked only in cycles that can load it, and its valid, credit
+and pulse bits sit on a small gate of their own, because those must see the edge that
+clears them. The output flit register of a tile port therefore has its own gate, open
+while an input requests that output. Between flits it holds the last flit, and in a
+requested cycle without a grant it loads the crossbar's idle zero while ``out_valid``
+stays low. The gateway's forwarded flit and its drop counters follow the same rule.
+The enables of these gates come from registered state and from the lookup judged in
+this cycle, since a grant itself waits for the allocator or for the SRAM's verdict and
+would reach the gate too late. Force does not open the route table's gates, because an
+entry held only by its gate would then take every table write, and the gateway's
+forwarded flit has no reset, since nothing reads it while ``out_valid`` is low.
 
 A flit written at one edge must always get the edge of its stage 2, so every state bit
 that an arrival changes is clocked by the arrival's own gate, and the core gates open
@@ -608,8 +624,9 @@ Run             Checks                                                          
                                                                                              ``input_least_pct`` 100
 ``two_tenant``  Two tenants on every flow, a different pair on neighbouring flows,  4,183    ``two_tenant_pct`` 100
                 measured over 1,000 cycles
-``partial``     Tenant 0 at 25% injection on all 26 inputs, the activity for        4,174
-                partial load
+``partial``     Tenant 0 at 25% injection on all 26 inputs, the activity for        4,174    ``partial_router_input_load_pct`` 24.44,
+                partial load, with the share of cycles in which the 40 tile                  ``partial_slice_input_load_pct`` 24.98
+                inputs and the 26 slice inputs take a flit
 ``idle``        Clock running for 1,500 cycles with no traffic, no flit and no      4,352
                 credit pulse
 ``latency``     Two-flit packets of every tenant on every turn of every tile,       8,025    ``hop_cycles`` 2,
