@@ -440,7 +440,9 @@ registers of both levels are clocked together.
 At both levels the tree ends at the clock gates and at the few flops that no gate
 serves. A gate with more than 16 registers is split into clones of the same enable,
 each placed beside its share of the registers, and every gate drives its registers
-directly. A gate is then clocked one gate delay before its registers, or two for a
+directly. Where the enable has 150 ps of setup slack before the tree, a clone takes up
+to 32 registers, since each gate's clock pin loads the always-running tree about four
+times as much as a flop's. A gate is then clocked one gate delay before its registers, or two for a
 first-level gate whose registers sit behind a second level. A tree under each gate
 would clock the gate up to 227 ps before its registers (run record "Router tile clock
 tree"), and its enable would lose that time. Each SRAM's clock pin sits behind its

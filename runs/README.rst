@@ -299,5 +299,77 @@ excluded). The record of each run is in the file named in the last column.
      - pass
      - 3,164
      - ``signoff_slice.rst``
+   * - Tile, third pass, route table behind one gate (trial)
+     - clock tree
+     - -29.0
+     - -1,351.6
+     - +9.9
+     - not run
+     - not run
+     - 4,511
+     - ``tile_third_pass.rst``
+   * - Tile, third pass
+     - placement
+     - +0.4
+     - 0
+     - +11.0
+     - not run
+     - not run
+     - 4,238
+     - ``tile_third_pass.rst``
+   * - Tile, third pass
+     - clock tree
+     - -23.7
+     - -852.7
+     - -36.5
+     - not run
+     - not run
+     - 4,508
+     - ``tile_third_pass.rst``
+   * - Tile, third pass
+     - global route
+     - -20.2
+     - -294.1
+     - +8.2
+     - 0
+     - not run
+     - 4,528
+     - ``tile_third_pass.rst``
+   * - Tile, third pass
+     - detailed route, extracted
+     - -23.9
+     - -390.3
+     - +8.2
+     - 0
+     - 0 router markers
+     - 4,528
+     - ``tile_third_pass.rst``
+   * - Slice on the third tile pass's clock-stage views
+     - global route
+     - -92.1
+     - -17,349.4
+     - -26.9
+     - 0
+     - not run
+     - 3,076
+     - ``slice_third_tile_gr.rst``
+   * - Tile, clock gates cut by enable slack (trial)
+     - clock tree
+     - -13.9
+     - -321.7
+     - +5.5
+     - not run
+     - not run
+     - 4,476
+     - ``tile_gate_trial.rst``
+   * - Tile, clock gates cut by enable slack (trial)
+     - global route
+     - -14.6
+     - -368.7
+     - +0.3
+     - 0
+     - not run
+     - 4,498
+     - ``tile_gate_trial.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

@@ -264,6 +264,8 @@ config access, behind one gate of their own, and let a slot's gate drive a short
 tree behind it instead of five clones where the enable timing allows. Removing
 the dummy loads is worth 1.56 mW directly. What the other changes save was not
 measured, since it depends on the tree that the builder makes from the new sinks.
+A later trial of the first cut clocked the route table's entries 58 ps after the
+other registers and was dropped (run record "Tile, third pass").
 
 At partial load the same 16.14 mW tree runs, and 27.82 mW comes on top of the
 idle power. Of that, 19.83 mW is the data path (input ports 5.92, crossbar and

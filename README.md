@@ -14,41 +14,41 @@ ASAP7 for a 1.0 GHz core clock at SS (0.63 V, 100 C), with `NUM_TENANTS` = 5.
 
 ## Status
 
-The RTL is frozen at commit `1efe629`. A later change of the RTL needs a reason
+The RTL was frozen at commit `1efe629`. A later change of the RTL needs a reason
 from a report, a review or a failing test, named in its commit. Since the freeze
-only the bench changed: it arms the design's assertions once reset has acted, for
-the gate-level runs that start every register at random (sign-off's `gatesim`
-stopped on `config_bus` `one_tile_request` before reset), and it requires `scan_out`
-to be known in functional mode rather than low, since the routed chains drive it
-(`gatesim` on the routed slice: `scan_out is 6d in functional mode`).
+the bench arms the design's assertions once reset has acted and requires `scan_out`
+to be known rather than low in functional mode, and two RTL changes followed from
+reports: each tile output's flit register, and the gateway's forwarded flit and drop
+counters, sit on clock gates of their own (the power record's partial-load share,
+commit `1031849`), and the tile's configuration response is 16 bits wide (the slice's
+LVS shorts among the tiles' tied response outputs, commit `42a2984`). The gate
+changes were read against the plan in review rows R19 to R24 of the design review.
 
-Both levels were built again in this pass with the committed scripts, stage by
-stage as the run records say: the tile with compact clock-gate groups, its M6
-straps centred and the scan inputs timed from the falling edge of the lockup latch
-that drives them, and the slice with clock spines laid by script along the strip
-(`runs/slice_spine.rst`). Both levels are routed to GDS with their LEF and Liberty
-views at SS, TT and FF (`runs/tile_second_pass.rst`, `runs/slice_route2.rst`), and
-the full `signoff` run of each level is recorded (`runs/signoff_tile.rst`,
-`runs/signoff_slice.rst`). The tile's post-route repair does not yet route clean,
-and the slice has none, so both final databases come from detailed routing.
+The current pass (`runs/tile_third_pass.rst`) sized the tile for the locked outline,
+93.42 um square (8,727 um2 against 8,800), with M6 straps from edge to edge, and
+routed it clean in detailed routing. Its post-route repair, now a stage of the make
+chain that routes the repaired tile again, is recorded there with the final figures
+it reached. The slice was judged to global route on the tile's clock-stage views
+(`runs/slice_third_tile_gr.rst`): 878.04 x 110.70 um (97,199 um2), scan chains
+that enter tile 0 as the RTL connects them, and hold repair on every link input. The
+slice was not routed again in this pass, so its routed database, sign-off run and
+the shares measured on final netlists are those of the second pass.
 
-The design is **not signed off**: both full runs end in SIGNOFF FAIL. Every miss
-stands in `signoff/pending` with its figure and cause, and the main open faults
-are:
+The design is **not signed off**: the last full runs of both levels end in SIGNOFF
+FAIL. Every miss stands in `signoff/pending` with its figure and cause, and the main
+open faults are:
 
-- hold and setup on the slice's link inputs into the end gateways and their SRAMs
-  (-67.8 ps hold, -86.9 ps setup at sign-off; the same paths lead flat timing),
-  which the slice flow still leaves out of its hold repair;
-- core clock skew 147.8 ps at SS on the flat slice, the east SRAM's clock pin
-  latest (76.7 ps at FF);
-- idle and partial-load power at 19.97% and 49.76% of full load on the final
-  netlists, against 15% and 35%;
-- the tile's setup (-11.3 ps on 24 endpoints) and VSS drop (0.416% against 0.4%),
-  with no post-route repair, whose incremental route does not route clean yet;
-- at the slice: gate-level runs, power and IR, which stopped on a bench check of
-  `scan_out` since changed and not rerun; LVS shorts among the tiles' tied
-  response outputs; tile 0's stitched `scan_in` pins in equivalence (a tool
-  limit, `tool:` row).
+- idle and partial-load power at 19.97% and 49.76% of full load on the second pass's
+  final netlists, against 15% and 35%. The idle floor is the clock distribution
+  (17.75 of 18.64 mW, `runs/power_breakdown.rst`), set by the 4,505 clock gates that
+  the always-running tree reaches; on synthesized netlists the flit gates took the
+  partial-load share from 38.03% to 30.02%;
+- the slice's link inputs into the end gateways and the register-port path from the
+  reset register (-92.1 ps at global route), and its skew, which the spine stage now
+  balances for the SRAMs but which no final netlist has measured yet;
+- the tile's setup on link inputs into the first-stage decode (-23.9 ps after
+  detailed routing at the smaller outline);
+- the slice's test-mode select net, whose edge the flow does not repair.
 
 ## Targets
 
@@ -66,6 +66,8 @@ typical-only timing view.
 | West edge to east edge | at most 21 cycles | 18 | bench `+test=latency` |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make check` (CI), commit `12507cb` |
 | Mutants | 85% of 30, 70% of 20 | pass at both levels (slice 26 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 at commit `563defe`) | `make check` (CI), commit `12507cb` |
+| Tile outline | at most 8,800 um2 | 8,727 um2 (93.42 um square) | `runs/tile_third_pass.rst`, commit `93b080f` |
+| Slice outline | at most 100,000 um2 | 97,199 um2 (878.04 x 110.70 um) on the third tile pass | `runs/slice_third_tile_gr.rst`, commit `39a861d` |
 | Tile cells | about 24,000 | 22,185 synthesized, 27,971 routed (taps included) | `runs/tile_second_pass.rst` |
 | Top-level cells | about 16,000 | 13,798 synthesized, 21,333 routed (taps, fill and macros excluded) | `runs/slice_route2.rst` |
 | Setup, routed tile, every mode, SS and FF | met | sign-off: -11.3 ps at SS in func on 24 of 12,611 endpoints (not met), met in shift and capture | `runs/signoff_tile.rst` |
@@ -77,7 +79,7 @@ typical-only timing view.
 | SLVT share | at most 25% | tile 19.33% routed; slice's own cells 3.94% routed | `make metric-shares`, `make metric-shares-slice` |
 | Tile utilization | 54% | 48.18% routed | `make metric-shares` on the final tile |
 | Idle power | at most 15% of full load | 19.97% (18.64 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` (`runs/power.rst`) |
-| Partial-load power | at most 35% of full load | 49.76% (46.46 mW) of a full load of 93.36 mW of standard cells (not met) | `make metric-power` (`runs/power.rst`) |
+| Partial-load power | at most 35% of full load | 49.76% (46.46 mW) of a full load of 93.36 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`); 30.02% on the synthesized netlists of commit `1031849` (was 38.03%), which have no clock tree | `make metric-power` (`runs/power.rst`), `make metric-power-synth`, `make metric-power-groups` (`runs/power_breakdown.rst`) |
 | Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile VDD 0.341%, VSS 0.416% at full load (VSS not met); slice: no figure, its sign-off workload run stopped on the bench's `scan_out` check, since changed | `runs/signoff_tile.rst`, `runs/signoff_slice.rst` |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
 | Flat timing across the hierarchy | met | func: setup -80.3 ps at SS (1,416 endpoints, met at FF), hold -72.4 ps at SS and -59.8 ps at FF; shift and capture: setup met, hold -62.0 and -73.1 ps at SS and -46.2 and -59.7 ps at FF (not met: link inputs into the end gateways and their SRAMs) | `flow/checks/flat_timing.sh` on the final netlists, func from `make metric-flat-timing`, shift and capture in runs of their own (`runs/flat_timing.rst`) |
@@ -118,13 +120,14 @@ Other targets:
 | Target | Result |
 |---|---|
 | `make signoff` | Both levels from synthesis to GDS, the full `signoff` run at each, and the project's scripts below |
-| `make tile-final`, `make tile-abstract` | Routed tile with GDS, netlist and SPEF (final stage from detailed routing); its LEF and Liberty at SS, TT and FF |
-| `make tile-route-repair` | Post-route repair of the routed tile, outside the chain: its incremental route does not yet route clean |
+| `make tile-final`, `make tile-abstract` | Routed tile with GDS, netlist and SPEF (final stage after the post-route repair); its LEF and Liberty at SS, TT and FF |
+| `make tile-route-repair` | Post-route repair of the routed tile: repair on its extracted parasitics and a new route, skipped for a tile that meets timing |
 | `make slice-final`, `make slice-abstract` | Routed slice with GDS, netlist and SPEF; its LEF and Liberty |
 | `make metric-shares`, `make metric-shares-slice` | Clock-gated flop share, SLVT share and tile utilization |
 | `make metric-skew` | Core clock skew over every register of the flat slice |
 | `make metric-flat-timing` | Flat timing of both levels' final netlists, every mode at SS and FF |
 | `make metric-power` | Idle, partial-load and full-load standard-cell power from the final netlists, with the bench's activity |
+| `make metric-power-groups` | The same runs' power split into the design's units, clock trees, gates and gated clock pins |
 | `make metric-scan-tile`, `make metric-scan-slice` | Scan shift simulation through every chain |
 | `make metric-xprop` | Four-state simulation after reset |
 | `make model` | The three Murphi models and their counterexample switches |
