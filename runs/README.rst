@@ -344,6 +344,15 @@ excluded). The record of each run is in the file named in the last column.
      - 0 router markers
      - 4,528
      - ``tile_third_pass.rst``
+   * - Tile, third pass
+     - post-route repair, final
+     - -1.2
+     - -1.2
+     - +10.4
+     - 0
+     - 0 router markers
+     - 4,542
+     - ``tile_third_pass.rst``
    * - Slice on the third tile pass's clock-stage views
      - global route
      - -92.1

@@ -37,14 +37,28 @@ proc repair_routed_tile {repair_dir} {
     dict set cells_before [$inst getName] [cell_key $inst]
   }
 
-  # Repair with the fill taken out
+  # Drop every wire and route the tile globally anew, with its pin access, then repair on the extracted
+  # parasitics with the fill taken out. Without a global route, repair stopped in the router's callback
+  # (signal 11 in GlobalRouter::addDirtyNet), and over the finished wires the global route of one net reached
+  # one of its three loads, where repair stopped (RSZ-0074). Given the finished wires of the unchanged nets,
+  # the detailed router counted about 431,000 markers in its first pass, so the tile is routed again in full.
   remove_fillers
-  global_route -start_incremental
+  set dropped 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr dropped
+    }
+  }
+  puts "Route: wires of $dropped nets dropped for a new route"
+  set_global_routing_layer_adjustment $::tile_min_layer-$::tile_max_layer $::routing_adjustment
+  pin_access
+  global_route -congestion_report_file $repair_dir/congestion.rpt
   repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
   repair_hold_paths
 
-  # Legalize only the cells that repair added or resized, with every other cell locked in place. Legalized
-  # whole, the placement moved 22,853 cells under their finished wires.
+  # Legalize only the cells that repair added or resized, with every other cell locked in place, so that the
+  # placement stays the one whose parasitics were extracted. Legalized whole, it moved 22,853 cells.
   set locked 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -60,21 +74,9 @@ proc repair_routed_tile {repair_dir} {
     }
   }
   puts "Route: $locked unchanged cells held in place while the repaired ones were legalized"
-  global_route -end_incremental -congestion_report_file $repair_dir/congestion.rpt
+  global_route -congestion_report_file $repair_dir/congestion_repair.rpt
 
-  # Route every net again along its guides. Given the finished wires of the unchanged nets, the router counted
-  # about 431,000 markers in its first pass, with guides on the changed nets alone as with guides on every net,
-  # so the wires are dropped and the unchanged nets keep their global routes.
-  set dropped 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr dropped
-    }
-  }
-  puts "Route: wires of $dropped nets dropped for a full detailed route"
-
-  # Fill every gap before routing, as the detailed routing stage does
+  # Fill every gap and route in detail along the new guides, as the routing stages do
   filler_placement [concat $decap_cells $filler_cells]
   connect_supplies
   check_placement -verbose

@@ -26,9 +26,10 @@ changes were read against the plan in review rows R19 to R24 of the design revie
 
 The current pass (`runs/tile_third_pass.rst`) sized the tile for the locked outline,
 93.42 um square (8,727 um2 against 8,800), with M6 straps from edge to edge, and
-routed it clean in detailed routing. Its post-route repair, now a stage of the make
-chain that routes the repaired tile again, is recorded there with the final figures
-it reached. The slice was judged to global route on the tile's clock-stage views
+routed it clean. Its post-route repair, now a stage of the make chain, repairs on the
+extracted parasitics and routes the tile again: the final tile stands at -1.2 ps of
+setup on one endpoint and +10.4 ps of hold in the flow's own report (-23.9 ps before
+the repair), at 54.9% utilization, with no sign-off run on it yet. The slice was judged to global route on the tile's clock-stage views
 (`runs/slice_third_tile_gr.rst`): 878.04 x 110.70 um (97,199 um2), scan chains
 that enter tile 0 as the RTL connects them, and hold repair on every link input. The
 slice was not routed again in this pass, so its routed database, sign-off run and
@@ -46,8 +47,8 @@ open faults are:
 - the slice's link inputs into the end gateways and the register-port path from the
   reset register (-92.1 ps at global route), and its skew, which the spine stage now
   balances for the SRAMs but which no final netlist has measured yet;
-- the tile's setup on link inputs into the first-stage decode (-23.9 ps after
-  detailed routing at the smaller outline);
+- the tile's setup, -1.2 ps on one endpoint after the post-route repair (flow
+  report), with its sign-off run, IR drop on the new straps and views not yet made;
 - the slice's test-mode select net, whose edge the flow does not repair.
 
 ## Targets
@@ -70,14 +71,14 @@ typical-only timing view.
 | Slice outline | at most 100,000 um2 | 97,199 um2 (878.04 x 110.70 um) on the third tile pass | `runs/slice_third_tile_gr.rst`, commit `39a861d` |
 | Tile cells | about 24,000 | 22,185 synthesized, 27,971 routed (taps included) | `runs/tile_second_pass.rst` |
 | Top-level cells | about 16,000 | 13,798 synthesized, 21,333 routed (taps, fill and macros excluded) | `runs/slice_route2.rst` |
-| Setup, routed tile, every mode, SS and FF | met | sign-off: -11.3 ps at SS in func on 24 of 12,611 endpoints (not met), met in shift and capture | `runs/signoff_tile.rst` |
+| Setup, routed tile, every mode, SS and FF | met | second pass at sign-off: -11.3 ps at SS in func on 24 of 12,611 endpoints (not met), met in shift and capture; third pass, flow report after the post-route repair: -1.2 ps on one endpoint at SS in func (sign-off not run) | `runs/signoff_tile.rst`, `runs/tile_third_pass.rst` |
 | Hold, routed tile, every mode, SS and FF | met | sign-off: met (+7.81 ps) | `runs/signoff_tile.rst` |
 | Clock-pin slew, tile | at most 60 ps at TT | 53.159 ps, 0 of 6,047 pins over | `runs/signoff_tile.rst` |
 | Setup and hold, slice | met | sign-off: setup -86.9 ps at SS in func on 303 of 11,317 endpoints and -18.5 ps to `scan_out[1]`; hold -50.7 to -67.8 ps in every mode and corner (not met: link inputs into the end gateways and SRAMs) | `runs/signoff_slice.rst` |
 | Core clock skew | at most 100 ps | 147.8 ps at SS (not met), 76.7 ps at FF, over 51,937 register clock pins of the flat slice: earliest a tile 0 register at 272.1 ps, latest the east SRAM's clock pin at 419.9 ps | `make metric-skew` on the final netlists (`runs/slice_spine.rst`) |
 | Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares`, `make metric-shares-slice` |
 | SLVT share | at most 25% | tile 19.33% routed; slice's own cells 3.94% routed | `make metric-shares`, `make metric-shares-slice` |
-| Tile utilization | 54% | 48.18% routed | `make metric-shares` on the final tile |
+| Tile utilization | 54% | 54.9% routed (cells and taps over the core, final stage report of the third pass); 48.18% on the second pass by `make metric-shares` | `runs/tile_third_pass.rst` |
 | Idle power | at most 15% of full load | 19.97% (18.64 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` (`runs/power.rst`) |
 | Partial-load power | at most 35% of full load | 49.76% (46.46 mW) of a full load of 93.36 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`); 30.02% on the synthesized netlists of commit `1031849` (was 38.03%), which have no clock tree | `make metric-power` (`runs/power.rst`), `make metric-power-synth`, `make metric-power-groups` (`runs/power_breakdown.rst`) |
 | Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile VDD 0.341%, VSS 0.416% at full load (VSS not met); slice: no figure, its sign-off workload run stopped on the bench's `scan_out` check, since changed | `runs/signoff_tile.rst`, `runs/signoff_slice.rst` |
