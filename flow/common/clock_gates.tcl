@@ -4,15 +4,6 @@
 set clock_gate_sinks 16
 set clock_gate_span 20
 
-# A gate whose enable has this much setup slack in ps before the tree drives up to twice as many registers over a
-# wider spread. Each clone's clock pin loads the tree that runs every cycle four times as much as a flop's (2.19
-# against 0.48 fF for ICGx1 and SDFHx1 at TT), and that tree is the idle floor (run record "Power by group on the
-# final netlists"). On the tile, 397 gates took the place of 542 (run record "Tile, clock gates cut by enable
-# slack (trial)").
-set clock_gate_wide_slack 150
-set clock_gate_wide_sinks 32
-set clock_gate_wide_span 25
-
 # Cut sinks, each a list {x y iterm}, into groups of at most $limit sinks that spread over at most $span
 # database units in x and in y. Each cut runs across the longer side and leaves each part a whole number of
 # groups' share, so that the groups come out compact and of nearly equal size.
@@ -38,27 +29,14 @@ proc bisect_sinks {keyed limit span} {
 # its enable's cycle: one gate of 107 registers was clocked 227 ps ahead of them. Groups cut along one axis
 # alone ran across the whole tile, and their far pins saw edges of 116 ps at TT against the 60 ps limit.
 proc split_clock_gates {limit {span_um 0}} {
-  global clock_gate_span clock_gate_wide_slack clock_gate_wide_sinks clock_gate_wide_span
+  global clock_gate_span
   if {$span_um == 0} {
     set span_um $clock_gate_span
   }
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set span [expr {int($span_um * $dbu)}]
-  set wide_span [expr {int($clock_gate_wide_span * $dbu)}]
-
-  # Find the gates whose enables have room
-  set wide [dict create]
-  foreach pin [get_pins -hierarchical */ENA] {
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack >= $clock_gate_wide_slack} {
-      dict set wide [[[sta::sta_to_db_pin $pin] getInst] getName] 1
-    }
-  }
-
+  set span [expr {int($span_um * [$block getDbUnitsPerMicron])}]
   set split 0
   set clones 0
-  set widened 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
@@ -74,12 +52,7 @@ proc split_clock_gates {limit {span_um 0}} {
     if {[llength $keyed] == 0} {
       continue
     }
-    if {[dict exists $wide [$inst getName]]} {
-      set groups [bisect_sinks $keyed $clock_gate_wide_sinks $wide_span]
-      incr widened
-    } else {
-      set groups [bisect_sinks $keyed $limit $span]
-    }
+    set groups [bisect_sinks $keyed $limit $span]
 
     # The gate keeps the first group and moves to its centre; each other group moves to a clone at its centre
     set index 0
@@ -118,8 +91,7 @@ proc split_clock_gates {limit {span_um 0}} {
       incr split
     }
   }
-  puts "Clock gates: split $split gates into $clones more clones, $widened gates with room in their enables cut at\
-    $clock_gate_wide_sinks registers within $clock_gate_wide_span um, the others at $limit within $span_um um"
+  puts "Clock gates: split $split gates of more than $limit registers or a spread over $span_um um into $clones more clones"
 }
 
 # Name the nets that clock the first level of gates, which are the roots of the tree. The tree builder is

@@ -91,6 +91,18 @@ global_placement -timing_driven -density 0.55 -keep_resize_below_overflow 0
 set tiles [slice_tiles]
 stitch_slice_chains $scan_chain_count $tiles
 
+# Put the register-port clock select beside the core clock select, at the clock and test pins in the middle of
+# the south edge, so that the long run to the register port at the west end lies below the select, in the tree
+# that the clock stage builds and balances. Placed at the register port, the select took its clock and test
+# inputs over some 415 um of wire that the clock stage left unbuffered: its select pin's slew stood at 1,085 ps
+# at global route, and its tree came 120 ps earlier at global route than the clock stage had balanced it
+# (run record "Slice on the third tile pass, to global route").
+set core_select_centre [box_centre [[$block findInst u_core_clock_mux.u_select] getBBox]]
+foreach name {u_cfg_clock_mux.u_select u_cfg_clock_mux.u_select_inv} {
+  place_near [$block findInst $name] $core_select_centre
+}
+puts "Place: register-port clock select moved beside the core clock select"
+
 # Drop the fences, so that repair and later clock buffers may legalize in any row
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {

@@ -15,10 +15,9 @@ split_clock_gates $clock_gate_sinks
 size_clock_gates
 detailed_placement
 
-# Build the tree from the clock pin at the middle of the south edge to the clock gates, which drive their flops
-# directly. Without dummy loads: the tiles' 920 of them drew 1.56 mW in every bench run of the landed design.
+# Build the tree from the clock pin at the middle of the south edge to the clock gates, which drive their flops directly
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets [clock_root_nets] \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets
 
 # Legalize the tree's buffers
 detailed_placement
