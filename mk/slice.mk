@@ -2,8 +2,8 @@
 
 SLICE_DIR := build/navelwort_slice
 SLICE_STANDIN := $(SLICE_DIR)/standin
-SLICE_THREADS := 4
-SLICE_CPUS ?= 0-3
+SLICE_THREADS := 8
+SLICE_CPUS ?= $(TILE_CPUS)
 SLICE_OPENROAD := taskset -c $(SLICE_CPUS) openroad -no_splash -threads $(SLICE_THREADS) -exit
 SLICE_TIME := /usr/bin/time -f "%e s, %M kB peak"
 

@@ -65,8 +65,19 @@ set tree_nets [clock_root_nets]
 foreach leaf $core_leaves {
   lappend tree_nets [[lindex $leaf 0] getName]
 }
+
+# Hold the register-port clock select at its pins while the tree is built. The tree builder moves a root's
+# driver towards its sinks, and took this select 415 um to the register port at the west end, away from its
+# clock and test pins.
+set held_selects [list [$block findInst u_cfg_clock_mux.u_select] [$block findInst u_cfg_clock_mux.u_select_inv]]
+foreach inst $held_selects {
+  $inst setPlacementStatus FIRM
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets [lsort -unique $tree_nets] \
   -sink_clustering_enable -repair_clock_nets
+foreach inst $held_selects {
+  $inst setPlacementStatus PLACED
+}
 
 # Legalize the tree's buffers. A buffer that the tree builder put over a tile moves to the nearest rows.
 detailed_placement -max_displacement {100 60}
