@@ -17,7 +17,7 @@ TILE_MODES := func shift capture
 TILE_SDC := $(foreach mode,$(TILE_MODES),constraints/router_tile_$(mode).sdc) /opt/signoff/sdc.tcl
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-scan tile-place tile-cts tile-global-route tile-detail-route \
-  tile-route-repair tile-final tile-abstract tile-checks tile-timing flow-ci slice-synth flow-stamp-force
+  tile-route-repair tile-eco tile-final tile-abstract tile-checks tile-timing flow-ci slice-synth flow-stamp-force
 
 tile-synth: $(TILE_BUILD)/synth/router_tile.v
 tile-floorplan: $(TILE_BUILD)/floorplan/router_tile.odb
@@ -29,6 +29,7 @@ tile-cts: $(TILE_BUILD)/cts/router_tile.odb
 tile-global-route: $(TILE_BUILD)/global_route/router_tile.odb
 tile-detail-route: $(TILE_BUILD)/detail_route/router_tile.odb
 tile-route-repair: $(TILE_BUILD)/route_repair/router_tile.odb
+tile-eco: $(TILE_BUILD)/eco/router_tile.odb
 tile-final: $(TILE_BUILD)/final/router_tile.odb $(TILE_BUILD)/final/router_tile.gds $(TILE_BUILD)/final/router_tile.png
 tile-abstract: $(foreach view,router_tile.lef router_tile_ss.lib router_tile_tt.lib router_tile_ff.lib,$(TILE_BUILD)/abstract/$(view))
 tile-checks: $(foreach stage,place final,$(foreach mode,$(TILE_MODES),$(TILE_BUILD)/checks/$(stage)_$(mode).ok))
@@ -157,8 +158,17 @@ $(TILE_BUILD)/route_repair/router_tile.odb: $(TILE_BUILD)/route_repair/stamp
 	$(call run_tile_stage,tile-route-repair,route_repair)
 	@grep -E "^Route:" $(TILE_BUILD)/route_repair/route_repair.log
 
+# Threshold swaps on the routed tile's last setup misses, with the wires kept
+$(TILE_BUILD)/eco/stamp: $(TILE_BUILD)/route_repair/router_tile.odb $(FLOW_BACKEND) flow/common/views.tcl \
+  flow/tile/eco.tcl $(TILE_SDC) flow-stamp-force
+	$(write_stamp)
+
+$(TILE_BUILD)/eco/router_tile.odb: $(TILE_BUILD)/eco/stamp
+	$(call run_tile_stage,tile-eco,eco)
+	@grep -E "^ECO: [0-9]+ cells" $(TILE_BUILD)/eco/eco.log
+
 # Final database, netlist, parasitics and reports
-$(TILE_BUILD)/final/stamp: $(TILE_BUILD)/route_repair/router_tile.odb $(FLOW_BACKEND) flow/common/views.tcl \
+$(TILE_BUILD)/final/stamp: $(TILE_BUILD)/eco/router_tile.odb $(FLOW_BACKEND) flow/common/views.tcl \
   flow/tile/final.tcl flow/tile/report.tcl $(TILE_SDC) flow-stamp-force
 	$(write_stamp)
 
