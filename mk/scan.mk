@@ -1,8 +1,12 @@
 # Scan shift simulation
 
-SCAN_BUILD := build/scan_sim
+SCAN_BUILD ?= build/scan_sim
 SCAN_CPUS ?=
-SCAN_SHIFT := $(if $(SCAN_CPUS),taskset -c $(SCAN_CPUS)) python3 flow/checks/scan_shift.py
+
+# Verilator decides a flush in two-state logic and compiles with one job per processor that the run may use
+# (SCAN_CPUS). Set SCAN_SIMULATOR=icarus for the four-state run, which is far slower on the slice.
+SCAN_SIMULATOR ?= verilator
+SCAN_SHIFT := $(if $(SCAN_CPUS),taskset -c $(SCAN_CPUS)) python3 flow/checks/scan_shift.py --simulator $(SCAN_SIMULATOR)
 
 # Final netlists and chain files of both levels. A netlist under build/scan_sim/STAGE/ is written from the
 # tile's database of that stage, to run the simulation before the final netlist exists.

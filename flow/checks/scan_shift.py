@@ -197,8 +197,8 @@ def locate_flops(chains, modules, top):
 # Cell models
 
 # The kit's models have no delay, while the clock reaches the flops through buffers and clock gates in different
-# numbers of zero-delay steps. Whether a flop takes its neighbour's old or new bit would then depend on the
-# simulator's event order, so each kit scan flop, renamed with the suffix _kit, is wrapped with 20 ps on its output.
+# numbers of zero-delay steps. Whether a flop takes its neighbour's old or new bit would then depend on Icarus's
+# event order, so each kit scan flop, renamed with the suffix _kit, is wrapped with 20 ps on its output.
 SCAN_FLOP_WRAPPER = """
 module {name} (QN, D, SE, SI, CLK);
   output QN;
@@ -211,9 +211,7 @@ endmodule
 """
 
 
-def write_cell_models(model_dir, kit_dir):
-    """Write the kit's models once per threshold flavour, with the scan flops wrapped for their delay."""
-    os.makedirs(model_dir, exist_ok=True)
+def read_kit_models(kit_dir):
     sources = {}
     for kind, name in list(KIT_MODEL_FILES.items()) + [("SEQ", KIT_SEQUENTIAL_FILE)]:
         source = os.path.join(kit_dir, name)
@@ -221,6 +219,25 @@ def write_cell_models(model_dir, kit_dir):
             raise ScanError(f"missing kit model {source}")
         with open(source) as channel:
             sources[kind] = channel.read()
+    return sources
+
+
+def write_flavours(model_dir, sources):
+    """Write every model file once per threshold flavour."""
+    files = []
+    for tag in THRESHOLD_TAGS:
+        for kind, text in sources.items():
+            target = os.path.join(model_dir, f"{kind}_{tag}.v")
+            with open(target, "w") as channel:
+                channel.write(text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{tag}"))
+            files.append(target)
+    return files
+
+
+def write_icarus_models(model_dir, kit_dir):
+    """Write the kit's models once per threshold flavour, with the scan flops wrapped for their delay."""
+    os.makedirs(model_dir, exist_ok=True)
+    sources = read_kit_models(kit_dir)
 
     # Drop the gates that only feed timing-check conditions, which the simulation leaves out. They are most of
     # the flops' gates and would slow every shift.
@@ -236,13 +253,7 @@ def write_cell_models(model_dir, kit_dir):
     sources["SEQ"] = cells
 
     # Write every file in each flavour, and the flops' primitives once
-    files = []
-    for tag in THRESHOLD_TAGS:
-        for kind, text in sources.items():
-            target = os.path.join(model_dir, f"{kind}_{tag}.v")
-            with open(target, "w") as channel:
-                channel.write(text.replace("_ASAP7_75t_R", f"_ASAP7_75t_{tag}"))
-            files.append(target)
+    files = write_flavours(model_dir, sources)
     target = os.path.join(model_dir, "primitives.v")
     with open(target, "w") as channel:
         channel.write("".join(primitives.values()))
@@ -255,6 +266,63 @@ def write_cell_models(model_dir, kit_dir):
                 channel.write(SCAN_FLOP_WRAPPER.format(name=f"{flop}_{tag}"))
     files.append(target)
     return files
+
+
+# With the kit's sequential primitives, Verilator lets a flop behind a longer clock path take its neighbour's new
+# bit. Each storage primitive is therefore replaced by a module of scan_shift_cells.v with a nonblocking update,
+# connected by the primitive's argument positions. The error primitives only flag unknown clocks and are dropped.
+STORAGE_MODELS = {
+    "altos_dff": ("scan_shift_flop", ("q", None, "clock", "d", None)),
+    "altos_latch": ("scan_shift_latch", ("q", None, "enable", "d")),
+    "altos_dff_sr_0": ("scan_shift_flop_set_reset", ("q", None, "clock", "d", "set", "reset", None)),
+}
+ERROR_PRIMITIVES = {"altos_dff_err", "altos_dff_sr_err"}
+PRIMITIVE_PATTERN = re.compile(r"^(\s*)(altos_\w+)\s*\(([^()]*)\);\n", re.MULTILINE)
+
+
+def verilator_sequential(text):
+    """Keep the function of the kit's sequential cells, on the pins themselves and with modelled storage."""
+    text = re.sub(r"^primitive .*?^endprimitive\n", "", text, flags=re.MULTILINE | re.DOTALL)
+    module_count = len(re.findall(r"^module ", text, flags=re.MULTILINE))
+    text, stripped = re.subn(r"^\t// Timing\n.*?(?=^endmodule)", "", text, flags=re.MULTILINE | re.DOTALL)
+    if stripped != module_count:
+        raise ScanError(f"{stripped} of {module_count} modules in {KIT_SEQUENTIAL_FILE} have a timing section")
+
+    # Take the pins for the timing checks' delayed copies, which nothing drives once the checks are gone
+    text = re.sub(r"^\treg notifier;\n", "", text, flags=re.MULTILINE)
+    text = text.replace("delayed_", "")
+
+    # Replace each storage primitive by its model
+    count = 0
+
+    def replace(match):
+        nonlocal count
+        indent, primitive, arguments = match.groups()
+        if primitive in ERROR_PRIMITIVES:
+            return ""
+        if primitive not in STORAGE_MODELS:
+            raise ScanError(f"no Verilator model of the primitive {primitive} in {KIT_SEQUENTIAL_FILE}")
+        model, ports = STORAGE_MODELS[primitive]
+        values = [value.strip() for value in arguments.split(",")]
+        if len(values) != len(ports):
+            raise ScanError(f"{primitive} has {len(values)} arguments in {KIT_SEQUENTIAL_FILE}, "
+                            f"expected {len(ports)}")
+        count += 1
+        connections = ", ".join(f".{port}({value})" for port, value in zip(ports, values) if port)
+        return f"{indent}{model} storage_{count} ({connections});\n"
+
+    text = PRIMITIVE_PATTERN.sub(replace, text)
+    if count < module_count or re.search(r"\baltos_|\bspecify\b|\bnotifier\b", text):
+        raise ScanError(f"the Verilator models of {KIT_SEQUENTIAL_FILE} keep a primitive or timing check")
+    return text
+
+
+def write_verilator_models(model_dir, kit_dir, checks_dir):
+    """Write the kit's combinational models as they are and its sequential ones on the storage models."""
+    os.makedirs(model_dir, exist_ok=True)
+    sources = read_kit_models(kit_dir)
+    sources["SEQ"] = verilator_sequential(sources["SEQ"])
+    return write_flavours(model_dir, sources) + [os.path.join(checks_dir, "scan_shift_cells.v")]
 
 
 # Testbench setup
@@ -312,15 +380,93 @@ def write_dut(build_dir, top, ports, clock, settings, chain_count, probes, chain
 
 # Simulation
 
-def run(command, log, echo=False):
+SIMULATORS = {
+    "icarus": {"tools": ("iverilog", "vvp"), "version": ["iverilog", "-V"], "logic": "four-state"},
+    "verilator": {"tools": ("verilator", "make"), "version": ["verilator", "--version"],
+                  "logic": "two-state, flops and latches start random"},
+}
+
+# Lines of the simulation log besides the bench's own, which the run accepts
+SIMULATOR_LINES = {
+    "icarus": re.compile(r"\S+:\d+: \$finish called at \d+ \(\w+\)"),
+    "verilator": re.compile(r"- (\S+:\d+: Verilog \$finish|S i m u l a t i o n   R e p o r t: .*"
+                            r"|Verilator: \$finish at \S+; walltime [\d.]+ s; speed .*"
+                            r"|Verilator: cpu [\d.]+ s on \d+ threads?; allocated \d+ \w+)"),
+}
+BENCH_LINES = re.compile(r"scan: (shifting (\d+) cycles into (\d+) chains|cycle (\d+) of (\d+)|shift done|error .*)")
+
+
+def run(command, log, echo=False, environment=None):
     """Run a tool with its output in a log, echoing the bench's own lines."""
     with open(log, "w") as channel:
-        process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        try:
+            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                       env=environment)
+        except OSError as error:
+            raise ScanError(f"cannot start {command[0]}: {error}")
         for line in process.stdout:
             channel.write(line)
             if echo and line.startswith("scan:"):
                 print(line, end="", flush=True)
         return process.wait()
+
+
+def simulator_version(simulator):
+    command = SIMULATORS[simulator]["version"]
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    lines = result.stdout.strip().splitlines()
+    if result.returncode != 0 or not lines:
+        raise ScanError(f"{' '.join(command)} failed with exit code {result.returncode}")
+    return lines[0].strip()
+
+
+def compile_command(simulator, build, checks_dir, netlists, extras, models, executable, jobs):
+    bench = os.path.join(checks_dir, "scan_shift_tb.sv")
+    if simulator == "icarus":
+        command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", executable, "-I", build, bench]
+        command += netlists + extras
+        for file in models:
+            command += ["-l", file]
+        return command
+
+    # Verilate and build the C++ with the given jobs, at the optimization of Verilator's own makefile
+    command = ["verilator", "--binary", "--timing", "--top-module", "scan_shift_tb", "--Mdir",
+               os.path.join(build, "verilator"), "-o", executable, "--build-jobs", str(jobs), "--verilate-jobs",
+               str(jobs), "--timescale", "1ns/1ps", "--x-assign", "unique", "--x-initial", "unique", "-Wno-fatal",
+               "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN", "-I" + build, bench]
+    command += netlists + extras
+    for file in models:
+        command += ["-v", file]
+    return command
+
+
+def simulate_command(simulator, executable, seed):
+    if simulator == "icarus":
+        return ["vvp", "-n", executable]
+    return [executable, "+verilator+rand+reset+2", f"+verilator+seed+{seed}"]
+
+
+def read_simulation_log(log, simulator, cycles, chain_count):
+    """Accept the bench's lines and the simulator's closing lines, and nothing else."""
+    with open(log) as channel:
+        lines = channel.read().splitlines()
+    done = 0
+    for number, line in enumerate(lines, 1):
+        match = BENCH_LINES.fullmatch(line)
+        if match is None:
+            if SIMULATOR_LINES[simulator].fullmatch(line):
+                continue
+            raise ScanError(f"unparsed line {number} of {log}: '{line}'")
+        if match.group(1).startswith("error"):
+            raise ScanError(f"the bench stopped: {line}")
+        if match.group(2) and (int(match.group(2)), int(match.group(3))) != (cycles, chain_count):
+            raise ScanError(f"the bench shifts {match.group(2)} cycles into {match.group(3)} chains, "
+                            f"expected {cycles} and {chain_count}")
+        if match.group(5) and int(match.group(5)) != cycles:
+            raise ScanError(f"the bench counts to {match.group(5)} cycles, expected {cycles}")
+        done += match.group(1) == "shift done"
+    if done != 1:
+        raise ScanError("the bench did not finish its shift")
 
 
 def judge(chains, pattern, samples, probes, probe_values):
@@ -389,14 +535,24 @@ def main():
     parser.add_argument("--set", action="append", default=[], help="PORT=0|1 held through the shift")
     parser.add_argument("--extra", action="append", default=[], help="model file of a macro")
     parser.add_argument("--build", required=True)
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--seed", type=int, default=1, help="seed of the pattern and of Verilator's initial state")
+    parser.add_argument("--simulator", choices=sorted(SIMULATORS), default="verilator",
+                        help="verilator (two-state) or icarus (four-state)")
+    parser.add_argument("--jobs", type=int, default=len(os.sched_getaffinity(0)),
+                        help="compile jobs of Verilator, by default the processors that the run may use")
     arguments = parser.parse_args()
     start = time.time()
 
     # Tools and kit
-    for tool in ("iverilog", "vvp"):
+    simulator = arguments.simulator
+    for tool in SIMULATORS[simulator]["tools"]:
         if shutil.which(tool) is None:
             raise ScanError(f"{tool} is not on PATH")
+    if arguments.seed < 1 or arguments.jobs < 1:
+        raise ScanError("--seed and --jobs must be positive")
+    simulator_name = simulator_version(simulator)
+    report(f"simulator {simulator_name}, {SIMULATORS[simulator]['logic']}"
+           + (f", {arguments.jobs} compile jobs" if simulator == "verilator" else ""))
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         raise ScanError("FLOW_HOME is not set")
@@ -446,35 +602,46 @@ def main():
     write_setup(build, len(chains), cycles, len(probes), pattern_file, sample_file)
     write_dut(build, arguments.top, modules[arguments.top]["ports"], arguments.clock, settings, len(chains),
               probes, chains, paths)
-    models = write_cell_models(os.path.join(build, "cells"), kit_dir)
     checks_dir = os.path.dirname(os.path.abspath(__file__))
+    if simulator == "icarus":
+        models = write_icarus_models(os.path.join(build, "cells"), kit_dir)
+        executable = os.path.join(build, "scan_shift.vvp")
+    else:
+        models = write_verilator_models(os.path.join(build, "cells"), kit_dir, checks_dir)
+        executable = os.path.join(build, "scan_shift_sim")
 
-    # Compile
+    # Compile, never running an executable of an earlier build
     report(f"compiling, log {arguments.build}/compile.log")
-    command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", os.path.join(build, "scan_shift.vvp"), "-I", build,
-               os.path.join(checks_dir, "scan_shift_tb.sv")]
-    command += arguments.netlist + arguments.extra
-    for file in models:
-        command += ["-l", file]
-    if run(command, os.path.join(build, "compile.log")) != 0:
+    if os.path.exists(executable):
+        os.remove(executable)
+    # Keep a calling make's flags and variables out of Verilator's own make
+    environment = {name: value for name, value in os.environ.items()
+                   if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    compiled = time.time()
+    command = compile_command(simulator, build, checks_dir, arguments.netlist, arguments.extra, models, executable,
+                              arguments.jobs)
+    status = run(command, os.path.join(build, "compile.log"), environment=environment)
+    if status != 0 or not os.path.isfile(executable):
         with open(os.path.join(build, "compile.log")) as channel:
             errors = [line.rstrip() for line in channel if "rror" in line or "nknown" in line]
         for line in errors[:10]:
             print(line)
-        raise ScanError("compilation failed")
+        raise ScanError(f"compilation failed with exit code {status}")
+    compile_time = time.time() - compiled
+    report(f"compiled in {compile_time:.0f} s")
 
     # Simulate
     report(f"simulating, log {arguments.build}/simulation.log")
     if os.path.exists(sample_file):
         os.remove(sample_file)
     simulated = time.time()
-    if run(["vvp", "-n", os.path.join(build, "scan_shift.vvp")], os.path.join(build, "simulation.log"), echo=True) != 0:
-        raise ScanError("simulation failed")
-    report(f"simulated in {time.time() - simulated:.0f} s")
-    with open(os.path.join(build, "simulation.log")) as channel:
-        log = channel.read()
-    if "scan: shift done" not in log or "scan: error" in log:
-        raise ScanError("the bench did not finish its shift")
+    status = run(simulate_command(simulator, executable, arguments.seed), os.path.join(build, "simulation.log"),
+                 echo=True)
+    if status != 0:
+        raise ScanError(f"simulation failed with exit code {status}")
+    simulation_time = time.time() - simulated
+    report(f"simulated in {simulation_time:.0f} s")
+    read_simulation_log(os.path.join(build, "simulation.log"), simulator, cycles, len(chains))
 
     # Samples
     if not os.path.isfile(sample_file):
@@ -501,10 +668,12 @@ def main():
     failing_chains = len(failing)
     print(f"METRIC {arguments.top}_scan_failing_chains {failing_chains}")
     summary = f"{len(chains)} chains of {', '.join(str(length) for length in lengths)} flops"
+    times = (f"in {time.time() - start:.0f} s ({compile_time:.0f} s compile, {simulation_time:.0f} s simulation) "
+             f"with {simulator_name}")
     if failing:
-        report(f"FAIL {failing_chains} of {summary} in {time.time() - start:.0f} s")
+        report(f"FAIL {failing_chains} of {summary} {times}")
         return 1
-    report(f"PASS {summary}, {cycles} cycles, in {time.time() - start:.0f} s")
+    report(f"PASS {summary}, {cycles} cycles, {times}")
     return 0
 
 
