@@ -160,12 +160,14 @@ $(TILE_BUILD)/route_repair/router_tile.odb: $(TILE_BUILD)/route_repair/stamp
 
 # Threshold swaps on the routed tile's last setup misses, with the wires kept
 $(TILE_BUILD)/eco/stamp: $(TILE_BUILD)/route_repair/router_tile.odb $(FLOW_BACKEND) flow/common/views.tcl \
-  flow/tile/eco.tcl $(TILE_SDC) flow-stamp-force
+  flow/tile/eco.tcl flow/tile/eco_apply.tcl $(TILE_SDC) flow-stamp-force
 	$(write_stamp)
 
 $(TILE_BUILD)/eco/router_tile.odb: $(TILE_BUILD)/eco/stamp
 	$(call run_tile_stage,tile-eco,eco)
 	@grep -E "^ECO: [0-9]+ cells" $(TILE_BUILD)/eco/eco.log
+	$(call run_tile_stage,tile-eco,eco_apply)
+	@grep -E "^ECO: [0-9]+ swaps" $(TILE_BUILD)/eco_apply/eco_apply.log
 
 # Final database, netlist, parasitics and reports
 $(TILE_BUILD)/final/stamp: $(TILE_BUILD)/eco/router_tile.odb $(FLOW_BACKEND) flow/common/views.tcl \

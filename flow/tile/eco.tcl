@@ -1,4 +1,4 @@
-# Router tile threshold-swap ECO
+# Router tile threshold-swap ECO, choice of swaps
 
 source flow/common/session.tcl
 source flow/common/backend.tcl
@@ -9,7 +9,8 @@ set eco_dir $build_dir/eco
 file mkdir $eco_dir
 set block [ord::get_db_block]
 
-# Time the routed tile on its extracted parasitics
+# Time the routed tile on its extracted parasitics. Extraction drops the router's patches from the database in
+# memory, so this session only chooses the swaps, and flow/tile/eco_apply.tcl makes them on the saved database.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $eco_dir/route_repair.spef
 foreach corner [list $setup_corner $hold_corner] {
@@ -108,7 +109,6 @@ close $channel
 puts [format "ECO: %d cells swapped, setup %.1f to %.1f ps, hold %.1f to %.1f ps, list in %s" \
   [llength $swaps] $start_setup [setup_wns] $start_hold [hold_wns] $eco_dir/swaps.rpt]
 
-save_stage eco
 if {[setup_wns] < 0 || [hold_wns] < 0} {
   error [format "ECO: setup %.1f ps or hold %.1f ps still below zero" [setup_wns] [hold_wns]]
 }
