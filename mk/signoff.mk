@@ -2,34 +2,78 @@
 
 TILE_FINAL_DB := build/router_tile/final/router_tile.odb
 SLICE_FINAL_DB := build/navelwort_slice/final/navelwort_slice.odb
+SIGNOFF_TIMES := build/signoff_times.log
 
-.PHONY: signoff signoff-tile signoff-slice signoff-scripts
+# Processor sets of the parallel run. The flows take the last eight processors; sign-off runs and scripts share
+# the first seven. On a smaller machine every set is the whole machine.
+SIGNOFF_WIDE := $(shell n=$$(nproc); [ $$n -ge 15 ] && echo 15 || echo 0)
+SIGNOFF_FLOW_CPUS := $(if $(filter 15,$(SIGNOFF_WIDE)),7-14,0-$(shell echo $$(($$(nproc) - 1))))
+SIGNOFF_CHECK_CPUS := $(if $(filter 15,$(SIGNOFF_WIDE)),0-3,$(SIGNOFF_FLOW_CPUS))
+SIGNOFF_SCRIPT_CPUS := $(if $(filter 15,$(SIGNOFF_WIDE)),6,$(SIGNOFF_FLOW_CPUS))
+SIGNOFF_POWER_CPUS := $(if $(filter 15,$(SIGNOFF_WIDE)),0-2,$(SIGNOFF_FLOW_CPUS))
+SIGNOFF_FLAT_CPUS := $(if $(filter 15,$(SIGNOFF_WIDE)),3-5,$(SIGNOFF_FLOW_CPUS))
 
-# Rebuild both levels to GDS, run sign-off at each and the project's own scripts.
-# Each part runs even when an earlier one fails, and the target fails at the end if any did.
+.PHONY: signoff signoff-tile signoff-tile-flow signoff-slice signoff-slice-flow signoff-scripts signoff-scripts-tile \
+  signoff-scripts-slice $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS))
+
+# Run a step and append its wall time and exit status to the times log
+define timed
+@mkdir -p $(dir $(SIGNOFF_TIMES))
+@start=$$(date +%s); echo "$@: started $$(date -u +%H:%M:%S)"; \
+  { $(1); }; status=$$?; \
+  echo "$@ $$(( $$(date +%s) - start )) s, exit $$status" >> $(SIGNOFF_TIMES); \
+  echo "$@: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+endef
+
+# Rebuild both levels to GDS, run sign-off at each and the project's own scripts, independent parts side by side.
+# Every part runs even when another fails (make -k), and the target fails at the end if any did.
 signoff:
-	@failed=""; \
-	  $(MAKE) signoff-tile || failed="$$failed signoff-tile"; \
-	  $(MAKE) signoff-slice || failed="$$failed signoff-slice"; \
-	  $(MAKE) signoff-scripts || failed="$$failed signoff-scripts"; \
-	  if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	@rm -f $(SIGNOFF_TIMES)
+	@start=$$(date +%s); \
+	  $(MAKE) --no-print-directory -k -j 6 signoff-tile signoff-slice signoff-scripts; status=$$?; \
+	  echo "signoff $$(( $$(date +%s) - start )) s, exit $$status" >> $(SIGNOFF_TIMES); \
+	  cat $(SIGNOFF_TIMES); \
+	  if [ $$status -ne 0 ]; then echo "signoff: a part failed, see $(SIGNOFF_TIMES)"; exit 1; fi; \
 	  echo "signoff: both levels and every script pass"
 
-# Tile to GDS and its views, then the tile's full run, whose report the slice's levels check reads
-signoff-tile: tile-final tile-abstract
-	signoff run signoff/router_tile.toml -j 8
+# Tile to GDS and its views
+signoff-tile-flow:
+	$(call timed,$(MAKE) --no-print-directory tile-final TILE_CPUS=$(SIGNOFF_FLOW_CPUS) \
+	  && $(MAKE) --no-print-directory -j 3 tile-abstract TILE_CPUS=$(SIGNOFF_FLOW_CPUS) FLOW_THREADS=2)
 
-# Slice to GDS with the routed tile's views, then the slice's full run
-signoff-slice: tile-final tile-abstract
-	$(MAKE) slice-final slice-abstract
-	signoff run signoff/navelwort_slice.toml -j 8
+# The tile's full run, whose report the slice's levels check reads
+signoff-tile: signoff-tile-flow
+	$(call timed,taskset -c $(SIGNOFF_CHECK_CPUS) signoff run signoff/router_tile.toml -j 4)
+
+# Slice to GDS with the routed tile's views, beside the tile's sign-off run
+signoff-slice-flow: signoff-tile-flow
+	$(call timed,$(MAKE) --no-print-directory slice-final slice-abstract SLICE_CPUS=$(SIGNOFF_FLOW_CPUS))
+
+# The slice's full run, once the tile's run has written its report
+signoff-slice: signoff-slice-flow signoff-tile
+	$(call timed,taskset -c $(SIGNOFF_FLOW_CPUS) signoff run signoff/navelwort_slice.toml -j 8)
 
 # Scripts for the targets that sign-off does not measure, each run even when another fails
-SIGNOFF_SCRIPTS := metric-xprop metric-shares metric-shares-slice metric-flat-timing metric-skew metric-scan-tile \
-  metric-scan-slice metric-power
-signoff-scripts:
-	@failed=""; \
-	  for target in $(SIGNOFF_SCRIPTS); do \
-	    $(MAKE) $$target TILE_DB=$(TILE_FINAL_DB) SLICE_DB=$(SLICE_FINAL_DB) || failed="$$failed $$target"; \
-	  done; \
-	  if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi
+SIGNOFF_SCRIPTS_TILE := metric-shares metric-scan-tile
+SIGNOFF_SCRIPTS_SLICE := metric-shares-slice metric-flat-timing metric-skew metric-scan-slice metric-power
+SIGNOFF_SCRIPTS := metric-xprop $(SIGNOFF_SCRIPTS_TILE) $(SIGNOFF_SCRIPTS_SLICE)
+SIGNOFF_SCRIPT_SETTINGS := TILE_DB=$(TILE_FINAL_DB) SLICE_DB=$(SLICE_FINAL_DB) SCAN_CPUS=$(SIGNOFF_SCRIPT_CPUS) \
+  POWER_CPUS=$(SIGNOFF_POWER_CPUS) POWER_THREADS=3
+
+signoff-scripts: $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS))
+
+signoff-script-metric-xprop:
+	$(call timed,taskset -c $(SIGNOFF_SCRIPT_CPUS) $(MAKE) --no-print-directory metric-xprop)
+
+$(addprefix signoff-script-,$(SIGNOFF_SCRIPTS_TILE)): signoff-script-%: signoff-tile-flow
+	$(call timed,taskset -c $(SIGNOFF_SCRIPT_CPUS) $(MAKE) --no-print-directory $* $(SIGNOFF_SCRIPT_SETTINGS))
+
+# The slice's scripts run beside the slice's sign-off run, which takes the flow's processors
+signoff-script-metric-shares-slice signoff-script-metric-skew signoff-script-metric-scan-slice: signoff-script-%: signoff-slice-flow
+	$(call timed,taskset -c $(SIGNOFF_SCRIPT_CPUS) $(MAKE) --no-print-directory $* $(SIGNOFF_SCRIPT_SETTINGS))
+
+signoff-script-metric-flat-timing: signoff-slice-flow
+	$(call timed,taskset -c $(SIGNOFF_FLAT_CPUS) $(MAKE) --no-print-directory metric-flat-timing FLAT_THREADS=3)
+
+signoff-script-metric-power: signoff-slice-flow
+	$(call timed,$(MAKE) --no-print-directory metric-power $(SIGNOFF_SCRIPT_SETTINGS))
