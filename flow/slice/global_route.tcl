@@ -32,9 +32,6 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
-# Repair slew once more: after setup and hold repair, 16 loads of one OR4x1 in the register port stood at 450 ps
-# against 320 ps (run record "Slice on the third tile pass, to global route")
-repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement -max_displacement {100 60}
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
