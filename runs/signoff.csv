@@ -34,6 +34,8 @@ router_tile,bench_idle_end_ns,4335.5
 router_tile,bench_idle_start_ns,2835.5
 router_tile,bench_input_least_pct,100
 router_tile,bench_partial_end_ns,4119.5
+router_tile,bench_partial_router_input_load_pct,24.44
+router_tile,bench_partial_slice_input_load_pct,24.98
 router_tile,bench_partial_start_ns,3119.5
 router_tile,bench_router_output_pct,100
 router_tile,bench_row_east_pct,100
@@ -42,15 +44,15 @@ router_tile,bench_row_west_pct,100
 router_tile,bench_two_tenant_pct,100
 router_tile,bench_workload_end_ns,4619.5
 router_tile,bench_workload_start_ns,3119.5
-router_tile,cell_area_um2,4514.71
-router_tile,core_area_um2,9447.84
-router_tile,die_area_um2,9872.41
+router_tile,cell_area_um2,4541.77
+router_tile,core_area_um2,8328.39
+router_tile,die_area_um2,8727.3
 router_tile,excepted_endpoints,0
 router_tile,exceptions,3
-router_tile,hold_slack_ns,0.00781
+router_tile,hold_slack_ns,0.009233
 router_tile,period_ns,1
-router_tile,power_mw,10.7882
-router_tile,setup_slack_ns,-0.011306
-router_tile,synth_cells,22224
-router_tile,timed_endpoints,39078
-router_tile,wire_length_um,208931
+router_tile,power_mw,10.8669
+router_tile,setup_slack_ns,0.004073
+router_tile,synth_cells,22141
+router_tile,timed_endpoints,39129
+router_tile,wire_length_um,204940

@@ -1,6 +1,64 @@
 Router tile sign-off runs
 =========================
 
+Third pass, with the threshold-swap ECO
+---------------------------------------
+
+The third-pass tile (run record "Tile, third pass") was signed off twice on
+commit ``cf2ff1d`` and later, with ``taskset -c 0-5 signoff run
+signoff/router_tile.toml -j 6 --record``.
+
+The first run, on the final database straight from the post-route repair, ended::
+
+    SIGNOFF FAIL router_tile (not signed off): 25 passed; failed: ir; open: slack; ...
+    fail setup/func/SS: -0.001173 ns (at least 0), u_south_input.gen_vc[2].gen_slot[1].code[1]_reg/QN to local_out_flit[54]_reg/D; 1 of 12628 endpoints miss
+    fail pending/drop/VSS: nothing fails under the pending row router_tile:ir:drop/VSS: remove the row
+
+The edge-to-edge M6 straps of commit ``93b080f`` took the drop to 0.290% (2.03 mV)
+against the tile's 0.4% share, so the IR row went. For the one setup endpoint, the
+ECO stage ``tile-eco`` (``flow/tile/eco.tcl`` chooses, ``flow/tile/eco_apply.tcl``
+applies) swaps data-path cells on failing setup paths to the next faster threshold
+flavour, which has the same footprint and pins, so the routed wires stay::
+
+    ECO: setup -1.2 ps, hold 10.4 ps on the extracted routes
+    ECO: round 1, 11 candidates, 1 swapped, setup 4.1 ps, hold 10.4 ps
+    ECO: 1 swaps made on the routed database
+
+The first form of the stage extracted parasitics and saved the database in the same
+session. Extraction drops the router's patches from the database in memory, and the
+sign-off run of that database failed ``drc`` (``M2.S.6`` 217, ``M3.S.6`` 1,038,
+``V1.M2.EN.2`` 8,900 markers in the sampled windows, three shapes missing from the
+GDS). The swaps are now made in a second session on the database as saved, and the
+tile's abstract views came out byte for byte as before the ECO. The run on that
+database ended::
+
+    SIGNOFF PASS router_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+in 2,804 s on six processors beside the slice's routing.
+
+==========================  ========================  ========================
+Figure                      Second pass               Third pass with ECO
+==========================  ========================  ========================
+Verdict                     FAIL                      PASS
+Setup slack, func SS        -11.306 ps (24 ends)      +4.073 ps
+Hold slack                  +7.81 ps                  +9.233 ps (func FF)
+Static IR drop              VSS 0.416%, VDD 0.341%    0.290% (2.03 mV)
+Clock skew, latency         not recorded              34.6 ps, 236.4 ps at SS
+Clock-pin slew at TT        53.159 ps                 47.263 ps
+Power, full-load workload   10.79 mW                  10.87 mW (TT)
+Die, utilization            9,872 um2, 48.2%          8,727 um2, 54.9%
+Cells placed, cell area     not recorded, 4,514.7     28,071, 4,541.8 um2
+Wire, vias                  208,930 um                204,940 um, 340,949
+DRC, router markers         0, 0                      0, 0 (15,464 markers in
+                                                      13 rules that stock blocks
+                                                      break too, not judged)
+==========================  ========================  ========================
+
+The figures are recorded in ``runs/signoff.csv``. The scan shift simulation of the
+same final netlist in Verilator (``make metric-scan-tile``) ended ``scan: PASS 8
+chains of 754, 755, 755, 755, 755, 755, 755, 755 flops, 1542 cycles, in 97 s (96 s
+compile, 0 s simulation)``.
+
 Second pass
 -----------
 
