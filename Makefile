@@ -15,3 +15,4 @@ help:
 	@echo "make model      Murphi models of the link and the tile pipeline (outside CI)"
 	@echo "make tile-place placed router tile"
 	@echo "make signoff    every level to GDS, the full sign-off run at both levels and the project's scripts"
+	@echo "make handoff    hand-off views of slice and tile with their manifest, in build/handoff"

@@ -1,135 +1,259 @@
-=========================
-Navelwort-NoC integration
-=========================
+===============================
+Navelwort-NoC integration notes
+===============================
 
 The slice ``navelwort_slice`` is one row segment of eight routers of the packet mesh,
-922.104 um by 116.640 um, with its link ports on the edges that face its neighbours. You
-place 64 slices, 4 in each of the 16 rows, and join abutting links directly. The slice
-is built for five tenants, so each link's credit signal is 5 bits wide. These notes list
-what you receive and what the slice expects from the chip. Ports, registers and protocol
-rules are given in the Navelwort-NoC interface specification.
+and the chip places 64 of them, four in each of 16 rows. It is built for five tenants,
+so each link's credit signal is 5 bits wide. Ports, registers and protocol rules are in
+the Navelwort-NoC interface specification. The design is not signed off, and the misses
+that concern you are named below with the runs that measured them.
 
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout with the installed tools.
+``make handoff`` builds both levels through the flow's own targets where needed and
+copies the views into ``build/handoff`` (set ``HANDOFF_DIR`` for another folder).
+``make handoff-collect`` copies views that the flow has already built. The target fails,
+and copies nothing, when a view is missing or empty.
 
-==============  =========  ==============================================================
-View            Level      Content
-==============  =========  ==============================================================
-GDS             slice      Routed layout with both SRAM macros and the eight tiles
-LEF             slice      Abstract with pins, blockages and M9 supply pins
-Liberty         slice      Timing model at the sign-off corners
-Netlist         slice      Verilog netlist after scan insertion, tiles included
-SPEF            slice      Extracted parasitics of the slice
-SDC             slice      Constraints for func, shift and capture
-LEF             tile       Abstract of ``router_tile``, routed on M1 to M6
-Liberty         tile       Timing model of ``router_tile`` at the sign-off corners
-==============  =========  ==============================================================
+=================  =====  =====================  ========================================================
+View               Level  Make target            File under ``build/handoff``
+=================  =====  =====================  ========================================================
+GDS                slice  ``slice-final``        ``navelwort_slice/navelwort_slice.gds``
+LEF abstract       slice  ``slice-abstract``     ``navelwort_slice/navelwort_slice.lef``
+Liberty SS/TT/FF   slice  ``slice-abstract``     ``navelwort_slice/navelwort_slice_ss.lib`` (``_tt``, ``_ff``)
+Verilog netlist    slice  ``slice-final``        ``navelwort_slice/navelwort_slice.v``
+SPEF               slice  ``slice-final``        ``navelwort_slice/navelwort_slice.spef``
+SDC by mode        slice  committed              ``navelwort_slice/navelwort_slice_func.sdc`` (``_shift``, ``_capture``)
+LEF abstract       tile   ``tile-abstract``      ``router_tile/router_tile.lef``
+Liberty SS/TT/FF   tile   ``tile-abstract``      ``router_tile/router_tile_ss.lib`` (``_tt``, ``_ff``)
+Verilog netlist    tile   ``tile-final``         ``router_tile/router_tile.v``
+SPEF               tile   ``tile-final``         ``router_tile/router_tile.spef``
+Manifest           both   ``handoff``            ``MANIFEST``
+=================  =====  =====================  ========================================================
 
-The Liberty models and every figure that depends on the SRAM rest on the kit's
-typical-only ``fakeram_256x64`` model and are estimates.
+The manifest gives the commit, whether the checkout had uncommitted changes, the hash of
+each level's final database, and the size, SHA-256 and source of every view. Check the
+hashes before you use a set of views, and take only views from one manifest.
 
-Clocks
-======
+The GDS holds the eight tiles' layout, but the two ``fakeram_256x64`` cells are empty,
+because the kit ships no layout of the macro. You must supply the memory layout at chip
+level. The LEF blocks M1 to M9 over the whole slice, and its supply pins are the M9
+straps. The netlists instantiate ``router_tile`` (``gen_tile[k].u_tile``) and
+``fakeram_256x64`` as cells, with taps and fill left out. For flat timing, read the
+slice SPEF and each tile's SPEF with ``-path gen_tile[k].u_tile``.
 
-================  =========  ==========================================================
-Port              Frequency  Relation
-================  =========  ==========================================================
-``clk``           1.0 GHz    Core clock
-``cfg_clk``       500 MHz    From the same source as ``clk``, rising edges aligned
-``scan_clk``      100 MHz    Asynchronous to both, used only when ``test_mode`` is 1
-================  =========  ==========================================================
+Each Liberty model holds functional mode at one corner. Each corner is written in a
+session of its own with that corner alone, from the functional SDC without its input
+driver, so the arcs contain no driver delay and you add your own. The SRAM has a
+typical-only timing view, derated 10% each way, so the slice's arcs through the gateway
+SRAMs are estimates at SS and FF.
 
-There are no synchronizers between ``clk`` and ``cfg_clk``. The slice times the paths
-between them as synchronous, so you must deliver them with aligned rising edges and
-count any skew between the two pins in the chip's clock budget. The three clock pins sit
-side by side at the middle of the south edge. Core clock skew inside the slice must be
-within 100 ps; on the final netlists the flat skew over every register, tile registers and
-SRAM clock pins included, is 147.8 ps at SS and 76.7 ps at FF (run record "Slice clock
-spines"), so the target is not met at SS.
+The SDCs source the sign-off command's SDC helper and count each port budget from the
+mean clock arrival at the slice's registers (``at_mean_arrival``). A tool without that
+helper must replace those lines by plain ``-clock`` delays.
 
-Port budgets assume 400 ps on the west, east, north and south links, 500 ps on the local
-ports and 1,100 ps on the AXI4-Lite port against ``cfg_clk``. Every other functional port
-has 500 ps, and every port has 2.5 ns against ``scan_clk`` in shift and capture.
+Placement and abutment
+======================
 
-Resets
-======
+The slice is floorplanned at 878.040 um by 110.700 um on the current tile, with tile k's
+origin at x = 34.560 + 102.384 k um and y = 12.960 um, all tiles in R0 (run record
+"Slice on the third tile pass, to global route", floorplan in ``build/slice_exp``). The
+last routed slice, of the second pass, is 922.104 um by 116.640 um (same run record).
+Place every slice in R0, because the pin positions below rely on one orientation.
 
-``rst_n`` (core) and ``cfg_rst_n`` (register port) are synchronous and active low, so you
-drive each from a flop in its own clock domain and keep the clocks running during reset.
-Hold ``rst_n`` low for at least 4 ``clk`` cycles and ``cfg_rst_n`` for at least 2
-``cfg_clk`` cycles. The release order is free.
+==========================  =====  =====  ============================================================
+Ports                       Edge   Layer  Position
+==========================  =====  =====  ============================================================
+``west_*``                  west   M4     Level with tile 0's west pins, spread over the tile's height
+``east_*``                  east   M4     Level with tile 7's east pins, at the same heights as ``west_*``
+``north_*`` of tile k       north  M5     West half of tile k's north edge
+``local_*`` of tile k       north  M5     East half of tile k's north edge
+``south_*`` of tile k       south  M5     West half of tile k's south edge, at the x of ``north_*``
+``s_axi_*``, ``cfg_rst_n``  south  M5     West end of the edge, below the AXI slave
+Clocks, ``rst_n``, test     south  M5     Within 3 um of the middle of the south edge
+``scan_in``, ``scan_out``   south  M5     Below tile 0's scan pins
+==========================  =====  =====  ============================================================
 
-Neighbouring slices must leave reset within one ``clk`` cycle of each other, so the
-first ``clk`` edge at which a slice samples ``rst_n`` high may differ by at most one
-between neighbours. A receiver may leave reset at most one cycle after its sender, and
-with two cycles the sender's first flit and its credit are lost. If edge E is the first
-``clk`` edge at which ``rst_n`` is high, the slice accepts flits from edge E+2. A
-network interface on a local port must not send earlier, must start with a credit count
-of 2 per VC and must receive into two slots per VC. The AXI master must be reset with
-``cfg_rst_n``, because a response in flight is lost when the register port is reset.
+Pins sit on the 0.048 um tracks of their layer. A tile spreads the 156 pins of a west or
+east link over its 91.26 um core side, about 0.58 um apart, and the 156 pins of a north,
+south or local port over a half edge, about 0.28 um apart. Each east pin is level with
+its west partner, and each south pin lies at the x of its north partner.
 
-Scan
-====
+Slices in a row abut edge to edge. The west edge carries only ``west_*`` and the east
+edge only ``east_*``, and ``east_out_flit[i]`` lands on the neighbour's ``west_in_flit[i]``,
+so the row links join without wires. Rows above and below line up in x, and each north
+link meets the south link of the slice above at the same x. The north and south edges
+also carry the local ports, clocks, resets, the register port and scan, and the scan
+pins of a slice face the local pins of tile 0 in the slice below it. Leave a channel
+between rows for these nets, and join each north and south link with a straight vertical
+M5 wire across it. The slice sets no width for the channel.
 
-=================  =====  =============================================================
-Port               Width  Use
-=================  =====  =============================================================
-``test_mode``      1      1 in shift and capture, selects ``scan_clk`` on both trees
-``scan_en``        1      1 in shift, 0 in capture and func
-``scan_clk``       1      Shift and capture clock, 100 MHz
-``scan_in``        8      Chain inputs
-``scan_out``       8      Chain outputs
-=================  =====  =============================================================
+Every link output (``out_flit``, ``out_valid`` and ``in_credit``) comes straight from a
+flop, and every link input enters a slot flop or credit counter through the receiver's
+slot-write and gate-enable logic. Every link between slices, and between a slice and a
+network interface that registers its side, therefore runs register to register. The
+budgets below count from the mean clock arrival at the slice's registers. A neighbour's
+input must arrive at most the input budget after that edge and must not change before
+it, and the slice's output is at the pin at least the output budget before the next edge.
 
-Each of the eight chains runs through the top-level flops and through all eight tiles
-from west to east, and holds about 6,500 flops (estimate). The exact lengths will come
-from the scan run. The SRAMs are not on the chains.
+==================================================  ============  ========  ========  ===========
+Ports                                               Clock         Input     Output    Output load
+==================================================  ============  ========  ========  ===========
+``west_*``, ``east_*``, ``north_*``, ``south_*``    ``clk``       400 ps    400 ps    10 fF
+``local_*``                                         ``clk``       500 ps    500 ps    20 fF
+``s_axi_*``                                         ``cfg_clk``   1,100 ps  1,100 ps  10 fF
+``rst_n``, ``test_mode``, ``scan_en``, scan         ``clk``       500 ps    500 ps    10 fF
+``cfg_rst_n``                                       ``cfg_clk``   500 ps
+Every port in shift and capture                     ``scan_clk``  2,500 ps  2,500 ps  10 fF
+==================================================  ============  ========  ========  ===========
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the SDCs. The slice does not meet
+its own link budgets yet. Flat timing of the final netlists gave -80.3 ps of setup at SS
+and -72.4 ps (SS) and -59.8 ps (FF) of hold in functional mode, on link inputs into the
+end gateways' clock-gate enables, slots and SRAM enables (``make metric-flat-timing`` in
+``build/flat_timing/run``, run record "Flat timing and scan shift of the final
+netlists"). The hold figures into the SRAM enables are estimates.
 
 Supply and bumps
 ================
 
-The slice takes VDD and VSS from a 50 um bump array with the two rails in a checkerboard
-over the whole slice. The M9 straps run vertically over the full height and the M8 straps
-horizontally, both 1.6 um wide in pairs every 8 um, and each bump feeds the straps of its
-own rail under its 16 um pad footprint. The IR-drop analysis centres the array on the slice
-with two rows, the fewest that any vertical offset leaves, which gives 17 bumps per rail,
-so any row pitch of the slices is covered. The static drop limit is 3% per rail at 1.25
-times full-load power, with 2.0% allowed at the top level and 0.4% inside each tile. The
-measured drops will come from the IR-drop runs, which have not been done yet.
+The top of the slice grid is on M8 and M9. M9 runs vertically over the full height and
+M8 horizontally over the full width, each as VDD and VSS straps 1.6 um wide and 1.0 um
+apart, a pair every 8 um. M7 straps of 0.544 um every 10.8 um take the supply down onto
+each tile's M6 pins. The slice's supply pins are the M9 straps.
 
-Programming the tables
-======================
+The chip's 50 um bump array has VDD and VSS in a checkerboard, so bumps of one rail are
+70.7 um apart. A 16 um pad covers two M9 straps of its own rail wherever it lands, so
+the slice takes the array at any offset, and neither the slice width nor the row pitch
+has to be a multiple of 50 um. The slice's drop analysis centres the array on the slice
+with two bump rows, the fewest that any vertical offset leaves, and feeds each rail only
+at its own bumps, on the straps under each pad at three heights. Each SRAM is counted at
+5 mW. Other offsets of the array have not been analysed.
 
-Load every table after reset and before traffic, in this order:
+The limit is a 3% static drop per rail at 1.25 times full-load power, which is 2.4% at
+full load. The drops of tile and slice add, and the whole 2.4% is shared between them,
+counted from the bumps. No share is left to the chip, so the drop in the package, the
+bumps and the supply ahead of them is outside this budget and must be held by the chip.
 
-1. Write each tile's slice row (byte 0x1000k + 0x440) and each tenant's exit mask
-   (0x1000k + 0x400 + 4t).
-2. Write each tile's route entries (0x1000k + 4 x (32t + dst_x)).
-3. Write each gateway tuple as a low word and then its high word. The west tuple of
-   tenant 2 and column 5 (entry 69) is at 0x8228 (low) and 0x822C (high), and the east
-   tuples start at 0x8800.
-4. Read the entry-valid bits (0x9100 west, 0x9120 east) to confirm the commits.
-5. Start traffic once every write has returned OKAY.
+============================================  ==========  ==================================================
+Level                                         Full load   Measured
+============================================  ==========  ==================================================
+Tile, M6 pins to cells                        0.4%        VDD 0.341%, VSS 0.416% (not met), second-pass tile
+Slice, bumps to tile pins and its own cells   2.0%        Not yet measured
+Chip, ahead of the bumps                      none
+============================================  ==========  ==================================================
 
-Write all 32 bits of every register, because a write with partial strobes returns SLVERR
-and changes nothing, at any address. Each access takes about 20 core cycles end to end,
-and the slave takes one access at a time. Finish each tuple before you start the next
-one, because a high-word write commits whatever low word is staged. To invalidate a
-tuple, write it with bit 31 cleared. Changing the routes of a tenant whose traffic is
-running is legal, but packets already inside the slice may follow the old or the new
-route, so stop the tenant's traffic first when that matters. Drop counters are cleared by
-writing 0.
+The tile figures come from ``signoff run signoff/router_tile.toml`` in
+``build/signoff/router_tile`` (run record "Router tile sign-off runs"), and the current
+tile is not yet measured. The slice's sign-off workload run stopped before its drop
+analysis.
 
-Known limitations
-=================
+Clocks
+======
 
-* The SRAM timing and power figures rest on a typical-only model with a 10% derate and are
-  estimates.
-* The SRAM contents are neither reset nor scanned. A tuple read of an entry that was never
-  written returns undefined data, and the entry-valid bits are authoritative.
-* A tuple read or commit during full-rate traffic can delay a head's lookup by a cycle or
-  more, so heavy register traffic lowers row throughput slightly.
-* Only the RTL has been simulated. Gate-level runs have not been done yet.
-* Timing, power, IR-drop and area figures will come from the sign-off runs.
+============  ==========  =======================================================================
+Port          Frequency   Requirement
+============  ==========  =======================================================================
+``clk``       1.0 GHz     Core clock
+``cfg_clk``   500 MHz     Same source as ``clk``, each rising edge aligned with a ``clk`` rising edge
+``scan_clk``  100 MHz     Asynchronous to both, used only while ``test_mode`` is 1
+============  ==========  =======================================================================
+
+The SDCs define each clock at its port with no source latency and with 30 ps of setup
+and 8 ps of hold uncertainty. The slice therefore expects both ``clk`` and ``cfg_clk`` to
+reach its pins on the same edge, with no skew between them. There are no synchronizers
+between the two domains, and their paths are timed as synchronous. The worst such path,
+the core reset register to the register port, stood at -92.1 ps at global route (run
+record "Slice on the third tile pass, to global route", ``build/slice_exp``), so any skew
+between the two pins adds to that miss.
+
+The slice's tree was measured on the final netlists without derates (``make
+metric-skew`` in ``build/metrics/skew``, run record "Slice clock spines"), and the tile's
+at its final stage (``make tile-final`` in ``build/router_tile/final``, run record "Tile,
+third pass").
+
+=============================================  =======================  =======================
+Insertion delay from the clock pin             SS                       FF
+=============================================  =======================  =======================
+Slice, every register and SRAM clock pin       272.1 to 419.9 ps        145.9 to 222.7 ps
+Slice skew (limit 100 ps)                      147.8 ps (not met)       76.7 ps
+Tile, its registers                            235.2 to 271.1 ps        104.9 to 125.5 ps
+=============================================  =======================  =======================
+
+The latest pin at SS is the east SRAM's clock pin. The Liberty models carry this
+insertion delay in their arcs, and your tree balancing must count it behind the ``clk``
+pin. The link budgets assume that the ``clk`` pins of two abutting slices see the same
+edge at SS and at FF. The skew that the chip may leave between them is not yet measured,
+and with the link misses above the slice has no slack for it.
+
+Change ``test_mode`` only while ``clk``, ``cfg_clk`` and ``scan_clk`` are stopped, because
+the root clock select is a plain AND-OR and would pass a glitch. In functional mode hold
+``test_mode`` and ``scan_en`` at 0.
+
+Resets
+======
+
+``rst_n`` (core) and ``cfg_rst_n`` (register port) are synchronous and active low. Drive
+each from a flop on its own clock and keep the clocks running during reset. Bring the
+slices up in this order:
+
+1. Start ``clk`` and ``cfg_clk`` with ``test_mode`` and ``scan_en`` at 0.
+2. Assert ``rst_n`` for at least 4 ``clk`` cycles and ``cfg_rst_n`` for at least 2
+   ``cfg_clk`` cycles, together with the AXI master's own reset.
+3. Release ``rst_n``, one core reset shared by every slice, so that neighbouring slices
+   sample it high on the same ``clk`` edge or at most one edge apart. With two edges, the
+   first flit and its credit are lost. The release order of the two resets is free.
+4. If edge E is the first at which a slice samples ``rst_n`` high, it accepts flits from
+   edge E+2. A network interface must not send earlier, must start with 2 credits per
+   VC and must receive into two slots per VC.
+5. Load the tables through the register port, and start traffic once every write has
+   returned OKAY.
+
+Scan
+====
+
+Each slice has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain i enters tile
+0, runs through chain i of all eight tiles from west to east, passes a share of the
+slice's own flops and ends on a rising-edge flop at ``scan_out[i]``. The chains hold 6,498
+to 6,506 flops and flush in 13,044 shift cycles (``make metric-scan-slice`` in
+``build/scan_sim/navelwort_slice``, run record "Flat timing and scan shift of the final
+netlists"). The SRAMs are neither scanned nor reset.
+
+Set ``test_mode`` to 1 for shift and capture, with ``scan_en`` 1 in shift and 0 in
+capture. To chain slices, join ``scan_out[i]`` of one slice to ``scan_in[i]`` of the next.
+That hop runs flop to flop on ``scan_clk``, so keep the ``scan_clk`` skew between the two
+slices within the hold margin of that hop, or add a lockup latch between them.
+
+Register map entry points
+=========================
+
+Each slice's AXI4-Lite port decodes a 16-bit byte address with 32-bit data, so you map
+each slice to a 64 KiB window.
+
+================================  =====================================================
+Address                           Contents
+================================  =====================================================
+0x1000k + 4 x (32t + dst_x)       Route entry of tenant t and column dst_x in tile k
+0x1000k + 0x400 + 4t              Exit mask of tenant t in tile k
+0x1000k + 0x440                   Slice row in tile k
+0x1000k + 0x480 + 4t              Drop counter of tenant t in tile k
+0x8000 + 8e, 0x8800 + 8e          West and east tuple of entry e = 32t + dst_x (low word,
+                                  high word at +4)
+0x9000 + 4t, 0x9020 + 4t          West and east gateway drop counters
+0x9100 + 4w, 0x9120 + 4w          West and east entry-valid bits
+0xA000, 0xA004, 0xA008            Clock gating enable, force-on and status
+================================  =====================================================
+
+Load the tables after reset and before traffic, in this order:
+
+1. Write each tile's slice row (the slice's row, 0 to 15) and each tenant's exit mask.
+2. Write each tile's route entries.
+3. Write each gateway tuple as its low word and then its high word. For example the west
+   tuple of tenant 2 and column 5 (entry 69) is at 0x8228 and 0x822C.
+4. Read the entry-valid bits to confirm the commits.
+
+Write all 32 bits of every register, because a write with partial strobes returns
+SLVERR and changes nothing. Finish each tuple before you start the next, because a
+high-word write commits whatever low word is staged. The slave takes one access at a
+time, and each takes about 20 core cycles.
