@@ -32,11 +32,9 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
-
-# Legalize the repair's cells and route every net again. The incremental route over the repaired cells ran single-threaded
-# in its maze stage for more than 20 minutes on the routed tile's views, where the full route takes under three.
+global_route -start_incremental
 detailed_placement -max_displacement {100 60}
-global_route -congestion_report_file $route_dir/congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
 check_placement -verbose
 
 # Check antennas on the global routes
