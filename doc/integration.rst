@@ -139,15 +139,15 @@ bumps and the supply ahead of them is outside this budget and must be held by th
 ============================================  ==========  ==================================================
 Level                                         Full load   Measured
 ============================================  ==========  ==================================================
-Tile, M6 pins to cells                        0.4%        VDD 0.341%, VSS 0.416% (not met), second-pass tile
+Tile, M6 pins to cells                        0.4%        0.290% (2.03 mV), third-pass tile
 Slice, bumps to tile pins and its own cells   2.0%        Not yet measured
 Chip, ahead of the bumps                      none
 ============================================  ==========  ==================================================
 
-The tile figures come from ``signoff run signoff/router_tile.toml`` in
-``build/signoff/router_tile`` (run record "Router tile sign-off runs"), and the current
-tile is not yet measured. The slice's sign-off workload run stopped before its drop
-analysis.
+The tile figure comes from ``signoff run signoff/router_tile.toml`` in
+``build/signoff/router_tile`` on the signed-off third-pass tile (run record "Router tile
+sign-off runs"). The slice's last sign-off workload run stopped before its drop
+analysis, and the slice of the current pass is not routed.
 
 Clocks
 ======
@@ -163,10 +163,11 @@ Port          Frequency   Requirement
 The SDCs define each clock at its port with no source latency and with 30 ps of setup
 and 8 ps of hold uncertainty. The slice therefore expects both ``clk`` and ``cfg_clk`` to
 reach its pins on the same edge, with no skew between them. There are no synchronizers
-between the two domains, and their paths are timed as synchronous. The worst such path,
-the core reset register to the register port, stood at -92.1 ps at global route (run
-record "Slice on the third tile pass, to global route", ``build/slice_exp``), so any skew
-between the two pins adds to that miss.
+between the two domains, and their paths are timed as synchronous. The core reset
+register's paths into the register port, which missed by 92.1 ps at global route with the
+register-port clock select at the west end, were met by 36.7 ps at global route once the
+select stayed at the clock pins (run record "Slice on the routed third tile pass, to
+global route"). Any skew between the two pins comes off that margin.
 
 The slice's tree was measured on the final netlists without derates (``make
 metric-skew`` in ``build/metrics/skew``, run record "Slice clock spines"), and the tile's

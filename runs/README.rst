@@ -380,5 +380,41 @@ excluded). The record of each run is in the file named in the last column.
      - not run
      - 4,498
      - ``tile_gate_trial.rst``
+   * - Tile, third pass, threshold-swap ECO, sign-off
+     - final, sign-off
+     - +4.1
+     - 0
+     - +9.2
+     - 0
+     - 0 (SIGNOFF PASS)
+     - 4,542
+     - ``signoff_tile.rst``
+   * - Slice on the routed third tile pass
+     - clock tree
+     - -43.4
+     - -5,464.4
+     - +2.6
+     - not run
+     - not run
+     - 3,012
+     - ``slice_routed_tile_gr.rst``
+   * - Slice on the routed third tile pass
+     - global route, before repair
+     - -70.2
+     - -8,592.1
+     - -16.0
+     - 0
+     - not run
+     - 3,012
+     - ``slice_routed_tile_gr.rst``
+   * - Slice on the routed third tile pass, setup repair on every endpoint (trial)
+     - clock tree
+     - -38.7
+     - -4,269.9
+     - -16.5
+     - not run
+     - not run
+     - 3,017
+     - ``slice_routed_tile_gr.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

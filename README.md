@@ -24,32 +24,33 @@ commit `1031849`), and the tile's configuration response is 16 bits wide (the sl
 LVS shorts among the tiles' tied response outputs, commit `42a2984`). The gate
 changes were read against the plan in review rows R19 to R24 of the design review.
 
-The current pass (`runs/tile_third_pass.rst`) sized the tile for the locked outline,
-93.42 um square (8,727 um2 against 8,800), with M6 straps from edge to edge, and
-routed it clean. Its post-route repair, now a stage of the make chain, repairs on the
-extracted parasitics and routes the tile again: the final tile stands at -1.2 ps of
-setup on one endpoint and +10.4 ps of hold in the flow's own report (-23.9 ps before
-the repair), at 54.9% utilization, with no sign-off run on it yet. The slice was judged to global route on the tile's clock-stage views
-(`runs/slice_third_tile_gr.rst`): 878.04 x 110.70 um (97,199 um2), scan chains
-that enter tile 0 as the RTL connects them, and hold repair on every link input. The
-slice was not routed again in this pass, so its routed database, sign-off run and
-the shares measured on final netlists are those of the second pass.
+The router tile is **signed off**: its full `signoff` run on the third pass ends
+in SIGNOFF PASS (`runs/signoff_tile.rst`). The tile is sized for the locked outline,
+93.42 um square (8,727 um2 against 8,800), with M6 straps from edge to edge, and is
+routed clean. Its post-route repair and a threshold-swap ECO on the routed database
+are stages of the make chain: the repair routes the tile again on its extracted
+parasitics (-23.9 ps to -1.2 ps), and the ECO swaps one cell to a faster threshold
+flavour with the wires kept (+4.1 ps).
 
-The design is **not signed off**: the last full runs of both levels end in SIGNOFF
-FAIL. Every miss stands in `signoff/pending` with its figure and cause, and the main
-open faults are:
+The slice is **not signed off**. Its last full sign-off run, of the second pass, ends
+in SIGNOFF FAIL, and the slice has not been routed on the signed-off tile: with the
+routed tile's views its global route after repair runs for more than 20 minutes on
+one thread, and a full route of the repaired slice overflows on M6
+(`runs/slice_routed_tile_gr.rst`). Every miss stands in `signoff/pending` with its
+figure and cause, and the main open faults are:
 
 - idle and partial-load power at 19.97% and 49.76% of full load on the second pass's
   final netlists, against 15% and 35%. The idle floor is the clock distribution
   (17.75 of 18.64 mW, `runs/power_breakdown.rst`), set by the 4,505 clock gates that
   the always-running tree reaches; on synthesized netlists the flit gates took the
   partial-load share from 38.03% to 30.02%;
-- the slice's link inputs into the end gateways and the register-port path from the
-  reset register (-92.1 ps at global route), and its skew, which the spine stage now
-  balances for the SRAMs but which no final netlist has measured yet;
-- the tile's setup, -1.2 ps on one endpoint after the post-route repair (flow
-  report), with its sign-off run, IR drop on the new straps and views not yet made;
-- the slice's test-mode select net, whose edge the flow does not repair.
+- the slice's link inputs and the west gateway's clock-gate enables (-69.3 and
+  -73.2 ps at global route on the routed tile's views), where the tiles' registers are
+  clocked 94 ps ahead of the slice's at SS on the global routes;
+- the repaired slice's routability in the strip under the tiles (M6 overflow 2,050 in a
+  full route), which stops detailed routing on this pass;
+- the slice's skew, power, IR drop and flat timing, which no final netlist of this pass
+  has measured.
 
 ## Targets
 
@@ -71,20 +72,20 @@ typical-only timing view.
 | Slice outline | at most 100,000 um2 | 97,199 um2 (878.04 x 110.70 um) on the third tile pass | `runs/slice_third_tile_gr.rst`, commit `39a861d` |
 | Tile cells | about 24,000 | 22,185 synthesized, 27,971 routed (taps included) | `runs/tile_second_pass.rst` |
 | Top-level cells | about 16,000 | 13,798 synthesized, 21,333 routed (taps, fill and macros excluded) | `runs/slice_route2.rst` |
-| Setup, routed tile, every mode, SS and FF | met | second pass at sign-off: -11.3 ps at SS in func on 24 of 12,611 endpoints (not met), met in shift and capture; third pass, flow report after the post-route repair: -1.2 ps on one endpoint at SS in func (sign-off not run) | `runs/signoff_tile.rst`, `runs/tile_third_pass.rst` |
-| Hold, routed tile, every mode, SS and FF | met | sign-off: met (+7.81 ps) | `runs/signoff_tile.rst` |
-| Clock-pin slew, tile | at most 60 ps at TT | 53.159 ps, 0 of 6,047 pins over | `runs/signoff_tile.rst` |
+| Setup, routed tile, every mode, SS and FF | met | met at sign-off: +4.073 ps at SS in func (third pass with its ECO, SIGNOFF PASS) | `runs/signoff_tile.rst`, commit `e9ee0e6` |
+| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +9.233 ps (func FF) | `runs/signoff_tile.rst`, commit `e9ee0e6` |
+| Clock-pin slew, tile | at most 60 ps at TT | 47.263 ps at sign-off | `runs/signoff_tile.rst`, commit `e9ee0e6` |
 | Setup and hold, slice | met | sign-off: setup -86.9 ps at SS in func on 303 of 11,317 endpoints and -18.5 ps to `scan_out[1]`; hold -50.7 to -67.8 ps in every mode and corner (not met: link inputs into the end gateways and SRAMs) | `runs/signoff_slice.rst` |
 | Core clock skew | at most 100 ps | 147.8 ps at SS (not met), 76.7 ps at FF, over 51,937 register clock pins of the flat slice: earliest a tile 0 register at 272.1 ps, latest the east SRAM's clock pin at 419.9 ps | `make metric-skew` on the final netlists (`runs/slice_spine.rst`) |
 | Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares`, `make metric-shares-slice` |
 | SLVT share | at most 25% | tile 19.33% routed; slice's own cells 3.94% routed | `make metric-shares`, `make metric-shares-slice` |
-| Tile utilization | 54% | 54.9% routed (cells and taps over the core, final stage report of the third pass); 48.18% on the second pass by `make metric-shares` | `runs/tile_third_pass.rst` |
+| Tile utilization | 54% | 54.9% routed (cells and taps over the core, the sign-off run's `utilisation_pct` of the third pass) | `runs/signoff_tile.rst` |
 | Idle power | at most 15% of full load | 19.97% (18.64 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` (`runs/power.rst`) |
 | Partial-load power | at most 35% of full load | 49.76% (46.46 mW) of a full load of 93.36 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`); 30.02% on the synthesized netlists of commit `1031849` (was 38.03%), which have no clock tree | `make metric-power` (`runs/power.rst`), `make metric-power-synth`, `make metric-power-groups` (`runs/power_breakdown.rst`) |
-| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile VDD 0.341%, VSS 0.416% at full load (VSS not met); slice: no figure, its sign-off workload run stopped on the bench's `scan_out` check, since changed | `runs/signoff_tile.rst`, `runs/signoff_slice.rst` |
+| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.290% (2.03 mV) at sign-off; slice: no figure, its last sign-off workload run stopped on the bench's `scan_out` check, since changed, and the slice of this pass is not routed | `runs/signoff_tile.rst`, `runs/signoff_slice.rst` |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
 | Flat timing across the hierarchy | met | func: setup -80.3 ps at SS (1,416 endpoints, met at FF), hold -72.4 ps at SS and -59.8 ps at FF; shift and capture: setup met, hold -62.0 and -73.1 ps at SS and -46.2 and -59.7 ps at FF (not met: link inputs into the end gateways and their SRAMs) | `flow/checks/flat_timing.sh` on the final netlists, func from `make metric-flat-timing`, shift and capture in runs of their own (`runs/flat_timing.rst`) |
-| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush on the final netlist; slice: 8 chains of 6,498 to 6,506 flops flush (13,044 cycles, 9,503 s in Icarus) on the slice netlist of its global-route stage, whose 21,343 instances and cells equal the final netlist's, with the tile's clock-tree-stage netlist | `make metric-scan-tile`, `make metric-scan-slice` |
+| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush on the signed-off final netlist (Verilator, 97 s); slice: 8 chains of 6,498 to 6,506 flops flushed (9,503 s in Icarus) on the second pass's netlist of its global-route stage with the tile's clock-tree-stage netlist; no final slice netlist of this pass exists | `make metric-scan-tile`, `make metric-scan-slice` (`runs/signoff_tile.rst`) |
 
 ## Tools
 
@@ -98,7 +99,7 @@ repository besides them.
 | Yosys 0.69 with `read_slang` | Synthesis |
 | OpenROAD and OpenSTA | Floorplan, power grid, placement, clock tree, routing, views, flat timing and power |
 | KLayout and its Python module | GDS streaming and layout pictures |
-| Icarus Verilog 13 | Four-state simulation after reset |
+| Icarus Verilog 13 | Four-state simulation after reset, and the four-state scan shift on request |
 | rumur (Debian package) | Murphi models, `make model`, outside CI |
 
 The ASAP7 platform of OpenROAD-flow-scripts is read in place from
@@ -113,23 +114,27 @@ The test command is
 which `.ci/run` calls on every landing. It runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, side by side with the tile
 flow through global placement and its checks, the floorplan and scan rules with
-their planted fault, and `signoff run --early` on the placed tile and on the
-synthesized slice.
+their planted fault, and `signoff run --early` on the globally placed tile and on
+the synthesized slice with that tile's views. From a clean clone with an empty
+HOME it passed in 1,040 s on eight processors shared with a routing run (commit
+`b865982`).
 
 Other targets:
 
 | Target | Result |
 |---|---|
-| `make signoff` | Both levels from synthesis to GDS, the full `signoff` run at each, and the project's scripts below |
+| `make signoff` | Both levels from synthesis to GDS, the full `signoff` run at each, and the project's scripts below, independent parts side by side on their own processors, with each part's wall time in `build/signoff_times.log` |
+| `make handoff` | The hand-off views of both levels and their manifest in `build/handoff` (`doc/integration.rst`) |
 | `make tile-final`, `make tile-abstract` | Routed tile with GDS, netlist and SPEF (final stage after the post-route repair); its LEF and Liberty at SS, TT and FF |
 | `make tile-route-repair` | Post-route repair of the routed tile: repair on its extracted parasitics and a new route, skipped for a tile that meets timing |
+| `make tile-eco` | Threshold swaps on the routed tile's last setup misses, with its wires kept |
 | `make slice-final`, `make slice-abstract` | Routed slice with GDS, netlist and SPEF; its LEF and Liberty |
 | `make metric-shares`, `make metric-shares-slice` | Clock-gated flop share, SLVT share and tile utilization |
 | `make metric-skew` | Core clock skew over every register of the flat slice |
 | `make metric-flat-timing` | Flat timing of both levels' final netlists, every mode at SS and FF |
 | `make metric-power` | Idle, partial-load and full-load standard-cell power from the final netlists, with the bench's activity |
 | `make metric-power-groups` | The same runs' power split into the design's units, clock trees, gates and gated clock pins |
-| `make metric-scan-tile`, `make metric-scan-slice` | Scan shift simulation through every chain |
+| `make metric-scan-tile`, `make metric-scan-slice` | Scan shift simulation through every chain, in Verilator (`SCAN_SIMULATOR=icarus` for four-state) |
 | `make metric-xprop` | Four-state simulation after reset |
 | `make model` | The three Murphi models and their counterexample switches |
 
