@@ -416,5 +416,14 @@ excluded). The record of each run is in the file named in the last column.
      - not run
      - 3,017
      - ``slice_routed_tile_gr.rst``
+   * - Tile, hold margin at its inputs (trial)
+     - global route
+     - -16.3
+     - -623.1
+     - +0.9
+     - 0
+     - not run
+     - 4,574
+     - ``tile_input_hold_trial.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.
