@@ -97,10 +97,25 @@ judge run's whole stage had taken 882 s. Two changes were tried and withdrawn:
       M6              449710         47602           10.59%             2 /  0 / 2050
       [ERROR GRT-0116] Global routing finished with congestion.
 
-The repaired slice, with 1,030 more nets than before repair and 6% more wire, is over
-the horizontal capacity of M6 somewhere, most likely in the strip under the tiles where
-every top-level net runs east and west. The incremental route is back (commit
-``2327eee``); its run on this pass is recorded below if it ended.
+The repaired slice has 1,030 more nets than before repair and 6% more wire. A second
+fresh route with ``-allow_congestion`` and a congestion report (``build/slice_e2``,
+11.5 minutes) left 33 global cells with one track too many, all of them horizontal and
+all at the west end, between x = 2.85 and 5.70 um and y = 76.95 and 94.05 um::
+
+    violation type: Horizontal congestion
+        srcs: net:_01878_ ... net:u_config_bus.west_request_wdata\[11\] ... net:net12062
+        comment: capacity:21 usage:22 overflow:1
+        bbox = (3.4200, 86.0700) - (3.9900, 86.6400) on Layer -
+
+That is the 12.4 um column between the die's west edge, where the 156 west link pins
+stand, and the west SRAM's pin edge at x = 13.52 um, which holds the west gateway, the
+register port and the configuration engine's west end and takes every SRAM and link
+net. The floorplan sizes each end from its cells at 50% utilization and keeps at least
+8.64 um of rows in front of the SRAM pins; the locked 100,000 um2 leaves about 25 um of
+width (the die is 878.04 um wide at 110.70 um), which would widen both end columns by
+half. The incremental route is back (commit
+``2327eee``). Its third run on this pass was still in the incremental route after 47
+minutes, and was stopped with the session.
 
 Trial: setup repair on every endpoint
 -------------------------------------

@@ -34,8 +34,8 @@ flavour with the wires kept (+4.1 ps).
 
 The slice is **not signed off**. Its last full sign-off run, of the second pass, ends
 in SIGNOFF FAIL, and the slice has not been routed on the signed-off tile: with the
-routed tile's views its global route after repair runs for more than 20 minutes on
-one thread, and a full route of the repaired slice overflows on M6
+routed tile's views its global route after repair runs for more than 40 minutes on
+one thread, and a full route of the repaired slice overflows at the west end
 (`runs/slice_routed_tile_gr.rst`). Every miss stands in `signoff/pending` with its
 figure and cause, and the main open faults are:
 
@@ -47,8 +47,9 @@ figure and cause, and the main open faults are:
 - the slice's link inputs and the west gateway's clock-gate enables (-69.3 and
   -73.2 ps at global route on the routed tile's views), where the tiles' registers are
   clocked 94 ps ahead of the slice's at SS on the global routes;
-- the repaired slice's routability in the strip under the tiles (M6 overflow 2,050 in a
-  full route), which stops detailed routing on this pass;
+- the repaired slice's routability at its west end, where a full route left 33 global
+  cells of horizontal overflow in the 12.4 um column between the west link pins and the
+  west SRAM's pins; this stops detailed routing on this pass;
 - the slice's skew, power, IR drop and flat timing, which no final netlist of this pass
   has measured.
 
