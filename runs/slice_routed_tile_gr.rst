@@ -117,6 +117,38 @@ half. The incremental route is back (commit
 ``2327eee``). Its third run on this pass was still in the incremental route after 47
 minutes, and was stopped with the session.
 
+Ends sized at 40% utilization
+-----------------------------
+
+The floorplan script sizes each end from its cells; at 40% in place of 50% utilization
+(a copy of the flow, ``make slice-global-route SLICE_DIR=build/slice_wide``, eight
+threads) the ends grow by 5.6 and 3.9 um::
+
+    Floorplan: west end 1002.5 um2 of cells needs 38.56 um, set 38.880 um
+    Floorplan: east end 894.6 um2 of cells needs 35.70 um, set 35.856 um
+    Floorplan: die 887.544 x 110.700 um, tile pitch 102.384 um, tiles from x 40.176 at y 12.960
+
+which is 98,251 um2 against the locked 100,000 um2. The first global route took 31 s with
+five extra iterations, and the whole global-route stage, the incremental route after
+repair included, ended in 815 s with no overflow.
+
+======================  ==============================  ==============================
+Stage                   Ends at 50%                     Ends at 40%
+======================  ==============================  ==============================
+Placement               setup +9.0 ps, hold +9.7 ps     setup +41.5 ps, hold +10.0 ps
+Clock stage             setup -43.4 ps, hold +2.6 ps    setup -27.1 ps (TNS -1,200 ps),
+                                                        hold -49.5 ps
+Global route            incremental route did not end   setup -38.0 ps (TNS -4,433 ps),
+                        (full route: overflow)          hold -49.3 ps, no overflow,
+                                                        no slew or load violation
+======================  ==============================  ==============================
+
+The worst setup paths are the west link inputs into the gateway's lookup registers and
+the west SRAM's clock gate (-38.0 and -33.6 ps), then the south links into the tiles
+(-33.5 ps). Hold is held back by the west SRAM's ``ce_in`` (-54.3 ps before repair and
+after, ``RSZ-0064``), whose path starts at a west link input. The slice was not routed
+in detail on this floorplan.
+
 Trial: setup repair on every endpoint
 -------------------------------------
 

@@ -83,10 +83,12 @@ set core_height [expr {$core_top - $margin}]
 # hold buffers on the tile-to-tile links and the clock spine's branches
 set channel 8.64
 
-# Size each end from its cells: area x 1.15 (clock tree and repair) at 50% utilization, plus the SRAM with
+# Size each end from its cells: area x 1.15 (clock tree and repair) at 40% utilization, plus the SRAM with
 # its halo, over the core height. The SRAM stands 4.32 um off the end tile, so that wires to the tile pins
 # behind it can drop from M5 and M6 to M4. At least 8.64 um of rows lie in front of the SRAM pins.
-set end_utilization 0.50
+# At 50% the 12.4 um column between the west link pins and the SRAM's pins overflowed horizontally once
+# repaired, and the incremental route after repair did not end.
+set end_utilization 0.40
 set sram_gap 4.32
 set sram_block [expr {($sram_width + 2 * $halo) * ($sram_height + 2 * $halo)}]
 foreach end {west east} {
