@@ -425,5 +425,14 @@ excluded). The record of each run is in the file named in the last column.
      - not run
      - 4,574
      - ``tile_input_hold_trial.rst``
+   * - Slice on the routed third tile pass, ends at 40% utilization
+     - global route
+     - -38.0
+     - -4,432.5
+     - -49.3
+     - 0
+     - not run
+     - 3,128
+     - ``slice_routed_tile_gr.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

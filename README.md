@@ -49,7 +49,9 @@ figure and cause, and the main open faults are:
   clocked 94 ps ahead of the slice's at SS on the global routes;
 - the repaired slice's routability at its west end, where a full route left 33 global
   cells of horizontal overflow in the 12.4 um column between the west link pins and the
-  west SRAM's pins; this stops detailed routing on this pass;
+  west SRAM's pins; with the ends sized at 40% utilization (887.54 x 110.70 um) the
+  slice routes globally without overflow after repair, at -38.0 ps setup and -49.3 ps
+  hold (the west SRAM's `ce_in`), not yet routed in detail;
 - the slice's skew, power, IR drop and flat timing, which no final netlist of this pass
   has measured.
 
@@ -70,7 +72,7 @@ typical-only timing view.
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make check` (CI), commit `12507cb` |
 | Mutants | 85% of 30, 70% of 20 | pass at both levels (slice 26 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 at commit `563defe`) | `make check` (CI), commit `12507cb` |
 | Tile outline | at most 8,800 um2 | 8,727 um2 (93.42 um square) | `runs/tile_third_pass.rst`, commit `93b080f` |
-| Slice outline | at most 100,000 um2 | 97,199 um2 (878.04 x 110.70 um) on the third tile pass | `runs/slice_third_tile_gr.rst`, commit `39a861d` |
+| Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, to global route | `runs/slice_routed_tile_gr.rst`, commit `2622fde` |
 | Tile cells | about 24,000 | 22,185 synthesized, 27,971 routed (taps included) | `runs/tile_second_pass.rst` |
 | Top-level cells | about 16,000 | 13,798 synthesized, 21,333 routed (taps, fill and macros excluded) | `runs/slice_route2.rst` |
 | Setup, routed tile, every mode, SS and FF | met | met at sign-off: +4.073 ps at SS in func (third pass with its ECO, SIGNOFF PASS) | `runs/signoff_tile.rst`, commit `e9ee0e6` |
