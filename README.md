@@ -119,8 +119,7 @@ lock,design,bench,coverage,mutants` at both levels, side by side with the tile
 flow through global placement and its checks, the floorplan and scan rules with
 their planted fault, and `signoff run --early` on the globally placed tile and on
 the synthesized slice with that tile's views. From a clean clone with an empty
-HOME it passed in 1,040 s on eight processors shared with a routing run (commit
-`b865982`).
+HOME it passed in 630 s on the whole machine's 15 processors (commit `f4d14b4`).
 
 Other targets:
 
