@@ -470,3 +470,26 @@ proc release_clock_selects {} {
   }
   puts "Clock tree: don't-touch taken off [llength $released] cells that are no buffers: [join $released {, }]"
 }
+
+# Size each clock gate that drives an SRAM's clock pin at the largest gate. The gates are sized by their count of
+# sinks, which gave the SRAM's 25 fF pin the smallest gate: 111 ps at SS on the global routes, with the west SRAM's
+# clock 60 ps after the mean and its ce_in 49.3 ps short of hold at FF (RSZ-0064).
+proc size_macro_clock_gates {} {
+  global clock_gate_sizes
+  set db [ord::get_db]
+  set largest [lindex $clock_gate_sizes end]
+  set sized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        $inst swapMaster [$db findMaster $largest]
+        lappend sized [$inst getName]
+        break
+      }
+    }
+  }
+  puts "Clock gates: [llength $sized] gates of macros' clock pins sized at $largest: [join $sized {, }]"
+}

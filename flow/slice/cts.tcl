@@ -6,6 +6,7 @@ source flow/common/scan_chains.tcl
 source flow/common/clock_gates.tcl
 source flow/slice/views.tcl
 source flow/slice/units.tcl
+source flow/slice/hold_mend.tcl
 set_thread_count $::env(FLOW_THREADS)
 open_slice_stage place
 read_slice_flow_constraints
@@ -55,6 +56,8 @@ detailed_placement -max_displacement {100 60}
 
 # Lay the tile spine and the core spine by script (flow/slice/clock_spine.tcl)
 source flow/slice/clock_spine.tcl
+# The SRAMs' clock gates take the largest size, whatever their single sink
+size_macro_clock_gates
 set tile_leaves [build_tile_spine $tile_clock [slice_tiles]]
 set core_leaves [build_core_spine $root_net $select]
 detailed_placement -max_displacement {100 60}
@@ -120,6 +123,7 @@ report_worst_slack -min -digits 1
 # Repair setup at the slow corner and hold at the fast corner
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
+mend_hold $hold_margin $setup_margin 4 placement
 detailed_placement -max_displacement {100 60}
 optimize_mirroring
 check_placement -verbose

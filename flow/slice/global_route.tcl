@@ -4,6 +4,7 @@ source flow/common/session.tcl
 source flow/common/backend.tcl
 source flow/slice/views.tcl
 source flow/slice/units.tcl
+source flow/slice/hold_mend.tcl
 set_thread_count $::env(FLOW_THREADS)
 open_slice_stage cts
 set ::clock_tree_built 1
@@ -32,6 +33,7 @@ report_worst_slack -min -digits 1
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
+mend_hold $hold_margin $setup_margin 4
 global_route -start_incremental
 detailed_placement -max_displacement {100 60}
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
