@@ -20,13 +20,17 @@ module sram_256x64 (
     .gated_clk   (sram_clk)
   );
 
+  // The gate passes an edge only in a cycle with an access, so the macro's own enable is tied high. Driven
+  // by the access, ce_in took the link input's short path to a pin that wants 50 ps of hold, while the same
+  // path's long branch left it no setup slack for a delay cell. A write needs an access, so a tied enable
+  // writes in the same cycles; with the gate held open in scan shift the macro reads in every cycle.
   fakeram_256x64 u_macro (
     .rd_out  (rdata),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (wdata),
     .clk     (sram_clk),
-    .ce_in   (enable)
+    .ce_in   (1'b1)
   );
 
 endmodule
