@@ -75,7 +75,7 @@ proc mend_hold {margin setup_guard rounds {parasitics ""}} {
     }
     # Take the endpoints' names before any other query, which invalidates the path ends
     set end_names {}
-    foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$margin * 1e-12}] -group_path_count 5000 \
+    foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 \
       -endpoint_path_count 1 -sort_by_slack] {
       lappend end_names [get_full_name [[$path_end vertex] pin]]
     }
