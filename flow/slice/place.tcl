@@ -80,6 +80,22 @@ foreach bterm [$block getBTerms] {
 }
 puts "Place: $fenced port buffers added to their edge's fence, [elapsed] s"
 
+# Keep a band of rows free in front of each SRAM's pin edge for the rest of the flow. The macro's 200-odd M4 pins
+# stand about 0.2 um apart along that edge; with the gateway's logic placed from 1.2 um off the east SRAM's edge,
+# detailed routing found no path to nine of its pins (DRT-0255, run record "Slice hold mend and the SRAM pins").
+set sram_pin_band 3.24
+foreach name {u_west_sram.u_macro u_east_sram.u_macro} {
+  set sram [$block findInst $name]
+  set box [$sram getBBox]
+  set band [expr {round($sram_pin_band * $dbu)}]
+  if {[$sram getOrient] eq "MY"} {
+    odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $band}] [$box yMax]
+  } else {
+    odb::dbBlockage_create $block [expr {[$box xMin] - $band}] [$box yMin] [$box xMin] [$box yMax]
+  }
+}
+puts "Place: $sram_pin_band um kept free of cells in front of each SRAM's pins"
+
 # Place the fenced cells by timing. The placer's own timing repair is undone each round, because its
 # buffers would join no fence and could only land in the channels. Routability mode stays off: it
 # inflated the strip's cells by 58% for the east-west nets there, which no placement in a fence can
