@@ -4,8 +4,9 @@ Design review
 
 Each row is a fault found by working a concrete case through the plan, with the fix
 now in the plan and the test or run that covers it. Rows R13 to R15 come from a second
-reading of the plan, and rows R19 to R24 from a reading of the gates added to the output
-flit registers, the route table and the gateway. A row passes when its testbench runs
+reading of the plan, rows R19 to R24 from a reading of the gates added to the output
+flit registers, the route table and the gateway, and R25 from a reading of the SRAM
+wrapper's tied enable. A row passes when its testbench runs
 and models pass, and stays open until its run has been done and meets its target.
 
 .. list-table::
@@ -253,6 +254,22 @@ Rows R16 to R18 come from the clock tree and scan runs of the tile.
        flit gate the count there is 0.
      - Idle and partial-load power scripts, and the count above (a probe kept outside the
        repository, on the RTL partial run)
+     - open
+   * - R25
+     - medium
+     - The SRAM wrapper drove the macro's ``ce_in`` from the access, the same signal as
+       the macro's clock gate. The link input's short path into it missed the macro's
+       50 ps hold by 40.8 ps at FF, while its long branch through the same four gates left
+       no setup slack for a delay cell. With ``ce_in`` tied high, the address and
+       ``we_in`` keep the same short and long paths from the link input, and a head
+       arriving in the cycle after a tuple write could move the address inside the hold
+       window, so that the tuple lands in the wrong entry.
+     - ``ce_in`` is tied high, since the gate passes an edge only in an access cycle and a
+       write needs an access. The plan states that the gate's enable must stay the access
+       itself. Hold on ``addr_in``, ``wd_in`` and ``we_in`` is mended at their load pins
+       where setup allows, and is judged by the slice's sign-off in every mode and corner.
+     - The bench's twelve runs (tied enable) and the slice's sign-off hold at FF in func,
+       shift and capture
      - open
 
 The rows that pass do so on RTL, in the committed run of all twelve testbench runs and

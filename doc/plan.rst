@@ -263,7 +263,7 @@ Total                                                            922.104
 ===============================================================  ==========
 
 Each end is sized from its own cells, as their area x 1.15 (clock tree and repair) at
-50% utilization, plus the SRAM with its 1.08 um halo, divided by the core height.
+40% utilization, plus the SRAM with its 1.08 um halo, divided by the core height.
 The SRAM stands 4.32 um off the end tile so that wires to the tile pins behind it can
 drop to M4, and at least 8.64 um of rows lie in front of the SRAM pins. The east end
 is set by that minimum. The west end width follows its cell area, so it moves
@@ -278,7 +278,9 @@ its north and local ports, 2 x 156 of them, which fill about 15% of those rows.
 The SRAM pins all lie on one 42 um edge on M4. Each macro sits on the tile side of
 its gateway logic, level with the tiles' top, with its pin edge facing the gateway
 logic and the slice port. The west macro is placed in R0 with its pins on its west
-edge, and the east macro is mirrored (MY) with its pins on its east edge. Rows in the
+edge, and the east macro is mirrored (MY) with its pins on its east edge. No cell is
+placed within 3.78 um of a pin edge, besides the row-end caps, so that each pin can
+leave the macro on M4. Rows in the
 channels and the strip are narrow, so the flow places tap cells there by script.
 
 Timing budgets
@@ -498,9 +500,12 @@ drive ``cfg_clock_force`` through the strip.
 At least 92% of flops must be behind a gate. The first synthesis at T = 5 has about
 6,000 flops per tile and about 3,700 at the top, about 52,000 in all. Every flop is
 gated except the reset registers and the force copies in the strip, a few dozen in
-all. The clock tree up to the gates is the idle floor. The SRAM is enabled, and its
-clock gate opened, only for a head-flit lookup or a register access, because the
-macro's power view charges clock energy on every edge. Idle power must be at most 15%
+all. The clock tree up to the gates is the idle floor. The SRAM's clock gate is
+opened only for a head-flit lookup or a register access, because the macro's power
+view charges clock energy on every edge. The gate alone decides an access, so the
+macro's own enable pin is tied high, and the gate's enable must stay the access
+itself: a reset or force term on it would read the unreset SRAM at whatever address
+the slots hold. Idle power must be at most 15%
 and partial load (one tenant at 25% injection) at most 35% of full load. These shares
 come from the signed-off netlists with the testbench's activity and are measured in
 the run records.

@@ -434,5 +434,14 @@ excluded). The record of each run is in the file named in the last column.
      - not run
      - 3,128
      - ``slice_routed_tile_gr.rst``
+   * - Tile, input budget 470 ps and hold margin 60 ps (trial)
+     - global route
+     - -33.9
+     - -6,419.0
+     - -76.5
+     - 0
+     - not run
+     - 4,607
+     - ``tile_input_budget_trial.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

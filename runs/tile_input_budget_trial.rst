@@ -1,0 +1,37 @@
+Tile, wider input budget and hold margin (trial)
+===============================================
+
+At the slice's global route the paths from the slice's south and local ports into the
+tiles missed setup by up to 33.5 ps (run record "Slice hold mend and the SRAM pins").
+Such a path has the slice port's 400 ps, the slice's input buffer (about 30 ps) and the
+tile's own path behind its pin, and the slice's 5% derate acts on some 670 ps of clock
+insertion where the tile's acts on 258 ps, which costs about 44 ps more between the
+reference register's late arrival and the tile's early one. The tile's functional SDC
+carries 30 ps of that (430 ps on the links, 530 ps on the local port). This trial gave
+the tile the rest: 470 ps and 570 ps as maximum input delay, and -60 ps as minimum on
+every link, local, configuration, reset and clock-force input (the hold margin of the
+earlier trial, run record "Tile, hold margin at its inputs").
+
+The third pass's RTL and scripts were run from synthesis to global route with only that
+SDC change, in a copy of the flow (``build/tile_p4``, eight threads on seven processors).
+
+==========================  ====================  ====================
+Global route                Third pass            Trial
+==========================  ====================  ====================
+Setup WNS, TNS              -20.2 ps, -294.1 ps   -33.9 ps, -6,419.0 ps
+Hold WNS                    +8.2 ps               -76.5 ps (TNS -3,342.7 ps)
+Clock stage setup, hold     not recorded          -27.3 ps, -89.6 ps
+Cell area, utilization      4,527.6 um2, 54.8%    4,607.0 um2, 55.7%
+==========================  ====================  ====================
+
+The trial fails on both sides at once. Hold repair put its delay cells on the input
+trunks, ahead of both the short and the long branches, for example an ``HB4xp67`` of
+121.8 ps at SS behind ``east_in_flit[4]``'s input buffer on the way to the first-stage
+decode, which is the worst setup path (-33.9 ps). The hold it could not repair sits on
+the local port's slot registers (``local_in_flit[67]`` to
+``u_local_input.gen_vc[0].gen_slot[0].flit[67]_reg``, -76.5 ps), whose input buffer
+also drives setup-critical decode logic. This is the same limit of ``repair_timing
+-hold`` that the slice met, where a driver is buffered only when all of its loads that
+miss hold have setup slack. The trial was not routed and is not adopted. A tile pass
+with this budget needs the slice's hold mend at the load pins (``flow/slice/hold_mend.tcl``)
+in the tile's flow first.
