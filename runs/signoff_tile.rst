@@ -1,6 +1,21 @@
 Router tile sign-off runs
 =========================
 
+Release bars
+------------
+
+The same final database and views were judged with the release bars, in which any
+open item fails (``taskset -c 0-5 signoff run signoff/router_tile.toml --release -j 6
+--out build/signoff_tile_release``, commit ``b28158f``, whose tile files are those of
+the run below). It ended in 2,284 s::
+
+    PASS  slack        45 of 45 items passed, 411 s
+    PASS  drc          3 of 3 items passed, 1953 s
+    SIGNOFF PASS router_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with the same setup (+0.004073 ns), hold (+0.009233 ns) and power (10.867 mW) as the
+run below.
+
 Third pass, with the threshold-swap ECO
 ---------------------------------------
 
