@@ -133,7 +133,19 @@ foreach tile $tiles {
 # the west one in R0 with pins on its west edge, the east one mirrored (MY) with pins on its east edge
 set sram_y [expr {$tile_y + $tile_height - $sram_height}]
 place_fixed $west_sram [expr {$tile_x0 - $sram_gap - $sram_width}] $sram_y R0
-place_fixed $east_sram [expr {$tile_x7 + $tile_width + $sram_gap}] $sram_y MY
+
+# Move the mirrored SRAM east by up to 0.144 um, the repeat of the M3 and M5 tracks, so that its pins cross
+# those tracks as the west SRAM's do. Its pins are 24 nm squares inside the macro's M4 blockage; where an M5
+# track crossed them, detailed routing stopped on nine of the east SRAM's nets (DRT-0255), and the west
+# SRAM, whose pins no M3 or M5 track crosses, routed.
+set track_repeat 144
+set pin_width [[[$west_sram findITerm clk] getBBox] dx]
+set west_phase [expr {([[$west_sram getBBox] xMin] + $pin_width) % $track_repeat}]
+set east_x [expr {round(($tile_x7 + $tile_width + $sram_gap) * $dbu)}]
+set east_edge [expr {$east_x + [$sram_master getWidth]}]
+set east_shift [expr {($west_phase - $east_edge % $track_repeat + $track_repeat) % $track_repeat}]
+place_fixed $east_sram [expr {double($east_x + $east_shift) / $dbu}] $sram_y MY
+puts [format "Floorplan: east SRAM moved %.3f um east to the west SRAM's track phase" [expr {double($east_shift) / $dbu}]]
 
 # Check macro edges and pins
 foreach inst [concat $tiles [list $west_sram $east_sram]] {
