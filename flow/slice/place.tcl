@@ -80,21 +80,44 @@ foreach bterm [$block getBTerms] {
 }
 puts "Place: $fenced port buffers added to their edge's fence, [elapsed] s"
 
-# Keep a band of rows free in front of each SRAM's pin edge for the rest of the flow. The macro's 200-odd M4 pins
-# stand about 0.2 um apart along that edge; with the gateway's logic placed from 1.2 um off the east SRAM's edge,
-# detailed routing found no path to nine of its pins (DRT-0255, run record "Slice hold mend and the SRAM pins").
-set sram_pin_band 3.24
+# Keep a band of rows free in front of each SRAM's pin edge for the rest of the flow, up to 3.78 um off the edge.
+# The macro's 200-odd M4 pins stand about 0.2 um apart along that edge; with the gateway's logic placed from 1.2 um
+# off the east SRAM's edge, detailed routing found no path to nine of its pins (DRT-0255, run record "Slice hold
+# mend and the SRAM pins"). The band leaves out the row-end caps beside the macro and any tap, which must stay
+# in their rows.
+set sram_pin_reach 3.78
 foreach name {u_west_sram.u_macro u_east_sram.u_macro} {
   set sram [$block findInst $name]
   set box [$sram getBBox]
-  set band [expr {round($sram_pin_band * $dbu)}]
-  if {[$sram getOrient] eq "MY"} {
-    odb::dbBlockage_create $block [$box xMax] [$box yMin] [expr {[$box xMax] + $band}] [$box yMax]
-  } else {
-    odb::dbBlockage_create $block [expr {[$box xMin] - $band}] [$box yMin] [$box xMin] [$box yMax]
+  set east [expr {[$sram getOrient] eq "MY"}]
+  set near [expr {$east ? [$box xMax] : [$box xMin]}]
+  set far [expr {$east ? $near + round($sram_pin_reach * $dbu) : $near - round($sram_pin_reach * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tap_cell} {
+      continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} {
+      continue
+    }
+    if {$east && [$cell xMax] > $near && [$cell xMin] < $far} {
+      if {[$cell xMin] - [$box xMax] < 1.5 * $dbu} {
+        set near [expr {max($near, [$cell xMax])}]
+      } else {
+        set far [expr {min($far, [$cell xMin])}]
+      }
+    } elseif {!$east && [$cell xMin] < $near && [$cell xMax] > $far} {
+      if {[$box xMin] - [$cell xMax] < 1.5 * $dbu} {
+        set near [expr {min($near, [$cell xMin])}]
+      } else {
+        set far [expr {max($far, [$cell xMax])}]
+      }
+    }
   }
+  odb::dbBlockage_create $block [expr {min($near, $far)}] [$box yMin] [expr {max($near, $far)}] [$box yMax]
+  puts [format "Place: rows from %.3f to %.3f um kept free in front of %s's pins" \
+    [expr {double(min($near, $far)) / $dbu}] [expr {double(max($near, $far)) / $dbu}] $name]
 }
-puts "Place: $sram_pin_band um kept free of cells in front of each SRAM's pins"
 
 # Place the fenced cells by timing. The placer's own timing repair is undone each round, because its
 # buffers would join no fence and could only land in the channels. Routability mode stays off: it
