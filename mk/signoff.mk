@@ -47,7 +47,8 @@ signoff-tile: signoff-tile-flow
 
 # Slice to GDS with the routed tile's views, beside the tile's sign-off run
 signoff-slice-flow: signoff-tile-flow
-	$(call timed,$(MAKE) --no-print-directory slice-final slice-abstract SLICE_CPUS=$(SIGNOFF_FLOW_CPUS))
+	$(call timed,$(MAKE) --no-print-directory slice-final slice-abstract SLICE_CPUS=$(SIGNOFF_FLOW_CPUS) \
+	  SLICE_ROUTE_CPUS=$(SIGNOFF_FLOW_CPUS))
 
 # The slice's full run, once the tile's run has written its report
 signoff-slice: signoff-slice-flow signoff-tile

@@ -5,6 +5,11 @@ SLICE_STANDIN := $(SLICE_DIR)/standin
 SLICE_THREADS := 8
 SLICE_CPUS ?= $(TILE_CPUS)
 SLICE_OPENROAD := taskset -c $(SLICE_CPUS) openroad -no_splash -threads $(SLICE_THREADS) -exit
+
+# Detailed routing takes most of the slice's run time and scales with threads, so it runs wider, on every
+# processor unless told otherwise. Its results depend on the thread count, which is fixed.
+SLICE_ROUTE_THREADS := 14
+SLICE_ROUTE_CPUS ?= $(shell n=$$(nproc); echo 0-$$((n - 1)))
 SLICE_TIME := /usr/bin/time -f "%e s, %M kB peak"
 
 # Tile views: the tile flow's abstract once it exists, else the stand-in
@@ -68,12 +73,13 @@ $(eval $(call slice_stamp,place,flow/slice/place.tcl flow/slice/units.tcl flow/s
 $(SLICE_STANDIN)/router_tile.lef $(SLICE_STANDIN)/router_tile_ss.lib $(SLICE_STANDIN)/router_tile_ff.lib &: $(SLICE_DIR)/stamps/standin
 	STANDIN_DIR=$(SLICE_STANDIN) TILE_SIDE=$(TILE_STANDIN_SIDE) tclsh flow/slice/standin.tcl
 
-# Run one OpenROAD stage with its log and run time
+# Run one OpenROAD stage with its log and run time, on the slice's threads and processors or on those given
 define slice_stage
 $(SLICE_DIR)/$(1)/navelwort_slice.odb: $(SLICE_DIR)/stamps/$(1)
 	@mkdir -p $$(@D)
 	@echo "Slice: $(1)"
-	$(SLICE_ENV) $(SLICE_TIME) -o $$(@D)/time.txt $(SLICE_OPENROAD) flow/slice/$(1).tcl > $$(@D)/$(1).log 2>&1 \
+	$(SLICE_ENV) $(if $(2),FLOW_THREADS=$(2)) $(SLICE_TIME) -o $$(@D)/time.txt \
+	  taskset -c $(or $(3),$(SLICE_CPUS)) openroad -no_splash -threads $(or $(2),$(SLICE_THREADS)) -exit flow/slice/$(1).tcl > $$(@D)/$(1).log 2>&1 \
 	  || (tail -30 $$(@D)/$(1).log; false)
 	@grep -E "^(Floorplan|Pins|Bumps|Place):" $$(@D)/$(1).log || true
 	@test ! -f $$(@D)/summary.rpt || cat $$(@D)/summary.rpt
@@ -86,7 +92,7 @@ SLICE_BACKEND := flow/common/backend.tcl flow/common/scan_chains.tcl flow/common
 TILE_INSERTION = $(shell grep -h "^clock at SS" $(TILE_SUMMARY) 2>/dev/null)
 $(eval $(call slice_stamp,cts,flow/slice/cts.tcl flow/slice/clock_spine.tcl $(SLICE_BACKEND) $(SLICE_DIR)/place/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) tile $(TILE_INSERTION)))
 $(eval $(call slice_stamp,global_route,flow/slice/global_route.tcl $(SLICE_BACKEND) $(SLICE_DIR)/cts/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
-$(eval $(call slice_stamp,detail_route,flow/slice/detail_route.tcl $(SLICE_BACKEND) $(SLICE_DIR)/global_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
+$(eval $(call slice_stamp,detail_route,flow/slice/detail_route.tcl $(SLICE_BACKEND) $(SLICE_DIR)/global_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) route threads $(SLICE_ROUTE_THREADS)))
 $(eval $(call slice_stamp,final,flow/slice/final.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/detail_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
 
 $(eval $(call slice_stage,floorplan))
@@ -94,7 +100,7 @@ $(eval $(call slice_stage,pdn))
 $(eval $(call slice_stage,place))
 $(eval $(call slice_stage,cts))
 $(eval $(call slice_stage,global_route))
-$(eval $(call slice_stage,detail_route))
+$(eval $(call slice_stage,detail_route,$(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS)))
 $(eval $(call slice_stage,final))
 
 # GDS of the slice with the routed tile's layout. The kit ships no layout of fakeram_256x64, so its cells stay empty.
