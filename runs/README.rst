@@ -434,6 +434,33 @@ excluded). The record of each run is in the file named in the last column.
      - not run
      - 3,128
      - ``slice_routed_tile_gr.rst``
+   * - Slice, hold mend after each hold repair
+     - global route
+     - -38.1
+     - -4,731.7
+     - -40.8
+     - 0
+     - DRT-0255 (east SRAM pins)
+     - 3,146
+     - ``slice_hold_mend.rst``
+   * - Slice, SRAM enable tied high, rows kept free at the SRAM pins
+     - global route
+     - -45.9
+     - -2,297.3
+     - -13.3
+     - 0
+     - DRT-0255 (east SRAM pins)
+     - 3,177
+     - ``slice_hold_mend.rst``
+   * - Slice, east SRAM on the west SRAM's track phase, mend bound in ps
+     - global route
+     - -71.5
+     - -5,188.0
+     - +2.6
+     - 0
+     - see the routed row
+     - 3,175
+     - ``slice_hold_mend.rst``
    * - Tile, input budget 470 ps and hold margin 60 ps (trial)
      - global route
      - -33.9
@@ -442,6 +469,15 @@ excluded). The record of each run is in the file named in the last column.
      - 0
      - not run
      - 4,607
+     - ``tile_input_budget_trial.rst``
+   * - Tile, input budget 470 ps and hold margin 60 ps with the hold mend (trial)
+     - global route
+     - -27.2
+     - -1,386.5
+     - +3.3
+     - 0
+     - not run
+     - 4,657
      - ``tile_input_budget_trial.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

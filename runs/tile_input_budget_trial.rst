@@ -32,6 +32,26 @@ the local port's slot registers (``local_in_flit[67]`` to
 ``u_local_input.gen_vc[0].gen_slot[0].flit[67]_reg``, -76.5 ps), whose input buffer
 also drives setup-critical decode logic. This is the same limit of ``repair_timing
 -hold`` that the slice met, where a driver is buffered only when all of its loads that
-miss hold have setup slack. The trial was not routed and is not adopted. A tile pass
-with this budget needs the slice's hold mend at the load pins (``flow/slice/hold_mend.tcl``)
-in the tile's flow first.
+miss hold have setup slack.
+
+A second trial ran the clock stage and global route again with the slice's hold mend
+(``flow/slice/hold_mend.tcl``) ahead of each hold repair in the tile's flow, and with one
+delay cell serving all the failing loads of a net that the mend chooses. The mend took
+six rounds at the clock stage and inserted 2,990 delay cells there and 492 at global
+route.
+
+==========================  ====================  ====================  ====================
+Global route                Third pass            Trial                 Trial with the mend
+==========================  ====================  ====================  ====================
+Setup WNS, TNS              -20.2 ps, -294.1 ps   -33.9 ps, -6,419.0 ps -27.2 ps, -1,386.5 ps
+Hold WNS                    +8.2 ps               -76.5 ps              +3.3 ps
+Clock stage setup, hold     not recorded          -27.3 ps, -89.6 ps    -26.0 ps, +5.9 ps
+Cells, utilization          27,933, 54.8%         28,675, 55.7%         30,291, 56.3%
+==========================  ====================  ====================  ====================
+
+With the mend the wider budget and the hold margin cost 7 ps of setup at global route
+against the third pass, on the local and west inputs into the first-stage decode
+(``local_in_flit[0]`` to ``u_local_input.gen_vc[4].gen_slot[1].turn_reg``, -27.2 ps),
+and 1.5 points of utilization. Neither trial was routed, and neither is adopted: the
+tile pass that takes the budget needs the mend in the committed tile flow, a route and
+its ECO, and new views, ahead of a new slice.
