@@ -132,6 +132,15 @@ foreach tile $tiles {
 # Place each SRAM on the tile side of its gateway, level with the tiles' top, pins facing the gateway:
 # the west one in R0 with pins on its west edge, the east one mirrored (MY) with pins on its east edge
 set sram_y [expr {$tile_y + $tile_height - $sram_height}]
+
+# Lower both SRAMs onto the M4 tracks (offset 0.012 um, pitch 0.048 um), so that their pins' centres lie on
+# a track. Level with the tiles' top they lay midway between two tracks (DRT-0419 on all 139 signal pins of
+# each), and detailed routing stalled at 23 to 51 markers from its eighth iteration on.
+set pin_box [[[$west_sram getMaster] findMTerm clk] getBBox]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set sram_y_dbu [expr {round($sram_y * $dbu)}]
+set sram_y_dbu [expr {$sram_y_dbu - ($sram_y_dbu + $pin_centre - round(0.012 * $dbu)) % round(0.048 * $dbu)}]
+set sram_y [expr {double($sram_y_dbu) / $dbu}]
 place_fixed $west_sram [expr {$tile_x0 - $sram_gap - $sram_width}] $sram_y R0
 
 # Move the mirrored SRAM east by up to 0.144 um, the repeat of the M3 and M5 tracks, so that its pins cross

@@ -26,6 +26,17 @@ proc hold_mend_pin {end_name margin setup_guard} {
     if {$need <= 0} {
       return ""
     }
+    # A pin behind a cell of an earlier round gets no second one, because the earlier cell's setup was checked
+    # before its net had a wire
+    set behind_mend 0
+    foreach candidate [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+      if {[get_property $candidate direction] eq "output" && [string match hold_mend* [get_full_name [get_cells -of_objects $candidate]]]} {
+        set behind_mend 1
+      }
+    }
+    if {$behind_mend} {
+      return ""
+    }
     if {$setup - $setup_guard >= 2.2 * $need} {
       return [list [get_full_name $pin] $need]
     }
@@ -110,8 +121,14 @@ proc mend_hold {margin setup_guard rounds {parasitics ""}} {
       }
       set iterm [sta::sta_to_db_pin [get_pins $name]]
       lassign [$iterm getAvgXY] ok x y
+      # A macro's input loads a delay cell several times as much as a gate's, so it takes the plain buffer
+      set cell [lindex $hold_mend_cells $index]
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set cell $hold_mend_plain
+        set index -1
+      }
       set dbu [$block getDbUnitsPerMicron]
-      insert_buffer -buffer_cell [lindex [get_lib_cells */[lindex $hold_mend_cells $index]] 0] \
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] \
         -load_pins [get_pins $name] -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name hold_mend[incr hold_mend_count]
       lappend added [list $name $index]
