@@ -56,10 +56,11 @@ helper must replace those lines by plain ``-clock`` delays.
 Placement and abutment
 ======================
 
-The slice is floorplanned at 878.040 um by 110.700 um on the current tile, with tile k's
-origin at x = 34.560 + 102.384 k um and y = 12.960 um, all tiles in R0 (run record
-"Slice on the third tile pass, to global route", floorplan in ``build/slice_exp``). The
-last routed slice, of the second pass, is 922.104 um by 116.640 um (same run record).
+The slice is floorplanned at 887.544 um by 110.700 um on the current tile, with its ends
+sized at 40% utilization and tile k's origin at x = 40.176 + 102.384 k um and
+y = 12.960 um, all tiles in R0 (run record "Slice hold mend and the SRAM pins", commit
+``5be1c4f``). The last routed slice, of the second pass, is 922.104 um by 116.640 um
+(run record "Slice on the third tile pass, to global route").
 Place every slice in R0, because the pin positions below rely on one orientation.
 
 ==========================  =====  =====  ============================================================

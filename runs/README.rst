@@ -458,7 +458,16 @@ excluded). The record of each run is in the file named in the last column.
      - -5,188.0
      - +2.6
      - 0
-     - see the routed row
+     - stalled, next row
+     - 3,175
+     - ``slice_hold_mend.rst``
+   * - Slice, east SRAM on the west SRAM's track phase
+     - detailed route, stopped in its nineteenth iteration
+     - not read
+     - not read
+     - not read
+     - 0
+     - 23 to 51 markers from the eighth iteration
      - 3,175
      - ``slice_hold_mend.rst``
    * - Tile, input budget 470 ps and hold margin 60 ps (trial)

@@ -105,3 +105,21 @@ new cell's setup before the incremental route has given its net any wire, so the
 check passed cells whose real delay into the macro's pin was five times the table's
 light-load figure. The mend's cell choice and check need the load's capacitance and a
 check after the incremental route; this is open.
+
+Detailed routing of the moved SRAM
+----------------------------------
+
+With the east SRAM moved, detailed routing (14 threads, commit ``5be1c4f``) passed the
+point where the earlier runs had stopped, and no DRT-0255 came. It did not converge::
+
+    [INFO DRT-0199]   Number of violations = 7932.    (first iteration)
+    ... 1759, 1622, 247, 63, 45, 41, 41, 27, 27, 27, 25, 25, 23, 23, 23, 23, 51, 43
+
+It was stopped in its nineteenth iteration, after 80 minutes, because the count had not
+fallen for eleven iterations. The router writes its marker report only at the end, so
+where the markers stood was not read. Both SRAMs' signal pins had stood midway between
+two M4 tracks, since the SRAMs' top was level with the tiles' top (DRT-0419 on all 139
+signal pins of each). A probe that opened the global-route database, moved both SRAMs
+12 nm down and ran ``pin_access`` found no DRT-0419 left. The floorplan now lowers both
+SRAMs onto the tracks (64.368 um), and the mend no longer puts a second cell behind a
+first or a delay cell before a macro's pin (commit ``0cd28c5``).

@@ -33,25 +33,28 @@ parasitics (-23.9 ps to -1.2 ps), and the ECO swaps one cell to a faster thresho
 flavour with the wires kept (+4.1 ps).
 
 The slice is **not signed off**. Its last full sign-off run, of the second pass, ends
-in SIGNOFF FAIL, and the slice has not been routed on the signed-off tile: with the
-routed tile's views its global route after repair runs for more than 40 minutes on
-one thread, and a full route of the repaired slice overflows at the west end
-(`runs/slice_routed_tile_gr.rst`). Every miss stands in `signoff/pending` with its
-figure and cause, and the main open faults are:
+in SIGNOFF FAIL, and no sign-off run has been made on the signed-off tile. On that
+tile's views, with its ends at 40% utilization (887.54 x 110.70 um), the slice routes
+globally without overflow, and hold closes at global route (+2.6 ps) with a hold mend
+at the load pins after each hold repair and the SRAMs' enable tied high
+(`runs/slice_hold_mend.rst`). Every miss stands in `signoff/pending` with its figure and
+cause, and the main open faults are:
 
 - idle and partial-load power at 19.97% and 49.76% of full load on the second pass's
   final netlists, against 15% and 35%. The idle floor is the clock distribution
   (17.75 of 18.64 mW, `runs/power_breakdown.rst`), set by the 4,505 clock gates that
   the always-running tree reaches; on synthesized netlists the flit gates took the
   partial-load share from 38.03% to 30.02%;
-- the slice's link inputs and the west gateway's clock-gate enables (-69.3 and
-  -73.2 ps at global route on the routed tile's views), where the tiles' registers are
-  clocked 94 ps ahead of the slice's at SS on the global routes;
-- the repaired slice's routability at its west end, where a full route left 33 global
-  cells of horizontal overflow in the 12.4 um column between the west link pins and the
-  west SRAM's pins; with the ends sized at 40% utilization (887.54 x 110.70 um) the
-  slice routes globally without overflow after repair, at -38.0 ps setup and -49.3 ps
-  hold (the west SRAM's `ce_in`), not yet routed in detail;
+- setup at the slice's ports: -45.9 ps at global route from the local and north ports
+  into tiles 6 and 7, whose own input paths take the tile's whole budget, and -71.5 ps
+  once the hold mend's delay cells reach the SRAMs' address pins, where the same link
+  input has a short and a long path. A tile with 40 ps more input budget and a 60 ps
+  hold margin reached global route at -27.2 ps with the mend in its flow
+  (`runs/tile_input_budget_trial.rst`), not yet routed;
+- the slice's detailed route on the signed-off tile, which stopped on the east SRAM's
+  pins (DRT-0255) until that SRAM was moved onto the west one's track phase, and then
+  stalled at 23 to 51 markers; the SRAMs' pins now lie on the M4 tracks, not yet routed
+  (`runs/slice_hold_mend.rst`);
 - the slice's skew, power, IR drop and flat timing, which no final netlist of this pass
   has measured.
 
