@@ -470,6 +470,15 @@ excluded). The record of each run is in the file named in the last column.
      - 23 to 51 markers from the eighth iteration
      - 3,175
      - ``slice_hold_mend.rst``
+   * - Slice, SRAM pins on the M4 tracks, one mend cell a pin
+     - global route
+     - -59.8
+     - -4,308.5
+     - -8.1
+     - 0
+     - not run
+     - 3,160
+     - ``slice_hold_mend.rst``
    * - Tile, input budget 470 ps and hold margin 60 ps (trial)
      - global route
      - -33.9

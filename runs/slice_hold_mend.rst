@@ -123,3 +123,28 @@ signal pins of each). A probe that opened the global-route database, moved both 
 12 nm down and ran ``pin_access`` found no DRT-0419 left. The floorplan now lowers both
 SRAMs onto the tracks (64.368 um), and the mend no longer puts a second cell behind a
 first or a delay cell before a macro's pin (commit ``0cd28c5``).
+
+The slice of commit ``0cd28c5`` was run again from its floorplan to global route, and
+``pin_access`` there reported no DRT-0419. It was not routed in detail.
+
+==========================  ======================  ======================
+Stage                       East SRAM moved         SRAM pins on tracks
+                            (``5be1c4f``)           (``0cd28c5``)
+==========================  ======================  ======================
+Clock stage setup, TNS      -25.8 ps, -3,123.8 ps   -31.6 ps, -3,218.2 ps
+Clock stage hold            +1.1 ps                 -10.7 ps (SRAM address)
+Global route setup, TNS     -71.5 ps, -5,188.0 ps   -59.8 ps, -4,308.5 ps
+Global route hold           +2.6 ps                 -8.1 ps (SRAM address)
+Cells, cell area            21,678, 3,174.7 um2     21,445, 3,159.9 um2
+Mend cells, clock and route 299 and 94              151 and 10
+==========================  ======================  ======================
+
+Without second cells the mend leaves the SRAMs' address pins short of hold again, and
+``repair_timing`` itself put a 140 ps ``HB4xp67`` on the west SRAM's ``addr_in[1]``
+path. The worst setup paths are now a register of the strip into tile 5's
+configuration pins (``tile_request_address[52]_reg``, -59.8 ps) and the slice's local
+and south ports into tiles 5 to 7 (-36.5 to -40.7 ps). On the address pins, the short
+path from the link's valid and the long path from its flit bits meet at one gate
+before the pin, so neither a clock shift nor a delay cell at a pin with setup slack
+separates them; that needs the gateway's same-cycle SRAM read to change, which the
+architecture fixes and a review would have to accept.

@@ -35,9 +35,11 @@ flavour with the wires kept (+4.1 ps).
 The slice is **not signed off**. Its last full sign-off run, of the second pass, ends
 in SIGNOFF FAIL, and no sign-off run has been made on the signed-off tile. On that
 tile's views, with its ends at 40% utilization (887.54 x 110.70 um), the slice routes
-globally without overflow, and hold closes at global route (+2.6 ps) with a hold mend
-at the load pins after each hold repair and the SRAMs' enable tied high
-(`runs/slice_hold_mend.rst`). Every miss stands in `signoff/pending` with its figure and
+globally without overflow. A hold mend at the load pins after each hold repair and the
+SRAMs' enable tied high closed hold at global route (+2.6 ps at commit `5be1c4f`), but
+the SRAMs' address pins, which take a short and a long path from one link input, are
+short of hold again (-8.1 ps) once the mend puts no second cell on a path (commit
+`0cd28c5`, `runs/slice_hold_mend.rst`). Every miss stands in `signoff/pending` with its figure and
 cause, and the main open faults are:
 
 - idle and partial-load power at 19.97% and 49.76% of full load on the second pass's
