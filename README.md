@@ -25,7 +25,8 @@ LVS shorts among the tiles' tied response outputs, commit `42a2984`). The gate
 changes were read against the plan in review rows R19 to R24 of the design review.
 
 The router tile is **signed off**: its full `signoff` run on the third pass ends
-in SIGNOFF PASS (`runs/signoff_tile.rst`). The tile is sized for the locked outline,
+in SIGNOFF PASS, and so does its run with the release bars (`signoff run --release`,
+2,284 s, `runs/signoff_tile.rst`). The tile is sized for the locked outline,
 93.42 um square (8,727 um2 against 8,800), with M6 straps from edge to edge, and is
 routed clean. Its post-route repair and a threshold-swap ECO on the routed database
 are stages of the make chain: the repair routes the tile again on its extracted
@@ -83,7 +84,7 @@ typical-only timing view.
 | Setup, routed tile, every mode, SS and FF | met | met at sign-off: +4.073 ps at SS in func (third pass with its ECO, SIGNOFF PASS) | `runs/signoff_tile.rst`, commit `e9ee0e6` |
 | Hold, routed tile, every mode, SS and FF | met | met at sign-off: +9.233 ps (func FF) | `runs/signoff_tile.rst`, commit `e9ee0e6` |
 | Clock-pin slew, tile | at most 60 ps at TT | 47.263 ps at sign-off | `runs/signoff_tile.rst`, commit `e9ee0e6` |
-| Setup and hold, slice | met | sign-off: setup -86.9 ps at SS in func on 303 of 11,317 endpoints and -18.5 ps to `scan_out[1]`; hold -50.7 to -67.8 ps in every mode and corner (not met: link inputs into the end gateways and SRAMs) | `runs/signoff_slice.rst` |
+| Setup and hold, slice | met | sign-off of the second pass: setup -86.9 ps at SS in func on 303 of 11,317 endpoints and -18.5 ps to `scan_out[1]`; hold -50.7 to -67.8 ps in every mode and corner (not met: link inputs into the end gateways and SRAMs). On the signed-off tile, at global route only: setup -59.8 ps, hold -8.1 ps (commit `0cd28c5`) | `runs/signoff_slice.rst`, `runs/slice_hold_mend.rst` |
 | Core clock skew | at most 100 ps | 147.8 ps at SS (not met), 76.7 ps at FF, over 51,937 register clock pins of the flat slice: earliest a tile 0 register at 272.1 ps, latest the east SRAM's clock pin at 419.9 ps | `make metric-skew` on the final netlists (`runs/slice_spine.rst`) |
 | Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares`, `make metric-shares-slice` |
 | SLVT share | at most 25% | tile 19.33% routed; slice's own cells 3.94% routed | `make metric-shares`, `make metric-shares-slice` |
