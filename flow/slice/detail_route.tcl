@@ -16,8 +16,9 @@ filler_placement [concat $decap_cells $filler_cells]
 global_connect
 check_placement -verbose
 
-# Route on M2 to M7 with the session's pinned thread count
-detailed_route -output_drc $route_dir/drc.rpt -output_maze $route_dir/maze.log -verbose 1
+# Route on M2 to M7 with the session's pinned thread count. The marker report is also written every
+# fourth iteration, so that a run that stalls shows where its markers stand before it ends.
+detailed_route -output_drc $route_dir/drc.rpt -drc_report_iter_step 4 -output_maze $route_dir/maze.log -verbose 1
 
 # Check that every net is routed, clear of markers and antenna faults
 set markers 0
