@@ -7,6 +7,7 @@ source flow/common/session.tcl
 source flow/common/backend.tcl
 source flow/common/views.tcl
 source flow/slice/views.tcl
+source flow/common/scan_chains.tcl
 source flow/slice/clock_spine.tcl
 set_thread_count $::env(FLOW_THREADS)
 open_slice_stage detail_route
@@ -20,8 +21,8 @@ file delete -force $eco_dir/drc.rpt
 set delays {}
 set channel [open $eco_dir/tile_delays.txt]
 foreach line [split [read $channel] "\n"] {
-  if {$line ne ""} {
-    lassign $line name count
+  # Read the name as written, with its escaped brackets, which list parsing would drop
+  if {[regexp {^(\S+)\s+(\d+)$} $line -> name count]} {
     if {[$block findInst $name] eq "NULL"} {
       error "ECO: no tile $name in the routed database"
     }
