@@ -130,9 +130,9 @@ $(SLICE_DIR)/final/navelwort_slice.gds: $(SLICE_DIR)/final/navelwort_slice.odb f
 	  > $(SLICE_DIR)/final/stream.log 2>&1 || { tail -n 20 $(SLICE_DIR)/final/stream.log; rm -f $@; exit 1; }
 	@grep -E "^Stream:" $(SLICE_DIR)/final/stream.log
 
-$(SLICE_DIR)/final/navelwort_slice.png: $(SLICE_DIR)/final/navelwort_slice.odb flow/common/layout_image.py
-	@$(FLOW_PYTHON) flow/common/layout_image.py --routed --lef $(TILE_LEF) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
-	  --width 2400 --height 320 $(SLICE_DIR)/final/navelwort_slice.def $@
+# Picture of the routed slice from its GDS, so that the tiles show their own layout
+$(SLICE_DIR)/final/navelwort_slice.png: $(SLICE_DIR)/final/navelwort_slice.gds flow/common/layout_image.py
+	@$(FLOW_PYTHON) flow/common/layout_image.py --gds --routed --width 2400 --height 320 $(SLICE_DIR)/final/navelwort_slice.gds $@
 
 # Abstract and timing views of the slice, one corner a session
 $(eval $(call slice_stamp,abstract,flow/slice/abstract.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/final/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))

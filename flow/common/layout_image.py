@@ -1,20 +1,22 @@
-"""Layout picture of a placed or routed block"""
+"""Layout picture of a placed or routed block, from its DEF or from its GDS"""
 
 import argparse
 import glob
 import os
+import re
 
 import klayout.db as db
 import klayout.lay as lay
 
 parser = argparse.ArgumentParser()
-parser.add_argument("def_file")
+parser.add_argument("def_file", help="the DEF, or with --gds the GDS")
 parser.add_argument("png_file")
 parser.add_argument("--size", type=int, default=800)
 parser.add_argument("--routed", action="store_true", help="draw the signal wires on M2 to M4 too")
 parser.add_argument("--lef", action="append", default=[], help="LEF of a macro in the DEF")
 parser.add_argument("--width", type=int, help="picture width, with --height, for a block that is not square")
 parser.add_argument("--height", type=int)
+parser.add_argument("--gds", action="store_true", help="read a GDS, whose hardened blocks then show their own layout")
 arguments = parser.parse_args()
 
 # Read the DEF with the kit's technology and cell LEFs
@@ -40,10 +42,22 @@ if arguments.routed:
     patterns.update({"M2": 5, "M3": 5, "M4": 5, "M5": 2, "M6": 2, "M7": 2})
 
 view = lay.LayoutView()
-view.load_layout(arguments.def_file, options, True)
+if arguments.gds:
+    # A GDS carries layer numbers only: name them from the layer map of the kit's technology file, read at run
+    # time, and draw the die area as the outline
+    with open(os.path.join(platform, "KLayout", "asap7.lyt")) as tech:
+        layer_map = re.findall(r"([A-Za-z0-9]+(?:\.[A-Z]+)?) : (\d+)/(\d+)", tech.read())
+    if not layer_map:
+        raise SystemExit("layout_image: no layer map in the kit's technology file")
+    view.load_layout(arguments.def_file, True)
+    names = {(int(layer), int(datatype)): name for name, layer, datatype in layer_map}
+    names = {key: ("OUTLINE" if name == "DIEAREA" else name) for key, name in names.items()}
+else:
+    view.load_layout(arguments.def_file, options, True)
 view.max_hier()
 layout = view.cellview(0).layout()
-names = {(info.layer, info.datatype): info.name for info in layout.layer_infos()}
+if not arguments.gds:
+    names = {(info.layer, info.datatype): info.name for info in layout.layer_infos()}
 layers = view.begin_layers()
 while not layers.at_end():
     properties = layers.current().dup()
