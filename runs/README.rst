@@ -497,5 +497,23 @@ excluded). The record of each run is in the file named in the last column.
      - not run
      - 4,657
      - ``tile_input_budget_trial.rst``
+   * - Slice, SRAM pins on the M4 tracks, routed (commit ``0cd28c5``)
+     - final, extracted
+     - -64.7
+     - -5,004.7
+     - -28.6
+     - 0
+     - 0 router markers; sign-off drc 0 on 214 of 1,068 windows
+     - 3,160
+     - ``slice_route3.rst``
+   * - Slice sign-off, commit ``b9b7c3c``
+     - sign-off
+     - -72.951
+     - not given
+     - -28.624
+     - not run
+     - 0
+     - 3,160
+     - ``slice_route3.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

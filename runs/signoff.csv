@@ -7,6 +7,8 @@ navelwort_slice,bench_idle_end_ns,4335.5
 navelwort_slice,bench_idle_start_ns,2835.5
 navelwort_slice,bench_input_least_pct,100
 navelwort_slice,bench_partial_end_ns,4119.5
+navelwort_slice,bench_partial_router_input_load_pct,24.44
+navelwort_slice,bench_partial_slice_input_load_pct,24.98
 navelwort_slice,bench_partial_start_ns,3119.5
 navelwort_slice,bench_router_output_pct,100
 navelwort_slice,bench_row_east_pct,100
@@ -15,17 +17,18 @@ navelwort_slice,bench_row_west_pct,100
 navelwort_slice,bench_two_tenant_pct,100
 navelwort_slice,bench_workload_end_ns,4619.5
 navelwort_slice,bench_workload_start_ns,3119.5
-navelwort_slice,cell_area_um2,3163.45
-navelwort_slice,core_area_um2,105315
-navelwort_slice,die_area_um2,107554
+navelwort_slice,cell_area_um2,3159.94
+navelwort_slice,core_area_um2,96099.6
+navelwort_slice,die_area_um2,98251.1
 navelwort_slice,excepted_endpoints,0
 navelwort_slice,exceptions,6
-navelwort_slice,hold_slack_ns,-0.067793
+navelwort_slice,hold_slack_ns,-0.028713
 navelwort_slice,period_ns,1
-navelwort_slice,setup_slack_ns,-0.086926
-navelwort_slice,synth_cells,13866
-navelwort_slice,timed_endpoints,40182
-navelwort_slice,wire_length_um,271781
+navelwort_slice,power_mw,109.754
+navelwort_slice,setup_slack_ns,-0.072951
+navelwort_slice,synth_cells,13595
+navelwort_slice,timed_endpoints,40158
+navelwort_slice,wire_length_um,259881
 router_tile,bench_contention_east_pct,100
 router_tile,bench_cycles,4696
 router_tile,bench_displaced_head_cycles,9

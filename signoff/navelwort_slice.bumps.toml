@@ -1,5 +1,5 @@
 # Bump feed points of navelwort_slice on the M9 straps under each bump, written by flow/slice/pdn.tcl
 
 [power]
-sources.VDD = [["M9", 29.680, 27.320], ["M9", 29.680, 33.320], ["M9", 29.680, 39.320], ["M9", 37.680, 27.320], ["M9", 37.680, 33.320], ["M9", 37.680, 39.320], ["M9", 133.680, 27.320], ["M9", 133.680, 33.320], ["M9", 133.680, 39.320], ["M9", 141.680, 27.320], ["M9", 141.680, 33.320], ["M9", 141.680, 39.320], ["M9", 229.680, 27.320], ["M9", 229.680, 33.320], ["M9", 229.680, 39.320], ["M9", 237.680, 27.320], ["M9", 237.680, 33.320], ["M9", 237.680, 39.320], ["M9", 333.680, 27.320], ["M9", 333.680, 33.320], ["M9", 333.680, 39.320], ["M9", 341.680, 27.320], ["M9", 341.680, 33.320], ["M9", 341.680, 39.320], ["M9", 429.680, 27.320], ["M9", 429.680, 33.320], ["M9", 429.680, 39.320], ["M9", 437.680, 27.320], ["M9", 437.680, 33.320], ["M9", 437.680, 39.320], ["M9", 533.680, 27.320], ["M9", 533.680, 33.320], ["M9", 533.680, 39.320], ["M9", 541.680, 27.320], ["M9", 541.680, 33.320], ["M9", 541.680, 39.320], ["M9", 629.680, 27.320], ["M9", 629.680, 33.320], ["M9", 629.680, 39.320], ["M9", 637.680, 27.320], ["M9", 637.680, 33.320], ["M9", 637.680, 39.320], ["M9", 733.680, 27.320], ["M9", 733.680, 33.320], ["M9", 733.680, 39.320], ["M9", 741.680, 27.320], ["M9", 741.680, 33.320], ["M9", 741.680, 39.320], ["M9", 829.680, 27.320], ["M9", 829.680, 33.320], ["M9", 829.680, 39.320], ["M9", 837.680, 27.320], ["M9", 837.680, 33.320], ["M9", 837.680, 39.320], ["M9", 85.680, 77.320], ["M9", 85.680, 83.320], ["M9", 85.680, 89.320], ["M9", 93.680, 77.320], ["M9", 93.680, 83.320], ["M9", 93.680, 89.320], ["M9", 181.680, 77.320], ["M9", 181.680, 83.320], ["M9", 181.680, 89.320], ["M9", 189.680, 77.320], ["M9", 189.680, 83.320], ["M9", 189.680, 89.320], ["M9", 285.680, 77.320], ["M9", 285.680, 83.320], ["M9", 285.680, 89.320], ["M9", 293.680, 77.320], ["M9", 293.680, 83.320], ["M9", 293.680, 89.320], ["M9", 381.680, 77.320], ["M9", 381.680, 83.320], ["M9", 381.680, 89.320], ["M9", 389.680, 77.320], ["M9", 389.680, 83.320], ["M9", 389.680, 89.320], ["M9", 485.680, 77.320], ["M9", 485.680, 83.320], ["M9", 485.680, 89.320], ["M9", 493.680, 77.320], ["M9", 493.680, 83.320], ["M9", 493.680, 89.320], ["M9", 581.680, 77.320], ["M9", 581.680, 83.320], ["M9", 581.680, 89.320], ["M9", 589.680, 77.320], ["M9", 589.680, 83.320], ["M9", 589.680, 89.320], ["M9", 685.680, 77.320], ["M9", 685.680, 83.320], ["M9", 685.680, 89.320], ["M9", 693.680, 77.320], ["M9", 693.680, 83.320], ["M9", 693.680, 89.320], ["M9", 781.680, 77.320], ["M9", 781.680, 83.320], ["M9", 781.680, 89.320], ["M9", 789.680, 77.320], ["M9", 789.680, 83.320], ["M9", 789.680, 89.320], ["M9", 885.680, 77.320], ["M9", 885.680, 83.320], ["M9", 885.680, 89.320], ["M9", 893.680, 77.320], ["M9", 893.680, 83.320], ["M9", 893.680, 89.320]]
-sources.VSS = [["M9", 83.080, 27.320], ["M9", 83.080, 33.320], ["M9", 83.080, 39.320], ["M9", 91.080, 27.320], ["M9", 91.080, 33.320], ["M9", 91.080, 39.320], ["M9", 179.080, 27.320], ["M9", 179.080, 33.320], ["M9", 179.080, 39.320], ["M9", 187.080, 27.320], ["M9", 187.080, 33.320], ["M9", 187.080, 39.320], ["M9", 283.080, 27.320], ["M9", 283.080, 33.320], ["M9", 283.080, 39.320], ["M9", 291.080, 27.320], ["M9", 291.080, 33.320], ["M9", 291.080, 39.320], ["M9", 379.080, 27.320], ["M9", 379.080, 33.320], ["M9", 379.080, 39.320], ["M9", 387.080, 27.320], ["M9", 387.080, 33.320], ["M9", 387.080, 39.320], ["M9", 483.080, 27.320], ["M9", 483.080, 33.320], ["M9", 483.080, 39.320], ["M9", 491.080, 27.320], ["M9", 491.080, 33.320], ["M9", 491.080, 39.320], ["M9", 579.080, 27.320], ["M9", 579.080, 33.320], ["M9", 579.080, 39.320], ["M9", 587.080, 27.320], ["M9", 587.080, 33.320], ["M9", 587.080, 39.320], ["M9", 683.080, 27.320], ["M9", 683.080, 33.320], ["M9", 683.080, 39.320], ["M9", 691.080, 27.320], ["M9", 691.080, 33.320], ["M9", 691.080, 39.320], ["M9", 779.080, 27.320], ["M9", 779.080, 33.320], ["M9", 779.080, 39.320], ["M9", 787.080, 27.320], ["M9", 787.080, 33.320], ["M9", 787.080, 39.320], ["M9", 883.080, 27.320], ["M9", 883.080, 33.320], ["M9", 883.080, 39.320], ["M9", 891.080, 27.320], ["M9", 891.080, 33.320], ["M9", 891.080, 39.320], ["M9", 35.080, 77.320], ["M9", 35.080, 83.320], ["M9", 35.080, 89.320], ["M9", 43.080, 77.320], ["M9", 43.080, 83.320], ["M9", 43.080, 89.320], ["M9", 131.080, 77.320], ["M9", 131.080, 83.320], ["M9", 131.080, 89.320], ["M9", 139.080, 77.320], ["M9", 139.080, 83.320], ["M9", 139.080, 89.320], ["M9", 235.080, 77.320], ["M9", 235.080, 83.320], ["M9", 235.080, 89.320], ["M9", 243.080, 77.320], ["M9", 243.080, 83.320], ["M9", 243.080, 89.320], ["M9", 331.080, 77.320], ["M9", 331.080, 83.320], ["M9", 331.080, 89.320], ["M9", 339.080, 77.320], ["M9", 339.080, 83.320], ["M9", 339.080, 89.320], ["M9", 435.080, 77.320], ["M9", 435.080, 83.320], ["M9", 435.080, 89.320], ["M9", 443.080, 77.320], ["M9", 443.080, 83.320], ["M9", 443.080, 89.320], ["M9", 531.080, 77.320], ["M9", 531.080, 83.320], ["M9", 531.080, 89.320], ["M9", 539.080, 77.320], ["M9", 539.080, 83.320], ["M9", 539.080, 89.320], ["M9", 635.080, 77.320], ["M9", 635.080, 83.320], ["M9", 635.080, 89.320], ["M9", 643.080, 77.320], ["M9", 643.080, 83.320], ["M9", 643.080, 89.320], ["M9", 731.080, 77.320], ["M9", 731.080, 83.320], ["M9", 731.080, 89.320], ["M9", 739.080, 77.320], ["M9", 739.080, 83.320], ["M9", 739.080, 89.320], ["M9", 835.080, 77.320], ["M9", 835.080, 83.320], ["M9", 835.080, 89.320], ["M9", 843.080, 77.320], ["M9", 843.080, 83.320], ["M9", 843.080, 89.320]]
+sources.VDD = [["M9", 37.680, 24.350], ["M9", 37.680, 30.350], ["M9", 37.680, 36.350], ["M9", 45.680, 24.350], ["M9", 45.680, 30.350], ["M9", 45.680, 36.350], ["M9", 141.680, 24.350], ["M9", 141.680, 30.350], ["M9", 141.680, 36.350], ["M9", 149.680, 24.350], ["M9", 149.680, 30.350], ["M9", 149.680, 36.350], ["M9", 237.680, 24.350], ["M9", 237.680, 30.350], ["M9", 237.680, 36.350], ["M9", 245.680, 24.350], ["M9", 245.680, 30.350], ["M9", 245.680, 36.350], ["M9", 341.680, 24.350], ["M9", 341.680, 30.350], ["M9", 341.680, 36.350], ["M9", 349.680, 24.350], ["M9", 349.680, 30.350], ["M9", 349.680, 36.350], ["M9", 437.680, 24.350], ["M9", 437.680, 30.350], ["M9", 437.680, 36.350], ["M9", 445.680, 24.350], ["M9", 445.680, 30.350], ["M9", 445.680, 36.350], ["M9", 541.680, 24.350], ["M9", 541.680, 30.350], ["M9", 541.680, 36.350], ["M9", 549.680, 24.350], ["M9", 549.680, 30.350], ["M9", 549.680, 36.350], ["M9", 637.680, 24.350], ["M9", 637.680, 30.350], ["M9", 637.680, 36.350], ["M9", 645.680, 24.350], ["M9", 645.680, 30.350], ["M9", 645.680, 36.350], ["M9", 741.680, 24.350], ["M9", 741.680, 30.350], ["M9", 741.680, 36.350], ["M9", 749.680, 24.350], ["M9", 749.680, 30.350], ["M9", 749.680, 36.350], ["M9", 837.680, 24.350], ["M9", 837.680, 30.350], ["M9", 837.680, 36.350], ["M9", 845.680, 24.350], ["M9", 845.680, 30.350], ["M9", 845.680, 36.350], ["M9", 93.680, 74.350], ["M9", 93.680, 80.350], ["M9", 93.680, 86.350], ["M9", 101.680, 74.350], ["M9", 101.680, 80.350], ["M9", 101.680, 86.350], ["M9", 189.680, 74.350], ["M9", 189.680, 80.350], ["M9", 189.680, 86.350], ["M9", 197.680, 74.350], ["M9", 197.680, 80.350], ["M9", 197.680, 86.350], ["M9", 293.680, 74.350], ["M9", 293.680, 80.350], ["M9", 293.680, 86.350], ["M9", 301.680, 74.350], ["M9", 301.680, 80.350], ["M9", 301.680, 86.350], ["M9", 389.680, 74.350], ["M9", 389.680, 80.350], ["M9", 389.680, 86.350], ["M9", 397.680, 74.350], ["M9", 397.680, 80.350], ["M9", 397.680, 86.350], ["M9", 493.680, 74.350], ["M9", 493.680, 80.350], ["M9", 493.680, 86.350], ["M9", 501.680, 74.350], ["M9", 501.680, 80.350], ["M9", 501.680, 86.350], ["M9", 589.680, 74.350], ["M9", 589.680, 80.350], ["M9", 589.680, 86.350], ["M9", 597.680, 74.350], ["M9", 597.680, 80.350], ["M9", 597.680, 86.350], ["M9", 693.680, 74.350], ["M9", 693.680, 80.350], ["M9", 693.680, 86.350], ["M9", 701.680, 74.350], ["M9", 701.680, 80.350], ["M9", 701.680, 86.350], ["M9", 789.680, 74.350], ["M9", 789.680, 80.350], ["M9", 789.680, 86.350], ["M9", 797.680, 74.350], ["M9", 797.680, 80.350], ["M9", 797.680, 86.350]]
+sources.VSS = [["M9", 91.080, 24.350], ["M9", 91.080, 30.350], ["M9", 91.080, 36.350], ["M9", 99.080, 24.350], ["M9", 99.080, 30.350], ["M9", 99.080, 36.350], ["M9", 187.080, 24.350], ["M9", 187.080, 30.350], ["M9", 187.080, 36.350], ["M9", 195.080, 24.350], ["M9", 195.080, 30.350], ["M9", 195.080, 36.350], ["M9", 291.080, 24.350], ["M9", 291.080, 30.350], ["M9", 291.080, 36.350], ["M9", 299.080, 24.350], ["M9", 299.080, 30.350], ["M9", 299.080, 36.350], ["M9", 387.080, 24.350], ["M9", 387.080, 30.350], ["M9", 387.080, 36.350], ["M9", 395.080, 24.350], ["M9", 395.080, 30.350], ["M9", 395.080, 36.350], ["M9", 491.080, 24.350], ["M9", 491.080, 30.350], ["M9", 491.080, 36.350], ["M9", 499.080, 24.350], ["M9", 499.080, 30.350], ["M9", 499.080, 36.350], ["M9", 587.080, 24.350], ["M9", 587.080, 30.350], ["M9", 587.080, 36.350], ["M9", 595.080, 24.350], ["M9", 595.080, 30.350], ["M9", 595.080, 36.350], ["M9", 691.080, 24.350], ["M9", 691.080, 30.350], ["M9", 691.080, 36.350], ["M9", 699.080, 24.350], ["M9", 699.080, 30.350], ["M9", 699.080, 36.350], ["M9", 787.080, 24.350], ["M9", 787.080, 30.350], ["M9", 787.080, 36.350], ["M9", 795.080, 24.350], ["M9", 795.080, 30.350], ["M9", 795.080, 36.350], ["M9", 43.080, 74.350], ["M9", 43.080, 80.350], ["M9", 43.080, 86.350], ["M9", 51.080, 74.350], ["M9", 51.080, 80.350], ["M9", 51.080, 86.350], ["M9", 139.080, 74.350], ["M9", 139.080, 80.350], ["M9", 139.080, 86.350], ["M9", 147.080, 74.350], ["M9", 147.080, 80.350], ["M9", 147.080, 86.350], ["M9", 243.080, 74.350], ["M9", 243.080, 80.350], ["M9", 243.080, 86.350], ["M9", 251.080, 74.350], ["M9", 251.080, 80.350], ["M9", 251.080, 86.350], ["M9", 339.080, 74.350], ["M9", 339.080, 80.350], ["M9", 339.080, 86.350], ["M9", 347.080, 74.350], ["M9", 347.080, 80.350], ["M9", 347.080, 86.350], ["M9", 443.080, 74.350], ["M9", 443.080, 80.350], ["M9", 443.080, 86.350], ["M9", 451.080, 74.350], ["M9", 451.080, 80.350], ["M9", 451.080, 86.350], ["M9", 539.080, 74.350], ["M9", 539.080, 80.350], ["M9", 539.080, 86.350], ["M9", 547.080, 74.350], ["M9", 547.080, 80.350], ["M9", 547.080, 86.350], ["M9", 643.080, 74.350], ["M9", 643.080, 80.350], ["M9", 643.080, 86.350], ["M9", 651.080, 74.350], ["M9", 651.080, 80.350], ["M9", 651.080, 86.350], ["M9", 739.080, 74.350], ["M9", 739.080, 80.350], ["M9", 739.080, 86.350], ["M9", 747.080, 74.350], ["M9", 747.080, 80.350], ["M9", 747.080, 86.350], ["M9", 843.080, 74.350], ["M9", 843.080, 80.350], ["M9", 843.080, 86.350], ["M9", 851.080, 74.350], ["M9", 851.080, 80.350], ["M9", 851.080, 86.350]]

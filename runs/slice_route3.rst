@@ -1,0 +1,130 @@
+Slice routed with the SRAM pins on their tracks, and its sign-off
+================================================================
+
+The slice of commit ``0cd28c5`` (SRAM pins on the M4 tracks, ends at 40%
+utilization, the signed-off third tile pass's views), whose global route is in run
+record "Slice hold mend and the SRAM pins", was routed in detail and signed off.
+
+Detailed routing
+----------------
+
+``make slice-final slice-abstract SLICE_CPUS=7-14`` ran only the stages after global
+route; detailed routing ran on 14 threads on every processor with the marker report
+every fourth iteration (commit ``b9b7c3c``). Markers after each iteration::
+
+    0th 5741; 1st 1702; 2nd 1337; 3rd 150; 4th 34; 5th 9; 6th 4; 7th 4; 8th 0
+
+    [INFO DRT-0267] cpu time = 07:13:18, elapsed time = 00:42:25, memory = 12551.67 (MB), peak = 15964.03 (MB)
+    Route: 0 router markers, 0 nets breaking antenna rules, every net routed
+
+The stage took 2,674 s. The routes of commit ``5be1c4f``, whose SRAM pins lay midway
+between the M4 tracks, had stalled at 23 to 51 markers from the 8th iteration on. Wire
+length 259,881 um, 246,054 vias.
+
+The final stage's own report on the extracted routes::
+
+    stage final: 21445 standard cells, 3159.9 um2 (taps, fill and macros excluded)
+    setup WNS -64.7 ps, TNS -5004.7 ps, hold WNS -28.6 ps
+
+Sign-off run
+------------
+
+``taskset -c 7-14 signoff run signoff/navelwort_slice.toml -j 8 --record`` on commit
+``b9b7c3c`` ended after 3,041 s of checks::
+
+    SIGNOFF FAIL navelwort_slice (not signed off): 17 passed; failed: gatesim, equiv, rtl, macros, power, ir, lvs, slack, clocks, electrical, rebuilt, goals; open: levels; not applicable: frozen, antenna, faults, record
+
+Most of the failed checks fail only on their pending rows, which no longer cover a
+failure and have been removed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result on this slice
+   * - gatesim
+     - 24 of 25: every run on the final netlist passes; the bench's ``scan_out`` check of
+       commit ``31c98cb`` holds on the routed chains
+   * - equiv, rtl
+     - tile 0's ``scan_in`` pins now match the RTL (stitching keeps the RTL's connection,
+       commit ``39a861d``); rtl's 40 east-gateway slot registers (bits 67 to 69) rest on
+       20,000 random cycles, a note, and no longer fail
+   * - lvs
+     - no shorts: the tile's response is 16 bits wide (commit ``42a2984``)
+   * - macros
+     - the slice is placed on the routed tile's LEF
+   * - electrical port_buffers, slack output_setup
+     - pass: one root buffer drives both clock selects; scan_out[1] meets setup
+   * - power
+     - the workload run on the final netlist gives 109.754 mW (99.33 mW of it the eight
+       tiles at the 10.87 mW of their own run and the SRAMs); glitches left out
+   * - goals
+     - ``die_area_um2`` 98,251 against 100,000: met
+
+What still fails:
+
+- ``slack``: setup/func/SS -72.951 ps (``local_in_flit[74]`` into tile 1, 142 of
+  11,309 endpoints); hold -16.881 ps at SS (``north_in_flit[363]`` into tile 5),
+  -17.137 ps at TT and -28.624 ps at FF (``core_request_wdata[22]_reg`` to
+  ``tile_request_wdata[22]_reg``, and tile 2's ``cfg_rsp_rdata[13]`` into the
+  configuration return register), 184 endpoints at FF.
+- ``clocks``: port_skew/func/SS/clk 55.3 ps against 50 ps,
+  ``u_west_gateway.gen_vc[1].gen_slot[0].flit[6]_reg/CLK`` at 557 ps against a mean
+  of 612.2 ps, 15 of 1,683 port registers over.
+- ``electrical``: slew 0.3572 ns at ``u_config_bus.west_request_wdata[18]_reg/D`` and
+  0.3529 ns at ``tile_request_wdata[18]_reg/D`` (limit 0.32 ns), 3 pins in each mode.
+- ``rebuilt`` and ``ir``: ``signoff/navelwort_slice.bumps.toml`` still held the bump
+  feed points of the 107,554 um2 floorplan, which lie on no strap of this one
+  (``power.sources: ['M9', 893.68, 77.32] lies on no wire of VDD``). The file is now the
+  power grid stage's own (its generator is ``flow/slice/pdn.tcl``).
+- ``levels``: ``build/signoff/router_tile/report.json says PASS, but changed since:
+  rtl/top/sram_256x64.sv``: the tile's run predates commit ``dd5c98b``; its run has to
+  be made again on the same tile.
+- mutants passed (2 of 2), with four survivors listed as notes; drc passed on 214 of
+  1,068 windows with 0 violations.
+
+Other figures of the run: clock skew 147.2 ps (``clock_skew_ns``), mean clock arrival
+of ``clk`` 612.2 ps at SS and 367.4 ps at FF, 40,158 timed endpoints.
+
+Where the timing misses come from
+---------------------------------
+
+A probe on the final database with its extracted parasitics read each tile's worst
+paths in and out (slack in ps; ``in`` ends at the tile's pins, ``out`` starts at them):
+
+======  =========  ==========  ==========  ==========  ==========  ==========
+Tile    setup in   setup out   hold in SS  hold out    hold in FF  hold out
+                                           SS                      FF
+======  =========  ==========  ==========  ==========  ==========  ==========
+0       -62.6      +38.5       +69.2       +15.4       +52.5       -22.0
+1       -64.7      +46.5       +71.4       +16.9       +54.7       -25.6
+2       -58.1      +47.8       +60.3       +7.8        +46.3       -28.5
+3       -63.6      +100.7      +66.6       +27.8       +52.7       -13.7
+4       +23.7      +46.2       -25.6       +67.1       -18.8       +19.5
+5       -46.2      +25.1       -25.9       +67.6       -19.1       +17.8
+6       +12.0      +38.7       -21.8       +74.8       -14.5       +24.3
+7       +14.2      +95.5       -18.8       +97.3       -11.7       +32.0
+======  =========  ==========  ==========  ==========  ==========  ==========
+
+The two halves of the row behave as if clocked apart, and they are: the tile clock
+pins arrive at 348.1 to 355.6 ps at SS for tiles 0 to 3 and at 434.7 to 445.5 ps for
+tiles 4 to 7 (208.9 and 280.6 ps at FF). At the clock stage and at global route the
+same pins met within 3 ps (400.4 to 403.3 ps and 370.4 to 372.3 ps). The spine is a
+symmetric binary tree, but its routed wires are not: ``tile_spine0_r1`` drives 10.3 fF
+over its 102 um to ``tile_spine0`` and ``tile_spine1_r1`` drives 18.6 fF over the same
+length to ``tile_spine1``, and each eastern stage takes 25 to 32 ps more (80.3 against
+51.5 ps, 72.2 against 47.5 ps, 92.8 against 60.3 ps). The router put the two halves on
+different layers.
+
+Tile 5's setup miss is its own: ``tile_request_address[52]_reg`` drives an ``INVx1``
+that drives 21.3 fF with a 277 ps slew into ``cfg_req_addr[2]``. Setup repair worked
+on the worst endpoint alone (``-repair_tns 0``), a port path into a tile that sizing
+cannot shorten, and never reached it.
+
+Even with the spine balanced, the tiles' ports have no room on both sides: the tiles
+with the late clock meet setup from the slice's ports by 12 to 24 ps and miss hold from
+them by 12 to 26 ps, so no common clock shift serves both. That window is the tile's
+input budget (run record "Tile, wider input budget and hold margin").
+
+Not done in this run: the project's own scripts (skew, flat timing, power shares, scan
+shift) on these final netlists.
