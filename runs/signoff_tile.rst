@@ -1,6 +1,20 @@
 Router tile sign-off runs
 =========================
 
+Run again for the slice's level check
+------------------------------------
+
+The slice's sign-off of commit ``b9b7c3c`` read the tile's report as changed since
+it was written (``changed since: rtl/top/sram_256x64.sv``, a slice file that commit
+``dd5c98b`` changed after the tile's run). The full run was made again on the same
+final database and views (``taskset -c 0-6 signoff run signoff/router_tile.toml -j 6``,
+commit ``b9b7c3c``), into ``build/signoff/router_tile``, where the slice reads it. Its
+drc ended at 1,752 s::
+
+    SIGNOFF PASS router_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Setup (+4.073 ps), hold (+9.233 ps) and power (10.867 mW) are those of the runs below.
+
 Release bars
 ------------
 

@@ -55,3 +55,38 @@ against the third pass, on the local and west inputs into the first-stage decode
 and 1.5 points of utilization. Neither trial was routed, and neither is adopted: the
 tile pass that takes the budget needs the mend in the committed tile flow, a route and
 its ECO, and new views, ahead of a new slice.
+
+Third trial, routed
+-------------------
+
+A third trial took the same SDC change and a revised mend: the mend file moved to
+``flow/common/hold_mend.tcl`` (so that both levels source one file), its chosen pins of
+one net share one cell, a pin behind a cell of an earlier round enlarges that cell
+where setup allows, a second cell goes in series only behind the largest delay cell,
+none goes in front of a macro, and a cell made smaller for setup is not enlarged again.
+The first form of the revision put no second cell in series at all, which left slot
+registers behind an ``HB4xp67`` at -18.3 ps of hold at the clock stage; that run was
+stopped at global route and the stage run again. The trial reused the second trial's
+synthesis, floorplan and placement, whose inputs it did not change (their stamps
+matched), and ran the clock stage, global route and detailed routing on eight threads
+on seven processors. These flow changes are not committed: the tile of this repository
+is still the signed-off third pass.
+
+==========================  ====================  ====================
+Stage                       Second trial          Third trial
+==========================  ====================  ====================
+Clock stage setup, hold     -26.0 ps, +5.9 ps     -26.5 ps, -18.3 ps (TNS -18.7 ps)
+Global route setup, TNS     -27.2 ps, -1,386.5 ps -22.7 ps, -923.4 ps
+Global route hold           +3.3 ps               +1.9 ps
+Cells, utilization          30,291, 56.3%         29,097, 55.5%
+Mend cells, clock stage     2,990                 2,110
+Mend cells, global route    492                   196
+Detailed route              not run               0 markers, 3,038 s
+Extracted setup, hold       not run               -34.7 ps, -0.4 ps
+==========================  ====================  ====================
+
+The post-route repair, which routes the tile again on its extracted parasitics, was
+started and stopped after a few minutes to free the processors for the slice's
+sign-off; it has not been run on this trial. At -34.7 ps the routed trial is 11 ps
+further from closure than the third pass was at the same point (-23.9 ps before its
+repair, run record "Tile, third pass").

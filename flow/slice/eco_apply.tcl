@@ -31,7 +31,34 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 
-remove_fillers
+# Clear the fill and decap cells in a window by each early tile's leaf buffer, where its chain goes. The rest of
+# the fill stays: decap cells put back after routing break M1 spacing to the finished wires (174 markers
+# that detailed routing could not clear when every fill cell was taken out and put back).
+set dbu [$block getDbUnitsPerMicron]
+set fill_masters [concat $decap_cells $filler_cells]
+set cleared 0
+foreach {name count} $delays {
+  if {$count <= 0} {
+    continue
+  }
+  set leaf [[[[$block findInst $name] findITerm clk] getNet] getFirstOutput]
+  lassign [box_centre [[$leaf getInst] getBBox]] x y
+  set x_low [expr {$x - 6 * $dbu}]
+  set x_high [expr {$x + 6 * $dbu}]
+  set y_low [expr {$y - round(0.6 * $dbu)}]
+  set y_high [expr {$y + round(0.6 * $dbu)}]
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] > $x_low && [$box xMin] < $x_high && [$box yMax] > $y_low && [$box yMin] < $y_high} {
+      odb::dbInst_destroy $inst
+      incr cleared
+    }
+  }
+}
+puts "ECO: $cleared fill and decap cells cleared by the chains' places"
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -76,8 +103,8 @@ foreach inst [$block getInsts] {
 puts "ECO: $added delay buffers legalized with $locked cells held in place"
 global_route -end_incremental
 
-# Fill the gaps again and route the changed nets in detail
-filler_placement [concat $decap_cells $filler_cells]
+# Fill the cleared gaps with filler cells alone, which have no M1 beside their rails, and route the changed nets
+filler_placement $filler_cells
 connect_supplies
 check_placement -verbose
 detailed_route -output_drc $eco_dir/drc.rpt -verbose 1
