@@ -69,7 +69,9 @@ signoff-script-metric-xprop:
 $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS_TILE)): signoff-script-%: signoff-tile-flow
 	$(call timed,taskset -c $(SIGNOFF_SCRIPT_CPUS) $(MAKE) --no-print-directory $* $(SIGNOFF_SCRIPT_SETTINGS))
 
-# The slice's scripts run beside the slice's sign-off run, which takes the flow's processors
+# The slice's scripts run beside the slice's sign-off run, which takes the flow's processors. The skew script
+# reads the netlist and parasitics that the flat timing run writes into its inputs, so it waits for that run.
+signoff-script-metric-skew: signoff-script-metric-flat-timing
 signoff-script-metric-shares-slice signoff-script-metric-skew signoff-script-metric-scan-slice: signoff-script-%: signoff-slice-flow
 	$(call timed,taskset -c $(SIGNOFF_SCRIPT_CPUS) $(MAKE) --no-print-directory $* $(SIGNOFF_SCRIPT_SETTINGS))
 

@@ -38,7 +38,7 @@ SLICE_ENV := DESIGN=navelwort_slice BUILD_DIR=$(SLICE_DIR) FLOW_THREADS=$(SLICE_
   TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) TILE_LIB_TT=$(TILE_LIB_TT) TILE_CHAINS=$(TILE_CHAINS) \
   TILE_SUMMARY=$(TILE_SUMMARY)
 
-.PHONY: slice-standin slice-floorplan slice-pdn slice-place slice-cts slice-global-route slice-detail-route slice-eco slice-final \
+.PHONY: slice-standin slice-floorplan slice-pdn slice-place slice-cts slice-global-route slice-detail-route slice-final \
   slice-abstract slice-early FORCE
 
 slice-standin: $(SLICE_STANDIN)/router_tile.lef
@@ -48,7 +48,6 @@ slice-place: $(SLICE_DIR)/place/navelwort_slice.odb
 slice-cts: $(SLICE_DIR)/cts/navelwort_slice.odb
 slice-global-route: $(SLICE_DIR)/global_route/navelwort_slice.odb
 slice-detail-route: $(SLICE_DIR)/detail_route/navelwort_slice.odb
-slice-eco: $(SLICE_DIR)/eco/navelwort_slice.odb
 slice-final: $(SLICE_DIR)/final/navelwort_slice.odb $(SLICE_DIR)/final/navelwort_slice.gds $(SLICE_DIR)/final/navelwort_slice.png
 slice-abstract: $(foreach view,navelwort_slice.lef navelwort_slice_ss.lib navelwort_slice_tt.lib navelwort_slice_ff.lib,$(SLICE_DIR)/abstract/$(view))
 
@@ -94,8 +93,7 @@ TILE_INSERTION = $(shell grep -h "^clock at SS" $(TILE_SUMMARY) 2>/dev/null)
 $(eval $(call slice_stamp,cts,flow/slice/cts.tcl flow/slice/clock_spine.tcl $(SLICE_BACKEND) $(SLICE_DIR)/place/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) tile $(TILE_INSERTION)))
 $(eval $(call slice_stamp,global_route,flow/slice/global_route.tcl $(SLICE_BACKEND) $(SLICE_DIR)/cts/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
 $(eval $(call slice_stamp,detail_route,flow/slice/detail_route.tcl $(SLICE_BACKEND) $(SLICE_DIR)/global_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) route threads $(SLICE_ROUTE_THREADS)))
-$(eval $(call slice_stamp,eco,flow/slice/eco.tcl flow/slice/eco_apply.tcl flow/slice/clock_spine.tcl $(SLICE_BACKEND) $(SLICE_DIR)/detail_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
-$(eval $(call slice_stamp,final,flow/slice/final.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/eco/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
+$(eval $(call slice_stamp,final,flow/slice/final.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/detail_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
 
 $(eval $(call slice_stage,floorplan))
 $(eval $(call slice_stage,pdn))
@@ -103,22 +101,6 @@ $(eval $(call slice_stage,place))
 $(eval $(call slice_stage,cts))
 $(eval $(call slice_stage,global_route))
 $(eval $(call slice_stage,detail_route,$(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS)))
-
-# Post-route clock ECO: the delays are chosen on the extracted routes in one session and made on the routed
-# database in a second, since extraction drops the router's patches from the database in memory. It runs on
-# the slice's own eight threads and processors.
-$(SLICE_DIR)/eco/navelwort_slice.odb: $(SLICE_DIR)/stamps/eco
-	@mkdir -p $(@D)
-	@echo "Slice: eco"
-	$(SLICE_ENV) $(SLICE_TIME) -o $(@D)/time_choice.txt \
-	  taskset -c $(SLICE_CPUS) openroad -no_splash -threads $(SLICE_THREADS) -exit flow/slice/eco.tcl > $(@D)/eco.log 2>&1 \
-	  || (tail -30 $(@D)/eco.log; false)
-	@grep -E "^ECO:" $(@D)/eco.log
-	$(SLICE_ENV) $(SLICE_TIME) -o $(@D)/time.txt \
-	  taskset -c $(SLICE_CPUS) openroad -no_splash -threads $(SLICE_THREADS) -exit flow/slice/eco_apply.tcl > $(@D)/eco_apply.log 2>&1 \
-	  || (tail -30 $(@D)/eco_apply.log; false)
-	@grep -E "^(ECO|Route):" $(@D)/eco_apply.log
-	@echo "Slice: eco took $$(cat $(@D)/time_choice.txt) and $$(cat $(@D)/time.txt)"
 $(eval $(call slice_stage,final))
 
 # GDS of the slice with the routed tile's layout. The kit ships no layout of fakeram_256x64, so its cells stay empty.
