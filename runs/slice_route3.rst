@@ -128,3 +128,66 @@ input budget (run record "Tile, wider input budget and hold margin").
 
 Not done in this run: the project's own scripts (skew, flat timing, power shares, scan
 shift) on these final netlists.
+
+A post-route clock ECO, tried and stopped
+-----------------------------------------
+
+A stage between detailed routing and the final stage was written to move the early
+tile clock pins: one session timed the routed slice on its extracted parasitics and,
+for each tile, split the room between the worst setup slack and the hold room of the
+paths into it (the hold slack at SS, or twice that at FF, whichever is less), in whole
+``BUFx4`` delays of 33 ps at SS; a second session put the chains in front of the clock
+pins on the saved database, legalized them with every other cell held, and routed the
+changed nets on the finished wires (``global_route -start_incremental`` and
+``-end_incremental`` around the edit, then ``detailed_route``). It chose::
+
+    ECO: gen_tile\[1\].u_tile clock at 348.1 ps (SS), 206.7 ps (FF); into it setup -64.7 ps, hold 71.4 ps (SS) and 54.7 ps (FF): 2 delay buffers
+    ECO: gen_tile\[5\].u_tile clock at 445.5 ps (SS), 280.6 ps (FF); into it setup -46.2 ps, hold -25.9 ps (SS) and -19.1 ps (FF): 0 delay buffers
+
+two buffers for each of tiles 0 to 3 and none for tiles 4 to 7. The route of the
+change did not converge: with every fill cell taken out and put back it ended its
+first two iterations at 175 and 174 markers (about 28 and 20 minutes on eight threads,
+each iteration sweeping the whole slice), and with fill cleared only in a window by
+each chain its first iteration again ended at 175. Both runs were stopped, the cause
+was not found (no marker report is written before the end), and the stage is not in
+the make chain. The choice above was not applied, so its gain was not measured.
+
+The project's scripts on the final netlists
+-------------------------------------------
+
+Run on the final netlists and parasitics of this slice and of the signed-off tile,
+pinned to processors 0 to 6 beside the sign-off runs.
+
+- ``make metric-scan-slice``: ``scan: PASS 8 chains of 6498, 6505, 6505, 6504, 6504,
+  6504, 6504, 6504 flops, 13042 cycles, in 227 s (224 s compile, 1 s simulation)``
+  in Verilator, both final netlists together.
+- ``make metric-shares-slice SLICE_DB=build/navelwort_slice/final/navelwort_slice.odb``:
+  98.87% of the slice's own flops behind clock gates, 3.12% SLVT cells. (The first run
+  without ``SLICE_DB`` read the placement database, whose 0.91% SLVT is not this
+  figure.)
+- ``make metric-flat-timing`` (four threads, 2,768 s, six mode and corner runs of 297
+  to 633 s each on a loaded machine)::
+
+      mode     corner  setup WNS    setup TNS  count   hold WNS     hold TNS  count  result
+      func     ss         -114.2     -39990.5   1226      -62.5      -9553.1   1024  FAIL
+      func     ff          129.0          0.0      0      -43.7     -95807.5   7445  FAIL
+      shift    ss         4469.6          0.0      0      -34.9      -1737.6     98  FAIL
+      shift    ff         4698.6          0.0      0      -37.1     -24820.7   3772  FAIL
+      capture  ss         4469.6          0.0      0      -61.4      -8525.7    910  FAIL
+      capture  ff         4698.6          0.0      0      -43.2     -91480.0   7299  FAIL
+
+  The worst setup path is the strip register's ``INVx1`` into tile 5
+  (``tile_request_address[52]_reg`` to ``gen_tile[5].u_tile/cfg_rsp_rdata[4]_reg``,
+  -114.2 ps flat against -46.2 ps on the tile's timing view), and the worst hold path
+  runs from ``north_in_flit[363]`` into tile 5's north input slots (-62.5 ps at SS,
+  -43.7 ps at FF), the tiles whose clock is late.
+- ``make metric-skew`` first ran beside the flat timing run and stopped on ``Skew:
+  FAIL missing SKEW_SPEF build/flat_timing/run/inputs/navelwort_slice_ss.spef``, since
+  it reads that run's inputs; ``make signoff`` now runs it after the flat timing run.
+  Run again after the flat timing run (four threads)::
+
+      Skew: ss earliest 281.2 ps at east_gateway_clock_force_reg/CLK
+      Skew: ss latest 443.1 ps at tile_request_address[50]_reg/CLK
+      METRIC navelwort_slice_clock_skew_ss_ps 161.9
+      METRIC navelwort_slice_clock_skew_ff_ps 81.4
+      Skew: FAIL clock skew 161.9 ps is over the 100 ps limit

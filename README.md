@@ -33,33 +33,33 @@ are stages of the make chain: the repair routes the tile again on its extracted
 parasitics (-23.9 ps to -1.2 ps), and the ECO swaps one cell to a faster threshold
 flavour with the wires kept (+4.1 ps).
 
-The slice is **not signed off**. Its last full sign-off run, of the second pass, ends
-in SIGNOFF FAIL, and no sign-off run has been made on the signed-off tile. On that
-tile's views, with its ends at 40% utilization (887.54 x 110.70 um), the slice routes
-globally without overflow. A hold mend at the load pins after each hold repair and the
-SRAMs' enable tied high closed hold at global route (+2.6 ps at commit `5be1c4f`), but
-the SRAMs' address pins, which take a short and a long path from one link input, are
-short of hold again (-8.1 ps) once the mend puts no second cell on a path (commit
-`0cd28c5`, `runs/slice_hold_mend.rst`). Every miss stands in `signoff/pending` with its figure and
-cause, and the main open faults are:
+The slice is **not signed off**. It is routed clean on the signed-off tile's views
+(0 router markers, 0 antenna faults, 98,251 um2 against the 100,000 um2 outline) with
+the SRAM pins on the M4 tracks, and its full sign-off run of commit `b9b7c3c` ends in
+SIGNOFF FAIL (`runs/slice_route3.rst`). Gate-level runs on the final netlist, LVS,
+equivalence, the RTL check, macro views, power, drc (on 214 of 1,068 windows) and the
+outline pass there, and the scan shift of the two final netlists flushes every chain.
+Every miss stands in `signoff/pending` with its figure and cause, and the main open
+faults are:
 
+- setup and hold at the tiles' ports: setup -72.951 ps at SS from the slice's ports
+  into tiles 0 to 3 and hold -16.9 ps (SS) to -28.6 ps (FF) into tiles 4 to 7 and
+  out of tiles 0 to 3. The routed tile spine clocks tiles 0 to 3 about 90 ps before
+  tiles 4 to 7, although it met within 3 ps at global route, and the tiles whose
+  clock is late meet setup from the ports by 12 to 24 ps but miss hold by 12 to
+  26 ps, so no clock shift closes both with this tile's input budget. A tile with
+  40 ps more input budget and a 60 ps hold margin is routed as a trial
+  (`runs/tile_input_budget_trial.rst`, -34.7 ps before its post-route repair) and is
+  not adopted;
+- port skew 55.3 ps against 50 ps, and 3 configuration data pins over the 0.32 ns slew
+  limit;
 - idle and partial-load power at 19.97% and 49.76% of full load on the second pass's
   final netlists, against 15% and 35%. The idle floor is the clock distribution
   (17.75 of 18.64 mW, `runs/power_breakdown.rst`), set by the 4,505 clock gates that
   the always-running tree reaches; on synthesized netlists the flit gates took the
   partial-load share from 38.03% to 30.02%;
-- setup at the slice's ports: -45.9 ps at global route from the local and north ports
-  into tiles 6 and 7, whose own input paths take the tile's whole budget, and -71.5 ps
-  once the hold mend's delay cells reach the SRAMs' address pins, where the same link
-  input has a short and a long path. A tile with 40 ps more input budget and a 60 ps
-  hold margin reached global route at -27.2 ps with the mend in its flow
-  (`runs/tile_input_budget_trial.rst`), not yet routed;
-- the slice's detailed route on the signed-off tile, which stopped on the east SRAM's
-  pins (DRT-0255) until that SRAM was moved onto the west one's track phase, and then
-  stalled at 23 to 51 markers; the SRAMs' pins now lie on the M4 tracks, not yet routed
-  (`runs/slice_hold_mend.rst`);
-- the slice's skew, power, IR drop and flat timing, which no final netlist of this pass
-  has measured.
+- the slice's core clock skew (147.2 ps at SS in the sign-off run) and flat timing
+  across the hierarchy.
 
 ## Targets
 
@@ -78,23 +78,23 @@ typical-only timing view.
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make check` (CI), commit `12507cb` |
 | Mutants | 85% of 30, 70% of 20 | pass at both levels (slice 26 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 at commit `563defe`) | `make check` (CI), commit `12507cb` |
 | Tile outline | at most 8,800 um2 | 8,727 um2 (93.42 um square) | `runs/tile_third_pass.rst`, commit `93b080f` |
-| Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, to global route | `runs/slice_routed_tile_gr.rst`, commit `2622fde` |
+| Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/slice_route3.rst`, commit `b9b7c3c` |
 | Tile cells | about 24,000 | 22,185 synthesized, 27,971 routed (taps included) | `runs/tile_second_pass.rst` |
-| Top-level cells | about 16,000 | 13,798 synthesized, 21,333 routed (taps, fill and macros excluded) | `runs/slice_route2.rst` |
+| Top-level cells | about 16,000 | 13,595 synthesized, 21,445 routed (taps, fill and macros excluded) | `runs/slice_route3.rst`, commit `b9b7c3c` |
 | Setup, routed tile, every mode, SS and FF | met | met at sign-off: +4.073 ps at SS in func (third pass with its ECO, SIGNOFF PASS) | `runs/signoff_tile.rst`, commit `e9ee0e6` |
 | Hold, routed tile, every mode, SS and FF | met | met at sign-off: +9.233 ps (func FF) | `runs/signoff_tile.rst`, commit `e9ee0e6` |
 | Clock-pin slew, tile | at most 60 ps at TT | 47.263 ps at sign-off | `runs/signoff_tile.rst`, commit `e9ee0e6` |
-| Setup and hold, slice | met | sign-off of the second pass: setup -86.9 ps at SS in func on 303 of 11,317 endpoints and -18.5 ps to `scan_out[1]`; hold -50.7 to -67.8 ps in every mode and corner (not met: link inputs into the end gateways and SRAMs). On the signed-off tile, at global route only: setup -59.8 ps, hold -8.1 ps (commit `0cd28c5`) | `runs/signoff_slice.rst`, `runs/slice_hold_mend.rst` |
-| Core clock skew | at most 100 ps | 147.8 ps at SS (not met), 76.7 ps at FF, over 51,937 register clock pins of the flat slice: earliest a tile 0 register at 272.1 ps, latest the east SRAM's clock pin at 419.9 ps | `make metric-skew` on the final netlists (`runs/slice_spine.rst`) |
-| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares`, `make metric-shares-slice` |
-| SLVT share | at most 25% | tile 19.33% routed; slice's own cells 3.94% routed | `make metric-shares`, `make metric-shares-slice` |
+| Setup and hold, slice | met | sign-off of the routed slice on the signed-off tile: setup -72.951 ps at SS in func on 142 of 11,309 endpoints (ports into tiles 0 to 3), hold -16.881 ps at SS, -17.137 ps at TT and -28.624 ps at FF (not met: the tile spine's two halves arrive 90 ps apart) | `runs/slice_route3.rst`, commit `b9b7c3c` |
+| Core clock skew | at most 100 ps | 161.9 ps at SS (not met), 81.4 ps at FF, over 51,937 register clock pins of the flat slice: earliest `east_gateway_clock_force_reg` at 281.2 ps, latest `tile_request_address[50]_reg` at 443.1 ps | `make metric-skew` on the final netlists of the routed slice of commit `b9b7c3c` (`runs/slice_route3.rst`) |
+| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares`, `make metric-shares-slice` on the final databases (slice of commit `b9b7c3c`) |
+| SLVT share | at most 25% | tile 19.33% routed; slice's own cells 3.12% routed | `make metric-shares`, `make metric-shares-slice` on the final databases (slice of commit `b9b7c3c`) |
 | Tile utilization | 54% | 54.9% routed (cells and taps over the core, the sign-off run's `utilisation_pct` of the third pass) | `runs/signoff_tile.rst` |
 | Idle power | at most 15% of full load | 19.97% (18.64 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` (`runs/power.rst`) |
 | Partial-load power | at most 35% of full load | 49.76% (46.46 mW) of a full load of 93.36 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`); 30.02% on the synthesized netlists of commit `1031849` (was 38.03%), which have no clock tree | `make metric-power` (`runs/power.rst`), `make metric-power-synth`, `make metric-power-groups` (`runs/power_breakdown.rst`) |
-| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.290% (2.03 mV) at sign-off; slice: no figure, its last sign-off workload run stopped on the bench's `scan_out` check, since changed, and the slice of this pass is not routed | `runs/signoff_tile.rst`, `runs/signoff_slice.rst` |
+| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.290% (2.03 mV) at sign-off; slice 2.302% (16.1 mV) on VDD at the east SRAM against its 2%, VSS within (not met: the east SRAM lies 52 to 65 um from the nearest VDD feed points) | `runs/signoff_tile.rst`; slice sign-off of commit `8232ca4` (`runs/slice_route3.rst`) |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
-| Flat timing across the hierarchy | met | func: setup -80.3 ps at SS (1,416 endpoints, met at FF), hold -72.4 ps at SS and -59.8 ps at FF; shift and capture: setup met, hold -62.0 and -73.1 ps at SS and -46.2 and -59.7 ps at FF (not met: link inputs into the end gateways and their SRAMs) | `flow/checks/flat_timing.sh` on the final netlists, func from `make metric-flat-timing`, shift and capture in runs of their own (`runs/flat_timing.rst`) |
-| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush on the signed-off final netlist (Verilator, 97 s); slice: 8 chains of 6,498 to 6,506 flops flushed (9,503 s in Icarus) on the second pass's netlist of its global-route stage with the tile's clock-tree-stage netlist; no final slice netlist of this pass exists | `make metric-scan-tile`, `make metric-scan-slice` (`runs/signoff_tile.rst`) |
+| Flat timing across the hierarchy | met | func: setup -114.2 ps at SS (1,226 endpoints; met at FF), hold -62.5 ps at SS and -43.7 ps at FF; shift and capture: setup met, hold -34.9 and -61.4 ps at SS and -37.1 and -43.2 ps at FF (not met: the tiles' ports, clocked apart by the routed tile spine, and a strip register's INVx1 into tile 5) | `make metric-flat-timing` on the final netlists of the routed slice of commit `b9b7c3c` (`runs/slice_route3.rst`) |
+| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush on the signed-off final netlist (Verilator, 97 s); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels (Verilator, 228 s, of which 224 s compile) | `make metric-scan-tile` (`runs/signoff_tile.rst`), `make metric-scan-slice` (`runs/slice_route3.rst`, commit `b9b7c3c`) |
 
 ## Tools
 
