@@ -86,6 +86,27 @@ What still fails:
 Other figures of the run: clock skew 147.2 ps (``clock_skew_ns``), mean clock arrival
 of ``clk`` 612.2 ps at SS and 367.4 ps at FF, 40,158 timed endpoints.
 
+Sign-off run again
+------------------
+
+With the power grid stage's bump feed points committed and the tile's run made again
+(run record "Router tile sign-off runs"), the full run was repeated on the same
+databases (``taskset -c 7-14 signoff run signoff/navelwort_slice.toml -j 8 --record``,
+commit ``8232ca4``, drc ending at 3,322 s)::
+
+    FAIL  ir           1 of 3 items passed, 943 s
+            fail drop/VDD: 2.3023 % (at most 2), 16.1 mV at u_east_sram.u_macro (862.992, 85.536)
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/router_tile: nothing fails under the pending row navelwort_slice:levels:router_tile: remove the row
+    SIGNOFF FAIL navelwort_slice (not signed off): 25 passed; failed: ir, levels; open: slack, clocks, electrical; not applicable: frozen, antenna, faults, record
+
+``rebuilt`` and the tile's level now pass, and slack, clocks and electrical are open on
+their rows with the same figures as the first run. The IR drop check runs now: VSS is
+within its share, and VDD's worst point is the east SRAM at the slice's east end,
+where the nearest VDD feed points of the bump array lie 52 um (at 845.68, 36.35) and
+65 um (at 797.68, 86.35) away. The levels row was removed and the IR drop has a row of
+its own; no run has been made with the rows as they now stand.
+
 Where the timing misses come from
 ---------------------------------
 
@@ -181,6 +202,16 @@ pinned to processors 0 to 6 beside the sign-off runs.
   -114.2 ps flat against -46.2 ps on the tile's timing view), and the worst hold path
   runs from ``north_in_flit[363]`` into tile 5's north input slots (-62.5 ps at SS,
   -43.7 ps at FF), the tiles whose clock is late.
+- ``make metric-power`` (processors 4 to 6, three threads), at TT with the final
+  parasitics, the SRAM macros left out::
+
+      Power: workload     93.5994    52.1850    40.7338     0.6805     1500.0    100.0
+      Power: partial      41.6293    22.9774    17.8998     0.7521     1000.0    100.0
+      Power: idle         18.9540    10.0539     8.0837     0.8163     1500.0    100.0
+      METRIC power_idle_pct 20.25
+      METRIC power_partial_pct 44.48
+
+  against 15% and 35% (second pass: 19.97% and 49.76%). Glitches are not counted.
 - ``make metric-skew`` first ran beside the flat timing run and stopped on ``Skew:
   FAIL missing SKEW_SPEF build/flat_timing/run/inputs/navelwort_slice_ss.spef``, since
   it reads that run's inputs; ``make signoff`` now runs it after the flat timing run.

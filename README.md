@@ -35,12 +35,16 @@ flavour with the wires kept (+4.1 ps).
 
 The slice is **not signed off**. It is routed clean on the signed-off tile's views
 (0 router markers, 0 antenna faults, 98,251 um2 against the 100,000 um2 outline) with
-the SRAM pins on the M4 tracks, and its full sign-off run of commit `b9b7c3c` ends in
-SIGNOFF FAIL (`runs/slice_route3.rst`). Gate-level runs on the final netlist, LVS,
-equivalence, the RTL check, macro views, power, drc (on 214 of 1,068 windows) and the
-outline pass there, and the scan shift of the two final netlists flushes every chain.
-Every miss stands in `signoff/pending` with its figure and cause, and the main open
-faults are:
+the SRAM pins on the M4 tracks. Its full sign-off run of commit `8232ca4`, with the
+power grid stage's own bump feed points and the tile's report made again, ends
+`SIGNOFF FAIL navelwort_slice (not signed off): 25 passed; failed: ir, levels; open:
+slack, clocks, electrical` (`runs/slice_route3.rst`): levels failed only on its
+pending row, since removed, and the IR drop has had a row of its own since; no run
+has been made with the present rows. Gate-level runs on the final netlist, LVS,
+equivalence, the RTL check, macro views, power, drc (on 214 of 1,068 windows), the
+outline and the tile's level pass there, and the scan shift of the two final netlists
+flushes every chain. Every miss stands in `signoff/pending` with its figure and
+cause, and the main open faults are:
 
 - setup and hold at the tiles' ports: setup -72.951 ps at SS from the slice's ports
   into tiles 0 to 3 and hold -16.9 ps (SS) to -28.6 ps (FF) into tiles 4 to 7 and
@@ -53,13 +57,14 @@ faults are:
   not adopted;
 - port skew 55.3 ps against 50 ps, and 3 configuration data pins over the 0.32 ns slew
   limit;
-- idle and partial-load power at 19.97% and 49.76% of full load on the second pass's
-  final netlists, against 15% and 35%. The idle floor is the clock distribution
-  (17.75 of 18.64 mW, `runs/power_breakdown.rst`), set by the 4,505 clock gates that
-  the always-running tree reaches; on synthesized netlists the flit gates took the
-  partial-load share from 38.03% to 30.02%;
-- the slice's core clock skew (147.2 ps at SS in the sign-off run) and flat timing
-  across the hierarchy.
+- idle and partial-load power at 20.25% and 44.48% of full load on this pass's final
+  netlists, against 15% and 35%. The idle floor is the clock distribution (17.75 of
+  18.64 mW on the second pass, `runs/power_breakdown.rst`), set by the 4,505 clock
+  gates that the always-running tree reaches; on synthesized netlists the flit gates
+  took the partial-load share from 38.03% to 30.02%;
+- static IR drop 2.302% on VDD at the east SRAM against the slice's 2%;
+- the slice's core clock skew (161.9 ps at SS over the flat slice) and flat timing
+  across the hierarchy (setup -114.2 ps, hold -62.5 ps at SS).
 
 ## Targets
 
@@ -89,8 +94,8 @@ typical-only timing view.
 | Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares`, `make metric-shares-slice` on the final databases (slice of commit `b9b7c3c`) |
 | SLVT share | at most 25% | tile 19.33% routed; slice's own cells 3.12% routed | `make metric-shares`, `make metric-shares-slice` on the final databases (slice of commit `b9b7c3c`) |
 | Tile utilization | 54% | 54.9% routed (cells and taps over the core, the sign-off run's `utilisation_pct` of the third pass) | `runs/signoff_tile.rst` |
-| Idle power | at most 15% of full load | 19.97% (18.64 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` (`runs/power.rst`) |
-| Partial-load power | at most 35% of full load | 49.76% (46.46 mW) of a full load of 93.36 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`); 30.02% on the synthesized netlists of commit `1031849` (was 38.03%), which have no clock tree | `make metric-power` (`runs/power.rst`), `make metric-power-synth`, `make metric-power-groups` (`runs/power_breakdown.rst`) |
+| Idle power | at most 15% of full load | 20.25% (18.954 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on the final netlists of the routed slice of commit `b9b7c3c` (`runs/slice_route3.rst`) |
+| Partial-load power | at most 35% of full load | 44.48% (41.629 mW) of a full load of 93.599 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`); 30.02% on the synthesized netlists of commit `1031849`, which have no clock tree | `make metric-power` on the final netlists of commit `b9b7c3c` (`runs/slice_route3.rst`), `make metric-power-synth`, `make metric-power-groups` (`runs/power_breakdown.rst`) |
 | Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.290% (2.03 mV) at sign-off; slice 2.302% (16.1 mV) on VDD at the east SRAM against its 2%, VSS within (not met: the east SRAM lies 52 to 65 um from the nearest VDD feed points) | `runs/signoff_tile.rst`; slice sign-off of commit `8232ca4` (`runs/slice_route3.rst`) |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
 | Flat timing across the hierarchy | met | func: setup -114.2 ps at SS (1,226 endpoints; met at FF), hold -62.5 ps at SS and -43.7 ps at FF; shift and capture: setup met, hold -34.9 and -61.4 ps at SS and -37.1 and -43.2 ps at FF (not met: the tiles' ports, clocked apart by the routed tile spine, and a strip register's INVx1 into tile 5) | `make metric-flat-timing` on the final netlists of the routed slice of commit `b9b7c3c` (`runs/slice_route3.rst`) |
