@@ -141,14 +141,17 @@ bumps and the supply ahead of them is outside this budget and must be held by th
 Level                                         Full load   Measured
 ============================================  ==========  ==================================================
 Tile, M6 pins to cells                        0.4%        0.290% (2.03 mV), third-pass tile
-Slice, bumps to tile pins and its own cells   2.0%        Not yet measured
+Slice, bumps to tile pins and its own cells   2.0%        2.302% (16.1 mV) on VDD, not met; VSS within
 Chip, ahead of the bumps                      none
 ============================================  ==========  ==================================================
 
 The tile figure comes from ``signoff run signoff/router_tile.toml`` in
 ``build/signoff/router_tile`` on the signed-off third-pass tile (run record "Router tile
-sign-off runs"). The slice's last sign-off workload run stopped before its drop
-analysis, and the slice of the current pass is not routed.
+sign-off runs"). The slice figure comes from ``signoff run signoff/navelwort_slice.toml``
+on the routed slice of commit ``b9b7c3c``, run at commit ``8232ca4`` (run record "Slice
+routed with the SRAM pins on their tracks, and its sign-off"). Its worst point is the
+east SRAM at the slice's east end, 52 to 65 um from the nearest VDD feed points; the
+slice does not meet its share there yet, so the chip should not count on it.
 
 Clocks
 ======
