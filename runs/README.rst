@@ -510,7 +510,16 @@ excluded). The record of each run is in the file named in the last column.
      - sign-off
      - -72.951
      - not given
-     - -28.624
+     - -28.713
+     - not run
+     - 0
+     - 3,160
+     - ``slice_route3.rst``
+   * - Slice sign-off again, commit ``8232ca4`` (bump points of the present floorplan)
+     - sign-off
+     - -72.951
+     - not given
+     - -28.713
      - not run
      - 0
      - 3,160
