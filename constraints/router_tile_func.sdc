@@ -30,25 +30,25 @@ set outside [at_mean_arrival clk]
 
 # Row and column links, and the local port to the network interface in the compute tile.
 # Each budget is the slice port's plus 30 ps for the slice's wire between its port and the tile pin.
-set_input_delay {*}$outside -max 430 [get_ports -filter "direction == input" {west_* east_* north_* south_*}]
-set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" {west_* east_* north_* south_*}]
+set_input_delay {*}$outside -max 470 [get_ports -filter "direction == input" {west_* east_* north_* south_*}]
+set_input_delay {*}$outside -min -60 [get_ports -filter "direction == input" {west_* east_* north_* south_*}]
 set_output_delay {*}$outside -max 430 [get_ports -filter "direction == output" {west_* east_* north_* south_*}]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" {west_* east_* north_* south_*}]
-set_input_delay {*}$outside -max 530 [get_ports -filter "direction == input" local_*]
-set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" local_*]
+set_input_delay {*}$outside -max 570 [get_ports -filter "direction == input" local_*]
+set_input_delay {*}$outside -min -60 [get_ports -filter "direction == input" local_*]
 set_output_delay {*}$outside -max 530 [get_ports -filter "direction == output" local_*]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" local_*]
 
 # Config bus and reset from and to this tile's register stage in the south strip.
 # The strip registers sit under the tile's south edge, so 300 ps covers their clock-to-output and the wire with margin.
 set_input_delay {*}$outside -max 300 [get_ports {cfg_req_* rst_n}]
-set_input_delay {*}$outside -min 0 [get_ports {cfg_req_* rst_n}]
+set_input_delay {*}$outside -min -60 [get_ports {cfg_req_* rst_n}]
 set_output_delay {*}$outside -max 300 [get_ports {cfg_rsp_*}]
 set_output_delay {*}$outside -min 0 [get_ports {cfg_rsp_*}]
 
 # Clock force from this tile's register stage in the south strip, like the config bus
 set_input_delay {*}$outside -max 300 [get_ports cfg_clock_force]
-set_input_delay {*}$outside -min 0 [get_ports cfg_clock_force]
+set_input_delay {*}$outside -min -60 [get_ports cfg_clock_force]
 
 # Scan enable
 set_input_delay {*}$outside -max 500 [get_ports scan_en]

@@ -122,7 +122,7 @@ $(TILE_BUILD)/place/router_tile.png: $(TILE_BUILD)/place/router_tile.odb flow/co
 
 # Clock tree, timing repair against the tree and legalization
 $(TILE_BUILD)/cts/stamp: $(TILE_BUILD)/place/router_tile.odb $(FLOW_BACKEND) flow/common/scan_chains.tcl flow/common/clock_gates.tcl \
-  flow/tile/cts.tcl flow/tile/report.tcl \
+  flow/tile/cts.tcl flow/tile/report.tcl flow/common/hold_mend.tcl \
   $(TILE_SDC) flow-stamp-force
 	$(write_stamp)
 
@@ -131,7 +131,7 @@ $(TILE_BUILD)/cts/router_tile.odb: $(TILE_BUILD)/cts/stamp
 	@cat $(TILE_BUILD)/cts/summary.rpt
 
 # Global routing with repair on its parasitics, decap cells
-$(TILE_BUILD)/global_route/stamp: $(TILE_BUILD)/cts/router_tile.odb $(FLOW_BACKEND) flow/tile/global_route.tcl \
+$(TILE_BUILD)/global_route/stamp: $(TILE_BUILD)/cts/router_tile.odb $(FLOW_BACKEND) flow/tile/global_route.tcl flow/common/hold_mend.tcl \
   flow/tile/report.tcl $(TILE_SDC) flow-stamp-force
 	$(write_stamp)
 

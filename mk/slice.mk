@@ -86,7 +86,7 @@ $(SLICE_DIR)/$(1)/navelwort_slice.odb: $(SLICE_DIR)/stamps/$(1)
 	@echo "Slice: $(1) took $$$$(cat $$(@D)/time.txt)"
 endef
 
-SLICE_BACKEND := flow/common/backend.tcl flow/common/scan_chains.tcl flow/common/clock_gates.tcl flow/slice/views.tcl flow/slice/units.tcl flow/slice/hold_mend.tcl $(SLICE_COMMON) $(SLICE_TILE_OWN) \
+SLICE_BACKEND := flow/common/backend.tcl flow/common/scan_chains.tcl flow/common/clock_gates.tcl flow/slice/views.tcl flow/slice/units.tcl flow/common/hold_mend.tcl $(SLICE_COMMON) $(SLICE_TILE_OWN) \
   $(foreach mode,func shift capture,constraints/navelwort_slice_$(mode).sdc)
 # The clock stage reads only the tile's mean register clock arrival at SS from its summary, so only that line is stamped
 TILE_INSERTION = $(shell grep -h "^clock at SS" $(TILE_SUMMARY) 2>/dev/null)

@@ -6,7 +6,7 @@ source flow/common/scan_chains.tcl
 source flow/common/clock_gates.tcl
 source flow/slice/views.tcl
 source flow/slice/units.tcl
-source flow/slice/hold_mend.tcl
+source flow/common/hold_mend.tcl
 set_thread_count $::env(FLOW_THREADS)
 open_slice_stage place
 read_slice_flow_constraints

@@ -4,7 +4,7 @@ source flow/common/session.tcl
 source flow/common/backend.tcl
 source flow/slice/views.tcl
 source flow/slice/units.tcl
-source flow/slice/hold_mend.tcl
+source flow/common/hold_mend.tcl
 set_thread_count $::env(FLOW_THREADS)
 open_slice_stage cts
 set ::clock_tree_built 1

@@ -4,6 +4,7 @@ source flow/common/session.tcl
 source flow/common/backend.tcl
 source flow/common/scan_chains.tcl
 source flow/common/clock_gates.tcl
+source flow/common/hold_mend.tcl
 open_stage place
 read_flow_constraints
 set_wire_rc -clock -layer $clock_wire_layer
@@ -37,6 +38,8 @@ report_worst_slack -min -digits 1
 # Setup repair works from the worst path and is bounded: unbounded, it reached -23.9 ps after 147 iterations
 # and had not finished after 45 minutes. Global routing repairs again.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
+# Mend first the hold misses that repair would leave where one failing load of a driver lacks setup slack (RSZ-0064)
+mend_hold $hold_margin $setup_margin 6 placement
 repair_hold_paths
 detailed_placement
 optimize_mirroring

@@ -2,6 +2,7 @@
 
 source flow/common/session.tcl
 source flow/common/backend.tcl
+source flow/common/hold_mend.tcl
 open_stage cts
 read_routed_constraints
 set_global_routing_layer_adjustment $tile_min_layer-$tile_max_layer $routing_adjustment
@@ -24,6 +25,7 @@ report_worst_slack -min -digits 1
 # 320 ps limit on its extracted wires.
 repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
+mend_hold $hold_margin $setup_margin 6
 repair_hold_paths
 global_route -start_incremental
 detailed_placement
