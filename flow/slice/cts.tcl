@@ -120,8 +120,10 @@ report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup at the slow corner and hold at the fast corner
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
+# Repair setup at the slow corner and hold at the fast corner. Every failing endpoint is worked on, since with
+# only the worst one repair stopped on a port path into a tile, which sizing cannot shorten, and left a strip
+# register's INVx1 driving 20.5 fF to tile 5 (-59.8 ps at global route of commit 0cd28c5).
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
 mend_hold $hold_margin $setup_margin 4 placement
 detailed_placement -max_displacement {100 60}

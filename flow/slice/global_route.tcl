@@ -31,7 +31,7 @@ report_worst_slack -min -digits 1
 # Repair on the global routes' parasitics, rerouting the nets that legalization moves.
 # Slew keeps a 20% margin for the extracted wires, as in the tile's flow.
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
 mend_hold $hold_margin $setup_margin 4
 global_route -start_incremental
