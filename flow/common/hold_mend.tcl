@@ -28,20 +28,27 @@ proc hold_mend_pin {end_name margin setup_guard} {
     if {$need <= 0} {
       return ""
     }
-    # A pin behind a cell of an earlier round gets no second one in series, because the earlier cell's setup was
-    # checked before its net had a wire: that cell is made larger where the setup allows, and left otherwise
+    # A pin behind a cell of an earlier round: that cell is made larger where the setup allows, and a second cell
+    # goes in series only behind the largest delay cell. A macro's pin gets neither, because three cells of
+    # successive rounds in front of one took the setup of its path to -71.5 ps once its nets had wires. A cell made
+    # smaller for setup is not made larger again.
+    global hold_mend_cells hold_mend_shrunk
     set behind_mend ""
     foreach candidate [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
-      set cell_name [get_full_name [get_cells -of_objects $candidate]]
-      if {[get_property $candidate direction] eq "output" && [string match hold_mend* $cell_name]} {
-        set behind_mend $cell_name
+      set cell [get_cells -of_objects $candidate]
+      if {[get_property $candidate direction] eq "output" && [string match hold_mend* [get_full_name $cell]]} {
+        set behind_mend $cell
       }
     }
     if {$behind_mend ne ""} {
-      if {$setup - $setup_guard >= 2.2 * $need} {
-        return [list upsize $behind_mend $need]
+      set name [get_full_name $behind_mend]
+      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] || [dict exists $hold_mend_shrunk $name]
+          || $setup - $setup_guard < 2.2 * $need} {
+        return ""
       }
-      return ""
+      if {[get_property $behind_mend ref_name] ne [lindex $hold_mend_cells end]} {
+        return [list upsize $name $need]
+      }
     }
     if {$setup - $setup_guard >= 2.2 * $need} {
       return [list insert [get_full_name $pin] $need]
@@ -77,9 +84,12 @@ proc hold_mend_pin {end_name margin setup_guard} {
 # Mend hold under margin ps, keeping setup guard ps at the buffered pins. With placement, parasitics are estimated
 # from placement at each round; otherwise the routes' parasitics are updated by the resizer as nets change.
 proc mend_hold {margin setup_guard rounds {parasitics ""}} {
-  global hold_mend_cells hold_mend_fast_delays hold_mend_plain hold_mend_count
+  global hold_mend_cells hold_mend_fast_delays hold_mend_plain hold_mend_count hold_mend_shrunk
   if {![info exists hold_mend_count]} {
     set hold_mend_count 0
+  }
+  if {![info exists hold_mend_shrunk]} {
+    set hold_mend_shrunk [dict create]
   }
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -218,6 +228,7 @@ proc mend_hold {margin setup_guard rounds {parasitics ""}} {
           set cell [expr {$index >= 0 ? [lindex $hold_mend_cells $index] : $hold_mend_plain}]
           $inst swapMaster [$db findMaster $cell]
           lappend smaller [$inst getName]
+          dict set hold_mend_shrunk [$inst getName] 1
         }
         lappend next_added [list $name $index]
       }
