@@ -29,8 +29,9 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on the global routes' parasitics, rerouting the nets that legalization moves.
-# Slew keeps a 20% margin for the extracted wires, as in the tile's flow.
-repair_design -slew_margin 20 -cap_margin 10
+# Slew keeps a 35% margin for the extracted wires. With 20%, as in the tile's flow, three configuration data
+# pins came out at 0.357 ns against the 0.32 ns limit at the slice's sign-off of commit b9b7c3c.
+repair_design -slew_margin 35 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
 mend_hold $hold_margin $setup_margin 4

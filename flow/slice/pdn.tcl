@@ -18,16 +18,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # every 5.4 um, as in the tile, to M7.
 # M7 straps (0.544 um, the widest the layer allows) every 10.8 um cross the tiles' M6 pins and take
 # 1.7% of the M7 tracks from top-level signals.
-# M8 and M9 straps are 1.6 um wide, 1.0 um apart (the spacing of wires over 1 um), in pairs every 8 um,
-# so that a 16 um bump footprint covers two straps of each rail on M9.
+# M8 and M9 straps are 1.8 um wide, 1.0 um apart (the spacing of wires over 1 um), in pairs every 5.6 um,
+# so that they fill both layers, which carry no signals, and a 16 um bump footprint covers two or three straps
+# of each rail on M9. They stay under the 1.805 um width from which the deck asks for two cuts into M8.
+# At 1.6 um every 8 um, the slice's sign-off at commit 8232ca4 measured 2.30% of drop on VDD at the east SRAM,
+# 58 um from the nearest VDD bump, against the 2% share.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0 -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
