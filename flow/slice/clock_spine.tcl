@@ -493,3 +493,26 @@ proc size_macro_clock_gates {} {
   }
   puts "Clock gates: [llength $sized] gates of macros' clock pins sized at $largest: [join $sized {, }]"
 }
+
+# Give every net of the two spines, from the clock port's buffer down to the leaves and their delay chains, a
+# rule of double width and triple spacing on M4 to M7 (double spacing below). Laid without one, the spines'
+# eastern halves were routed on the tracks next to each other's wires, which doubled their extracted capacitance
+# (18.6 fF against 10.3 fF for the same 102 um of M4) and clocked tiles 4 to 7 about 90 ps after tiles 0 to 3
+# at SS, although all eight met within 3 ps on the global routes (run record "Slice routed with the SRAM pins on
+# their tracks, and its sign-off").
+proc assign_spine_ndr {root_nets} {
+  set block [ord::get_db_block]
+  set rule spine_ndr
+  if {[$block findNonDefaultRule $rule] eq "NULL"} {
+    create_ndr -name $rule -width {M1:M3 *1 M4:M7 *2 M8:M9 *1} -spacing {M1:M3 *2 M4:M7 *3 M8:M9 *1}
+  }
+  set count 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[regexp {^(tile_spine|core_spine)} $name] || $name in $root_nets} {
+      assign_ndr -ndr $rule -net $name
+      incr count
+    }
+  }
+  puts "Clock spine: rule $rule on $count spine nets"
+}

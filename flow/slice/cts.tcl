@@ -107,6 +107,9 @@ detailed_placement -max_displacement {100 60}
 estimate_parasitics -placement
 balance_clock_root [$config_clock getNet] [leaf_arrivals $core_leaves $setup_corner] $setup_corner
 
+# Route the spines wide and apart from other wires, so that both halves of each spine see the same load
+assign_spine_ndr [list [$root_net getName] [$tile_clock getName] [$buffered getName]]
+
 # Keep repair off the tree and the spines
 protect_clock_tree
 release_clock_selects

@@ -1,0 +1,292 @@
+# Slice clock trim on the routed database: threshold swaps of the spines' buffers, with the wires kept.
+#
+# The spines are balanced at the clock stage on estimated wires. Routed and extracted, their halves can differ
+# (tiles 4 to 7 were clocked about 90 ps after tiles 0 to 3 at SS at commit b9b7c3c, by coupling between the
+# two spines' eastern wires). A buffer of the same size in a lower threshold has the same footprint and pins, so
+# it can replace the routed one without new wiring: BUFx16f is about 21% faster in LVT and 33% faster in SLVT
+# than in RVT at SS. Swaps only ever speed a buffer up, so the trim brings the late groups to the early ones.
+#
+# Groups are the eight tiles (clock pin arrival plus the tile's own mean insertion, from the tile flow's summary),
+# the sixteen core leaves (mean register clock arrival under each) and the register-port clock's tree, which is
+# timed edge for edge with the core clock. The trim measures each spine buffer's
+# gain in each faster threshold on the extracted wires, chooses swaps greedily on that linear model to narrow the
+# spread of the groups' arrivals at SS, applies them, times the slice again, and keeps them only if the spread
+# and the worst setup and hold slack are no worse. It writes the chosen swaps for the final stage, which applies
+# them to the routed database before it writes the hand-off files.
+
+source flow/common/session.tcl
+source flow/common/backend.tcl
+source flow/common/views.tcl
+source flow/slice/views.tcl
+source flow/slice/clock_spine.tcl
+set_thread_count $::env(FLOW_THREADS)
+open_slice_stage detail_route
+set ::clock_tree_built 1
+read_slice_flow_constraints
+set trim_dir $build_dir/trim
+file mkdir $trim_dir
+
+# Extract the routed wires and time on them at both corners. The database in this session is not saved, since
+# extraction drops the router's patches.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $trim_dir/detail_route.spef
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner $trim_dir/detail_route.spef
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set insertion [tile_insertion $::env(TILE_SUMMARY)]
+set flavors {R L SL}
+
+# Threshold flavor of a master name, and the master of the next faster flavor, or {} for the fastest
+proc trim_flavor {master} {
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavor]} {
+    return {}
+  }
+  return $flavor
+}
+proc trim_faster {master} {
+  set order {R L SL}
+  set flavor [trim_flavor $master]
+  set index [lsearch $order $flavor]
+  if {$index < 0 || $index == [llength $order] - 1} {
+    return {}
+  }
+  regsub {_(R|L|SL)$} $master "_[lindex $order [expr {$index + 1}]]" faster
+  if {[[ord::get_db] findMaster $faster] eq "NULL"} {
+    return {}
+  }
+  return $faster
+}
+
+# Swap an instance's master. The spines' buffers are don't-touch, which bars the swap, so the mark is lifted
+# for it and set again.
+proc trim_swap {inst master} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $held
+}
+
+# The groups: each tile's clock pin net and each core leaf net, with the buffers above it up to the clock select
+set tile_nets [dict create]
+foreach tile [slice_tiles] {
+  dict set tile_nets [[[$tile findITerm clk] getNet] getName] [$tile getName]
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[regexp {^core_spine[01]{4}_clk$} [$net getName]]} {
+    lappend leaf_nets [$net getName]
+  }
+}
+if {[dict size $tile_nets] != 8 || [llength $leaf_nets] != 16} {
+  error "Trim: found [dict size $tile_nets] tile clock nets and [llength $leaf_nets] core leaves, not 8 and 16"
+}
+# The register-port clock's tree, which is timed edge for edge with the core clock and was balanced to the
+# core's registers at the clock stage by a chain of delay buffers under its select
+set config_net [[[$block findInst u_cfg_clock_mux.u_select] findITerm Y] getNet]
+
+# Buffers between a group's net and the root, walking up through buffers only
+proc trim_ancestors {net} {
+  set cells {}
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend cells [$inst getName]
+    set net [[$inst findITerm A] getNet]
+  }
+  return $cells
+}
+
+# Buffers in series under a net, down to the first net that fans out: the register-port tree's delay chain
+proc trim_chain_below {net} {
+  set cells {}
+  while {$net ne "NULL"} {
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $sinks] != 1} {
+      break
+    }
+    set inst [[lindex $sinks 0] getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend cells [$inst getName]
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $cells
+}
+
+# Arrival of every group at the setup corner: tiles at their pin plus the tile's insertion, leaves and the
+# register-port tree at the mean of their registers
+proc trim_groups {} {
+  global tile_nets leaf_nets insertion setup_corner config_net
+  sta::find_timing
+  set values [dict create]
+  set tile_pins [dict create]
+  foreach pin [get_pins -hierarchical */clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [[$iterm getInst] getMaster] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      set net [[$iterm getNet] getName]
+      if {[dict exists $tile_nets $net]} {
+        dict set values "tile [dict get $tile_nets $net]" [expr {[spine_arrival $pin $setup_corner] + $insertion}]
+      }
+    }
+  }
+  set leaves {}
+  foreach name $leaf_nets {
+    lappend leaves [list [[ord::get_db_block] findNet $name] 0]
+  }
+  dict for {leaf value} [leaf_arrivals $leaves $setup_corner] {
+    dict set values "leaf $leaf" [lindex $value 0]
+  }
+  dict for {leaf value} [leaf_arrivals [list [list $config_net 0]] $setup_corner] {
+    dict set values "register port" [lindex $value 0]
+  }
+  if {[dict size $values] != 25} {
+    error "Trim: timed [dict size $values] of 25 groups"
+  }
+  return $values
+}
+
+proc trim_spread {values} {
+  set list [dict values $values]
+  return [expr {[tcl::mathfunc::max {*}$list] - [tcl::mathfunc::min {*}$list]}]
+}
+
+proc trim_slacks {} {
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# Which groups each buffer feeds
+set feeds [dict create]
+dict for {net tile} $tile_nets {
+  foreach cell [trim_ancestors [$block findNet $net]] {
+    dict lappend feeds $cell "tile $tile"
+  }
+}
+foreach net $leaf_nets {
+  foreach cell [trim_ancestors [$block findNet $net]] {
+    dict lappend feeds $cell "leaf $net"
+  }
+}
+foreach cell [trim_chain_below $config_net] {
+  dict lappend feeds $cell "register port"
+}
+puts "Trim: [dict size $feeds] spine buffers above 8 tiles, 16 core leaves and the register-port tree"
+
+set before [trim_groups]
+lassign [trim_slacks] setup_before hold_before
+puts [format "Trim: before, groups spread %.1f ps at %s, worst setup %.1f ps, worst hold %.1f ps" \
+  [trim_spread $before] $setup_corner $setup_before $hold_before]
+dict for {group value} $before {
+  puts [format "Trim: before %-40s %.1f ps" $group $value]
+}
+
+# Gain of each buffer in each faster flavor, measured at its output on the extracted wires
+set gains [dict create]
+dict for {cell groups} $feeds {
+  set inst [$block findInst $cell]
+  set original [[$inst getMaster] getName]
+  set pin [get_pins $cell/Y]
+  sta::find_timing
+  set base [spine_arrival $pin $setup_corner]
+  set master $original
+  set steps {}
+  while {[set faster [trim_faster $master]] ne ""} {
+    trim_swap $inst $faster
+    sta::find_timing
+    lappend steps [list $faster [expr {[spine_arrival $pin $setup_corner] - $base}]]
+    set master $faster
+  }
+  trim_swap $inst $original
+  if {[llength $steps] > 0} {
+    dict set gains $cell $steps
+  }
+}
+
+# Greedy choice on the linear model: at each step, take the one-flavor step of one buffer that narrows the spread
+# most or, where none narrows it, that leaves the spread as it is and most lowers the sum of the groups' lags
+# behind the earliest (several groups share the latest arrival within a few ps, and no single step moves them
+# all). A step must gain half a picosecond.
+proc trim_score {values} {
+  set list [dict values $values]
+  set earliest [tcl::mathfunc::min {*}$list]
+  set spread [expr {[tcl::mathfunc::max {*}$list] - $earliest}]
+  set lead [expr {[tcl::mathop::+ {*}$list] - [llength $list] * $earliest}]
+  return [list $spread $lead]
+}
+proc trim_better {score best} {
+  lassign $score spread lead
+  lassign $best best_spread best_lead
+  return [expr {$spread < $best_spread - 0.5 || ($spread <= $best_spread + 0.01 && $lead < $best_lead - 0.5)}]
+}
+set model $before
+set level [dict create]
+dict for {cell steps} $gains {
+  dict set level $cell 0
+}
+while {1} {
+  set best {}
+  set best_score [trim_score $model]
+  dict for {cell steps} $gains {
+    set index [dict get $level $cell]
+    if {$index >= [llength $steps]} {
+      continue
+    }
+    set previous [expr {$index == 0 ? 0.0 : [lindex $steps [expr {$index - 1}] 1]}]
+    set delta [expr {[lindex $steps $index 1] - $previous}]
+    set trial $model
+    foreach group [dict get $feeds $cell] {
+      dict set trial $group [expr {[dict get $trial $group] + $delta}]
+    }
+    set score [trim_score $trial]
+    if {[trim_better $score $best_score]} {
+      set best_score $score
+      set best [list $cell $trial]
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best cell model
+  dict incr level $cell
+}
+
+# Apply the chosen swaps and time the slice again
+set swaps {}
+dict for {cell index} $level {
+  if {$index > 0} {
+    set master [lindex [dict get $gains $cell] [expr {$index - 1}] 0]
+    trim_swap [$block findInst $cell] $master
+    lappend swaps [list $cell $master]
+  }
+}
+set after [trim_groups]
+lassign [trim_slacks] setup_after hold_after
+puts [format "Trim: model spread %.1f ps; after %d swaps, groups spread %.1f ps, worst setup %.1f ps, worst hold %.1f ps" \
+  [trim_spread $model] [llength $swaps] [trim_spread $after] $setup_after $hold_after]
+dict for {group value} $after {
+  puts [format "Trim: after  %-40s %.1f ps" $group $value]
+}
+
+# Keep the swaps only if they narrow the spread and leave setup and hold no worse
+set keep [expr {[llength $swaps] > 0 && [trim_spread $after] < [trim_spread $before] \
+  && $setup_after >= min($setup_before, 0.0) && $hold_after >= min($hold_before, 0.0)}]
+set channel [open $trim_dir/swaps.txt w]
+puts $channel "# Threshold swaps of the slice's spine buffers, written by flow/slice/trim.tcl: instance and new master"
+if {$keep} {
+  foreach swap $swaps {
+    puts $channel [join $swap " "]
+    puts "Trim: swap [join $swap { to }]"
+  }
+}
+close $channel
+puts [format "Trim: %s %d swaps, spread %.1f to %.1f ps at %s" [expr {$keep ? "kept" : "dropped"}] [llength $swaps] \
+  [trim_spread $before] [trim_spread $after] $setup_corner]
