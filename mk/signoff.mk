@@ -12,6 +12,9 @@ SIGNOFF_CHECK_CPUS := $(if $(filter 15,$(SIGNOFF_WIDE)),0-3,$(SIGNOFF_FLOW_CPUS)
 SIGNOFF_SCRIPT_CPUS := $(if $(filter 15,$(SIGNOFF_WIDE)),6,$(SIGNOFF_FLOW_CPUS))
 SIGNOFF_POWER_CPUS := $(if $(filter 15,$(SIGNOFF_WIDE)),0-2,$(SIGNOFF_FLOW_CPUS))
 SIGNOFF_FLAT_CPUS := $(if $(filter 15,$(SIGNOFF_WIDE)),3-5,$(SIGNOFF_FLOW_CPUS))
+# The slice's detailed route runs 14 threads; by then the tile's sign-off run has mostly ended, so it takes every
+# processor
+SIGNOFF_ROUTE_CPUS := 0-$(shell echo $$(($$(nproc) - 1)))
 
 .PHONY: signoff signoff-tile signoff-tile-flow signoff-slice signoff-slice-flow signoff-scripts signoff-scripts-tile \
   signoff-scripts-slice $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS))
@@ -43,16 +46,16 @@ signoff-tile-flow:
 
 # The tile's full run, whose report the slice's levels check reads
 signoff-tile: signoff-tile-flow
-	$(call timed,taskset -c $(SIGNOFF_CHECK_CPUS) signoff run signoff/router_tile.toml -j 4)
+	$(call timed,taskset -c $(SIGNOFF_CHECK_CPUS) signoff run signoff/router_tile.toml -j 4 --record)
 
 # Slice to GDS with the routed tile's views, beside the tile's sign-off run
 signoff-slice-flow: signoff-tile-flow
 	$(call timed,$(MAKE) --no-print-directory slice-final slice-abstract SLICE_CPUS=$(SIGNOFF_FLOW_CPUS) \
-	  SLICE_ROUTE_CPUS=$(SIGNOFF_FLOW_CPUS))
+	  SLICE_ROUTE_CPUS=$(SIGNOFF_ROUTE_CPUS))
 
 # The slice's full run, once the tile's run has written its report
 signoff-slice: signoff-slice-flow signoff-tile
-	$(call timed,taskset -c $(SIGNOFF_FLOW_CPUS) signoff run signoff/navelwort_slice.toml -j 8)
+	$(call timed,taskset -c $(SIGNOFF_FLOW_CPUS) signoff run signoff/navelwort_slice.toml -j 8 --record)
 
 # Scripts for the targets that sign-off does not measure, each run even when another fails
 SIGNOFF_SCRIPTS_TILE := metric-shares metric-scan-tile
