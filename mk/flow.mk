@@ -160,7 +160,7 @@ $(TILE_BUILD)/route_repair/router_tile.odb: $(TILE_BUILD)/route_repair/stamp
 
 # Threshold swaps on the routed tile's last setup misses, with the wires kept
 $(TILE_BUILD)/eco/stamp: $(TILE_BUILD)/route_repair/router_tile.odb $(FLOW_BACKEND) flow/common/views.tcl \
-  flow/tile/eco.tcl flow/tile/eco_apply.tcl $(TILE_SDC) flow-stamp-force
+  flow/common/vt_eco.tcl flow/tile/eco.tcl flow/tile/eco_apply.tcl $(TILE_SDC) flow-stamp-force
 	$(write_stamp)
 
 $(TILE_BUILD)/eco/router_tile.odb: $(TILE_BUILD)/eco/stamp

@@ -94,7 +94,7 @@ TILE_INSERTION = $(shell grep -h "^clock at SS" $(TILE_SUMMARY) 2>/dev/null)
 $(eval $(call slice_stamp,cts,flow/slice/cts.tcl flow/slice/clock_spine.tcl $(SLICE_BACKEND) $(SLICE_DIR)/place/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) tile $(TILE_INSERTION)))
 $(eval $(call slice_stamp,global_route,flow/slice/global_route.tcl $(SLICE_BACKEND) $(SLICE_DIR)/cts/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
 $(eval $(call slice_stamp,detail_route,flow/slice/detail_route.tcl $(SLICE_BACKEND) $(SLICE_DIR)/global_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) route threads $(SLICE_ROUTE_THREADS)))
-$(eval $(call slice_stamp,trim,flow/slice/trim.tcl flow/slice/clock_spine.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/detail_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) tile $(TILE_INSERTION)))
+$(eval $(call slice_stamp,trim,flow/slice/trim.tcl flow/slice/clock_spine.tcl flow/common/vt_eco.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/detail_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) tile $(TILE_INSERTION)))
 $(eval $(call slice_stamp,final,flow/slice/final.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/detail_route/navelwort_slice.odb $(SLICE_DIR)/trim/swaps.txt,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
 
 $(eval $(call slice_stage,floorplan))
@@ -111,7 +111,7 @@ $(SLICE_DIR)/trim/swaps.txt: $(SLICE_DIR)/stamps/trim
 	@echo "Slice: trim"
 	$(SLICE_ENV) $(SLICE_TIME) -o $(@D)/time.txt $(SLICE_OPENROAD) flow/slice/trim.tcl > $(@D)/trim.log 2>&1 \
 	  || (rm -f $@; tail -30 $(@D)/trim.log; false)
-	@grep -E "^Trim: (before,|model|kept|dropped)" $(@D)/trim.log
+	@grep -E "^Trim: (before,|model|kept|dropped|[0-9]+ data-path)" $(@D)/trim.log
 	@echo "Slice: trim took $$(cat $(@D)/time.txt)"
 
 # GDS of the slice with the routed tile's layout. The kit ships no layout of fakeram_256x64, so its cells stay empty.

@@ -11,7 +11,7 @@ read_slice_flow_constraints
 set final_dir $build_dir/final
 file mkdir $final_dir
 
-# Apply the trim stage's threshold swaps of spine buffers (flow/slice/trim.tcl). A swapped buffer keeps its
+# Apply the trim stage's threshold swaps of spine buffers and data-path cells (flow/slice/trim.tcl). A swapped cell keeps its
 # footprint and pins, so the routed wires stand as they are.
 set block [ord::get_db_block]
 set channel [open $build_dir/trim/swaps.txt]
@@ -33,7 +33,7 @@ foreach line [split [read $channel] "\n"] {
   incr swapped
 }
 close $channel
-puts "Final: $swapped spine buffers swapped to a faster threshold by the trim stage"
+puts "Final: $swapped cells swapped to a faster threshold by the trim stage"
 
 # Check that every cell, fill included, is legal and on its supplies
 connect_supplies

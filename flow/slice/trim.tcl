@@ -19,6 +19,7 @@ source flow/common/backend.tcl
 source flow/common/views.tcl
 source flow/slice/views.tcl
 source flow/slice/clock_spine.tcl
+source flow/common/vt_eco.tcl
 set_thread_count $::env(FLOW_THREADS)
 open_slice_stage detail_route
 set ::clock_tree_built 1
@@ -261,9 +262,11 @@ while {1} {
 
 # Apply the chosen swaps and time the slice again
 set swaps {}
+set originals [dict create]
 dict for {cell index} $level {
   if {$index > 0} {
     set master [lindex [dict get $gains $cell] [expr {$index - 1}] 0]
+    dict set originals $cell [[[$block findInst $cell] getMaster] getName]
     trim_swap [$block findInst $cell] $master
     lappend swaps [list $cell $master]
   }
@@ -276,17 +279,37 @@ dict for {group value} $after {
   puts [format "Trim: after  %-40s %.1f ps" $group $value]
 }
 
-# Keep the swaps only if they narrow the spread and leave setup and hold no worse
+# Keep the swaps only if they narrow the spread and leave setup and hold no worse; otherwise take them back
 set keep [expr {[llength $swaps] > 0 && [trim_spread $after] < [trim_spread $before] \
   && $setup_after >= min($setup_before, 0.0) && $hold_after >= min($hold_before, 0.0)}]
+if {!$keep} {
+  dict for {cell master} $originals {
+    trim_swap [$block findInst $cell] $master
+  }
+}
+puts [format "Trim: %s %d swaps, spread %.1f to %.1f ps at %s" [expr {$keep ? "kept" : "dropped"}] [llength $swaps] \
+  [trim_spread $before] [trim_spread $after] $setup_corner]
+
+# Then the data-path ECO of the tile's last stage on the slice's own cells (flow/common/vt_eco.tcl): cells on
+# the failing setup paths go to the next faster threshold, where that costs no hold below 5 ps or below what
+# it was. The spine buffers are don't-touch and the tiles and SRAMs are blocks, so neither is swapped here.
+set eco_start_setup [vt_eco::setup_wns]
+set eco_start_hold [vt_eco::hold_wns]
+set data_swaps [vt_eco::run Trim 2.0 5.0 20]
+puts [format "Trim: %d data-path cells swapped, setup %.1f to %.1f ps, hold %.1f to %.1f ps" [llength $data_swaps] \
+  $eco_start_setup [vt_eco::setup_wns] $eco_start_hold [vt_eco::hold_wns]]
+
 set channel [open $trim_dir/swaps.txt w]
-puts $channel "# Threshold swaps of the slice's spine buffers, written by flow/slice/trim.tcl: instance and new master"
+puts $channel "# Threshold swaps on the routed slice, written by flow/slice/trim.tcl: instance and new master."
+puts $channel "# Spine buffers first, then data-path cells."
 if {$keep} {
   foreach swap $swaps {
     puts $channel [join $swap " "]
     puts "Trim: swap [join $swap { to }]"
   }
 }
+foreach swap $data_swaps {
+  lassign $swap name old new
+  puts $channel "$name $new"
+}
 close $channel
-puts [format "Trim: %s %d swaps, spread %.1f to %.1f ps at %s" [expr {$keep ? "kept" : "dropped"}] [llength $swaps] \
-  [trim_spread $before] [trim_spread $after] $setup_corner]

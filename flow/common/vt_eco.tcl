@@ -1,0 +1,91 @@
+# Threshold-swap ECO on a routed database: data-path cells on the failing setup paths go to the next faster
+# threshold flavour. The flavours of a cell share its footprint and pin shapes, so the routed wires stay as they
+# are. A swap that costs hold below the margin, or gains neither worst nor total setup slack, is taken back.
+# The caller times the database on its extracted parasitics first. Used by the tile's ECO stage and by the
+# slice's trim stage.
+
+namespace eval vt_eco {
+  variable faster {R L L SL}
+}
+
+proc vt_eco::faster_master {inst} {
+  variable faster
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base flavour] || ![dict exists $faster $flavour]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base[dict get $faster $flavour]]
+}
+
+# Cells that the ECO may swap: not don't-touch (the clock trees), not a macro or block, and driving no clock net
+proc vt_eco::swappable {inst} {
+  if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc vt_eco::setup_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd max]]
+}
+
+proc vt_eco::hold_wns {} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+proc vt_eco::setup_tns {} {
+  return [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+}
+
+# Run up to the given number of rounds while the worst setup slack is below the margin. Each round takes the
+# cells on the 100 worst endpoints' paths. Prints one line a round with the given prefix, and returns the swaps
+# made as a list of {instance old_master new_master}.
+proc vt_eco::run {prefix setup_margin hold_margin rounds} {
+  set swaps {}
+  for {set round 1} {$round <= $rounds && [setup_wns] < $setup_margin} {incr round} {
+    set candidates [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $setup_margin -sort_by_slack] {
+      foreach pin [[$path path] pins] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[swappable $inst] && [faster_master $inst] ne "NULL"} {
+          dict set candidates [$inst getName] $inst
+        }
+      }
+    }
+    set taken 0
+    dict for {name inst} $candidates {
+      set before_setup [setup_wns]
+      set before_tns [setup_tns]
+      set before_hold [hold_wns]
+      set old [$inst getMaster]
+      $inst swapMaster [faster_master $inst]
+      set gained [expr {[setup_wns] > $before_setup || [setup_tns] > $before_tns}]
+      if {!$gained || [hold_wns] < min($before_hold, $hold_margin)} {
+        $inst swapMaster $old
+      } else {
+        lappend swaps [list $name [$old getName] [[$inst getMaster] getName]]
+        incr taken
+      }
+    }
+    puts [format "%s: round %d, %d candidates, %d swapped, setup %.1f ps, hold %.1f ps" \
+      $prefix $round [dict size $candidates] $taken [setup_wns] [hold_wns]]
+    if {$taken == 0} {
+      break
+    }
+  }
+  return $swaps
+}
