@@ -524,5 +524,32 @@ excluded). The record of each run is in the file named in the last column.
      - 0
      - 3,160
      - ``slice_route3.rst``
+   * - Tile, fourth pass, input budgets 470/570 ps (``make signoff`` from commit ``e77e917``)
+     - sign-off
+     - -18.317
+     - not given
+     - -1.627
+     - 0
+     - 0 router markers
+     - 4,606
+     - ``tile_fourth_pass.rst``
+   * - Slice on the fourth-pass tile
+     - global route
+     - -15.8 (clock stage)
+     - -512.8 (clock stage)
+     - +3.0 (clock stage)
+     - 1,018 (M6, one gcell)
+     - not run
+     - 3,041
+     - ``tile_fourth_pass.rst``
+   * - Tile clock tree without dummy loads (trial)
+     - clock tree
+     - -22.2
+     - -1,093.1
+     - -15.7
+     - not run
+     - not run
+     - 4,553
+     - ``tile_dummy_load_trial.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

@@ -24,7 +24,17 @@ commit `1031849`), and the tile's configuration response is 16 bits wide (the sl
 LVS shorts among the tiles' tied response outputs, commit `42a2984`). The gate
 changes were read against the plan in review rows R19 to R24 of the design review.
 
-The router tile is **signed off**: its full `signoff` run on the third pass ends
+**Fourth pass (latest run).** A `make signoff` from an empty build folder, started at
+commit `e77e917`, rebuilt the tile with input budgets of 470/570 ps and a 60 ps hold
+margin: its sign-off ends `SIGNOFF FAIL router_tile (not signed off): 25 passed; failed:
+slack, electrical` (setup -18.317 ps on the local port's decode, hold -1.627 ps, 29 route
+table pins at 0.371 ns slew, one delay cell 0.2 fF over its load limit, utilization
+55.72% against 54%), and the slice on it stopped at global routing with an overflow of
+1,018 on M6 in one gcell of the south strip (`runs/tile_fourth_pass.rst`). The
+statements below about the third pass stand for that pass's databases, which this
+commit's scripts no longer rebuild.
+
+The router tile's third pass was **signed off**: its full `signoff` run on the third pass ends
 in SIGNOFF PASS, and so does its run with the release bars (`signoff run --release`,
 2,284 s, `runs/signoff_tile.rst`). The tile is sized for the locked outline,
 93.42 um square (8,727 um2 against 8,800), with M6 straps from edge to edge, and is
