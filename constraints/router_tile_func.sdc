@@ -29,7 +29,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Row and column links, and the local port to the network interface in the compute tile.
-# Each budget is the slice port's plus 30 ps for the slice's wire between its port and the tile pin.
+# Each output budget is the slice port's plus 30 ps for the slice's wire between the tile pin and its port.
+# Each input budget is the slice port's plus 70 ps: the slice's wire and the input buffering it adds there
+# (run record "Tile, wider input budget and hold margin").
 set_input_delay {*}$outside -max 470 [get_ports -filter "direction == input" {west_* east_* north_* south_*}]
 set_input_delay {*}$outside -min -60 [get_ports -filter "direction == input" {west_* east_* north_* south_*}]
 set_output_delay {*}$outside -max 430 [get_ports -filter "direction == output" {west_* east_* north_* south_*}]

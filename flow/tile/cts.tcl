@@ -16,9 +16,11 @@ split_clock_gates $clock_gate_sinks
 size_clock_gates
 detailed_placement
 
-# Build the tree from the clock pin at the middle of the south edge to the clock gates, which drive their flops directly
+# Build the tree from the clock pin at the middle of the south edge to the clock gates, which drive their flops directly.
+# No dummy loads: without them the tree was no worse balanced (skew 36.3 against 37.8 ps at SS) and its clock
+# group drew 5% less (run record "Tile clock tree without dummy loads").
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets [clock_root_nets] \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # Legalize the tree's buffers
 detailed_placement

@@ -21,6 +21,8 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
 
 # Record each cell's place and size
 proc cell_key {inst} {
@@ -54,6 +56,10 @@ proc repair_routed_tile {repair_dir} {
   set_global_routing_layer_adjustment $::tile_min_layer-$::tile_max_layer $::routing_adjustment
   pin_access
   global_route -congestion_report_file $repair_dir/congestion.rpt
+  # Slew and load on the extracted wires: the fourth pass left 29 route-table D pins at 0.371 ns and one delay cell
+  # 0.2 fF over its limit at sign-off after the global route's repair with its 20% slew margin (run record
+  # "Tile, fourth pass, and the slice on it to global route"). The margins keep room for the new route.
+  repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 0 -skip_gate_cloning -skip_last_gasp -max_iterations 300
   repair_hold_paths
 
@@ -84,11 +90,13 @@ proc repair_routed_tile {repair_dir} {
   set_hand_off_names
 }
 
-# Repair only a tile that misses timing on its extracted routes
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-  puts [format "Route: setup %.1f ps and hold %.1f ps on the extracted routes, no repair" $setup_slack $hold_slack]
+# Repair only a tile that misses timing, slew or load limits on its extracted routes
+set route_figures [format "setup %.1f ps, hold %.1f ps, %d slew and %d load misses on the extracted routes" \
+  $setup_slack $hold_slack $slew_misses $load_misses]
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses == 0 && $load_misses == 0} {
+  puts "Route: $route_figures, no repair"
 } else {
-  puts [format "Route: setup %.1f ps and hold %.1f ps on the extracted routes, repairing" $setup_slack $hold_slack]
+  puts "Route: $route_figures, repairing"
   repair_routed_tile $repair_dir
 }
 
