@@ -44,11 +44,14 @@ proc vt_eco::setup_tns {} {
 }
 
 # Run up to the given number of rounds while the worst setup slack is below the margin. Each round takes the
-# cells on the 100 worst endpoints' paths. Prints one line a round with the given prefix, and returns the swaps
-# made as a list of {instance old_master new_master}.
-proc vt_eco::run {prefix setup_margin hold_margin rounds} {
+# cells on the 100 worst endpoints' paths. Given a time budget in seconds, no further cell is tried once it is
+# spent, and a line says so. Prints one line a round with the given prefix, and returns the swaps made as a list
+# of {instance old_master new_master}.
+proc vt_eco::run {prefix setup_margin hold_margin rounds {seconds 0}} {
   set swaps {}
-  for {set round 1} {$round <= $rounds && [setup_wns] < $setup_margin} {incr round} {
+  set deadline [expr {$seconds > 0 ? [clock seconds] + $seconds : 0}]
+  set out_of_time 0
+  for {set round 1} {$round <= $rounds && !$out_of_time && [setup_wns] < $setup_margin} {incr round} {
     set candidates [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
       -slack_max $setup_margin -sort_by_slack] {
@@ -68,6 +71,11 @@ proc vt_eco::run {prefix setup_margin hold_margin rounds} {
     }
     set taken 0
     dict for {name inst} $candidates {
+      if {$deadline > 0 && [clock seconds] > $deadline} {
+        set out_of_time 1
+        puts "$prefix: time budget of $seconds s spent, no further cells tried"
+        break
+      }
       set before_setup [setup_wns]
       set before_tns [setup_tns]
       set before_hold [hold_wns]
@@ -83,7 +91,7 @@ proc vt_eco::run {prefix setup_margin hold_margin rounds} {
     }
     puts [format "%s: round %d, %d candidates, %d swapped, setup %.1f ps, hold %.1f ps" \
       $prefix $round [dict size $candidates] $taken [setup_wns] [hold_wns]]
-    if {$taken == 0} {
+    if {$taken == 0 && !$out_of_time} {
       break
     }
   }

@@ -295,7 +295,8 @@ puts [format "Trim: %s %d swaps, spread %.1f to %.1f ps at %s" [expr {$keep ? "k
 # it was. The spine buffers are don't-touch and the tiles and SRAMs are blocks, so neither is swapped here.
 set eco_start_setup [vt_eco::setup_wns]
 set eco_start_hold [vt_eco::hold_wns]
-set data_swaps [vt_eco::run Trim 2.0 5.0 20]
+# Each swap retimes the whole slice, so the ECO stops trying cells after 20 minutes.
+set data_swaps [vt_eco::run Trim 2.0 5.0 20 1200]
 puts [format "Trim: %d data-path cells swapped, setup %.1f to %.1f ps, hold %.1f to %.1f ps" [llength $data_swaps] \
   $eco_start_setup [vt_eco::setup_wns] $eco_start_hold [vt_eco::hold_wns]]
 
