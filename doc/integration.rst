@@ -120,12 +120,12 @@ Supply and bumps
 ================
 
 The top of the slice grid is on M8 and M9. M9 runs vertically over the full height and
-M8 horizontally over the full width, each as VDD and VSS straps 1.6 um wide and 1.0 um
-apart, a pair every 8 um. M7 straps of 0.544 um every 10.8 um take the supply down onto
+M8 horizontally over the full width, each as VDD and VSS straps 1.8 um wide and 1.0 um
+apart, a pair every 5.6 um (``flow/slice/pdn.tcl``). M7 straps of 0.544 um every 10.8 um take the supply down onto
 each tile's M6 pins. The slice's supply pins are the M9 straps.
 
 The chip's 50 um bump array has VDD and VSS in a checkerboard, so bumps of one rail are
-70.7 um apart. A 16 um pad covers two M9 straps of its own rail wherever it lands, so
+70.7 um apart. A 16 um pad covers at least two M9 straps of its own rail wherever it lands, so
 the slice takes the array at any offset, and neither the slice width nor the row pitch
 has to be a multiple of 50 um. The slice's drop analysis centres the array on the slice
 with two bump rows, the fewest that any vertical offset leaves, and feeds each rail only

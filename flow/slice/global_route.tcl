@@ -35,9 +35,13 @@ repair_design -slew_margin 35 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_last_gasp -max_iterations 300
 repair_hold_paths
 mend_hold $hold_margin $setup_margin 4
-global_route -start_incremental
 detailed_placement -max_displacement {100 60}
-global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
+# Route again in full after repair and legalization, which takes about half a minute. The incremental mode,
+# opened here after repair and so blind to repair's changes, stopped the fifth pass with GRT-0228 (an edge usage
+# of 65454 against 3300, a negative count, at gcell (532, 18), 303.2 um by 10.3 um, under the core spine leaf
+# whose nets carry non-default rules), and it gave the fourth pass an overflow of 1,018 on M6 in a gcell 5 um
+# east of it, where the first route of either pass had none.
+global_route -congestion_report_file $route_dir/congestion_repair.rpt
 check_placement -verbose
 
 # Check antennas on the global routes
