@@ -1,0 +1,109 @@
+Fifth pass: the tile without dummy loads, the slice routed on it, and both sign-offs
+====================================================================================
+
+What was run
+------------
+
+``make signoff`` from an empty build folder, started at commit ``0af858c`` on a
+machine with no build cache, eight threads pinned to processors 7 to 14 for the
+flows. Against the fourth pass (run record "Tile, fourth pass, and the slice on it to
+global route") the tile has two changes:
+
+- the clock tree is built with ``-dont_use_dummy_load`` (run record "Tile clock tree
+  without dummy loads");
+- the post-route repair also runs on slew and load misses, with ``repair_design
+  -slew_margin 10 -cap_margin 10`` on the extracted wires ahead of its setup repair.
+
+Commit ``24735c9`` (a time budget for the threshold-swap ECO, which the tile's call
+does not set) landed while the run was placing the tile; its stages read it, since a
+stage's inputs are hashed when make reaches it.
+
+The slice flow of that run stopped at global routing (below). It was started again
+with ``make signoff-slice-flow`` at commit ``13ae94f`` after the fix, on the same
+processors, and the sign-off runs and scripts followed in a second ``make
+signoff`` whose flow stages were all up to date.
+
+Tile
+----
+
+From the make log (stage wall times on this machine)::
+
+    tile-place: done in 237 s           setup WNS -0.5 ps, hold WNS -48.0 ps, utilization 51.6%
+    tile-cts: done in 448 s             setup WNS -22.2 ps, TNS -1093.1 ps, hold -15.7 ps, skew 36.3 ps at SS
+    tile-global-route: done in 372 s    setup WNS -28.8 ps, TNS -5271.6 ps, hold 4.9 ps, no overflow
+    tile-detail-route: done in 1425 s   0 router markers, 0 antenna faults
+    Route: setup -40.5 ps, hold -1.3 ps, 0 slew and 0 load misses on the extracted routes, repairing
+    Route: 0 router markers, 0 nets breaking antenna rules, every net routed   (1448 s)
+    ECO: 40 cells swapped, setup -30.6 to -18.2 ps, hold 0.2 to 0.2 ps       (171 s)
+    final: cells 28965, 21.7% SLVT, cell area 4589.7 um2, utilization 55.5%, setup WNS -18.2 ps,
+           TNS -189.0 ps, hold 0.2 ps, clock at SS 231.3 to 276.1 ps, mean 256.3 ps, skew 44.8 ps
+
+``signoff-tile-flow`` took 4,380 s including the three timing views. The clock stage
+gave the trial's figures to the tenth of a picosecond (same database, same change).
+
+``signoff run signoff/router_tile.toml -j 4 --record`` (1,451 s, beside the slice's
+global route and detailed route)::
+
+    fail setup/func/SS: -0.01789 ns (at least 0), local_in_flit[2] to
+         u_local_input.gen_vc[1].gen_slot[0].code[1]_reg/D; 23 of 12632 endpoints miss, by 0.1814 ns in all
+    pass output_setup/func/SS 0.013109 ns, scan_lockup_2/Q to scan_out[2]
+    pass hold/func/FF 0.000739 ns, local_in_flit[68] to u_local_input.write_pointer[0][1]_reg/D
+    pass slew/func/SS 0 pins over; worst u_route_table.gen_tenant[0].gen_column[24].u_entry_gate.u_icg/SE 0.3072 ns
+    pass capacitance/func/FF 0 pins over; worst hold_mend157412068/Y 17.54 fF (at most 23.04)
+    SIGNOFF FAIL router_tile (not signed off): 25 passed; failed: slack, electrical
+
+Both failed groups failed on the setup miss and on four pending rows that nothing
+failed under any more (output setup, hold, slew and load): those rows were removed.
+The setup row stays, with this figure. With the rows removed, the tile's only miss is
+the local port's first-stage decode, the route-table lookup behind ``local_in_flit``
+(destination column) into the slot's ``code`` and ``turn`` registers: 570 ps of input
+budget leave about 337 ps, and the lookup with its buffering takes about 349 ps at
+global route (``input130`` to ``place7291``, nine buffers and six gates), all SLVT.
+Other figures of the run: IR drop 0.294% (2.058 mV), clock slew 52.6 ps, skew 42.2 ps,
+port skew 23.1 ps, power 10.845 mW, utilisation 55.52%.
+
+``make metric-shares``: ``Shares: FAIL utilization 55.52% is over the 54% target``
+(55.72% on the fourth pass). The scan shift of the final netlist flushes all eight
+chains (``metric-scan-tile``, 55 s).
+
+==============================  ==================  ==================
+Tile                            Fourth pass         Fifth pass
+==============================  ==================  ==================
+Dummy loads                     99                  0
+Cells, final                    29,160              28,965
+Setup at sign-off (func SS)     -18.317 ps          -17.890 ps
+Output setup (func SS)          -4.356 ps           +13.109 ps
+Hold at sign-off (func FF)      -1.627 ps           +0.739 ps
+Slew misses                     29 (0.371 ns)       0 (0.3072 ns)
+Load misses                     1 (23.2 fF)         0 (17.54 fF)
+Utilization                     55.72%              55.52%
+==============================  ==================  ==================
+
+Slice global route: the fourth pass's overflow found
+----------------------------------------------------
+
+The slice's global route of the first ``make signoff`` stopped at its second route::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (532, 18) usage=65454 limit=3300
+
+The first route of that stage had no overflow (M6 at 9.14%). The gcell (532, 18) lies
+at 303.2 um by 10.3 um, in the south strip under tile 2, 5 um west of the gcell that
+overflowed in the fourth pass (308.4 um by 10.3 um, usage 99 against 21). The cells
+within 2 um of it, read from the clock stage's database, are the core spine leaf
+``core_spine0101_clk`` with its buffers, its clock gate and the configuration
+registers of tile 2; the nets there include ``core_spine0101_clk`` and
+``core_spine0101_clk_regs`` under the spine's non-default rule and the tree's root
+nets under the tree builder's own rules. A usage of 65454 is a negative count
+(65536 - 82). The stage opened the router's incremental mode after repair, so the
+router saw the legalization's moves but not repair's changes, and its second route
+then freed usage it had never counted. The same slice run on the tile's clock-stage
+views (a diagnosis in a separate folder) routed without overflow at the first route.
+
+Fix: a full global route after repair and legalization in place of the incremental
+one (``flow/slice/global_route.tcl``); it takes about half a minute at this size.
+The stage then passed::
+
+    Route: global routing without overflow
+    stage global_route: 21659 standard cells, 3177.9 um2 (taps, fill and macros excluded)
+    setup WNS -4.0 ps, TNS -5.8 ps, hold WNS 6.7 ps
+    Slice: global_route took 462.95 s
