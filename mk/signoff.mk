@@ -59,7 +59,7 @@ signoff-slice: signoff-slice-flow signoff-tile
 
 # Scripts for the targets that sign-off does not measure, each run even when another fails
 SIGNOFF_SCRIPTS_TILE := metric-shares metric-scan-tile
-SIGNOFF_SCRIPTS_SLICE := metric-shares-slice metric-flat-timing metric-skew metric-scan-slice metric-power
+SIGNOFF_SCRIPTS_SLICE := metric-shares-slice metric-flat-timing metric-scan-slice metric-power
 SIGNOFF_SCRIPTS := metric-xprop $(SIGNOFF_SCRIPTS_TILE) $(SIGNOFF_SCRIPTS_SLICE)
 SIGNOFF_SCRIPT_SETTINGS := TILE_DB=$(TILE_FINAL_DB) SLICE_DB=$(SLICE_FINAL_DB) SCAN_CPUS=$(SIGNOFF_SCRIPT_CPUS) \
   POWER_CPUS=$(SIGNOFF_POWER_CPUS) POWER_THREADS=3
@@ -72,14 +72,17 @@ signoff-script-metric-xprop:
 $(addprefix signoff-script-,$(SIGNOFF_SCRIPTS_TILE)): signoff-script-%: signoff-tile-flow
 	$(call timed,taskset -c $(SIGNOFF_SCRIPT_CPUS) $(MAKE) --no-print-directory $* $(SIGNOFF_SCRIPT_SETTINGS))
 
-# The slice's scripts run beside the slice's sign-off run, which takes the flow's processors. The skew script
-# reads the netlist and parasitics that the flat timing run writes into its inputs, so it waits for that run.
-signoff-script-metric-skew: signoff-script-metric-flat-timing
-signoff-script-metric-shares-slice signoff-script-metric-skew signoff-script-metric-scan-slice: signoff-script-%: signoff-slice-flow
+# The slice's scripts run beside the slice's sign-off run, which takes the flow's processors.
+signoff-script-metric-shares-slice signoff-script-metric-scan-slice: signoff-script-%: signoff-slice-flow
 	$(call timed,taskset -c $(SIGNOFF_SCRIPT_CPUS) $(MAKE) --no-print-directory $* $(SIGNOFF_SCRIPT_SETTINGS))
 
+# The skew script reads the netlist and parasitics that the flat timing run writes into its inputs, so it runs
+# in the same step, after flat timing and whatever that run's verdict: as a target of its own behind flat timing,
+# make -k skipped it whenever flat timing failed. The step fails if either script does.
 signoff-script-metric-flat-timing: signoff-slice-flow
-	$(call timed,taskset -c $(SIGNOFF_FLAT_CPUS) $(MAKE) --no-print-directory metric-flat-timing FLAT_THREADS=3)
+	$(call timed,taskset -c $(SIGNOFF_FLAT_CPUS) $(MAKE) --no-print-directory metric-flat-timing FLAT_THREADS=3; flat=$$?; \
+	  taskset -c $(SIGNOFF_SCRIPT_CPUS) $(MAKE) --no-print-directory metric-skew $(SIGNOFF_SCRIPT_SETTINGS); skew=$$?; \
+	  echo "flat timing exit $$flat and skew exit $$skew"; [ $$flat -eq 0 ] && [ $$skew -eq 0 ])
 
 signoff-script-metric-power: signoff-slice-flow
 	$(call timed,$(MAKE) --no-print-directory metric-power $(SIGNOFF_SCRIPT_SETTINGS))

@@ -551,5 +551,32 @@ excluded). The record of each run is in the file named in the last column.
      - not run
      - 4,553
      - ``tile_dummy_load_trial.rst``
+   * - Tile, fifth pass (no dummy loads, route repair on slew and load), final
+     - final, signed off with one miss
+     - -18.2 (sign-off -17.9)
+     - -189.0
+     - 0.2 (sign-off +0.7)
+     - 0
+     - 0
+     - 4,590
+     - ``fifth_pass.rst``
+   * - Slice on the fifth-pass tile, incremental second route
+     - global route
+     - not reached
+     - not reached
+     - not reached
+     - GRT-0228 (negative usage)
+     - not run
+     - not reached
+     - ``fifth_pass.rst``
+   * - Slice on the fifth-pass tile, full second route, spine rule double width on M5
+     - detailed route (stopped)
+     - -4.0 (global route)
+     - -5.8
+     - 6.7
+     - 0
+     - 48 (rect-only, M5, stalled)
+     - 3,178
+     - ``fifth_pass.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

@@ -107,3 +107,65 @@ The stage then passed::
     stage global_route: 21659 standard cells, 3177.9 um2 (taps, fill and macros excluded)
     setup WNS -4.0 ps, TNS -5.8 ps, hold WNS 6.7 ps
     Slice: global_route took 462.95 s
+
+Slice detailed route: the spine rule's width on M5
+--------------------------------------------------
+
+The detailed route on that global route (14 threads) went from 10,868 markers after
+its first pass to 52 after the fourth and then stayed at 48 for three iterations
+(``drc.rpt-12.rpt``)::
+
+    48 violation type: Rect Only
+       srcs: net:core_spine1101_clk   bbox = (727.4880, 10.3200) - (727.5120, 10.3470) on Layer M5
+       srcs: net:tile_spine100_clk    bbox = (496.4160, 12.8610) - (496.4400, 12.9090) on Layer M5
+       ...
+
+Every marker is on a spine net, on M5, three to a point, and the points lie at the
+tiles' clock pins (y = 12.96 um, the tiles' south edge) and at the core leaves'
+buffers in the strip. The spine rule of commit ``6401453`` doubled the width on M4 to
+M7 (it had not been detailed-routed before this pass); on M5, where the spines reach
+those pins, a double-width wire joins the narrower pin or via in an L, which the
+layer's ``LEF58_RECTONLY`` property of the kit's technology LEF forbids. The run was
+stopped after 58 minutes.
+
+Fix: the rule keeps the single width on M5 and the double width on M4, M6 and M7,
+with triple spacing on M4 to M7 as before (read back from the database: M4 48/72,
+M5 24/72, M6 and M7 64/96 nm width/spacing). The spacing is what keeps other wires
+off the spines' tracks. The slice was run again from its clock stage.
+
+Slice routed on the fifth-pass tile
+-----------------------------------
+
+``make signoff-slice-flow`` at commit ``966c164`` (clock stage onwards; floorplan,
+power grid and placement from the first run, whose inputs had not changed), 2,435 s::
+
+    stage cts: 20386 standard cells, 3042.1 um2; setup WNS -17.2 ps, TNS -463.8 ps, hold WNS -26.2 ps   (265 s)
+    stage global_route: 21584 standard cells, 3170.5 um2; setup WNS -28.7 ps, TNS -107.8 ps, hold WNS 5.9 ps   (372 s)
+    Route: 0 router markers, 0 nets breaking antenna rules, every net routed   (1,489 s, 14 threads, 7 iterations)
+    Trim: before, groups spread 58.2 ps at ss, worst setup -11.4 ps, worst hold -4.5 ps
+    Trim: model spread 6.9 ps; after 38 swaps, groups spread 9.4 ps, worst setup -11.4 ps, worst hold -7.5 ps
+    Trim: dropped 38 swaps, spread 58.2 to 9.4 ps at ss
+    Trim: 11 data-path cells swapped, setup -11.4 to -0.9 ps, hold -4.5 to -4.5 ps   (171 s)
+    stage final: 21584 standard cells, 3170.5 um2; setup WNS -0.9 ps, TNS -0.9 ps, hold WNS -4.5 ps
+
+The detailed route with the single width on M5 reached 0 markers in 7 iterations.
+The spine rule's spacing did what it was laid for: on the extracted wires the eight
+tiles' clocks (pin arrival plus the tile's own mean insertion) lie within 20.8 ps of
+each other (593.7 ps for tile 0 to 614.5 ps for tile 4), where the routed slice of
+commit ``b9b7c3c`` had tiles 4 to 7 about 90 ps after tiles 0 to 3. The groups'
+spread of 58.2 ps comes from the core leaves (570.0 ps for ``core_spine1111_clk`` to
+628.2 ps for ``core_spine0010_clk``). The trim's 38 spine swaps would narrow it to
+9.4 ps, but cost 3 ps of hold (-4.5 to -7.5 ps), so the trim's rule (no figure may
+get worse) dropped them all; the spread stays as routed. The threshold-swap ECO on the
+slice's own cells ran for the first time on a routed slice here, and took setup from
+-11.4 ps to -0.9 ps with 11 swaps within its time budget.
+
+The worst setup paths at global route, read from that stage's database with
+``report_checks`` on its global-route parasitics: ``west_in_flit[68]`` into the west
+SRAM's ``addr_in[4]`` (-28.7 ps; the lookup, two hold-mend cells that the SRAM's
+hold needs, and the SRAM's clock gate 62 ps after the leaf), and the slice's
+``local_in_flit`` ports into tiles 0 and 1 at the tile's ``local_in_flit[2]`` pin
+(-7.0 ps). The second is the path whose tile side misses at the tile's own
+sign-off: the slice's port budget (500 ps) and the tile's route-table lookup do not
+fit one cycle together, so moving budget between the levels cannot close it; the
+lookup itself has to get shorter.
