@@ -18,19 +18,24 @@ Standard-cell power
 ===================
 
 The present figures come from ``make metric-power`` on the final netlists and
-parasitics of the slice of commit ``0cd28c5``, routed at commit ``b9b7c3c``, and of
-the signed-off tile (run record "Slice routed with the SRAM pins on their tracks, and
-its sign-off", section "The project's scripts on the final netlists"). Power is in mW,
+parasitics of the fifth pass: the tile and the slice of ``make signoff`` started at
+commit ``0af858c``, the slice routed at commit ``966c164`` (run record "Fifth pass: the
+tile without dummy loads, the slice routed on it, and both sign-offs"). Power is in mW,
 with the SRAM macros left out, and each share is the run's standard-cell power over
 that of full load.
 
 ==========  ========  ========  ========  =========  =======  =============  ===================
 Run         Window    Total     Internal  Switching  Leakage  Share of full  Target
 ==========  ========  ========  ========  =========  =======  =============  ===================
-Full load   1,500 ns  93.5994   52.1850   40.7338    0.6805
-Partial     1,000 ns  41.6293   22.9774   17.8998    0.7521   44.48%         At most 35%, not met
-Idle        1,500 ns  18.9540   10.0539   8.0837     0.8163   20.25%         At most 15%, not met
+Full load   1,500 ns  93.7481   51.9284   40.9786    0.8410
+Partial     1,000 ns  40.4650   21.8058   17.7199    0.9393   43.16%         At most 35%, not met
+Idle        1,500 ns  17.2420   8.4894    7.7299     1.0227   18.39%         At most 15%, not met
 ==========  ========  ========  ========  =========  =======  =============  ===================
+
+The third pass (slice of commit ``0cd28c5`` routed at commit ``b9b7c3c`` on the
+third-pass tile) was measured the same way: full load 93.5994 mW, partial 41.6293 mW
+(44.48%), idle 18.9540 mW (20.25%), run record "Slice routed with the SRAM pins on
+their tracks, and its sign-off".
 
 The second slice pass, whose tile did not yet have gates of its own on the output flit
 registers, was measured the same way with the bench of commit ``31c98cb`` (run record
@@ -53,18 +58,18 @@ SRAM macros
 The power of the two macros is read from the macro's own Liberty view and subtracted
 from the design's total. That view holds one typical corner, so these figures are
 estimates. It charges clock energy on every edge, which is why the macro's clock gate
-opens only for an access. The figures below are those of the second pass, for both
-macros together (run record "Power on the final netlists").
+opens only for an access. The figures below are for both macros together, from the
+fifth pass's ``make metric-power`` and from the second pass (run record "Power on the
+final netlists").
 
-==========  ========
-Run         SRAMs
-==========  ========
-Full load   2.41 mW
-Partial     0.81 mW
-Idle        0.26 mW
-==========  ========
-
-For the present netlists the SRAM power was not recorded.
+==========  ========  ========
+Run         Fifth     Second
+            pass      pass
+==========  ========  ========
+Full load   2.394 mW  2.41 mW
+Partial     0.804 mW  0.81 mW
+Idle        0.258 mW  0.26 mW
+==========  ========  ========
 
 The sign-off command's own power check, in the sign-off run of commit ``b9b7c3c``,
 gave 109.754 mW for the workload run on the final netlist, of which 99.33 mW is the
@@ -76,10 +81,10 @@ shares above.
 Power by group
 ==============
 
-``make metric-power-groups`` split the three runs of the second pass into groups of
-cells, from the activity files of run record "Power on the final netlists" (run record
-"Power by group on the final netlists"). The split was not measured on the present
-netlists.
+``make metric-power-groups`` split the three runs of the fifth pass into groups of
+cells, from the activity files of that pass's ``make metric-power`` (run record "Fifth
+pass: the tile without dummy loads, the slice routed on it, and both sign-offs"). The
+second pass's split is in run record "Power by group on the final netlists".
 
 Every leaf cell counts in exactly one group. The clock tree up to the gates is every
 buffer, inverter and clock select between the clock ports and the gates or ungated
@@ -99,57 +104,56 @@ as full / partial / idle.
 Group                              Full load  Partial  Idle    Partial  Idle    Leakage
                                                                share    share
 =================================  =========  =======  ======  =======  ======  =======================
-Tile input ports                   19.327     6.182    0.260   32.0%    1.3%    0.231 / 0.235 / 0.260
-Tile allocator                     5.474      1.839    0.192   33.6%    3.5%    0.162 / 0.182 / 0.192
-Tile crossbar and slot reads       18.435     6.420    0.236   34.8%    1.3%    0.156 / 0.210 / 0.236
-Tile output ports                  9.209      3.670    0.043   39.9%    0.5%    0.033 / 0.040 / 0.043
-Tile config and route table        0.130      0.124    0.123   95.0%    94.4%   0.123 / 0.123 / 0.123
-Gateways                           1.997      0.524    0.014   26.2%    0.7%    0.011 / 0.013 / 0.014
-Slice configuration path           0.041      0.015    0.008   36.7%    19.4%   0.008 / 0.008 / 0.008
-Slice links and port buffers       4.923      1.947    0.010   39.6%    0.2%    0.006 / 0.006 / 0.010
-Clock tree in the tiles            13.559     13.559   13.559  100%     100%    0.001
-Clock tree in the slice            1.602      1.602    1.602   100%     100%    0.000
-Clock spines and delay chains      0.921      0.921    0.921   100%     100%    0.000
-Register-port clock tree           0.061      0.061    0.061   100%     100%    0.000
-Clock gates                        6.712      4.037    1.529   60.1%    22.8%   0.002
+Tile input ports                   20.115     5.293    0.303   26.3%    1.5%    0.265 / 0.268 / 0.303
+Tile allocator                     5.015      1.831    0.213   36.5%    4.3%    0.181 / 0.203 / 0.213
+Tile crossbar and slot reads       20.907     7.364    0.273   35.2%    1.3%    0.179 / 0.244 / 0.273
+Tile output ports                  8.486      2.242    0.051   26.4%    0.6%    0.040 / 0.047 / 0.051
+Tile config and route table        0.151      0.148    0.148   97.8%    97.6%   0.148 / 0.148 / 0.148
+Gateways                           1.925      0.499    0.009   25.9%    0.5%    0.008 / 0.009 / 0.009
+Slice configuration path           0.023      0.012    0.008   52.9%    35.0%   0.008 / 0.008 / 0.008
+Slice links and port buffers       5.150      1.269    0.008   24.6%    0.2%    0.005 / 0.005 / 0.008
+Clock tree in the tiles            12.134     12.134   12.134  100%     100%    0.000
+Clock tree in the slice            1.611      1.611    1.611   100%     100%    0.000
+Clock spines and delay chains      0.754      0.754    0.754   100%     100%    0.000
+Register-port clock tree           0.063      0.063    0.063   100%     100%    0.000
+Clock gates                        6.607      3.381    1.589   51.2%    24.1%   0.002
 Trees behind the gates             0          0        0       none     none    0
-Clock pins of gated registers      10.878     5.471    0.000   50.3%    0.0%    internal only
-Clock pins of ungated registers    0.079      0.079    0.079   100%     100%    internal only
-Left over                          0.019      0.005    0.005   28.8%    28.8%   0.005 / 0.005 / 0.005
-All eight tiles                    82.585     40.753   15.864  49.3%    19.2%   0.711 / 0.797 / 0.861
-Slice's own cells                  10.782     5.705    2.778   52.9%    25.8%   0.025 / 0.028 / 0.032
-Standard cells                     93.365     46.458   18.642  49.8%    20.0%   0.737 / 0.825 / 0.893
+Clock pins of gated registers      10.722     3.785    0.000   35.3%    0.0%    internal only
+Clock pins of ungated registers    0.071      0.071    0.071   100%     100%    internal only
+Left over                          0.016      0.009    0.005   57.0%    33.0%   0.005 / 0.005 / 0.005
+Dummy loads in the trees           0.124      0.124    0.124   100%     100%    0.000
+All eight tiles                    83.137     35.779   14.633  43.0%    17.6%   0.820 / 0.917 / 0.996
+Slice's own cells                  10.613     4.686    2.609   44.2%    24.6%   0.021 / 0.023 / 0.026
+Standard cells                     93.748     40.465   17.242  43.2%    18.4%   0.841 / 0.939 / 1.023
 =================================  =========  =======  ======  =======  ======  =======================
 
-The clock trees hold 938 dummy loads (``clkload``) that the tree builder added to
-balance its branches. They draw 1.563 mW in every run, within the clock tree rows. The
-trees behind the gates are empty, because a gate is cloned beside each group of at
-most 16 registers instead of buffering behind it. Each tile of this pass has 525 gates:
-258 on the input slots, 5 arrival gates, 166 on the route table, 58 on the ports'
-input and output state, 13 on the config registers and 25 that synthesis added. The
-left-over cells are the tiles' scan-enable buffer trees, the scan-out buffers, the 72
-lockup latches and the tie cells. The groups add up to the script's total within
-0.003% in every run.
+The tiles of this pass build their trees without dummy loads; the 77 left are in the
+slice's own trees and draw 0.124 mW in every run (the second pass's 938 drew 1.563 mW).
+The tiles' trees fell from 13.559 to 12.134 mW. The trees behind the gates are empty,
+because a gate is cloned beside each group of at most 16 registers instead of buffering
+behind it; each tile of this pass has 546 gates. The left-over cells are the tiles'
+scan-enable buffer trees, the scan-out buffers, the lockup latches and the tie cells.
 
 Why the shares are missed
 =========================
 
-The following figures are from run record "Power by group on the final netlists", on
-the second pass.
+The following figures are from the fifth pass's split above.
 
-In the idle run every clock gate stays closed. Of the 18.64 mW, 17.75 mW is the tree up
-to the gates (16.14 mW), the gates themselves (1.53 mW) and the 66 registers that no
-gate serves (0.08 mW), and nearly all of the rest is leakage. The tiles' trees alone
-draw 13.56 mW, 73% of idle power. Idle power must lose 4.64 mW to meet 15% of full
-load, and only this tree has that much to give. Its sinks are mostly the 4,505 gate
-clock pins (2.19 fF each, against 0.48 fF for a flop's clock pin) and the dummy loads.
+In the idle run every clock gate stays closed. Of the 17.24 mW, 16.35 mW is the tree up
+to the gates (14.56 mW in the tiles' and slice's trees, the spines and the register-port
+tree, 0.12 mW in dummy loads), the gates themselves (1.59 mW) and the registers that no
+gate serves (0.07 mW), and nearly all of the rest is leakage (1.02 mW). The tiles' trees
+alone draw 12.13 mW, 70% of idle power. Idle power must lose 3.18 mW to meet 15% of full
+load, and only this tree has that much to give. Its sinks are mostly the gates' clock
+pins (4,368 in the eight tiles).
 
-At partial load the same 16.14 mW tree runs, and 27.82 mW comes on top of idle power.
-Of that, 19.83 mW is the data path and 7.98 mW is gated clocking. The data path groups
-run at 32 to 40% of their full-load power, while the gated clock pins run at 50%, so
-the gates are open in a larger share of cycles than the data moves. If the tree lost
-the 4.64 mW that idle needs, partial load would still be near 41.8 mW (45%). Both the
-tree and the gate enables must therefore be cut to reach 35%.
+At partial load the same tree runs, and 23.22 mW comes on top of idle power. Of that,
+about 18.4 mW is the data path and 5.6 mW is gated clocking (gates and gated register
+clock pins above their idle figure). The data path groups run at 25 to 37% of their
+full-load power, and the gated clock pins at 35%. Partial load must lose 7.65 mW to
+meet 35%, more than the whole tree above the gates could give at idle, so both the tree
+and the data path's activity must be cut. The run loads the routers' inputs at 24.44%
+(``partial_router_input_load_pct``).
 
 Synthesized netlists
 ====================
@@ -208,12 +212,10 @@ What the analysis leaves out
 
 * Glitches are not counted, because the activity comes from zero-delay simulation.
 * The SRAM macros are not in the standard-cell figures. Their power rests on a
-  typical-only view, so it is an estimate, and it was not recorded for the present
-  netlists.
+  typical-only view, so it is an estimate.
 * Power was analysed at TT only, and in functional mode only.
-* The split by group was not measured on the present netlists. On the second pass the
-  split of the register clock pins by functional group and the power of each gate by
-  the group that owns it were not measured.
+* The split of the register clock pins by functional group and the power of each gate
+  by the group that owns it were not measured.
 
 Reproducing the figures
 =======================

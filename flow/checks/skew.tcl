@@ -153,6 +153,62 @@ if {$database_run} {
   set propagated 1
 }
 
+# Read the parasitics: the slice's own, then the tile's into each tile instance. They are read once for every
+# corner and ahead of the SDC, as flat timing reads them: read per corner after the SDC (read_spef -corner),
+# 227,038 drivers stayed without parasitics and the figure counted cell delays alone.
+if {!$database_run} {
+  set tiles [get_cells -filter "ref_name == router_tile" *]
+  if {[llength $tiles] != $tile_count} {
+    fail "[llength $tiles] router_tile instances in $netlist, the slice has $tile_count"
+  }
+  read_spef $spef
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $tile_spef
+  }
+  puts "Skew: parasitics of the slice and of [llength $tiles] tiles read for [join $corners { and }]"
+
+  # Every driver with loads must have parasitics; drivers without loads are not counted
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  if {![regexp -line {^Found ([0-9]+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp -line {^Found ([0-9]+) partially unannotated drivers} $annotation -> partial]} {
+    fail "cannot read the parasitic annotation report"
+  }
+  set lacking 0
+  set unloaded 0
+  foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    set loads 0
+    if {$pin ne "NULL"} {
+      foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+          if {[[$edges next] role] eq "wire"} {
+            incr loads
+          }
+        }
+        $edges finish
+      }
+    }
+    if {$loads == 0} {
+      incr unloaded
+    } else {
+      incr lacking
+    }
+    if {$lacking + $unloaded >= 20000} {
+      break
+    }
+  }
+  puts "Skew: $unannotated unannotated and $partial partly annotated drivers, $unloaded of them without loads"
+  if {$lacking > 0} {
+    fail "$lacking drivers with loads lack parasitics (first: [lindex [regexp -all -inline -line {^ \S+$} $annotation] 0])"
+  }
+}
+
 # Read the constraints, with the tree counted as built for the port budgets of a propagated clock
 set clock_tree_built $propagated
 foreach file $::env(SKEW_SDC) {
@@ -166,7 +222,7 @@ if {[llength [get_clocks -quiet $clock_name]] == 0} {
 # Time the arrivals without derates, so that the figure is the tree's own skew
 unset_timing_derate
 
-# Read the parasitics: the slice's own, then the tile's into each tile instance
+# A database is timed on wires estimated from its placement, once the constraints name the clock nets
 if {$database_run && $propagated} {
   source flow/common/backend.tcl
   source $platform_dir/setRC.tcl
@@ -175,18 +231,6 @@ if {$database_run && $propagated} {
   puts "Skew: clock propagated over wires estimated from placement"
 } elseif {$database_run} {
   puts "Skew: ideal clock, arrivals count cell delays over ideal wires, so the figure is no measure of a tree"
-} else {
-  set tiles [get_cells -filter "ref_name == router_tile" *]
-  if {[llength $tiles] != $tile_count} {
-    fail "[llength $tiles] router_tile instances in $netlist, the slice has $tile_count"
-  }
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-    foreach tile $tiles {
-      read_spef -corner $corner -path [get_full_name $tile] $tile_spef
-    }
-  }
-  puts "Skew: parasitics of the slice and of [llength $tiles] tiles read at [join $corners { and }]"
 }
 if {$propagated} {
   set_propagated_clock [all_clocks]

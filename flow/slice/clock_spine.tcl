@@ -495,19 +495,20 @@ proc size_macro_clock_gates {} {
 }
 
 # Give every net of the two spines, from the clock port's buffer down to the leaves and their delay chains, a
-# rule of double width on M4, M6 and M7 and triple spacing on M4 to M7 (double spacing below). Laid without one, the spines'
-# eastern halves were routed on the tracks next to each other's wires, which doubled their extracted capacitance
-# (18.6 fF against 10.3 fF for the same 102 um of M4) and clocked tiles 4 to 7 about 90 ps after tiles 0 to 3
-# at SS, although all eight met within 3 ps on the global routes (run record "Slice routed with the SRAM pins on
-# their tracks, and its sign-off"). M5 keeps the single width: the spines reach the tiles' clock pins and their
-# buffers on M5, and a double-width wire there meets the narrower pin in an L, which the layer's rect-only rule
-# forbids. With double width on M5 the fifth pass's detailed route stalled at 48 "Rect Only" markers on M5, all
-# on spine nets at their pins (run record "Fifth pass").
+# rule of triple spacing on M4 to M7 (double spacing below) at the layers' own width. Laid without one, the
+# spines' eastern halves were routed on the tracks next to each other's wires, which doubled their extracted
+# capacitance (18.6 fF against 10.3 fF for the same 102 um of M4) and clocked tiles 4 to 7 about 90 ps after
+# tiles 0 to 3 at SS, although all eight met within 3 ps on the global routes (run record "Slice routed with
+# the SRAM pins on their tracks, and its sign-off"); with the rule they came within 21 ps. The rule keeps the
+# single width: at double width the detailed route stalled at 48 rect-only markers on M5, where the spines meet
+# the tiles' clock pins, and with the double width on M4, M6 and M7 alone the deck found 28 M4.W.3 and 10
+# M6.W.3 faults, segments across the layer's direction at an even multiple of its minimum width (run record
+# "Fifth pass: the tile without dummy loads, the slice routed on it, and both sign-offs").
 proc assign_spine_ndr {root_nets} {
   set block [ord::get_db_block]
   set rule spine_ndr
   if {[$block findNonDefaultRule $rule] eq "NULL"} {
-    create_ndr -name $rule -width {M1:M3 *1 M4 *2 M5 *1 M6:M7 *2 M8:M9 *1} -spacing {M1:M3 *2 M4:M7 *3 M8:M9 *1}
+    create_ndr -name $rule -width {M1:M9 *1} -spacing {M1:M3 *2 M4:M7 *3 M8:M9 *1}
   }
   set count 0
   foreach net [$block getNets] {
