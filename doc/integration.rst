@@ -36,6 +36,13 @@ The manifest gives the commit, whether the checkout had uncommitted changes, the
 each level's final database, and the size, SHA-256 and source of every view. Check the
 hashes before you use a set of views, and take only views from one manifest.
 
+The last collection (``handoff: PASS 16 views and MANIFEST in build/handoff``) took every
+view from the fifth pass: the tile of ``make signoff`` started at commit ``0af858c`` and
+the slice routed at commit ``966c164`` (run record "Fifth pass: the tile without dummy
+loads, the slice routed on it, and both sign-offs"). Neither level is signed off: the
+tile's sign-off is OPEN on one setup miss and the slice's FAILs (width faults of the
+spine rule, hold, slew); the figures below name what that means for integration.
+
 The GDS holds the eight tiles' layout, but the two ``fakeram_256x64`` cells are empty,
 because the kit ships no layout of the macro. You must supply the memory layout at chip
 level. The LEF blocks M1 to M9 over the whole slice, and its supply pins are the M9
@@ -59,8 +66,8 @@ Placement and abutment
 The slice is floorplanned at 887.544 um by 110.700 um on the current tile, with its ends
 sized at 40% utilization and tile k's origin at x = 40.176 + 102.384 k um and
 y = 12.960 um, all tiles in R0 (run record "Slice hold mend and the SRAM pins", commit
-``5be1c4f``). The last routed slice, of the second pass, is 922.104 um by 116.640 um
-(run record "Slice on the third tile pass, to global route").
+``5be1c4f``). The routed slice of the fifth pass has the same outline, 98,251 um2
+(run record "Fifth pass: the tile without dummy loads, the slice routed on it, and both sign-offs").
 Place every slice in R0, because the pin positions below rely on one orientation.
 
 ==========================  =====  =====  ============================================================
@@ -109,12 +116,14 @@ Ports                                               Clock         Input     Outp
 Every port in shift and capture                     ``scan_clk``  2,500 ps  2,500 ps  10 fF
 ==================================================  ============  ========  ========  ===========
 
-Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the SDCs. The slice does not meet
-its own link budgets yet. Flat timing of the final netlists gave -80.3 ps of setup at SS
-and -72.4 ps (SS) and -59.8 ps (FF) of hold in functional mode, on link inputs into the
-end gateways' clock-gate enables, slots and SRAM enables (``make metric-flat-timing`` in
-``build/flat_timing/run``, run record "Flat timing and scan shift of the final
-netlists"). The hold figures into the SRAM enables are estimates.
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the SDCs. The slice's sign-off of
+the fifth pass meets setup at every port at SS (+1.731 ps worst over the slice) and
+misses hold by 4.459 ps at FF on five configuration-bus registers and by 1.797 ps from
+``s_axi_awvalid`` in the test modes. Flat timing of the final netlists of both levels
+gives -39.1 ps of setup at SS on one internal path (the slice's reset register into
+tile 0) and -5.7 ps (SS) and -4.5 ps (FF) of hold in functional mode (``make
+metric-flat-timing`` in ``build/flat_timing/run``, run record "Fifth pass: the tile without dummy loads, the slice routed on it, and both sign-offs"). Paths through the
+gateway SRAMs rest on the SRAM's typical-only view and are estimates.
 
 Supply and bumps
 ================
@@ -140,18 +149,14 @@ bumps and the supply ahead of them is outside this budget and must be held by th
 ============================================  ==========  ==================================================
 Level                                         Full load   Measured
 ============================================  ==========  ==================================================
-Tile, M6 pins to cells                        0.4%        0.290% (2.03 mV), third-pass tile
-Slice, bumps to tile pins and its own cells   2.0%        2.302% (16.1 mV) on VDD, not met; VSS within
+Tile, M6 pins to cells                        0.4%        0.294% (2.058 mV), fifth-pass tile
+Slice, bumps to tile pins and its own cells   2.0%        1.378% (9.649 mV)
 Chip, ahead of the bumps                      none
 ============================================  ==========  ==================================================
 
-The tile figure comes from ``signoff run signoff/router_tile.toml`` in
-``build/signoff/router_tile`` on the signed-off third-pass tile (run record "Router tile
-sign-off runs"). The slice figure comes from ``signoff run signoff/navelwort_slice.toml``
-on the routed slice of commit ``b9b7c3c``, run at commit ``8232ca4`` (run record "Slice
-routed with the SRAM pins on their tracks, and its sign-off"). Its worst point is the
-east SRAM at the slice's east end, 52 to 65 um from the nearest VDD feed points; the
-slice does not meet its share there yet, so the chip should not count on it.
+Both figures come from the sign-off runs of the fifth pass (``signoff run
+signoff/router_tile.toml`` and ``signoff run signoff/navelwort_slice.toml``, run record "Fifth pass: the tile without dummy loads, the slice routed on it, and both sign-offs"),
+the slice's with the power grid stage's bump feed points.
 
 Clocks
 ======
@@ -173,20 +178,21 @@ register-port clock select at the west end, were met by 36.7 ps at global route 
 select stayed at the clock pins (run record "Slice on the routed third tile pass, to
 global route"). Any skew between the two pins comes off that margin.
 
-The slice's tree was measured on the final netlists without derates (``make
-metric-skew`` in ``build/metrics/skew``, run record "Slice clock spines"), and the tile's
-at its final stage (``make tile-final`` in ``build/router_tile/final``, run record "Tile,
-third pass").
+The slice's tree was measured on the final netlists with their parasitics and without
+derates (``make metric-skew`` in ``build/metrics/skew``), and the tile's at its final
+stage (``make tile-final`` in ``build/router_tile/final``), both on the fifth pass
+(run record "Fifth pass: the tile without dummy loads, the slice routed on it, and both sign-offs").
 
 =============================================  =======================  =======================
 Insertion delay from the clock pin             SS                       FF
 =============================================  =======================  =======================
-Slice, every register and SRAM clock pin       272.1 to 419.9 ps        145.9 to 222.7 ps
-Slice skew (limit 100 ps)                      147.8 ps (not met)       76.7 ps
-Tile, its registers                            235.2 to 271.1 ps        104.9 to 125.5 ps
+Slice, every register and SRAM clock pin       427.7 to 599.1 ps        249.5 to 341.0 ps
+Slice skew (limit 100 ps)                      171.4 ps (not met)       91.5 ps
+Tile, its registers                            231.3 to 276.1 ps        102.9 to 126.6 ps
 =============================================  =======================  =======================
 
-The latest pin at SS is the east SRAM's clock pin. The Liberty models carry this
+The earliest pin is the east gateway's reset register and the latest a configuration-bus
+register at SS; at FF the latest is the west SRAM's clock pin. The Liberty models carry this
 insertion delay in their arcs, and your tree balancing must count it behind the ``clk``
 pin. The link budgets assume that the ``clk`` pins of two abutting slices see the same
 edge at SS and at FF. The skew that the chip may leave between them is not yet measured,
@@ -221,9 +227,8 @@ Scan
 Each slice has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain i enters tile
 0, runs through chain i of all eight tiles from west to east, passes a share of the
 slice's own flops and ends on a rising-edge flop at ``scan_out[i]``. The chains hold 6,498
-to 6,506 flops and flush in 13,044 shift cycles (``make metric-scan-slice`` in
-``build/scan_sim/navelwort_slice``, run record "Flat timing and scan shift of the final
-netlists"). The SRAMs are neither scanned nor reset.
+to 6,505 flops and flush in 13,042 shift cycles (``make metric-scan-slice`` in
+``build/scan_sim/navelwort_slice``, run record "Fifth pass: the tile without dummy loads, the slice routed on it, and both sign-offs"). The SRAMs are neither scanned nor reset.
 
 Set ``test_mode`` to 1 for shift and capture, with ``scan_en`` 1 in shift and 0 in
 capture. To chain slices, join ``scan_out[i]`` of one slice to ``scan_in[i]`` of the next.

@@ -578,5 +578,14 @@ excluded). The record of each run is in the file named in the last column.
      - 48 (rect-only, M5, stalled)
      - 3,178
      - ``fifth_pass.rst``
+   * - Slice on the fifth-pass tile, spine rule single width on M5, final with trim
+     - final, sign-off FAIL (drc, hold)
+     - -0.9 (sign-off +1.7)
+     - -0.9
+     - -4.5 (sign-off -4.5)
+     - 0
+     - 0 (sign-off: 38 width faults)
+     - 3,171
+     - ``fifth_pass.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

@@ -169,3 +169,110 @@ hold needs, and the SRAM's clock gate 62 ps after the leaf), and the slice's
 sign-off: the slice's port budget (500 ps) and the tile's route-table lookup do not
 fit one cycle together, so moving budget between the levels cannot close it; the
 lookup itself has to get shorter.
+
+Sign-off of both levels
+-----------------------
+
+A second ``make signoff`` at commit ``966c164`` found every flow stage up to date and
+ran both sign-offs and the project's scripts (3,657 s in all; times in
+``build/signoff_times.log``: tile sign-off 2,006 s, slice sign-off 1,648 s, flat
+timing 1,633 s, power 1,507 s, slice scan shift 169 s).
+
+Tile, with the four removed rows (``signoff run signoff/router_tile.toml -j 4
+--record``)::
+
+    SIGNOFF OPEN router_tile (not signed off): 26 passed; open: slack
+
+The only open item is the setup row above (-17.890 ps).
+
+Slice (``signoff run signoff/navelwort_slice.toml -j 8 --record``)::
+
+    fail pending/drop/VDD: nothing fails under the pending row navelwort_slice:ir:drop/VDD: remove the row
+    fail rule/M4.W.3: 28 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+         at (857.84, 54.20) in navelwort_slice, (859.56, 49.84) ... and 25 more; stock blocks have none
+    fail rule/M6.W.3: 10 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+         at (701.16, 12.82) in navelwort_slice, (701.42, 12.82), (803.36, 12.82) ... and 7 more
+    fail hold/func/FF: -0.004459 ns, core_request_wdata[25]_reg/QN to tile_request_wdata[25]_reg/D;
+         5 of 11313 endpoints miss
+    fail hold/shift/SS: -0.001797 ns, s_axi_awvalid to u_axi.port_state[0]_reg/D; 1 of 11313 endpoints miss
+    fail pending/setup/func/SS: nothing fails under the pending row navelwort_slice:slack:setup/func/SS
+    fail pending/port_skew/func/SS/clk: nothing fails under the pending row ...: remove the row
+    open slew/func/SS: 3 pins over; worst u_config_bus.west_request_wdata[23]_reg/D 0.339 ns (at most 0.32)
+    fail levels router_tile: build/signoff/router_tile/report.json says OPEN
+    SIGNOFF FAIL navelwort_slice (not signed off): 24 passed; failed: ir, drc, slack, clocks;
+         open: electrical, levels
+
+Figures of the run: setup slack +1.731 ps (the slice's setup row is removed: the ports
+into the tiles, -72.951 ps at commit ``b9b7c3c``, now meet), IR drop 1.378% (9.649 mV;
+the VDD row is removed, 2.302% before), clock skew 159.4 ps and port skew 57.2 ps as
+the command measures them (its clocks check passes), clock slew 48.9 ps, die
+98,251 um2. The bench, coverage, mutants, gate-level runs, LVS, equivalence and macro
+views pass.
+
+The drc faults are new: they lie where the spine rule's double width runs across a
+layer's direction, on M4 at the east end and on M6 under the tiles' clock pins, at an
+even multiple of the minimum width. The rule is single-width, with the same spacing,
+from commit ``4a3fa8e``; that slice was being routed when this record was written. The
+hold misses come from the routed wires (+5.9 ps at global route, -4.5 ps extracted);
+the slice has no post-route repair stage as the tile has.
+
+Project scripts on the final netlists
+-------------------------------------
+
+================================  ==================================  ==================================
+Script                            Third pass (commit ``b9b7c3c``)     Fifth pass
+================================  ==================================  ==================================
+Flat timing, func SS setup        -114.2 ps (1,226 endpoints)         -39.1 ps (78 endpoints)
+Flat timing, func hold SS / FF    -62.5 / -43.7 ps                    -5.7 / -4.5 ps
+Flat timing, shift hold SS / FF   -34.9 / -37.1 ps                    +0.2 / -3.9 ps
+Flat timing, capture hold SS/FF   -61.4 / -43.2 ps                    -8.2 / -6.6 ps
+Idle power share                  20.25%                              18.39% (17.242 mW)
+Partial-load power share          44.48%                              43.16% (40.465 mW)
+Full load                         93.599 mW                           93.748 mW
+Slice scan shift                  8 chains flush                      8 chains of 6,498 to 6,505 flops flush (169 s)
+Slice gated flops, SLVT share     98.87%, 3.12%                       98.87%, 3.14%
+Core clock skew at SS / FF        see below                           171.4 / 91.5 ps
+================================  ==================================  ==================================
+
+The worst flat setup path runs from the slice's ``tile_reset_n[0]_reg`` through an
+``INVx1`` and the tile's reset buffers and hold cells into
+``gen_tile[0].u_tile/gates_open_reg``.
+
+The skew script's figure was wrong until this pass. It read the parasitics per corner
+after the SDC (``read_spef -corner``), and a check added here found 227,038 drivers
+without parasitics in that reading: the figure counted cell delays alone, which is
+why it gave 161.9 ps with the same two registers (``east_gateway_clock_force_reg`` at
+281.2 ps, ``tile_request_address[50]_reg`` at 443.1 ps) on this pass as on the third,
+while flat timing of the same netlists clocks a slice register at 592 ps. The script
+now reads the parasitics once for all corners ahead of the SDC, as flat timing does,
+and fails when a driver with loads has none (shown failing on a tile SPEF read in
+place of the slice's: ``Skew: FAIL 19913 drivers with loads lack parasitics``). Run
+again on the fifth pass's netlists: 359 drivers without parasitics, all without
+loads, and ``Skew: FAIL clock skew 171.4 ps is over the 100 ps limit`` (earliest
+``u_east_gateway.entry_rst_n_reg`` at 427.7 ps, latest
+``u_config_bus.gen_stage[0].return_rdata[4]_reg`` at 599.1 ps; 91.5 ps at FF). The
+third pass's 161.9 ps is void.
+
+``make signoff`` did not run the skew script in this run: it was a target behind flat
+timing, and ``make -k`` skips a target whose prerequisite failed. The skew step now
+runs in the flat-timing step after flat timing, whatever its verdict.
+
+The power split by group (``make metric-power-groups``, three runs side by side) is in
+the power report: the tiles' clock trees draw 12.134 mW in every run against 13.559 mW
+on the second pass, the 1.4 mW that the dummy-load trial foresaw.
+
+Hand-off views
+--------------
+
+``make handoff-collect`` on these databases: ``handoff: PASS 16 views and MANIFEST in
+build/handoff``.
+
+Release runs
+------------
+
+``signoff run signoff/router_tile.toml --release -j 3`` (own output folder)::
+
+    SIGNOFF FAIL router_tile (not signed off): 27 passed; failed: slack
+
+The slice's release run was stopped after 15 of its checks, since the slice was to be
+routed again with the single-width spine rule.

@@ -24,57 +24,55 @@ commit `1031849`), and the tile's configuration response is 16 bits wide (the sl
 LVS shorts among the tiles' tied response outputs, commit `42a2984`). The gate
 changes were read against the plan in review rows R19 to R24 of the design review.
 
-**Fourth pass (latest run).** A `make signoff` from an empty build folder, started at
-commit `e77e917`, rebuilt the tile with input budgets of 470/570 ps and a 60 ps hold
-margin: its sign-off ends `SIGNOFF FAIL router_tile (not signed off): 25 passed; failed:
-slack, electrical` (setup -18.317 ps on the local port's decode, hold -1.627 ps, 29 route
-table pins at 0.371 ns slew, one delay cell 0.2 fF over its load limit, utilization
-55.72% against 54%), and the slice on it stopped at global routing with an overflow of
-1,018 on M6 in one gcell of the south strip (`runs/tile_fourth_pass.rst`). The
-statements below about the third pass stand for that pass's databases, which this
-commit's scripts no longer rebuild.
+**Fifth pass (latest run).** `make signoff` from an empty build folder, started at
+commit `0af858c`, rebuilt the tile with its clock tree free of dummy loads and a
+post-route repair that also mends slew and load; the slice was routed at commit
+`966c164` after two flow faults that the run exposed were fixed (an incremental global
+route that counted negative usage, and a spine rule whose double width on M5 broke the
+rect-only rule). Run record: `runs/fifth_pass.rst`.
 
-The router tile's third pass was **signed off**: its full `signoff` run on the third pass ends
-in SIGNOFF PASS, and so does its run with the release bars (`signoff run --release`,
-2,284 s, `runs/signoff_tile.rst`). The tile is sized for the locked outline,
-93.42 um square (8,727 um2 against 8,800), with M6 straps from edge to edge, and is
-routed clean. Its post-route repair and a threshold-swap ECO on the routed database
-are stages of the make chain: the repair routes the tile again on its extracted
-parasitics (-23.9 ps to -1.2 ps), and the ECO swaps one cell to a faster threshold
-flavour with the wires kept (+4.1 ps).
+- **Router tile: SIGNOFF OPEN** (`SIGNOFF OPEN router_tile (not signed off): 26 passed;
+  open: slack`). Its one miss is setup -17.890 ps at SS on 23 endpoints, the local
+  port's route-table lookup into the slot's code registers under the 570 ps input
+  budget. Hold (+0.739 ps), output setup, slew and load, which failed on the fourth
+  pass, pass. The release run (`--release`) ends `SIGNOFF FAIL router_tile (not signed
+  off): 27 passed; failed: slack`. Utilization is 55.52% against 54% (`make
+  metric-shares`), with the core at the largest size that the 8,800 um2 outline allows.
+- **Slice: SIGNOFF FAIL** (`24 passed; failed: ir, drc, slack, clocks; open:
+  electrical, levels`). Setup now meets (+1.731 ps; -72.951 ps on the third pass), the
+  IR drop is 1.378% (2.302% before), and port skew passes; ir and clocks failed only on
+  their pending rows, since removed. What fails: 38 width faults (M4.W.3, M6.W.3) where
+  the spine rule's double width runs across a layer, hold -4.459 ps at FF on 5
+  configuration-bus endpoints and -1.797 ps from `s_axi_awvalid` in the test modes,
+  and 3 configuration data pins at up to 0.339 ns slew. The spine rule is single-width
+  from commit `4a3fa8e`; the slice routed with it had not been signed off when this
+  README was written.
+- **Project scripts on the final netlists**: flat timing setup -39.1 ps and hold -5.7 /
+  -4.5 ps in func (from -114.2 and -62.5 / -43.7 ps), core clock skew 171.4 ps at SS
+  (the skew script read no parasitics before this pass, so its earlier figures are
+  void), idle 18.39% and partial load 43.16% of full load, against 15% and 35%. The
+  scan shift of the final netlists flushes all eight chains at both levels.
 
-The slice is **not signed off**. It is routed clean on the signed-off tile's views
-(0 router markers, 0 antenna faults, 98,251 um2 against the 100,000 um2 outline) with
-the SRAM pins on the M4 tracks. Its full sign-off run of commit `8232ca4`, with the
-power grid stage's own bump feed points and the tile's report made again, ends
-`SIGNOFF FAIL navelwort_slice (not signed off): 25 passed; failed: ir, levels; open:
-slack, clocks, electrical` (`runs/slice_route3.rst`): levels failed only on its
-pending row, since removed, and the IR drop has had a row of its own since; no run
-has been made with the present rows. Gate-level runs on the final netlist, LVS,
-equivalence, the RTL check, macro views, power, drc (on 214 of 1,068 windows), the
-outline and the tile's level pass there, and the scan shift of the two final netlists
-flushes every chain. Every miss stands in `signoff/pending` with its figure and
-cause, and the main open faults are:
+Every miss stands in `signoff/pending` with its figure and cause. The main open
+faults are:
 
-- setup and hold at the tiles' ports: setup -72.951 ps at SS from the slice's ports
-  into tiles 0 to 3 and hold -16.9 ps (SS) to -28.6 ps (FF) into tiles 4 to 7 and
-  out of tiles 0 to 3. The routed tile spine clocks tiles 0 to 3 about 90 ps before
-  tiles 4 to 7, although it met within 3 ps at global route, and the tiles whose
-  clock is late meet setup from the ports by 12 to 24 ps but miss hold by 12 to
-  26 ps, so no clock shift closes both with this tile's input budget. A tile with
-  40 ps more input budget and a 60 ps hold margin is routed as a trial
-  (`runs/tile_input_budget_trial.rst`, -34.7 ps before its post-route repair) and is
-  not adopted;
-- port skew 55.3 ps against 50 ps, and 3 configuration data pins over the 0.32 ns slew
-  limit;
-- idle and partial-load power at 20.25% and 44.48% of full load on this pass's final
-  netlists, against 15% and 35%. The idle floor is the clock distribution (17.75 of
-  18.64 mW on the second pass, `runs/power_breakdown.rst`), set by the 4,505 clock
-  gates that the always-running tree reaches; on synthesized netlists the flit gates
-  took the partial-load share from 38.03% to 30.02%;
-- static IR drop 2.302% on VDD at the east SRAM against the slice's 2%;
-- the slice's core clock skew (161.9 ps at SS over the flat slice) and flat timing
-  across the hierarchy (setup -114.2 ps, hold -62.5 ps at SS).
+- the tile's local-port lookup: the slice's 500 ps port budget and the tile's
+  route-table lookup do not fit one cycle together (the slice's own path into the
+  tile's `local_in_flit[2]` pin read -7.0 ps at global route), so moving budget
+  between the levels does not close it; the lookup has to get shorter;
+- idle and partial-load power: the clock distribution up to the gates draws
+  16.35 mW in every run (12.13 mW in the tiles' trees); the clock-gating redesign of
+  the closure plan is not yet made;
+- core clock skew over the flat slice (171.4 ps at SS): the core spine's leaves spread
+  over 58 ps on the routed wires, and the trim's swaps that would narrow them to 9 ps
+  cost 3 ps of hold, so they were dropped;
+- the slice has no post-route repair stage, so hold and slew met at global route end
+  a few picoseconds and slew points out on the extracted wires.
+
+The third pass's tile was signed off (SIGNOFF PASS, `runs/signoff_tile.rst`) at
+input budgets of 430/530 ps; the slice on it missed setup at the tiles' ports by
+72.951 ps (`runs/slice_route3.rst`). The budgets were raised for the slice, which moved
+the miss into the tile. Commit `e9ee0e6`'s scripts no longer rebuild that tile.
 
 ## Targets
 
@@ -92,24 +90,24 @@ typical-only timing view.
 | West edge to east edge | at most 21 cycles | 18 | bench `+test=latency` |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make check` (CI), commit `12507cb` |
 | Mutants | 85% of 30, 70% of 20 | pass at both levels (slice 26 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 at commit `563defe`) | `make check` (CI), commit `12507cb` |
-| Tile outline | at most 8,800 um2 | 8,727 um2 (93.42 um square) | `runs/tile_third_pass.rst`, commit `93b080f` |
-| Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/slice_route3.rst`, commit `b9b7c3c` |
-| Tile cells | about 24,000 | 22,185 synthesized, 27,971 routed (taps included) | `runs/tile_second_pass.rst` |
-| Top-level cells | about 16,000 | 13,595 synthesized, 21,445 routed (taps, fill and macros excluded) | `runs/slice_route3.rst`, commit `b9b7c3c` |
-| Setup, routed tile, every mode, SS and FF | met | met at sign-off: +4.073 ps at SS in func (third pass with its ECO, SIGNOFF PASS) | `runs/signoff_tile.rst`, commit `e9ee0e6` |
-| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +9.233 ps (func FF) | `runs/signoff_tile.rst`, commit `e9ee0e6` |
-| Clock-pin slew, tile | at most 60 ps at TT | 47.263 ps at sign-off | `runs/signoff_tile.rst`, commit `e9ee0e6` |
-| Setup and hold, slice | met | sign-off of the routed slice on the signed-off tile: setup -72.951 ps at SS in func on 142 of 11,309 endpoints (ports into tiles 0 to 3), hold -16.881 ps at SS, -17.137 ps at TT and -28.624 ps at FF (not met: the tile spine's two halves arrive 90 ps apart) | `runs/slice_route3.rst`, commit `b9b7c3c` |
-| Core clock skew | at most 100 ps | 161.9 ps at SS (not met), 81.4 ps at FF, over 51,937 register clock pins of the flat slice: earliest `east_gateway_clock_force_reg` at 281.2 ps, latest `tile_request_address[50]_reg` at 443.1 ps | `make metric-skew` on the final netlists of the routed slice of commit `b9b7c3c` (`runs/slice_route3.rst`) |
-| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares`, `make metric-shares-slice` on the final databases (slice of commit `b9b7c3c`) |
-| SLVT share | at most 25% | tile 19.33% routed; slice's own cells 3.12% routed | `make metric-shares`, `make metric-shares-slice` on the final databases (slice of commit `b9b7c3c`) |
-| Tile utilization | 54% | 54.9% routed (cells and taps over the core, the sign-off run's `utilisation_pct` of the third pass) | `runs/signoff_tile.rst` |
-| Idle power | at most 15% of full load | 20.25% (18.954 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on the final netlists of the routed slice of commit `b9b7c3c` (`runs/slice_route3.rst`) |
-| Partial-load power | at most 35% of full load | 44.48% (41.629 mW) of a full load of 93.599 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`); 30.02% on the synthesized netlists of commit `1031849`, which have no clock tree | `make metric-power` on the final netlists of commit `b9b7c3c` (`runs/slice_route3.rst`), `make metric-power-synth`, `make metric-power-groups` (`runs/power_breakdown.rst`) |
-| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.290% (2.03 mV) at sign-off; slice 2.302% (16.1 mV) on VDD at the east SRAM against its 2%, VSS within (not met: the east SRAM lies 52 to 65 um from the nearest VDD feed points) | `runs/signoff_tile.rst`; slice sign-off of commit `8232ca4` (`runs/slice_route3.rst`) |
+| Tile outline | at most 8,800 um2 | 8,727 um2 (93.42 um square, the sign-off run's `die_area_um2`) | `runs/fifth_pass.rst`, commit `0af858c` |
+| Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/fifth_pass.rst`, slice routed at commit `966c164` |
+| Tile cells | about 24,000 | 22,102 synthesized, 28,965 routed (taps included) | `runs/fifth_pass.rst`, commit `0af858c` |
+| Top-level cells | about 16,000 | 13,527 synthesized, 21,584 routed (taps, fill and macros excluded) | `runs/fifth_pass.rst`, commit `966c164` |
+| Setup, routed tile, every mode, SS and FF | met | not met at sign-off: -17.890 ps at SS in func on 23 of 12,632 endpoints (local port lookup, fifth pass, SIGNOFF OPEN); met at FF and in shift and capture | `runs/fifth_pass.rst`, commit `0af858c` |
+| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +0.739 ps (func FF) | `runs/fifth_pass.rst`, commit `0af858c` |
+| Clock-pin slew, tile | at most 60 ps at TT | 52.608 ps at sign-off | `runs/fifth_pass.rst`, commit `0af858c` |
+| Setup and hold, slice | met | sign-off of the routed slice on the fifth-pass tile: setup met (+1.731 ps at SS in func); hold -4.459 ps at FF in func (5 endpoints) and -1.797 ps at SS in shift and capture (not met) | `runs/fifth_pass.rst`, slice routed at commit `966c164` |
+| Core clock skew | at most 100 ps | 171.4 ps at SS (not met), 91.5 ps at FF, over 51,937 register clock pins of the flat slice: earliest `u_east_gateway.entry_rst_n_reg` at 427.7 ps, latest `u_config_bus.gen_stage[0].return_rdata[4]_reg` at 599.1 ps (the script's earlier figures were taken without parasitics and are void) | `make metric-skew` at commit `4a3fa8e` on the final netlists of the slice routed at commit `966c164` (`runs/fifth_pass.rst`) |
+| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares`, `make metric-shares-slice` on the fifth pass's final databases (`runs/fifth_pass.rst`) |
+| SLVT share | at most 25% | tile 21.70% routed; slice's own cells 3.14% routed | `make metric-shares`, `make metric-shares-slice` on the fifth pass's final databases (`runs/fifth_pass.rst`) |
+| Tile utilization | 54% | 55.52% routed (not met; cells and taps over the core, at the largest core the outline allows) | `make metric-shares` and the sign-off run's `utilisation_pct` (`runs/fifth_pass.rst`) |
+| Idle power | at most 15% of full load | 18.39% (17.242 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on the fifth pass's final netlists (`runs/fifth_pass.rst`, `doc/power.rst`) |
+| Partial-load power | at most 35% of full load | 43.16% (40.465 mW) of a full load of 93.748 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`) | `make metric-power`, `make metric-power-groups` on the fifth pass's final netlists (`runs/fifth_pass.rst`, `doc/power.rst`) |
+| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.294% (2.058 mV) at sign-off; slice 1.378% (9.649 mV) at sign-off, within its 2% | `runs/fifth_pass.rst` (tile at commit `0af858c`, slice routed at commit `966c164`) |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
-| Flat timing across the hierarchy | met | func: setup -114.2 ps at SS (1,226 endpoints; met at FF), hold -62.5 ps at SS and -43.7 ps at FF; shift and capture: setup met, hold -34.9 and -61.4 ps at SS and -37.1 and -43.2 ps at FF (not met: the tiles' ports, clocked apart by the routed tile spine, and a strip register's INVx1 into tile 5) | `make metric-flat-timing` on the final netlists of the routed slice of commit `b9b7c3c` (`runs/slice_route3.rst`) |
-| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush on the signed-off final netlist (Verilator, 97 s); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels (Verilator, 228 s, of which 224 s compile) | `make metric-scan-tile` (`runs/signoff_tile.rst`), `make metric-scan-slice` (`runs/slice_route3.rst`, commit `b9b7c3c`) |
+| Flat timing across the hierarchy | met | func: setup -39.1 ps at SS (78 endpoints; met at FF), hold -5.7 ps at SS and -4.5 ps at FF; shift: hold +0.2 ps at SS, -3.9 ps at FF; capture: hold -8.2 and -6.6 ps (not met: the slice's reset register into tile 0 for setup, a few picoseconds of hold on the extracted wires) | `make metric-flat-timing` on the fifth pass's final netlists (`runs/fifth_pass.rst`) |
+| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush on the final netlist (Verilator); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels (Verilator, 169 s, of which 167 s compile) | `make metric-scan-tile`, `make metric-scan-slice` on the fifth pass (`runs/fifth_pass.rst`) |
 
 ## Tools
 
