@@ -23,7 +23,7 @@ SKEW_TEST_DB ?= $(or $(wildcard build/router_tile/cts/router_tile.odb),$(TILE_DB
 SKEW_TEST_PROPAGATED ?= $(if $(filter %/cts/router_tile.odb %/global_route/router_tile.odb %/detail_route/router_tile.odb \
   %/final/router_tile.odb,$(SKEW_TEST_DB)),1,0)
 
-.PHONY: metric-xprop metric-xprop-fault metric-shares metric-shares-slice metric-shares-fault \
+.PHONY: metric-xprop metric-xprop-fault metric-skew-annotation-fault metric-shares metric-shares-slice metric-shares-fault \
   metric-skew metric-skew-db metric-skew-fault
 
 # Run a metric script with its log, printing the script's own lines and the run time
@@ -98,6 +98,11 @@ SKEW_DB_RUN := SKEW_PROPAGATED=$(SKEW_TEST_PROPAGATED) SKEW_SDC=constraints/rout
 
 metric-skew:
 	$(call run_metric,$(SKEW_FLAT_INPUTS) $(METRICS_STA) flow/checks/skew.tcl,$(METRICS_BUILD)/skew/skew.log)
+
+# Read the slice's parasitics in place of the tile's, so that the tiles' drivers have none, and check that the
+# skew script refuses the reading (it took an unannotated reading for a figure before)
+metric-skew-annotation-fault:
+	$(call expect_failure,$(SKEW_FLAT_INPUTS) SKEW_TILE_SPEF=$(SKEW_SPEF) SKEW_BUILD=$(SKEW_FAULT)/annotation $(METRICS_STA) flow/checks/skew.tcl,$(SKEW_FAULT)/annotation/skew.log,^Skew: FAIL [0-9]+ drivers with loads lack parasitics)
 
 # Measure one tile database, to test the measurement before the final netlists exist
 metric-skew-db:
