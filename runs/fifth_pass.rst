@@ -245,8 +245,9 @@ why it gave 161.9 ps with the same two registers (``east_gateway_clock_force_reg
 281.2 ps, ``tile_request_address[50]_reg`` at 443.1 ps) on this pass as on the third,
 while flat timing of the same netlists clocks a slice register at 592 ps. The script
 now reads the parasitics once for all corners ahead of the SDC, as flat timing does,
-and fails when a driver with loads has none (shown failing on a tile SPEF read in
-place of the slice's by ``make metric-skew-annotation-fault``: ``Skew: FAIL 19913 drivers with loads lack parasitics``). Run
+and fails when a driver with loads has none (shown failing by ``make
+metric-skew-annotation-fault``, which reads the slice's SPEF in place of the tile's:
+``Skew: FAIL 19913 drivers with loads lack parasitics``). Run
 again on the fifth pass's netlists: 359 drivers without parasitics, all without
 loads, and ``Skew: FAIL clock skew 171.4 ps is over the 100 ps limit`` (earliest
 ``u_east_gateway.entry_rst_n_reg`` at 427.7 ps, latest
