@@ -138,7 +138,8 @@ lock,design,bench,coverage,mutants` at both levels, side by side with the tile
 flow through global placement and its checks, the floorplan and scan rules with
 their planted fault, and `signoff run --early` on the globally placed tile and on
 the synthesized slice with that tile's views. From a clean clone with an empty
-HOME it passed in 630 s on the whole machine's 15 processors (commit `f4d14b4`).
+HOME it passed in 630 s on the whole machine's 15 processors (commit `f4d14b4`), and in
+833 s on seven processors beside a slice's global route (commit `eb53bc0`).
 
 Other targets:
 
