@@ -211,8 +211,7 @@ views pass.
 
 The drc faults are new: they lie where the spine rule's double width runs across a
 layer's direction, on M4 at the east end and on M6 under the tiles' clock pins, at an
-even multiple of the minimum width. The rule is single-width, with the same spacing,
-from commit ``4a3fa8e``; that slice was being routed when this record was written. The
+even multiple of the minimum width. The attempt with a single-width rule is below. The
 hold misses come from the routed wires (+5.9 ps at global route, -4.5 ps extracted);
 the slice has no post-route repair stage as the tile has.
 
@@ -277,3 +276,29 @@ Release runs
 
 The slice's release run was stopped after 15 of its checks, since the slice was to be
 routed again with the single-width spine rule.
+
+Attempt: the spine rule at single width
+---------------------------------------
+
+To clear the width faults, commit ``4a3fa8e`` gave the spine rule the layers' own
+width everywhere, with the same spacing, and the slice was run again from its clock
+stage (``make signoff-slice-flow``, 2,610 s)::
+
+    stage global_route: setup WNS -19.0 ps, TNS -113.0 ps, hold WNS -27.4 ps
+    Route: 0 router markers, 0 nets breaking antenna rules, every net routed   (1,538 s)
+    Trim: before, groups spread 90.5 ps at ss, worst setup -9.3 ps, worst hold -34.7 ps
+    Trim: model spread 8.2 ps; after 43 swaps, groups spread 11.0 ps, worst setup -26.4 ps, worst hold -16.7 ps
+    Trim: dropped 43 swaps, spread 90.5 to 11.0 ps at ss
+    Trim: 6 data-path cells swapped, setup -9.3 to 2.5 ps, hold -34.7 to -34.7 ps
+    stage final: setup WNS 2.5 ps, TNS 0.0 ps, hold WNS -34.7 ps
+
+At single width the groups' clocks spread over 90.5 ps on the extracted wires (tiles
+611.5 to 645.4 ps, leaves 561.2 to 651.7 ps), against 58.2 ps with the double width,
+and hold fell to -34.7 ps (``core_rdata[17]_reg`` to ``core_request_address[7]_reg``
+at the final stage; at global route the east link inputs into the east SRAM's address
+and the east gateway's queue, -27.4 ps, which repair could not mend without setup).
+The wider wires' lower resistance is what held the spine's far ends together. The
+rule was therefore put back to the fifth pass's (double width on M4, M6 and M7) at
+the next commit, with the width faults left open; the next attempt is a width that
+is an odd multiple of the minimum on M4 and M6, or single-width segments only where
+a spine crosses a layer's direction.

@@ -44,9 +44,10 @@ rect-only rule). Run record: `runs/fifth_pass.rst`.
   their pending rows, since removed. What fails: 38 width faults (M4.W.3, M6.W.3) where
   the spine rule's double width runs across a layer, hold -4.459 ps at FF on 5
   configuration-bus endpoints and -1.797 ps from `s_axi_awvalid` in the test modes,
-  and 3 configuration data pins at up to 0.339 ns slew. The spine rule is single-width
-  from commit `4a3fa8e`; the slice routed with it had not been signed off when this
-  README was written.
+  and 3 configuration data pins at up to 0.339 ns slew. A single-width spine rule
+  (commit `4a3fa8e`) routed without markers but spread the spine's clock groups over
+  90.5 ps and took hold to -34.7 ps, so the double width is kept and the width faults
+  stay open.
 - **Project scripts on the final netlists**: flat timing setup -39.1 ps and hold -5.7 /
   -4.5 ps in func (from -114.2 and -62.5 / -43.7 ps), core clock skew 171.4 ps at SS
   (the skew script read no parasitics before this pass, so its earlier figures are
