@@ -587,5 +587,14 @@ excluded). The record of each run is in the file named in the last column.
      - 0 (sign-off: 38 width faults)
      - 3,171
      - ``fifth_pass.rst``
+   * - Slice, spine rule at single width (attempt), final with trim
+     - final
+     - 2.5
+     - 0.0
+     - -34.7
+     - 0
+     - 0
+     - 3,170
+     - ``fifth_pass.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.
