@@ -166,9 +166,10 @@ SRAM's ``addr_in[4]`` (-28.7 ps; the lookup, two hold-mend cells that the SRAM's
 hold needs, and the SRAM's clock gate 62 ps after the leaf), and the slice's
 ``local_in_flit`` ports into tiles 0 and 1 at the tile's ``local_in_flit[2]`` pin
 (-7.0 ps). The second is the path whose tile side misses at the tile's own
-sign-off: the slice's port budget (500 ps) and the tile's route-table lookup do not
-fit one cycle together, so moving budget between the levels cannot close it; the
-lookup itself has to get shorter.
+sign-off. At the slice's sign-off (below), after the trim's swaps, the whole path
+from the slice's port through the tile's lookup meets, since the slice's worst setup
+slack is +1.731 ps: the slice delivers the local inputs about 20 ps before the tile's
+570 ps budget assumes. A 550 ps budget would match this pass with no margin.
 
 Sign-off of both levels
 -----------------------

@@ -57,18 +57,21 @@ rect-only rule). Run record: `runs/fifth_pass.rst`.
 Every miss stands in `signoff/pending` with its figure and cause. The main open
 faults are:
 
-- the tile's local-port lookup: the slice's 500 ps port budget and the tile's
-  route-table lookup do not fit one cycle together (the slice's own path into the
-  tile's `local_in_flit[2]` pin read -7.0 ps at global route), so moving budget
-  between the levels does not close it; the lookup has to get shorter;
+- the tile's local-port lookup, which misses by 17.9 ps under the 570 ps input budget.
+  At the slice's sign-off the whole path, from the slice's port through the tile's
+  lookup, meets (the slice's worst setup is +1.7 ps; it read -7.0 ps at global route,
+  before the trim's swaps), so the slice delivers the local inputs about 20 ps before
+  the tile's budget assumes. A 550 ps budget would match this pass with no margin; a
+  shorter lookup would close it with room;
 - idle and partial-load power: the clock distribution up to the gates draws
   16.35 mW in every run (12.13 mW in the tiles' trees); the clock-gating redesign of
   the closure plan is not yet made;
 - core clock skew over the flat slice (171.4 ps at SS): the core spine's leaves spread
   over 58 ps on the routed wires, and the trim's swaps that would narrow them to 9 ps
   cost 3 ps of hold, so they were dropped;
-- the slice has no post-route repair stage, so hold and slew met at global route end
-  a few picoseconds and slew points out on the extracted wires.
+- the slice has no post-route repair stage, so hold, met at global route, ends a few
+  picoseconds short on the extracted wires, and three configuration data pins end
+  over the slew limit.
 
 The third pass's tile was signed off (SIGNOFF PASS, `runs/signoff_tile.rst`) at
 input budgets of 430/530 ps; the slice on it missed setup at the tiles' ports by
