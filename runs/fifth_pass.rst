@@ -303,3 +303,20 @@ rule was therefore put back to the fifth pass's (double width on M4, M6 and M7) 
 the next commit, with the width faults left open; the next attempt is a width that
 is an odd multiple of the minimum on M4 and M6, or single-width segments only where
 a spine crosses a layer's direction.
+
+Its sign-off (``signoff run signoff/navelwort_slice.toml -j 14`` into a folder of its
+own, not recorded in ``runs/signoff.csv``) confirms the diagnosis of the width faults
+and shows the cost::
+
+    fail pending/rule/M4.W.3: nothing fails under the pending row ...: remove the row
+    fail pending/rule/M6.W.3: nothing fails under the pending row ...: remove the row
+    fail pending/slew/*: nothing fails under the pending row navelwort_slice:electrical:slew/*
+    fail setup/func/SS: -0.016073 ns, west_in_flit[68] to u_west_gateway.lookup_x_select[7]_reg/D; 32 endpoints
+    fail hold/func/FF: -0.016852 ns, east_in_flit[1] to u_east_sram.u_macro/addr_in[1]; 18 endpoints
+    fail port_skew/func/SS/clk: 0.061088 ns (at most 0.05), root_reset_n[1]_reg/CLK at 0.6041, mean 0.543
+    fail levels router_tile: build/signoff/router_tile_release/report.json says FAIL
+    SIGNOFF FAIL navelwort_slice (not signed off): 26 passed; failed: drc, slack, clocks, electrical, levels
+
+No width fault and no slew miss remain, but setup, hold and port skew are worse than
+with the double width. The levels check read the tile's release run, the newest tile
+report on the machine, in place of its full run.
