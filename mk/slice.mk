@@ -38,7 +38,7 @@ SLICE_ENV := DESIGN=navelwort_slice BUILD_DIR=$(SLICE_DIR) FLOW_THREADS=$(SLICE_
   TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) TILE_LIB_TT=$(TILE_LIB_TT) TILE_CHAINS=$(TILE_CHAINS) \
   TILE_SUMMARY=$(TILE_SUMMARY)
 
-.PHONY: slice-standin slice-floorplan slice-pdn slice-place slice-cts slice-global-route slice-detail-route slice-trim slice-final \
+.PHONY: slice-standin slice-floorplan slice-pdn slice-place slice-cts slice-global-route slice-detail-route slice-route-repair slice-trim slice-final \
   slice-abstract slice-early FORCE
 
 slice-standin: $(SLICE_STANDIN)/router_tile.lef
@@ -48,6 +48,7 @@ slice-place: $(SLICE_DIR)/place/navelwort_slice.odb
 slice-cts: $(SLICE_DIR)/cts/navelwort_slice.odb
 slice-global-route: $(SLICE_DIR)/global_route/navelwort_slice.odb
 slice-detail-route: $(SLICE_DIR)/detail_route/navelwort_slice.odb
+slice-route-repair: $(SLICE_DIR)/route_repair/navelwort_slice.odb
 slice-trim: $(SLICE_DIR)/trim/swaps.txt
 slice-final: $(SLICE_DIR)/final/navelwort_slice.odb $(SLICE_DIR)/final/navelwort_slice.gds $(SLICE_DIR)/final/navelwort_slice.png
 slice-abstract: $(foreach view,navelwort_slice.lef navelwort_slice_ss.lib navelwort_slice_tt.lib navelwort_slice_ff.lib,$(SLICE_DIR)/abstract/$(view))
@@ -82,7 +83,7 @@ $(SLICE_DIR)/$(1)/navelwort_slice.odb: $(SLICE_DIR)/stamps/$(1)
 	$(SLICE_ENV) $(if $(2),FLOW_THREADS=$(2)) $(SLICE_TIME) -o $$(@D)/time.txt \
 	  taskset -c $(or $(3),$(SLICE_CPUS)) openroad -no_splash -threads $(or $(2),$(SLICE_THREADS)) -exit flow/slice/$(1).tcl > $$(@D)/$(1).log 2>&1 \
 	  || (tail -30 $$(@D)/$(1).log; false)
-	@grep -E "^(Floorplan|Pins|Bumps|Place):" $$(@D)/$(1).log || true
+	@grep -E "^(Floorplan|Pins|Bumps|Place|Route):" $$(@D)/$(1).log || true
 	@test ! -f $$(@D)/summary.rpt || cat $$(@D)/summary.rpt
 	@echo "Slice: $(1) took $$$$(cat $$(@D)/time.txt)"
 endef
@@ -94,8 +95,9 @@ TILE_INSERTION = $(shell grep -h "^clock at SS" $(TILE_SUMMARY) 2>/dev/null)
 $(eval $(call slice_stamp,cts,flow/slice/cts.tcl flow/slice/clock_spine.tcl $(SLICE_BACKEND) $(SLICE_DIR)/place/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) tile $(TILE_INSERTION)))
 $(eval $(call slice_stamp,global_route,flow/slice/global_route.tcl $(SLICE_BACKEND) $(SLICE_DIR)/cts/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
 $(eval $(call slice_stamp,detail_route,flow/slice/detail_route.tcl $(SLICE_BACKEND) $(SLICE_DIR)/global_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) route threads $(SLICE_ROUTE_THREADS)))
-$(eval $(call slice_stamp,trim,flow/slice/trim.tcl flow/slice/clock_spine.tcl flow/common/vt_eco.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/detail_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) tile $(TILE_INSERTION)))
-$(eval $(call slice_stamp,final,flow/slice/final.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/detail_route/navelwort_slice.odb $(SLICE_DIR)/trim/swaps.txt,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
+$(eval $(call slice_stamp,route_repair,flow/slice/route_repair.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/detail_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) route threads $(SLICE_ROUTE_THREADS)))
+$(eval $(call slice_stamp,trim,flow/slice/trim.tcl flow/slice/clock_spine.tcl flow/common/vt_eco.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/route_repair/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) tile $(TILE_INSERTION)))
+$(eval $(call slice_stamp,final,flow/slice/final.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/route_repair/navelwort_slice.odb $(SLICE_DIR)/trim/swaps.txt,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
 
 $(eval $(call slice_stage,floorplan))
 $(eval $(call slice_stage,pdn))
@@ -103,6 +105,7 @@ $(eval $(call slice_stage,place))
 $(eval $(call slice_stage,cts))
 $(eval $(call slice_stage,global_route))
 $(eval $(call slice_stage,detail_route,$(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS)))
+$(eval $(call slice_stage,route_repair,$(SLICE_ROUTE_THREADS),$(SLICE_ROUTE_CPUS)))
 $(eval $(call slice_stage,final))
 
 # Threshold swaps of the spine buffers on the routed slice, chosen on its extracted wires

@@ -5,7 +5,7 @@ source flow/common/backend.tcl
 source flow/common/views.tcl
 source flow/slice/views.tcl
 set_thread_count $::env(FLOW_THREADS)
-open_slice_stage detail_route
+open_slice_stage route_repair
 set ::clock_tree_built 1
 read_slice_flow_constraints
 set final_dir $build_dir/final

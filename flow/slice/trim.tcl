@@ -21,7 +21,7 @@ source flow/slice/views.tcl
 source flow/slice/clock_spine.tcl
 source flow/common/vt_eco.tcl
 set_thread_count $::env(FLOW_THREADS)
-open_slice_stage detail_route
+open_slice_stage route_repair
 set ::clock_tree_built 1
 read_slice_flow_constraints
 set trim_dir $build_dir/trim
@@ -30,9 +30,9 @@ file mkdir $trim_dir
 # Extract the routed wires and time on them at both corners. The database in this session is not saved, since
 # extraction drops the router's patches.
 extract_parasitics -ext_model_file $extraction_rules
-write_spef $trim_dir/detail_route.spef
+write_spef $trim_dir/route_repair.spef
 foreach corner [list $setup_corner $hold_corner] {
-  read_spef -corner $corner $trim_dir/detail_route.spef
+  read_spef -corner $corner $trim_dir/route_repair.spef
 }
 
 set block [ord::get_db_block]
