@@ -33,6 +33,11 @@ report_worst_slack -min -digits 1
 # pins came out at 0.357 ns against the 0.32 ns limit at the slice's sign-off of commit b9b7c3c.
 repair_design -slew_margin 35 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning -skip_last_gasp -max_iterations 300
+# Hold is repaired to 20 ps here rather than the 12 ps of the other stages: the fifth pass met hold by 5.9 ps at
+# this stage and missed it by 4.5 ps at FF on the extracted routes (configuration data from the register-port
+# clock into core-clock registers), and a post-route repair on the extracted wires was not kept (run record
+# "Sixth pass: the tile at a 550 ps local budget and the slice on it").
+set hold_margin 20
 repair_hold_paths
 mend_hold $hold_margin $setup_margin 4
 detailed_placement -max_displacement {100 60}
