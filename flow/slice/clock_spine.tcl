@@ -495,21 +495,26 @@ proc size_macro_clock_gates {} {
 }
 
 # Give every net of the two spines, from the clock port's buffer down to the leaves and their delay chains, a
-# rule of triple width on M4 and M6, double width on M7 and triple spacing on M4 to M7 (double spacing below).
+# rule of triple width on M6, double width on M7 and triple spacing on M4 to M7 (double spacing below).
 # Laid without one, the spines' eastern halves were routed on the tracks next to each other's wires, which doubled
 # their extracted capacitance (18.6 fF against 10.3 fF for the same 102 um of M4) and clocked tiles 4 to 7 about
 # 90 ps after tiles 0 to 3 at SS, although all eight met within 3 ps on the global routes (run record "Slice routed
-# with the SRAM pins on their tracks, and its sign-off"); with the rule they came within 21 ps. M5 keeps the single
-# width: at double width there the detailed route stalled at 48 rect-only markers where the spines meet the
-# tiles' clock pins. M4 and M6 take an odd multiple of their minimum width, since the sign-off deck's M4.W.3 and
-# M6.W.3 bar even multiples in a wire's width across the layer's direction: at double width the fifth pass had
-# 38 such markers. A single width everywhere cleared them but spread the groups' clocks over 90.5 ps and took hold
-# to -34.7 ps (run record "Fifth pass: the tile without dummy loads, the slice routed on it, and both sign-offs").
+# with the SRAM pins on their tracks, and its sign-off"); with the rule they came within 21 ps. The spacing keeps
+# other wires off the spines' tracks. The widths:
+# - M6 takes an odd multiple of its minimum width, since the sign-off deck's M6.W.3 bars even multiples in a
+#   wire's width across the layer's direction (10 markers at double width on the fifth pass).
+# - M4 and M5 keep their single width, since a wider wire there joins a narrower pin or via in an L, which the
+#   layers' rect-only rule forbids: at double width on M5 the detailed route stalled at 48 such markers, and at
+#   triple width on M4 at 9, all at spine ends by the tiles' clock pins and at the east end (run record "Sixth
+#   pass: the tile at a 550 ps local budget and the slice on it"). At double width, M4 had 28 M4.W.3 markers at
+#   the same ends.
+# A single width everywhere spread the groups' clocks over 90.5 ps and took hold to -34.7 ps (run record "Fifth
+# pass: the tile without dummy loads, the slice routed on it, and both sign-offs").
 proc assign_spine_ndr {root_nets} {
   set block [ord::get_db_block]
   set rule spine_ndr
   if {[$block findNonDefaultRule $rule] eq "NULL"} {
-    create_ndr -name $rule -width {M1:M3 *1 M4 *3 M5 *1 M6 *3 M7 *2 M8:M9 *1} -spacing {M1:M3 *2 M4:M7 *3 M8:M9 *1}
+    create_ndr -name $rule -width {M1:M4 *1 M5 *1 M6 *3 M7 *2 M8:M9 *1} -spacing {M1:M3 *2 M4:M7 *3 M8:M9 *1}
   }
   set count 0
   foreach net [$block getNets] {
