@@ -25,6 +25,8 @@ file mkdir $repair_dir
 # The routed database passes unchanged, copied before extraction, which drops the router's patches from the
 # database in memory
 file copy -force $build_dir/detail_route/$design.odb $repair_dir/$design.odb
+# The copy keeps the source's date, which would leave it older than its stamp and make rerun the stage
+file mtime $repair_dir/$design.odb [clock seconds]
 
 # Time the routed slice on its extracted parasitics, read at each corner
 extract_parasitics -ext_model_file $extraction_rules

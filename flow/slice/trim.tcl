@@ -230,6 +230,7 @@ proc trim_better {score best} {
 }
 set model $before
 set level [dict create]
+set order {}
 dict for {cell steps} $gains {
   dict set level $cell 0
 }
@@ -258,6 +259,7 @@ while {1} {
   }
   lassign $best cell model
   dict incr level $cell
+  lappend order $cell
 }
 
 # Apply the chosen swaps and time the slice again
@@ -289,6 +291,59 @@ if {!$keep} {
 }
 puts [format "Trim: %s %d swaps, spread %.1f to %.1f ps at %s" [expr {$keep ? "kept" : "dropped"}] [llength $swaps] \
   [trim_spread $before] [trim_spread $after] $setup_corner]
+
+# Where the whole set is dropped, take the greedy steps one at a time in the order they were chosen, each kept
+# only if the worst setup and hold slack stay no worse than before (or than zero); a step that is refused ends
+# that buffer's steps, since its later steps build on it. The fifth and sixth passes dropped every spine swap
+# for a few picoseconds of hold, which the balanced clocks cost the paths out of the late groups.
+if {!$keep && [llength $order] > 0} {
+  set floor_setup [expr {min($setup_before, 0.0)}]
+  set floor_hold [expr {min($hold_before, 0.0)}]
+  set step_level [dict create]
+  set blocked {}
+  set partial [dict create]
+  set partial_originals [dict create]
+  foreach cell $order {
+    if {$cell in $blocked} {
+      continue
+    }
+    set index [expr {[dict exists $step_level $cell] ? [dict get $step_level $cell] : 0}]
+    set master [lindex [dict get $gains $cell] $index 0]
+    set inst [$block findInst $cell]
+    set previous [[$inst getMaster] getName]
+    if {![dict exists $partial_originals $cell]} {
+      dict set partial_originals $cell $previous
+    }
+    trim_swap $inst $master
+    lassign [trim_slacks] step_setup step_hold
+    if {$step_setup < $floor_setup || $step_hold < $floor_hold} {
+      trim_swap $inst $previous
+      lappend blocked $cell
+    } else {
+      dict set step_level $cell [expr {$index + 1}]
+      dict set partial $cell $master
+    }
+  }
+  set after [trim_groups]
+  lassign [trim_slacks] setup_after hold_after
+  set keep [expr {[dict size $partial] > 0 && [trim_spread $after] < [trim_spread $before]}]
+  if {$keep} {
+    set swaps {}
+    dict for {cell master} $partial {
+      lappend swaps [list $cell $master]
+    }
+  } else {
+    dict for {cell master} $partial_originals {
+      trim_swap [$block findInst $cell] $master
+    }
+  }
+  puts [format "Trim: step by step, %d of %d steps taken on %d buffers (%d refused), groups spread %.1f ps, worst setup %.1f ps, worst hold %.1f ps, %s" \
+    [tcl::mathop::+ 0 {*}[dict values $step_level]] [llength $order] [dict size $partial] [llength $blocked] \
+    [trim_spread $after] $setup_after $hold_after [expr {$keep ? "kept" : "dropped"}]]
+  dict for {group value} $after {
+    puts [format "Trim: stepped %-40s %.1f ps" $group $value]
+  }
+}
 
 # Then the data-path ECO of the tile's last stage on the slice's own cells (flow/common/vt_eco.tcl): cells on
 # the failing setup paths go to the next faster threshold, where that costs no hold below 5 ps or below what
