@@ -18,19 +18,26 @@ Standard-cell power
 ===================
 
 The present figures come from ``make metric-power`` on the final netlists and
-parasitics of the fifth pass: the tile and the slice of ``make signoff`` started at
-commit ``0af858c``, the slice routed at commit ``966c164`` (run record "Fifth pass: the
-tile without dummy loads, the slice routed on it, and both sign-offs"). Power is in mW,
-with the SRAM macros left out, and each share is the run's standard-cell power over
-that of full load.
+parasitics of the sixth pass, release 1.0: the tile of ``make signoff`` started at
+commit ``3e22001`` and the slice whose trim and final stage ran at commit ``b5363b3``
+(run record "Sixth pass: the tile at a 550 ps local budget and the slice on it"). Power
+is in mW, with the SRAM macros left out, and each share is the run's standard-cell
+power over that of full load. The SRAMs drew 2.3937, 0.8039 and 0.2578 mW in the full,
+partial and idle runs (from the macro's own view, a typical-only estimate).
 
 ==========  ========  ========  ========  =========  =======  =============  ===================
 Run         Window    Total     Internal  Switching  Leakage  Share of full  Target
 ==========  ========  ========  ========  =========  =======  =============  ===================
-Full load   1,500 ns  93.7481   51.9284   40.9786    0.8410
-Partial     1,000 ns  40.4650   21.8058   17.7199    0.9393   43.16%         At most 35%, not met
-Idle        1,500 ns  17.2420   8.4894    7.7299     1.0227   18.39%         At most 15%, not met
+Full load   1,500 ns  93.5014   51.6946   40.9946    0.8121
+Partial     1,000 ns  40.4035   21.7587   17.7448    0.9001   43.21%         At most 35%, not met
+Idle        1,500 ns  17.2512   8.5135    7.7588     0.9790   18.45%         At most 15%, not met
 ==========  ========  ========  ========  =========  =======  =============  ===================
+
+The fifth pass (tile of commit ``0af858c``, slice routed at commit ``966c164``) gave
+full load 93.7481 mW, partial 40.4650 mW (43.16%) and idle 17.2420 mW (18.39%), run
+record "Fifth pass: the tile without dummy loads, the slice routed on it, and both
+sign-offs". The split by group below is from the fifth pass; it was not run again on
+the sixth.
 
 The third pass (slice of commit ``0cd28c5`` routed at commit ``b9b7c3c`` on the
 third-pass tile) was measured the same way: full load 93.5994 mW, partial 41.6293 mW

@@ -552,7 +552,7 @@ excluded). The record of each run is in the file named in the last column.
      - 4,553
      - ``tile_dummy_load_trial.rst``
    * - Tile, fifth pass (no dummy loads, route repair on slew and load), final
-     - final, signed off with one miss
+     - final, sign-off OPEN on one miss
      - -18.2 (sign-off -17.9)
      - -189.0
      - 0.2 (sign-off +0.7)
@@ -596,5 +596,41 @@ excluded). The record of each run is in the file named in the last column.
      - 0
      - 3,170
      - ``fifth_pass.rst``
+   * - Tile, sixth pass (local input budget 550 ps), final
+     - final, sign-off OPEN on one miss
+     - -3.3 (sign-off -2.7)
+     - -6.0
+     - 3.4 (sign-off +4.2)
+     - 0
+     - 0
+     - 4,584
+     - ``sixth_pass.rst``
+   * - Slice, post-route repair with a new route (trial on the single-width attempt)
+     - trim after the repair
+     - -29.3 (-314.4 before the trim's swaps)
+     - not recorded
+     - -11.9
+     - 0
+     - 0
+     - not recorded
+     - ``sixth_pass.rst``
+   * - Slice on the sixth-pass tile, spine rule triple width on M4 and M6
+     - detailed route (stopped)
+     - -26.0 (global route)
+     - -978.1
+     - 17.3
+     - 0
+     - 9 (rect-only, M4, stalled)
+     - 3,247
+     - ``sixth_pass.rst``
+   * - Slice on the sixth-pass tile, single width on M4, triple on M6, stepped trim
+     - final, sign-off FAIL (setup, hold)
+     - -15.3 (sign-off -8.5)
+     - -129.0
+     - -2.6 (sign-off -4.0 at SS, -1.6 at FF)
+     - 0
+     - 0 (sign-off: 0)
+     - 3,252
+     - ``sixth_pass.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

@@ -17,18 +17,18 @@ navelwort_slice,bench_row_west_pct,100
 navelwort_slice,bench_two_tenant_pct,100
 navelwort_slice,bench_workload_end_ns,4619.5
 navelwort_slice,bench_workload_start_ns,3119.5
-navelwort_slice,cell_area_um2,3170.51
+navelwort_slice,cell_area_um2,3252.4
 navelwort_slice,core_area_um2,96099.6
 navelwort_slice,die_area_um2,98251.1
 navelwort_slice,excepted_endpoints,0
 navelwort_slice,exceptions,6
-navelwort_slice,hold_slack_ns,-0.004459
+navelwort_slice,hold_slack_ns,-0.003984
 navelwort_slice,period_ns,1
-navelwort_slice,power_mw,109.754
-navelwort_slice,setup_slack_ns,0.001731
+navelwort_slice,power_mw,109.507
+navelwort_slice,setup_slack_ns,-0.008457
 navelwort_slice,synth_cells,13595
-navelwort_slice,timed_endpoints,40170
-navelwort_slice,wire_length_um,263226
+navelwort_slice,timed_endpoints,40152
+navelwort_slice,wire_length_um,265999
 router_tile,bench_contention_east_pct,100
 router_tile,bench_cycles,4696
 router_tile,bench_displaced_head_cycles,9

@@ -24,59 +24,74 @@ commit `1031849`), and the tile's configuration response is 16 bits wide (the sl
 LVS shorts among the tiles' tied response outputs, commit `42a2984`). The gate
 changes were read against the plan in review rows R19 to R24 of the design review.
 
-**Fifth pass (latest run).** `make signoff` from an empty build folder, started at
-commit `0af858c`, rebuilt the tile with its clock tree free of dummy loads and a
-post-route repair that also mends slew and load; the slice was routed at commit
-`966c164` after two flow faults that the run exposed were fixed (an incremental global
-route that counted negative usage, and a spine rule whose double width on M5 broke the
-rect-only rule). Run record: `runs/fifth_pass.rst`.
+**Sixth pass (latest run).** `make signoff` from an empty build folder, started at
+commit `3e22001`, rebuilt the tile at a local-port input budget of 550 ps (the slice's
+measured delivery on the fifth pass, in place of 570 ps). The slice was routed again
+at commit `eb22e1b` after its first detailed route stalled on a triple-width spine
+wire on M4, and its trim, final stage, views, sign-off and scripts ran at commit
+`b5363b3`. Run record: `runs/sixth_pass.rst`.
+
+**The design is not signed off.** Neither level gives SIGNOFF PASS.
 
 - **Router tile: SIGNOFF OPEN** (`SIGNOFF OPEN router_tile (not signed off): 26 passed;
-  open: slack`). Its one miss is setup -17.890 ps at SS on 23 endpoints, the local
-  port's route-table lookup into the slot's code registers under the 570 ps input
-  budget. Hold (+0.739 ps), output setup, slew and load, which failed on the fourth
-  pass, pass. The release run (`--release`) ends `SIGNOFF FAIL router_tile (not signed
-  off): 27 passed; failed: slack`. Utilization is 55.52% against 54% (`make
-  metric-shares`), with the core at the largest size that the 8,800 um2 outline allows.
-- **Slice: SIGNOFF FAIL** (`24 passed; failed: ir, drc, slack, clocks; open:
-  electrical, levels`). Setup now meets (+1.731 ps; -72.951 ps on the third pass), the
-  IR drop is 1.378% (2.302% before), and port skew passes; ir and clocks failed only on
-  their pending rows, since removed. What fails: 38 width faults (M4.W.3, M6.W.3) where
-  the spine rule's double width runs across a layer, hold -4.459 ps at FF on 5
-  configuration-bus endpoints and -1.797 ps from `s_axi_awvalid` in the test modes,
-  and 3 configuration data pins at up to 0.339 ns slew. A single-width spine rule
-  (commit `4a3fa8e`) routed without markers but spread the spine's clock groups over
-  90.5 ps and took hold to -34.7 ps, so the double width is kept and the width faults
-  stay open.
-- **Project scripts on the final netlists**: flat timing setup -39.1 ps and hold -5.7 /
-  -4.5 ps in func (from -114.2 and -62.5 / -43.7 ps), core clock skew 171.4 ps at SS
-  (the skew script read no parasitics before this pass, so its earlier figures are
-  void), idle 18.39% and partial load 43.16% of full load, against 15% and 35%. The
-  scan shift of the final netlists flushes all eight chains at both levels.
+  open: slack`). The one miss is setup -2.729 ps at SS on 3 endpoints, the local port's
+  route-table lookup into the slot's code registers (-17.890 ps on 23 endpoints on the
+  fifth pass). Hold +4.220 ps, IR drop 0.294%, clock slew 52.14 ps. The release run
+  (`--release`) ends `SIGNOFF FAIL router_tile (not signed off): 27 passed; failed:
+  slack`. Utilization is 55.45% against 54% (`make metric-shares`), with the core at
+  the largest size that the 8,800 um2 outline allows.
+- **Slice: SIGNOFF FAIL** (`26 passed; failed: drc, slack, electrical; open: levels`).
+  The spine rule's width faults (38 on the fifth pass) and the slew misses are gone;
+  drc and electrical failed only on their three pending rows, removed after the run.
+  What fails: setup -8.457 ps at SS on 7 endpoints (the slice's local ports into the
+  tiles) and hold -3.984 ps at SS, -1.633 ps at FF on link inputs into the west
+  gateway's slots. IR drop 1.759%, within the slice's 2% share.
+- **Project scripts on the final netlists**: flat timing func setup -35.9 ps and hold
+  -13.8 / -3.8 ps, core clock skew 173.5 ps at SS, idle 18.45% and partial load
+  43.21% of full load, against 15% and 35%. The scan shift of the final netlists
+  flushes all eight chains at both levels.
 
 Every miss stands in `signoff/pending` with its figure and cause. The main open
 faults are:
 
-- the tile's local-port lookup, which misses by 17.9 ps under the 570 ps input budget.
-  At the slice's sign-off the whole path, from the slice's port through the tile's
-  lookup, meets (the slice's worst setup is +1.7 ps; it read -7.0 ps at global route,
-  before the trim's swaps), so the slice delivers the local inputs about 20 ps before
-  the tile's budget assumes. A 550 ps budget would match this pass with no margin; a
-  shorter lookup would close it with room;
-- idle and partial-load power: the clock distribution up to the gates draws
-  16.35 mW in every run (12.13 mW in the tiles' trees); the clock-gating redesign of
-  the closure plan is not yet made;
-- core clock skew over the flat slice (171.4 ps at SS): the core spine's leaves spread
-  over 58 ps on the routed wires, and the trim's swaps that would narrow them to 9 ps
-  cost 3 ps of hold, so they were dropped;
-- the slice has no post-route repair stage, so hold, met at global route, ends a few
-  picoseconds short on the extracted wires, and three configuration data pins end
-  over the slew limit.
+- the spine's clock groups spread over 79.9 ps on the routed wires; the trim narrows
+  them to 53.4 ps, since its full set of swaps (8.7 ps) breaks hold (-43.1 ps): hold is
+  repaired against the clocks before the trim moves them. The residual spread is what
+  costs the slice's local-port setup and part of the tile's budget;
+- hold is repaired at FF only, and the slice misses it at SS on link inputs; a
+  post-route repair that drops and re-lays the wires was tried on the slice and not
+  kept, since it times without wires and took setup to -314.4 ps;
+- the tile's timing views hold scalar constraints taken at an ideal input edge, so
+  slow edges at the tiles' pins are not seen by the slice's timing (flat timing is
+  worse than the slice's sign-off);
+- idle and partial-load power: the clock distribution up to the gates draws about
+  16 mW in every run; the clock-gating redesign of the closure plan is not yet made.
 
 The third pass's tile was signed off (SIGNOFF PASS, `runs/signoff_tile.rst`) at
 input budgets of 430/530 ps; the slice on it missed setup at the tiles' ports by
 72.951 ps (`runs/slice_route3.rst`). The budgets were raised for the slice, which moved
 the miss into the tile. Commit `e9ee0e6`'s scripts no longer rebuild that tile.
+
+## Release 1.0
+
+Release 1.0 is the landing commit that carries this section, whose flow files equal
+those of commit `b5363b3`; the commits after `b5363b3` change only records, documents
+and `signoff/pending`. It rests on the sixth pass's `make signoff` (run record
+`runs/sixth_pass.rst`), with the slice's clock stage onwards run again as that record
+says. **Release 1.0 is not signed off.** Verdicts:
+
+| Level | Full run (`signoff run ... --record`) | Release run (`--release`) |
+|---|---|---|
+| `router_tile` | SIGNOFF OPEN (26 passed; open: slack) | SIGNOFF FAIL (27 passed; failed: slack) |
+| `navelwort_slice` | SIGNOFF FAIL (26 passed; failed: drc, slack, electrical; open: levels) | SLICE_RELEASE_VERDICT |
+
+Open items of the release (each with its figure and cause in `signoff/pending`): tile
+setup -2.729 ps; slice setup -8.457 ps and hold -3.984 ps; tile utilization 55.45%;
+idle and partial-load power 18.45% and 43.21%; core clock skew 173.5 ps; flat timing
+(setup -35.9 ps, hold -13.8 ps). The release rebuilds from a clean checkout with `make
+signoff` followed by `make handoff`; its views were collected with `make
+handoff-collect` (`handoff: PASS 16 views and MANIFEST in build/handoff`), and
+`doc/integration.rst` lists them.
 
 ## Targets
 
@@ -94,24 +109,24 @@ typical-only timing view.
 | West edge to east edge | at most 21 cycles | 18 | bench `+test=latency` |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make check` (CI), commit `12507cb` |
 | Mutants | 85% of 30, 70% of 20 | pass at both levels (slice 26 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 at commit `563defe`) | `make check` (CI), commit `12507cb` |
-| Tile outline | at most 8,800 um2 | 8,727 um2 (93.42 um square, the sign-off run's `die_area_um2`) | `runs/fifth_pass.rst`, commit `0af858c` |
-| Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/fifth_pass.rst`, slice routed at commit `966c164` |
-| Tile cells | about 24,000 | 22,102 synthesized, 28,965 routed (taps included) | `runs/fifth_pass.rst`, commit `0af858c` |
-| Top-level cells | about 16,000 | 13,527 synthesized, 21,584 routed (taps, fill and macros excluded) | `runs/fifth_pass.rst`, commit `966c164` |
-| Setup, routed tile, every mode, SS and FF | met | not met at sign-off: -17.890 ps at SS in func on 23 of 12,632 endpoints (local port lookup, fifth pass, SIGNOFF OPEN); met at FF and in shift and capture | `runs/fifth_pass.rst`, commit `0af858c` |
-| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +0.739 ps (func FF) | `runs/fifth_pass.rst`, commit `0af858c` |
-| Clock-pin slew, tile | at most 60 ps at TT | 52.608 ps at sign-off | `runs/fifth_pass.rst`, commit `0af858c` |
-| Setup and hold, slice | met | sign-off of the routed slice on the fifth-pass tile: setup met (+1.731 ps at SS in func); hold -4.459 ps at FF in func (5 endpoints) and -1.797 ps at SS in shift and capture (not met) | `runs/fifth_pass.rst`, slice routed at commit `966c164` |
-| Core clock skew | at most 100 ps | 171.4 ps at SS (not met), 91.5 ps at FF, over 51,937 register clock pins of the flat slice: earliest `u_east_gateway.entry_rst_n_reg` at 427.7 ps, latest `u_config_bus.gen_stage[0].return_rdata[4]_reg` at 599.1 ps (the script's earlier figures were taken without parasitics and are void) | `make metric-skew` at commit `4a3fa8e` on the final netlists of the slice routed at commit `966c164` (`runs/fifth_pass.rst`) |
-| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares`, `make metric-shares-slice` on the fifth pass's final databases (`runs/fifth_pass.rst`) |
-| SLVT share | at most 25% | tile 21.70% routed; slice's own cells 3.14% routed | `make metric-shares`, `make metric-shares-slice` on the fifth pass's final databases (`runs/fifth_pass.rst`) |
-| Tile utilization | 54% | 55.52% routed (not met; cells and taps over the core, at the largest core the outline allows) | `make metric-shares` and the sign-off run's `utilisation_pct` (`runs/fifth_pass.rst`) |
-| Idle power | at most 15% of full load | 18.39% (17.242 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on the fifth pass's final netlists (`runs/fifth_pass.rst`, `doc/power.rst`) |
-| Partial-load power | at most 35% of full load | 43.16% (40.465 mW) of a full load of 93.748 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`) | `make metric-power`, `make metric-power-groups` on the fifth pass's final netlists (`runs/fifth_pass.rst`, `doc/power.rst`) |
-| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.294% (2.058 mV) at sign-off; slice 1.378% (9.649 mV) at sign-off, within its 2% | `runs/fifth_pass.rst` (tile at commit `0af858c`, slice routed at commit `966c164`) |
+| Tile outline | at most 8,800 um2 | 8,727 um2 (93.42 um square, the sign-off run's `die_area_um2`) | `runs/sixth_pass.rst`, commit `3e22001` |
+| Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/sixth_pass.rst`, slice at commit `b5363b3` |
+| Tile cells | about 24,000 | 22,141 synthesized, 28,946 routed (taps included) | `runs/sixth_pass.rst`, commit `3e22001` |
+| Top-level cells | about 16,000 | 13,595 synthesized, 22,389 routed (taps, fill and macros excluded) | `runs/sixth_pass.rst`, slice at commit `b5363b3` |
+| Setup, routed tile, every mode, SS and FF | met | not met at sign-off: -2.729 ps at SS in func on 3 of 12,632 endpoints (local port lookup, SIGNOFF OPEN); met at FF and in shift and capture | `runs/sixth_pass.rst`, commit `3e22001` |
+| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +4.220 ps (func FF) | `runs/sixth_pass.rst`, commit `3e22001` |
+| Clock-pin slew, tile | at most 60 ps at TT | 52.14 ps at sign-off | `runs/sixth_pass.rst`, commit `3e22001` |
+| Setup and hold, slice | met | not met at sign-off: setup -8.457 ps at SS in func (7 endpoints, local ports into the tiles); hold -3.984 ps at SS, -1.633 ps at FF in func and -2.859 ps at SS in shift and capture (link inputs into the west gateway) | `runs/sixth_pass.rst`, slice at commit `b5363b3` |
+| Core clock skew | at most 100 ps | 173.5 ps at SS (not met), 97.2 ps at FF, over the register clock pins of the flat slice: earliest `control_reset_n_reg` at 441.8 ps, latest `u_config_bus.gen_stage[7].return_rdata[1]_reg` at 615.3 ps | `make metric-skew` on the sixth pass's final netlists (`runs/sixth_pass.rst`) |
+| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares`, `make metric-shares-slice` on the sixth pass's final databases (`runs/sixth_pass.rst`) |
+| SLVT share | at most 25% | tile 20.7% routed; slice's own cells 3.89% routed | `make metric-shares`, `make metric-shares-slice` on the sixth pass's final databases (`runs/sixth_pass.rst`) |
+| Tile utilization | 54% | 55.45% routed (not met; cells and taps over the core, at the largest core the outline allows) | `make metric-shares` and the sign-off run's `utilisation_pct` (`runs/sixth_pass.rst`) |
+| Idle power | at most 15% of full load | 18.45% (17.251 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on the sixth pass's final netlists (`runs/sixth_pass.rst`, `doc/power.rst`) |
+| Partial-load power | at most 35% of full load | 43.21% (40.404 mW) of a full load of 93.501 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`) | `make metric-power` on the sixth pass's final netlists (`runs/sixth_pass.rst`, `doc/power.rst`) |
+| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.294% (2.055 mV) at sign-off; slice 1.759% (12.313 mV) at sign-off, within its 2% | `runs/sixth_pass.rst` (tile at commit `3e22001`, slice at commit `b5363b3`) |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
-| Flat timing across the hierarchy | met | func: setup -39.1 ps at SS (78 endpoints; met at FF), hold -5.7 ps at SS and -4.5 ps at FF; shift: hold +0.2 ps at SS, -3.9 ps at FF; capture: hold -8.2 and -6.6 ps (not met: the slice's reset register into tile 0 for setup, a few picoseconds of hold on the extracted wires) | `make metric-flat-timing` on the fifth pass's final netlists (`runs/fifth_pass.rst`) |
-| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush on the final netlist (Verilator); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels (Verilator, 169 s, of which 167 s compile) | `make metric-scan-tile`, `make metric-scan-slice` on the fifth pass (`runs/fifth_pass.rst`) |
+| Flat timing across the hierarchy | met | func: setup -35.9 ps at SS (193 endpoints; met at FF), hold -13.8 ps at SS and -3.8 ps at FF; shift: hold +3.2 ps at SS, -0.0 ps at FF (one endpoint); capture: hold -12.7 and -3.8 ps (not met) | `make metric-flat-timing` on the sixth pass's final netlists (`runs/sixth_pass.rst`) |
+| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush on the final netlist (Verilator, 47 s); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels (Verilator, 183 s) | `make metric-scan-tile`, `make metric-scan-slice` on the sixth pass (`runs/sixth_pass.rst`) |
 
 ## Tools
 
@@ -154,7 +169,7 @@ Other targets:
 | `make tile-final`, `make tile-abstract` | Routed tile with GDS, netlist and SPEF (final stage after the post-route repair); its LEF and Liberty at SS, TT and FF |
 | `make tile-route-repair` | Post-route repair of the routed tile: repair on its extracted parasitics and a new route, skipped for a tile that meets timing |
 | `make tile-eco` | Threshold swaps on the routed tile's last setup misses, with its wires kept |
-| `make slice-final`, `make slice-abstract` | Routed slice with GDS, netlist and SPEF; its LEF and Liberty |
+| `make slice-final`, `make slice-abstract` | Routed slice with GDS, netlist and SPEF (after a timing check on the extracted wires and the clock trim); its LEF and Liberty |
 | `make metric-shares`, `make metric-shares-slice` | Clock-gated flop share, SLVT share and tile utilization |
 | `make metric-skew` | Core clock skew over every register of the flat slice |
 | `make metric-flat-timing` | Flat timing of both levels' final netlists, every mode at SS and FF |
