@@ -264,6 +264,24 @@ of ``build/signoff`` afterwards so that the slice's levels check reads the full 
 
     SIGNOFF FAIL router_tile (not signed off): 27 passed; failed: slack
 
+``signoff run signoff/navelwort_slice.toml --release -j 8`` (own output folder, started
+before the three stale pending rows were removed, 1,500 s or so)::
+
+    fail pending/slew/*: nothing fails under the pending row ...: remove the row
+    fail setup/func/SS: -0.008457 ns, local_in_flit[72] to gen_tile[1].u_tile/local_in_flit[0]
+    fail hold/func/SS: -0.003984 ns, west_in_flit[70] to u_west_gateway.gen_vc[2].gen_slot[1].flit[70]_reg/D
+    fail pending/rule/M4.W.3, pending/rule/M6.W.3: nothing fails under the pending row: remove the row
+    fail levels router_tile: /var/cache/navelwort/release_tile6/report.json says FAIL
+    SIGNOFF FAIL navelwort_slice (not signed off): 27 passed; failed: drc, slack, electrical, levels
+
+Its levels check read the tile's release report in the folder it had been moved to,
+the newest tile report on the machine, not the full run's: the command picks the
+newest report wherever it lies. Either tile report is not a pass.
+
+A clean-clone CI run (``.ci/run`` with an empty HOME on processors 0 to 6, at the
+commit of this record's first version) passed: ``check: every CI check passes``,
+about 16 minutes.
+
 Weaknesses seen and left
 ------------------------
 

@@ -83,7 +83,7 @@ says. **Release 1.0 is not signed off.** Verdicts:
 | Level | Full run (`signoff run ... --record`) | Release run (`--release`) |
 |---|---|---|
 | `router_tile` | SIGNOFF OPEN (26 passed; open: slack) | SIGNOFF FAIL (27 passed; failed: slack) |
-| `navelwort_slice` | SIGNOFF FAIL (26 passed; failed: drc, slack, electrical; open: levels) | SLICE_RELEASE_VERDICT |
+| `navelwort_slice` | SIGNOFF FAIL (26 passed; failed: drc, slack, electrical; open: levels) | SIGNOFF FAIL (27 passed; failed: drc, slack, electrical, levels), read against the pending list before its three stale rows were removed |
 
 Open items of the release (each with its figure and cause in `signoff/pending`): tile
 setup -2.729 ps; slice setup -8.457 ps and hold -3.984 ps; tile utilization 55.45%;
