@@ -209,7 +209,15 @@ Sign-off of the slice
     SIGNOFF FAIL navelwort_slice (not signed off): 26 passed; failed: drc, slack, electrical; open: levels
 
 The width faults and the slew misses are gone: the drc and electrical groups failed
-only on their three pending rows, which were removed after the run. What fails is
+only on their three pending rows, which were removed after the run. The run was then
+repeated with the new pending list (``signoff run signoff/navelwort_slice.toml -j 8
+--record``, about 32 minutes)::
+
+    OPEN  slack    fail setup/func/SS: -0.008457 ns, local_in_flit[72] to gen_tile[1].u_tile/local_in_flit[0]
+    OPEN  levels   fail router_tile: build/signoff/router_tile/report.json says OPEN
+    SIGNOFF OPEN navelwort_slice (not signed off): 28 passed; open: slack, levels
+
+ What fails is
 setup, -8.457 ps on 7 endpoints (the local ports into the tiles, above), and hold,
 -3.984 ps at SS and -1.633 ps at FF on link inputs into the west gateway's slots. The
 hold row was rewritten and a setup row added. Figures of the run: IR drop 1.759%
@@ -265,7 +273,7 @@ of ``build/signoff`` afterwards so that the slice's levels check reads the full 
     SIGNOFF FAIL router_tile (not signed off): 27 passed; failed: slack
 
 ``signoff run signoff/navelwort_slice.toml --release -j 8`` (own output folder, started
-before the three stale pending rows were removed, 1,500 s or so)::
+before the three stale pending rows were removed, about 32 minutes)::
 
     fail pending/slew/*: nothing fails under the pending row ...: remove the row
     fail setup/func/SS: -0.008457 ns, local_in_flit[72] to gen_tile[1].u_tile/local_in_flit[0]
@@ -280,7 +288,7 @@ newest report wherever it lies. Either tile report is not a pass.
 
 A clean-clone CI run (``.ci/run`` with an empty HOME on processors 0 to 6, at the
 commit of this record's first version) passed: ``check: every CI check passes``,
-about 16 minutes.
+in about 12 minutes (02:39 to 02:51 on this machine).
 
 Weaknesses seen and left
 ------------------------

@@ -40,12 +40,15 @@ wire on M4, and its trim, final stage, views, sign-off and scripts ran at commit
   (`--release`) ends `SIGNOFF FAIL router_tile (not signed off): 27 passed; failed:
   slack`. Utilization is 55.45% against 54% (`make metric-shares`), with the core at
   the largest size that the 8,800 um2 outline allows.
-- **Slice: SIGNOFF FAIL** (`26 passed; failed: drc, slack, electrical; open: levels`).
-  The spine rule's width faults (38 on the fifth pass) and the slew misses are gone;
-  drc and electrical failed only on their three pending rows, removed after the run.
-  What fails: setup -8.457 ps at SS on 7 endpoints (the slice's local ports into the
-  tiles) and hold -3.984 ps at SS, -1.633 ps at FF on link inputs into the west
-  gateway's slots. IR drop 1.759%, within the slice's 2% share.
+- **Slice: SIGNOFF OPEN** (`SIGNOFF OPEN navelwort_slice (not signed off): 28 passed;
+  open: slack, levels`). The spine rule's width faults (38 on the fifth pass) and the
+  slew misses are gone. The first full run ended `SIGNOFF FAIL (26 passed; failed: drc,
+  slack, electrical; open: levels)` only because three pending rows (M4.W.3, M6.W.3,
+  slew) had nothing left to cover; with them removed the run was repeated. What stays
+  open: setup -8.457 ps at SS on 7 endpoints (the slice's local ports into the tiles)
+  and hold -3.984 ps at SS, -1.633 ps at FF on link inputs into the west gateway's
+  slots, both in their pending rows, and the tile's OPEN verdict (levels). IR drop
+  1.759%, within the slice's 2% share.
 - **Project scripts on the final netlists**: flat timing func setup -35.9 ps and hold
   -13.8 / -3.8 ps, core clock skew 173.5 ps at SS, idle 18.45% and partial load
   43.21% of full load, against 15% and 35%. The scan shift of the final netlists
@@ -83,7 +86,7 @@ says. **Release 1.0 is not signed off.** Verdicts:
 | Level | Full run (`signoff run ... --record`) | Release run (`--release`) |
 |---|---|---|
 | `router_tile` | SIGNOFF OPEN (26 passed; open: slack) | SIGNOFF FAIL (27 passed; failed: slack) |
-| `navelwort_slice` | SIGNOFF FAIL (26 passed; failed: drc, slack, electrical; open: levels) | SIGNOFF FAIL (27 passed; failed: drc, slack, electrical, levels), read against the pending list before its three stale rows were removed |
+| `navelwort_slice` | SIGNOFF OPEN (28 passed; open: slack, levels), after a first run that failed only on three stale pending rows | SIGNOFF FAIL (27 passed; failed: drc, slack, electrical, levels), read against the pending list before its three stale rows were removed |
 
 Open items of the release (each with its figure and cause in `signoff/pending`): tile
 setup -2.729 ps; slice setup -8.457 ps and hold -3.984 ps; tile utilization 55.45%;
