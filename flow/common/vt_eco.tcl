@@ -6,6 +6,7 @@
 
 namespace eval vt_eco {
   variable faster {R L L SL}
+  variable slower {SL L L R}
 }
 
 proc vt_eco::faster_master {inst} {
@@ -15,6 +16,15 @@ proc vt_eco::faster_master {inst} {
     return NULL
   }
   return [[ord::get_db] findMaster $base[dict get $faster $flavour]]
+}
+
+proc vt_eco::slower_master {inst} {
+  variable slower
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base flavour] || ![dict exists $slower $flavour]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $base[dict get $slower $flavour]]
 }
 
 # Cells that the ECO may swap: not don't-touch (the clock trees), not a macro or block, and driving no clock net
@@ -55,6 +65,14 @@ proc vt_eco::run {prefix setup_margin hold_margin rounds {seconds 0}} {
     set candidates [dict create]
     foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 \
       -slack_max $setup_margin -sort_by_slack] {
+      # Take the capturing register too: a faster flavour has a shorter setup time
+      set end_iterm [sta::sta_to_db_pin [[$path vertex] pin]]
+      if {$end_iterm ne "NULL"} {
+        set inst [$end_iterm getInst]
+        if {[swappable $inst] && [faster_master $inst] ne "NULL"} {
+          dict set candidates [$inst getName] $inst
+        }
+      }
       foreach pin [[$path path] pins] {
         if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
           continue
@@ -92,6 +110,57 @@ proc vt_eco::run {prefix setup_margin hold_margin rounds {seconds 0}} {
     puts [format "%s: round %d, %d candidates, %d swapped, setup %.1f ps, hold %.1f ps" \
       $prefix $round [dict size $candidates] $taken [setup_wns] [hold_wns]]
     if {$taken == 0 && !$out_of_time} {
+      break
+    }
+  }
+  return $swaps
+}
+
+# Mend hold misses the same way, with data-path cells on the failing hold paths going to the next slower flavour.
+# A swap is kept only if it gains worst or total hold slack and leaves setup no worse than before or than the
+# given setup floor, whichever is lower.
+proc vt_eco::hold_tns {} {
+  return [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+}
+
+proc vt_eco::run_hold {prefix hold_margin setup_floor rounds} {
+  set swaps {}
+  for {set round 1} {$round <= $rounds && [hold_wns] < $hold_margin} {incr round} {
+    set candidates [dict create]
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $hold_margin -sort_by_slack] {
+      foreach pin [[$path path] pins] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[swappable $inst] && [slower_master $inst] ne "NULL"} {
+          dict set candidates [$inst getName] $inst
+        }
+      }
+    }
+    set taken 0
+    dict for {name inst} $candidates {
+      set before_hold [hold_wns]
+      set before_tns [hold_tns]
+      set before_setup [setup_wns]
+      set old [$inst getMaster]
+      $inst swapMaster [slower_master $inst]
+      set gained [expr {[hold_wns] > $before_hold || [hold_tns] > $before_tns}]
+      if {!$gained || [setup_wns] < min($before_setup, $setup_floor)} {
+        $inst swapMaster $old
+      } else {
+        lappend swaps [list $name [$old getName] [[$inst getMaster] getName]]
+        incr taken
+      }
+    }
+    puts [format "%s: hold round %d, %d candidates, %d swapped, setup %.1f ps, hold %.1f ps" \
+      $prefix $round [dict size $candidates] $taken [setup_wns] [hold_wns]]
+    if {$taken == 0} {
       break
     }
   }

@@ -28,6 +28,9 @@ set start_hold [vt_eco::hold_wns]
 puts [format "ECO: setup %.1f ps, hold %.1f ps on the extracted routes" $start_setup $start_hold]
 set swaps [vt_eco::run ECO $eco_setup_margin $eco_hold_margin $eco_rounds]
 
+# Mend the last hold misses by slower flavours, with setup kept at its present worst
+lappend swaps {*}[vt_eco::run_hold ECO $eco_hold_margin 0.0 $eco_rounds]
+
 # List the swaps
 set channel [open $eco_dir/swaps.rpt w]
 foreach swap $swaps {

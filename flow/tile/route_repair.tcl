@@ -56,6 +56,10 @@ proc repair_routed_tile {repair_dir} {
   set_global_routing_layer_adjustment $::tile_min_layer-$::tile_max_layer $::routing_adjustment
   pin_access
   global_route -congestion_report_file $repair_dir/congestion.rpt
+  # Time the repair on the new global route. Without this the resizer found no estimated parasitics and timed
+  # every net by wire load models (EST-0027): on the sixth pass it then swapped 925 cells' thresholds and took
+  # setup from -25.3 to -141.4 ps (run record "Sixth pass: the tile at a 550 ps local budget and the slice on it").
+  estimate_parasitics -global_routing
   # Slew and load on the extracted wires: the fourth pass left 29 route-table D pins at 0.371 ns and one delay cell
   # 0.2 fF over its limit at sign-off after the global route's repair with its 20% slew margin (run record
   # "Tile, fourth pass, and the slice on it to global route"). The margins keep room for the new route.
