@@ -5,8 +5,10 @@ Design review
 Each row is a fault found by working a concrete case through the plan, with the fix
 now in the plan and the test or run that covers it. Rows R13 to R15 come from a second
 reading of the plan, rows R19 to R24 from a reading of the gates added to the output
-flit registers, the route table and the gateway, and R25 from a reading of the SRAM
-wrapper's tied enable. A row passes when its testbench runs
+flit registers, the route table and the gateway, R25 from a reading of the SRAM
+wrapper's tied enable, and R26 to R30 from a reading of a wider clock-gate clone rule
+against the requirements and the plan (a rule tried and not kept, run record "Seventh
+pass"). A row passes when its testbench runs
 and models pass, and stays open until its run has been done and meets its target.
 
 .. list-table::
@@ -271,6 +273,52 @@ Rows R16 to R18 come from the clock tree and scan runs of the tile.
      - The bench's twelve runs (tied enable) and the slice's sign-off hold at FF in func,
        shift and capture
      - open
+   * - R26
+     - high
+     - Wide-clone rule (clones of up to 32 registers within 25 um where the enable has
+       150 ps of slack before the tree). A 32-register clone of an ``ICGx1`` drives about
+       16 fF of clock pins and local wire, and its output slew would pass the clock slew
+       limit at SS.
+     - The flow already sizes any gate with more than 16 sinks to ``ICGx5``
+       (``size_clock_gates``); the plan did not say so. The rule was not kept.
+     - Seventh pass, trial T1 (no clock slew miss at the clock stage)
+     - closed: change not kept
+   * - R27
+     - high
+     - Under the wide-clone rule, gates of 8 and of 32 registers share one tree level, so
+       their output arrivals spread by the difference in gate delay. The port budgets count
+       from the register nearest the mean arrival, so a link input captured by a small,
+       early clone loses the spread.
+     - Not kept. Measured: register skew at SS rose from 47.0 to 56.5 ps, and the local
+       port's lookup missed setup by 14.2 ps instead of 1.8 ps.
+     - Seventh pass, trial T1
+     - closed: change not kept
+   * - R28
+     - medium
+     - The 150 ps enable-slack test is made before the tree, on ideal clocks. The gate's
+       own delay and its place in the tree come later, so an enable that qualifies can miss
+       once the clone is built (the clock stage's worst setup slack was -102 ps before
+       repair, against -92.6 ps with the 16-register rule).
+     - Not kept. A rule of this kind would need the slack measured after the tree, or a
+       margin for the gate delay.
+     - Seventh pass, trial T1
+     - closed: change not kept
+   * - R29
+     - medium
+     - A link from a register behind a small clone to one behind a large clone has a
+       later capture clock at SS but not always at FF, where the gate delays shrink by
+       different amounts; hold between tiles could then be missed only in flat timing.
+     - Not kept; flat timing at FF is the check that would show it.
+     - Not run on T1 (the slice was not built on it)
+     - closed: change not kept
+   * - R30
+     - low
+     - In shift mode every gate is forced open, so a larger clone's later edge moves the
+       hold window of the chain links out of its registers; lockup latches cover only the
+       links between clock domains.
+     - Not kept; the scan shift simulation and sign-off hold in shift mode would judge it.
+     - Not run on T1
+     - closed: change not kept
 
 The rows that pass do so on RTL, in the committed run of all twelve testbench runs and
 in ``make model``. Gate-level runs have not been done yet, so the gate-level parts of R5

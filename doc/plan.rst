@@ -441,10 +441,14 @@ registers of both levels are clocked together.
 
 At both levels the tree ends at the clock gates and at the few flops that no gate
 serves. A gate with more than 16 registers is split into clones of the same enable,
-each placed beside its share of the registers, and every gate drives its registers
-directly. Where the enable has 150 ps of setup slack before the tree, a clone takes up
-to 32 registers, since each gate's clock pin loads the always-running tree about four
-times as much as a flop's. A gate is then clocked one gate delay before its registers, or two for a
+each placed beside its share of the registers within 20 um, and every gate drives its
+registers directly. Each gate's clock pin loads the always-running tree about four
+times as much as a flop's, so larger clones would lower the idle floor. Clones of up to
+32 registers within 25 um where the enable has 150 ps of setup slack before the tree
+were tried and not kept: the tile's clock group drew 11% less, but its register skew
+rose from 47 to 57 ps at SS and the local port's lookup missed setup by 14 ps instead of
+2 ps (run record "Seventh pass"). Each gate is clocked one gate delay before its
+registers, or two for a
 first-level gate whose registers sit behind a second level. A tree under each gate
 would clock the gate up to 227 ps before its registers (run record "Router tile clock
 tree"), and its enable would lose that time. Each SRAM's clock pin sits behind its

@@ -632,5 +632,23 @@ excluded). The record of each run is in the file named in the last column.
      - 0 (sign-off: 0)
      - 3,252
      - ``sixth_pass.rst``
+   * - Tile T0: sixth pass's detailed route, repair timed on the new global route, hold ECO
+     - final (flow's timer)
+     - -1.8
+     - -1.8
+     - 2.8
+     - 0
+     - 0
+     - 4,572
+     - ``seventh_pass.rst``
+   * - Tile T1: clones of up to 32 registers within 25 um (not kept)
+     - final (flow's timer)
+     - -14.2
+     - -118.9
+     - 5.9
+     - 0
+     - 0
+     - not recorded
+     - ``seventh_pass.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.
