@@ -118,14 +118,16 @@ proc vt_eco::run {prefix setup_margin hold_margin rounds {seconds 0}} {
 
 # Mend hold misses the same way, with data-path cells on the failing hold paths going to the next slower flavour.
 # A swap is kept only if it gains worst or total hold slack and leaves setup no worse than before or than the
-# given setup floor, whichever is lower.
+# given setup floor, whichever is lower. A time budget in seconds works as in vt_eco::run.
 proc vt_eco::hold_tns {} {
   return [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
 }
 
-proc vt_eco::run_hold {prefix hold_margin setup_floor rounds} {
+proc vt_eco::run_hold {prefix hold_margin setup_floor rounds {seconds 0}} {
   set swaps {}
-  for {set round 1} {$round <= $rounds && [hold_wns] < $hold_margin} {incr round} {
+  set deadline [expr {$seconds > 0 ? [clock seconds] + $seconds : 0}]
+  set out_of_time 0
+  for {set round 1} {$round <= $rounds && !$out_of_time && [hold_wns] < $hold_margin} {incr round} {
     set candidates [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
       -slack_max $hold_margin -sort_by_slack] {
@@ -145,6 +147,11 @@ proc vt_eco::run_hold {prefix hold_margin setup_floor rounds} {
     }
     set taken 0
     dict for {name inst} $candidates {
+      if {$deadline > 0 && [clock seconds] > $deadline} {
+        set out_of_time 1
+        puts "$prefix: time budget of $seconds s spent, no further cells tried"
+        break
+      }
       set before_hold [hold_wns]
       set before_tns [hold_tns]
       set before_setup [setup_wns]
@@ -160,7 +167,7 @@ proc vt_eco::run_hold {prefix hold_margin setup_floor rounds} {
     }
     puts [format "%s: hold round %d, %d candidates, %d swapped, setup %.1f ps, hold %.1f ps" \
       $prefix $round [dict size $candidates] $taken [setup_wns] [hold_wns]]
-    if {$taken == 0} {
+    if {$taken == 0 && !$out_of_time} {
       break
     }
   }

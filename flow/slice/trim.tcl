@@ -355,6 +355,16 @@ set data_swaps [vt_eco::run Trim 2.0 5.0 20 1200]
 puts [format "Trim: %d data-path cells swapped, setup %.1f to %.1f ps, hold %.1f to %.1f ps" [llength $data_swaps] \
   $eco_start_setup [vt_eco::setup_wns] $eco_start_hold [vt_eco::hold_wns]]
 
+# Then the hold misses that are left, mostly link inputs into the gateways' slots: cells on the failing hold
+# paths go to the next slower threshold, each kept only where worst or total hold slack gains and setup stays
+# no worse than it is (or than zero). The flow repairs hold at FF only, and the sixth pass's sign-off still
+# missed hold by up to 3.984 ps at SS; the aim is 3 ps of hold slack on the flow's timer.
+set hold_start [vt_eco::hold_wns]
+set hold_swaps [vt_eco::run_hold Trim 3.0 0.0 10 900]
+puts [format "Trim: %d data-path cells slowed, hold %.1f to %.1f ps, setup %.1f ps" [llength $hold_swaps] \
+  $hold_start [vt_eco::hold_wns] [vt_eco::setup_wns]]
+lappend data_swaps {*}$hold_swaps
+
 set channel [open $trim_dir/swaps.txt w]
 puts $channel "# Threshold swaps on the routed slice, written by flow/slice/trim.tcl: instance and new master."
 puts $channel "# Spine buffers first, then data-path cells."
