@@ -131,6 +131,14 @@ proc vt_eco::run_hold {prefix hold_margin setup_floor rounds {seconds 0}} {
     set candidates [dict create]
     foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
       -slack_max $hold_margin -sort_by_slack] {
+      # The capturing register too, since the flavours differ in hold time
+      set end_iterm [sta::sta_to_db_pin [[$path vertex] pin]]
+      if {$end_iterm ne "NULL"} {
+        set inst [$end_iterm getInst]
+        if {[swappable $inst] && [slower_master $inst] ne "NULL"} {
+          dict set candidates [$inst getName] $inst
+        }
+      }
       foreach pin [[$path path] pins] {
         if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
           continue
@@ -167,6 +175,87 @@ proc vt_eco::run_hold {prefix hold_margin setup_floor rounds {seconds 0}} {
     }
     puts [format "%s: hold round %d, %d candidates, %d swapped, setup %.1f ps, hold %.1f ps" \
       $prefix $round [dict size $candidates] $taken [setup_wns] [hold_wns]]
+    if {$taken == 0 && !$out_of_time} {
+      break
+    }
+  }
+  return $swaps
+}
+
+# Shortfall of the paths from the given start points against a setup margin: the sum, over the 100 worst such
+# paths below the margin, of what each lacks, in ps, and the worst of their slacks
+proc vt_eco::shortfall {from margin} {
+  set total 0.0
+  set worst $margin
+  foreach path [find_timing_paths -from $from -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack] {
+    set slack [sta::time_sta_ui [$path slack]]
+    set total [expr {$total + $margin - $slack}]
+    set worst [expr {min($worst, $slack)}]
+  }
+  return [list $total $worst]
+}
+
+# Give the paths from the given start points (a tile's input ports, say) a setup margin of their own, larger
+# than the ECO's: a neighbour times these paths against the tile's views, so what they keep inside the tile is
+# what the neighbour's wires and clock spread may use. Cells on the 100 worst such paths below the margin, and
+# each path's capturing register, go to the next faster flavour; a swap is kept only if it lowers the paths'
+# shortfall, leaves the worst setup slack of the whole design no worse, and keeps hold at or above the hold
+# margin or what it was. Returns the swaps as vt_eco::run does.
+proc vt_eco::run_from {prefix from setup_margin hold_margin rounds {seconds 0}} {
+  set swaps {}
+  set deadline [expr {$seconds > 0 ? [clock seconds] + $seconds : 0}]
+  set out_of_time 0
+  for {set round 1} {$round <= $rounds && !$out_of_time && [lindex [shortfall $from $setup_margin] 1] < $setup_margin} \
+    {incr round} {
+    set candidates [dict create]
+    foreach path [find_timing_paths -from $from -path_delay max -group_path_count 100 -endpoint_path_count 1 \
+      -slack_max $setup_margin -sort_by_slack] {
+      set end_iterm [sta::sta_to_db_pin [[$path vertex] pin]]
+      if {$end_iterm ne "NULL"} {
+        set inst [$end_iterm getInst]
+        if {[swappable $inst] && [faster_master $inst] ne "NULL"} {
+          dict set candidates [$inst getName] $inst
+        }
+      }
+      foreach pin [[$path path] pins] {
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[swappable $inst] && [faster_master $inst] ne "NULL"} {
+          dict set candidates [$inst getName] $inst
+        }
+      }
+    }
+    set taken 0
+    dict for {name inst} $candidates {
+      if {$deadline > 0 && [clock seconds] > $deadline} {
+        set out_of_time 1
+        puts "$prefix: time budget of $seconds s spent, no further cells tried"
+        break
+      }
+      set before_short [lindex [shortfall $from $setup_margin] 0]
+      set before_setup [setup_wns]
+      set before_hold [hold_wns]
+      set old [$inst getMaster]
+      $inst swapMaster [faster_master $inst]
+      set after_short [lindex [shortfall $from $setup_margin] 0]
+      if {$after_short > $before_short - 0.05 || [setup_wns] < $before_setup \
+        || [hold_wns] < min($before_hold, $hold_margin)} {
+        $inst swapMaster $old
+      } else {
+        lappend swaps [list $name [$old getName] [[$inst getMaster] getName]]
+        incr taken
+      }
+    }
+    lassign [shortfall $from $setup_margin] total worst
+    puts [format "%s: round %d, %d candidates, %d swapped, worst from the start points %.1f ps (shortfall %.1f ps against %.1f), setup %.1f ps, hold %.1f ps" \
+      $prefix $round [dict size $candidates] $taken $worst $total $setup_margin [setup_wns] [hold_wns]]
     if {$taken == 0 && !$out_of_time} {
       break
     }

@@ -28,6 +28,12 @@ set start_hold [vt_eco::hold_wns]
 puts [format "ECO: setup %.1f ps, hold %.1f ps on the extracted routes" $start_setup $start_hold]
 set swaps [vt_eco::run ECO $eco_setup_margin $eco_hold_margin $eco_rounds]
 
+# Give the paths from the tile's inputs 10 ps of setup slack where swaps can: the slice times them against the
+# tile's views, and on the sixth pass it missed setup by 8.457 ps on the local port's lookup, which the tile met
+# by less than 3 ps (run record "Sixth pass: the tile at a 550 ps local budget and the slice on it")
+set eco_input_margin 10.0
+lappend swaps {*}[vt_eco::run_from ECO-inputs [all_inputs -no_clocks] $eco_input_margin $eco_hold_margin 5 900]
+
 # Mend the last hold misses by slower flavours, with setup kept at its present worst
 lappend swaps {*}[vt_eco::run_hold ECO $eco_hold_margin 0.0 $eco_rounds]
 
