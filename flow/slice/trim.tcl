@@ -368,14 +368,15 @@ lappend data_swaps {*}$hold_swaps
 set channel [open $trim_dir/swaps.txt w]
 puts $channel "# Threshold swaps on the routed slice, written by flow/slice/trim.tcl: instance and new master."
 puts $channel "# Spine buffers first, then data-path cells."
+# One Tcl list a line, so that escaped brackets in register names survive the reading in flow/slice/final.tcl
 if {$keep} {
   foreach swap $swaps {
-    puts $channel [join $swap " "]
+    puts $channel $swap
     puts "Trim: swap [join $swap { to }]"
   }
 }
 foreach swap $data_swaps {
   lassign $swap name old new
-  puts $channel "$name $new"
+  puts $channel [list $name $new]
 }
 close $channel

@@ -37,10 +37,11 @@ lappend swaps {*}[vt_eco::run_from ECO-inputs [all_inputs -no_clocks] $eco_input
 # Mend the last hold misses by slower flavours, with setup kept at its present worst
 lappend swaps {*}[vt_eco::run_hold ECO $eco_hold_margin 0.0 $eco_rounds]
 
-# List the swaps
+# List the swaps, one Tcl list a line, so that a register's escaped brackets survive the reading in
+# flow/tile/eco_apply.tcl (a plain join lost them, and the apply stage could not find east_out_flit[54]_reg)
 set channel [open $eco_dir/swaps.rpt w]
 foreach swap $swaps {
-  puts $channel [join $swap " "]
+  puts $channel $swap
 }
 close $channel
 puts [format "ECO: %d cells swapped, setup %.1f to %.1f ps, hold %.1f to %.1f ps, list in %s" \
