@@ -494,6 +494,49 @@ proc size_macro_clock_gates {} {
   puts "Clock gates: [llength $sized] gates of macros' clock pins sized at $largest: [join $sized {, }]"
 }
 
+# Place each SRAM's clock gate beside the SRAM's clock pin, just beyond the band kept free in front of its pin
+# edge. Global placement left both gates about 43 um below the pins, at the macros' lower corners, and the
+# gate-to-pin wire took 43 ps at SS and at FF alike, since one set of RC rules serves both corners: at FF the east
+# SRAM was then clocked 118 ps after the register from which the link inputs' budgets count, against 19 ps
+# before it at SS, and its address pins missed their 50 ps hold by up to 34.5 ps at global route with no setup
+# room for a delay cell (run record "Seventh pass").
+proc place_macro_clock_gates {reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round($reach_um * $dbu)}]
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      set macro [$iterm getInst]
+      if {![string match fakeram* [[$macro getMaster] getName]]} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set box [$macro getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set master [$inst getMaster]
+      if {abs($pin_x - [$box xMax]) < abs($pin_x - [$box xMin])} {
+        set x [expr {[$box xMax] + $gap}]
+      } else {
+        set x [expr {[$box xMin] - $gap - [$master getWidth]}]
+      }
+      set y [expr {$pin_y - [$master getHeight] / 2}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend moved [format "%s at (%.2f, %.2f) um" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      break
+    }
+  }
+  if {[llength $moved] != 2} {
+    error "Clock gates: placed [llength $moved] SRAM clock gates beside their pins, not 2"
+  }
+  puts "Clock gates: SRAM clock gates placed beside their clock pins: [join $moved {, }]"
+}
+
 # Give every net of the two spines, from the clock port's buffer down to the leaves and their delay chains, a
 # rule of triple width on M6, double width on M7 and triple spacing on M4 to M7 (double spacing below).
 # Laid without one, the spines' eastern halves were routed on the tracks next to each other's wires, which doubled

@@ -56,8 +56,10 @@ detailed_placement -max_displacement {100 60}
 
 # Lay the tile spine and the core spine by script (flow/slice/clock_spine.tcl)
 source flow/slice/clock_spine.tcl
-# The SRAMs' clock gates take the largest size, whatever their single sink
+# The SRAMs' clock gates take the largest size, whatever their single sink, and stand beside the SRAMs' clock
+# pins, outside the 3.78 um band kept free in front of the pin edge (flow/slice/place.tcl)
 size_macro_clock_gates
+place_macro_clock_gates 4.0
 set tile_leaves [build_tile_spine $tile_clock [slice_tiles]]
 set core_leaves [build_core_spine $root_net $select]
 detailed_placement -max_displacement {100 60}
