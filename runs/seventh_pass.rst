@@ -99,5 +99,146 @@ Clean rebuild
 -------------
 
 The machine that held T0 and T1 was replaced, and every build result with it. The
-project was rebuilt with ``make signoff`` from an empty build folder; its results are
-recorded below once the run has ended.
+project was rebuilt with ``make signoff`` from an empty build folder, in a clean clone,
+started at commit ``4f6cd72`` (T0's changes) with eight threads pinned to processors 7
+to 14 for the flows. Four commits reached the clone while the run was on, each before
+make reached the stages that read it (a stage's inputs are hashed when make reaches
+it): ``5a38493`` (the slice trim's hold mend), ``db08f35`` (the tile ECO's input margin
+and capturing registers in the hold rounds), ``e405aa6`` (swap lists written as Tcl
+lists) and ``82fea27`` (the slice's SRAM clock gates beside their pins). make was
+stopped and started again for each of the last three; every stage that had finished
+was kept, since its inputs had not changed.
+
+Tile
+~~~~
+
+Stage wall times from the make log (eight threads)::
+
+    tile-synth 32 s, tile-floorplan 20 s, tile-pdn 38 s, tile-global-place 125 s, tile-scan 19 s,
+    tile-place 244 s, tile-cts 498 s, tile-global-route 374 s, tile-detail-route 1,418 s,
+    tile-route-repair 1,811 s, tile-eco 1,046 s (choice) and 12 s (apply), tile-final 52 s,
+    tile-abstract 33 to 37 s a corner (three corners side by side)
+
+    tile-cts:          setup WNS -22.0 ps, hold 8.4 ps, skew 36.3 ps at SS
+    tile-global-route: setup WNS -22.0 ps, hold 1.1 ps, skew 41.3 ps at SS, no overflow
+    tile-detail-route: 0 router markers, 0 nets breaking antenna rules
+    Route: setup -28.9 ps, hold -4.4 ps, 0 slew and 0 load misses on the extracted routes, repairing
+      (repair on the new global route: WNS -25.7 to -10.5 ps, 910 cells resized, 908 of them thresholds;
+       hold -1.2 to +1.4 ps, 5 cells)
+    Route: 0 router markers, 0 nets breaking antenna rules, every net routed
+
+The ECO on the extracted routes of the repaired tile (``build/router_tile/eco/eco.log``)::
+
+    ECO: setup -26.0 ps, hold -3.2 ps on the extracted routes
+    ECO: round 1, 270 candidates, 52 swapped, setup 0.1 ps, hold -3.2 ps
+    ECO: round 2, 72 candidates, 8 swapped, setup 1.0 ps, hold -3.1 ps
+    ECO: round 3, 52 candidates, 6 swapped, setup 1.8 ps, hold -3.1 ps
+    ECO: round 4, 21 candidates, 3 swapped, setup 2.0 ps, hold -3.1 ps
+    ECO-inputs: round 1, 204 candidates, 62 swapped, worst from the start points 4.7 ps
+                (shortfall 7.9 ps against 10.0), setup 2.2 ps, hold -3.1 ps
+    ECO-inputs: round 2, 0 candidates, 0 swapped
+    ECO: hold round 1, 13 candidates, 2 swapped, setup 2.2 ps, hold -1.1 ps
+    ECO: hold round 2, 12 candidates, 1 swapped, setup 2.2 ps, hold 0.8 ps
+    ECO: hold round 3, 12 candidates, 1 swapped, setup 2.2 ps, hold 1.0 ps
+    ECO: hold round 4, 12 candidates, 2 swapped, setup 2.2 ps, hold 4.0 ps
+    ECO: 137 cells swapped, setup -26.0 to 2.2 ps, hold -3.2 to 4.0 ps
+
+The capturing registers are what changed the outcome. On the worst path of the clock
+stage, ``local_in_flit[2]`` into ``u_local_input.gen_vc[1].gen_slot[0].code[1]_reg``,
+the RVT ``SDFHx1`` takes 36.9 ps of setup time for a rising input at SS; in LVT it
+takes 19.4 ps, and that swap alone took the path from -16.8 to +11.5 ps on the clock
+stage's database (a probe on processors 0 to 3). The first attempt at this stage stopped
+in the apply step (``ECO: east_out_flit[54]_reg is not a SDFHx1_ASAP7_75t_R in the
+routed database``): the swap list was written with a plain join, which dropped the
+register names' escaped brackets. The lists are now written as Tcl lists, at both
+levels (commit ``e405aa6``).
+
+Final database (``build/router_tile/final/summary.rpt``)::
+
+    cells          28848 (flops 6039, lockup latches 8, clock gates 546, taps 1186)
+    flavours       RVT 17140, LVT 5690, SLVT 6018 (20.9% SLVT)
+    cell area      4573.6 um2
+    utilization    55.3% (cells and taps over the core)
+    setup WNS      2.2 ps      hold WNS 4.4 ps
+    clock at SS   231.0 to 277.0 ps, mean 256.5 ps, skew 46.0 ps
+    clock at FF   102.9 to 126.6 ps, mean 115.4 ps, skew 23.7 ps
+
+The worst setup path is now inside the tile: ``slice_row[3]_reg`` into
+``east_out_flit[44]_reg`` at +2.2 ps, the route computation that led at global route
+on the sixth pass.
+
+Tile sign-off
+~~~~~~~~~~~~~
+
+``signoff run signoff/router_tile.toml -j 4 --record`` (1,560 s, beside the slice's
+flow)::
+
+    FAIL  slack        45 of 46 items passed
+          fail pending/setup/func/SS: nothing fails under the pending row
+          router_tile:slack:setup/func/SS: remove the row
+    SIGNOFF FAIL router_tile (not signed off): 25 passed; failed: slack
+
+Every check passed; the one failure is the pending row of the sixth pass's setup miss,
+which had nothing left to cover: setup +2.239 ps at SS (func), hold +4.403 ps at FF
+(func), clock skew 43.6 ps, port skew 23.6 ps, clock slew 52.9 ps, IR drop 0.294%
+(2.061 mV), power 10.798 mW, 0 DRC faults. The row was removed (commit ``806a0ed``) and
+``make signoff`` ran the tile's sign-off again (1,656 s, beside the slice's flow)::
+
+    PASS  slack        45 of 45 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    SIGNOFF PASS router_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels,
+      faults, record
+
+The router tile is signed off. ``make metric-shares`` still fails on utilization
+(55.33% against the 54% target), which sign-off does not judge.
+
+================================  ==================  ==================
+Tile                              Sixth pass          Seventh pass
+================================  ==================  ==================
+Setup at sign-off (func SS)       -2.729 ps (3)       +2.239 ps
+Hold at sign-off (func FF)        +4.220 ps           +4.403 ps
+Cells                             28,946              28,848
+SLVT share                        20.7%               20.9%
+Cell area                         4,583.7 um2         4,573.6 um2
+Utilization (metric-shares)       55.45%              55.33%
+Clock skew at sign-off            44.1 ps             43.6 ps
+IR drop                           0.294%              0.294%
+Power at sign-off (TT)            10.805 mW           10.798 mW
+================================  ==================  ==================
+
+Slice, first attempt: the SRAM clock gates 43 um from their pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the new tile the slice's clock stage gave setup -30.6 ps (TNS -1,034.9 ps) and hold
+-19.7 ps, and its global route (1,080 s) setup -18.3 ps (TNS -58.1 ps) and hold
+-34.5 ps, against -42.1 ps and +6.2 ps on the sixth pass. The hold mend stopped with
+34 endpoints under its 20 ps aim that had no load pin with setup room, all at the SRAMs::
+
+    Hold mend: round 4, 35 endpoints under 20 ps, 0 load pins chosen, 1 earlier cells to enlarge,
+      34 with no pin that has setup slack (u_east_sram.u_macro/addr_in[7], u_east_sram.u_macro/addr_in[0], ...)
+
+The worst hold path, read with its clocks at FF: ``east_in_valid`` (budget counted from
+``u_west_gateway.entry_valid[112]_reg``, clocked at 333.7 ps) through six gates into
+``u_east_sram.u_macro/addr_in[7]``, whose clock pin is reached at 451.6 ps: 23.5 ps
+through its ``ICGx5`` gate and then 43.3 ps of wire with a 101 ps edge. At SS the same
+wire takes 43.0 ps, since one set of RC rules serves both corners, while the cells
+take about twice as long, so the SRAM is clocked 19 ps before the reference at SS and
+118 ps after it at FF. Both SRAMs' gates stood about 43 um below the clock pins, at
+the macros' lower corners (east gate at (872.4, 62.9) um, pin at (871.3, 106.0) um;
+west gate at (16.5, 62.6) um, pin at (19.1, 106.0) um).
+
+Fix (commit ``82fea27``): the clock stage places each SRAM's clock gate beside the
+SRAM's clock pin, 4.0 um off the pin edge, outside the band kept free for the pins.
+Judged at the clock stage on this pass's placement (4 threads, a folder of its own):
+
+==========================  =====================  =====================
+Slice clock stage           Gates below the SRAMs  Gates beside the pins
+==========================  =====================  =====================
+Setup WNS                   -30.6 ps               -18.2 ps
+Setup TNS                   -1,034.9 ps            -1,012.8 ps
+Hold WNS                    -19.7 ps               +4.6 ps
+==========================  =====================  =====================
+
+The slice's run was stopped during its detailed route and started again from its clock
+stage with the fix.
