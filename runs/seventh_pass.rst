@@ -242,3 +242,48 @@ Hold WNS                    -19.7 ps               +4.6 ps
 
 The slice's run was stopped during its detailed route and started again from its clock
 stage with the fix.
+
+Slice with the SRAM clock gates beside their pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage wall times (eight threads, fourteen for the detailed route; floorplan 14 s, power
+grid 78 s and placement 119 s from the first attempt, whose inputs had not changed)::
+
+    Slice: cts took 259.32 s           setup WNS -18.2 ps, TNS -1012.8 ps, hold WNS 4.6 ps
+    Slice: global_route took 851.42 s  setup WNS -31.3 ps, TNS -190.4 ps, hold WNS -19.8 ps, no overflow
+    Slice: detail_route took 1765.88 s Route: 0 router markers, 0 nets breaking antenna rules, every net routed
+    Slice: route_repair took 46.47 s   Route: setup -52.7 ps, hold -4.0 ps, 0 slew and 0 load misses on the
+                                       extracted routes, no repair at this stage
+    Slice: trim took 288.38 s
+    Slice: final took 51.94 s          setup WNS -3.7 ps, TNS -29.7 ps, hold WNS 3.3 ps
+
+At global route the SRAMs' address pins still missed hold (-17.9 ps on
+``u_east_sram.u_macro/addr_in[5]`` after the repair), and the worst setup path ran
+from ``east_in_flit[67]`` into the east SRAM (-31.3 ps): with the gate beside its pin
+the SRAM is clocked 46 ps before the reference register at SS (614.4 against
+660.2 ps), and still after it at FF. The spines are balanced at SS with delay cells,
+which speed up at FF, while the SRAMs' branches are longer in wire, which does not; one
+corner's balance does not hold at the other. This is the core clock skew that the
+closure plan lists, and it is left open.
+
+The trim on the extracted routes::
+
+    Trim: before, groups spread 69.9 ps at ss, worst setup -52.7 ps, worst hold -4.0 ps
+    Trim: model spread 5.1 ps; after 54 swaps, groups spread 8.9 ps, worst setup -43.4 ps, worst hold -3.2 ps
+    Trim: kept 54 swaps, spread 69.9 to 8.9 ps at ss
+    Trim: 30 data-path cells swapped, setup -43.4 to -3.7 ps, hold -3.2 to -3.2 ps
+    Trim: 4 data-path cells slowed, hold -3.2 to 3.3 ps, setup -3.7 ps
+
+For the first time the trim kept its whole set of spine swaps (the fifth and sixth
+passes dropped it for hold), and the new hold step (``vt_eco::run_hold``) took the last
+hold misses from -3.2 to +3.3 ps with four cells, setup held at -3.7 ps.
+
+The worst setup paths of the final stage run from the slice's ``local_in_flit`` ports
+into tiles 3 to 7 (-3.7 ps on ``local_in_flit[427]`` into tile 5) and from
+``east_in_flit[67]`` into the east SRAM (-2.9 ps). On the first, the budget counts from
+566.1 ps (the reference register's late arrival with the 5% derate), the tile's clock
+pin is reached at 267.9 ps (early), and the tile's view asks 144.3 ps of setup from its
+pin: the input reaches the tile about 573 ps after the tile's own mean register arrival,
+against the 550 ps that the tile's budget gives plus the 4.7 ps or more that the tile's
+ECO left on its input paths. With no common clock path between the port's reference and
+the capture, the derate costs about 5% of the insertion delay at each end.
