@@ -18,26 +18,32 @@ Standard-cell power
 ===================
 
 The present figures come from ``make metric-power`` on the final netlists and
-parasitics of the sixth pass, release 1.0: the tile of ``make signoff`` started at
-commit ``3e22001`` and the slice whose trim and final stage ran at commit ``b5363b3``
-(run record "Sixth pass: the tile at a 550 ps local budget and the slice on it"). Power
-is in mW, with the SRAM macros left out, and each share is the run's standard-cell
-power over that of full load. The SRAMs drew 2.3937, 0.8039 and 0.2578 mW in the full,
-partial and idle runs (from the macro's own view, a typical-only estimate).
+parasitics of the seventh pass: the tile and the slice of ``make signoff`` in a clean
+clone, started at commit ``4f6cd72``, with the slice's clock stage onwards at commit
+``82fea27`` (run record "Seventh pass: post-route repair on the new route, hold ECO, and
+a wide-clone trial"). Power is in mW, with the SRAM macros left out, and each share is
+the run's standard-cell power over that of full load. The SRAMs drew 2.3937, 0.8039 and
+0.2578 mW in the full, partial and idle runs (from the macro's own view, a typical-only
+estimate).
 
 ==========  ========  ========  ========  =========  =======  =============  ===================
 Run         Window    Total     Internal  Switching  Leakage  Share of full  Target
 ==========  ========  ========  ========  =========  =======  =============  ===================
-Full load   1,500 ns  93.5014   51.6946   40.9946    0.8121
-Partial     1,000 ns  40.4035   21.7587   17.7448    0.9001   43.21%         At most 35%, not met
-Idle        1,500 ns  17.2512   8.5135    7.7588     0.9790   18.45%         At most 15%, not met
+Full load   1,500 ns  93.5152   51.6940   41.0090    0.8122
+Partial     1,000 ns  40.4450   21.7877   17.7583    0.8990   43.25%         At most 35%, not met
+Idle        1,500 ns  17.3031   8.5617    7.7643     0.9770   18.50%         At most 15%, not met
 ==========  ========  ========  ========  =========  =======  =============  ===================
+
+The sixth pass (tile of ``make signoff`` started at commit ``3e22001``, slice trimmed
+at commit ``b5363b3``, run record "Sixth pass: the tile at a 550 ps local budget and
+the slice on it") gave full load 93.5014 mW, partial 40.4035 mW (43.21%) and idle
+17.2512 mW (18.45%).
 
 The fifth pass (tile of commit ``0af858c``, slice routed at commit ``966c164``) gave
 full load 93.7481 mW, partial 40.4650 mW (43.16%) and idle 17.2420 mW (18.39%), run
 record "Fifth pass: the tile without dummy loads, the slice routed on it, and both
 sign-offs". The split by group below is from the fifth pass; it was not run again on
-the sixth.
+the sixth or the seventh.
 
 The third pass (slice of commit ``0cd28c5`` routed at commit ``b9b7c3c`` on the
 third-pass tile) was measured the same way: full load 93.5994 mW, partial 41.6293 mW

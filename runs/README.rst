@@ -641,6 +641,24 @@ excluded). The record of each run is in the file named in the last column.
      - 0
      - 4,572
      - ``seventh_pass.rst``
+   * - Tile, seventh pass (clean rebuild, capturing registers and input margin in the ECO), final
+     - final, SIGNOFF PASS
+     - 2.2 (sign-off +2.239)
+     - 0.0
+     - 4.4 (sign-off +4.403)
+     - 0
+     - 0
+     - 4,574
+     - ``seventh_pass.rst``
+   * - Slice, seventh pass (SRAM clock gates beside their pins, trim with hold step), final
+     - final, sign-off OPEN (setup, IR, routing, DRC)
+     - -3.7 (sign-off -8.574)
+     - -29.7
+     - 3.3 (sign-off +5.154)
+     - 0
+     - 1 (sign-off M2.S.6)
+     - 3,270
+     - ``seventh_pass.rst``
    * - Tile T1: clones of up to 32 registers within 25 um (not kept)
      - final (flow's timer)
      - -14.2

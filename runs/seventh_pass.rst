@@ -287,3 +287,63 @@ pin: the input reaches the tile about 573 ps after the tile's own mean register 
 against the 550 ps that the tile's budget gives plus the 4.7 ps or more that the tile's
 ECO left on its input paths. With no common clock path between the port's reference and
 the capture, the derate costs about 5% of the insertion delay at each end.
+
+Slice sign-off
+~~~~~~~~~~~~~~
+
+``make signoff``'s slice run (``signoff run signoff/navelwort_slice.toml -j 8 --record``,
+1,846 s)::
+
+    FAIL  slack        53 of 55 items passed
+          fail pending/hold/*: nothing fails under the pending row navelwort_slice:slack:hold/*: remove the row
+          fail setup/func/SS: -0.008574 ns (at least 0), local_in_flit[427] to gen_tile[5].u_tile/local_in_flit[67];
+          53 of 11319 endpoints miss, by 0.2302 ns in all
+    FAIL  ir           1 of 2 items passed
+          fail drop/VSS: 2.0154 % (at most 2), 14.1 mV at output3509 (63.855, 11.88)
+    FAIL  routing      5 of 6 items passed
+          fail rules/Corner_Spacing/M2: 1 in build/signoff/navelwort_slice/routing/violations.txt: net12536 at 419.571 10.863 um
+    FAIL  drc          3 of 4 items passed
+          fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (419.57, 10.86) in navelwort_slice
+    SIGNOFF FAIL navelwort_slice (not signed off): 25 passed; failed: routing, ir, drc, slack
+
+Hold now meets in every mode and corner (+8.32 ps func FF, +5.154 ps shift and capture
+FF), so its pending row went. The setup miss, the VSS drop and the one M2 marker were
+written into ``signoff/pending`` with what is known of their causes (commit
+``f6384ca``), and the run was repeated at that commit (1,800 s or so)::
+
+    SIGNOFF OPEN navelwort_slice (not signed off): 25 passed; open: routing, ir, drc, slack
+
+The release runs (``--release``, each with its own ``--out``):
+``SIGNOFF PASS router_tile: 27 passed`` and ``SIGNOFF FAIL navelwort_slice (not signed
+off): 26 passed; failed: routing, ir, drc, slack``.
+
+Project scripts on the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the same ``make signoff`` (``build/signoff_times.log``: power 1,069 s, flat timing
+with skew 1,730 s, slice scan shift 189 s, tile scan shift 53 s):
+
+- power at TT: full load 93.5152 mW, partial 40.4450 mW (43.25%), idle 17.3031 mW
+  (18.50%), against 35% and 15%: not met;
+- flat timing: func setup -47.0 ps at SS (128 endpoints, worst
+  ``tile_request_address[36]_reg`` into ``gen_tile[3].u_tile/cfg_rsp_rdata[0]_reg``,
+  through an ``INVx2`` with a 145.6 ps edge at the tile pin), capture hold -1.1 ps at
+  FF (2 endpoints); func hold +17.3 ps (SS) and +2.7 ps (FF), shift and the rest met;
+- core clock skew 146.7 ps at SS (78.9 ps at FF), earliest
+  ``u_east_gateway.entry_rst_n_reg`` at 433.8 ps, latest ``u_west_sram.u_macro/clk`` at
+  580.5 ps (173.5 ps on the sixth pass);
+- shares: tile utilization 55.33% (FAIL against 54%), SLVT 20.86%, gated flops 99.97%;
+  the slice's shares pass;
+- scan shift: all eight chains flush at both levels (slice: 6,498 to 6,505 flops,
+  13,042 cycles);
+- four-state check after reset: no unknown control output.
+
+``make handoff-collect`` then gave ``handoff: PASS 16 views and MANIFEST in
+build/handoff``.
+
+What was seen and left alone: the slice's setup miss needs more room on the tiles'
+local input paths than the tile ECO's 10 ps (or a shorter slice insertion delay); the
+corner-spacing marker needs a slice post-route stage that routes again; the rise of the
+VSS drop from 1.759% to 2.0154% on an unchanged grid was not diagnosed; the SRAMs'
+clock balance differs between SS and FF because the spines are balanced with delay
+cells at SS.
