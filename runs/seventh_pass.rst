@@ -309,7 +309,7 @@ Slice sign-off
 Hold now meets in every mode and corner (+8.32 ps func FF, +5.154 ps shift and capture
 FF), so its pending row went. The setup miss, the VSS drop and the one M2 marker were
 written into ``signoff/pending`` with what is known of their causes (commit
-``f6384ca``), and the run was repeated at that commit (1,800 s or so)::
+``f6384ca``), and the run was repeated at that commit::
 
     SIGNOFF OPEN navelwort_slice (not signed off): 25 passed; open: routing, ir, drc, slack
 

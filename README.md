@@ -24,77 +24,66 @@ commit `1031849`), and the tile's configuration response is 16 bits wide (the sl
 LVS shorts among the tiles' tied response outputs, commit `42a2984`). The gate
 changes were read against the plan in review rows R19 to R24 of the design review.
 
-**Sixth pass (latest run).** `make signoff` from an empty build folder, started at
-commit `3e22001`, rebuilt the tile at a local-port input budget of 550 ps (the slice's
-measured delivery on the fifth pass, in place of 570 ps). The slice was routed again
-at commit `eb22e1b` after its first detailed route stalled on a triple-width spine
-wire on M4, and its trim, final stage, views, sign-off and scripts ran at commit
-`b5363b3`. Run record: `runs/sixth_pass.rst`.
+**Seventh pass (latest run).** `make signoff` from an empty build folder in a clean
+clone, started at commit `4f6cd72`; later commits reached the clone before make read
+the stages they change, and the slice was run again from its clock stage at commit
+`82fea27`. Sign-off of the slice was repeated at commit `f6384ca` after its pending
+rows were brought up to date. Run record: `runs/seventh_pass.rst`.
 
-**The design is not signed off.** Neither level gives SIGNOFF PASS.
+**The router tile is signed off; the slice is not.**
 
-- **Router tile: SIGNOFF OPEN** (`SIGNOFF OPEN router_tile (not signed off): 26 passed;
-  open: slack`). The one miss is setup -2.729 ps at SS on 3 endpoints, the local port's
-  route-table lookup into the slot's code registers (-17.890 ps on 23 endpoints on the
-  fifth pass). Hold +4.220 ps, IR drop 0.294%, clock slew 52.14 ps. The release run
-  (`--release`) ends `SIGNOFF FAIL router_tile (not signed off): 27 passed; failed:
-  slack`. Utilization is 55.45% against 54% (`make metric-shares`), with the core at
-  the largest size that the 8,800 um2 outline allows.
-- **Slice: SIGNOFF OPEN** (`SIGNOFF OPEN navelwort_slice (not signed off): 28 passed;
-  open: slack, levels`). The spine rule's width faults (38 on the fifth pass) and the
-  slew misses are gone. The first full run ended `SIGNOFF FAIL (26 passed; failed: drc,
-  slack, electrical; open: levels)` only because three pending rows (M4.W.3, M6.W.3,
-  slew) had nothing left to cover; with them removed the run was repeated. What stays
-  open: setup -8.457 ps at SS on 7 endpoints (the slice's local ports into the tiles)
-  and hold -3.984 ps at SS, -1.633 ps at FF on link inputs into the west gateway's
-  slots, both in their pending rows, and the tile's OPEN verdict (levels). IR drop
-  1.759%, within the slice's 2% share.
-- **Project scripts on the final netlists**: flat timing func setup -35.9 ps and hold
-  -13.8 / -3.8 ps, core clock skew 173.5 ps at SS, idle 18.45% and partial load
-  43.21% of full load, against 15% and 35%. The scan shift of the final netlists
-  flushes all eight chains at both levels.
+- **Router tile: SIGNOFF PASS** (`SIGNOFF PASS router_tile: 26 passed`), and
+  `SIGNOFF PASS router_tile: 27 passed` under `--release`. Setup +2.239 ps at SS,
+  hold +4.403 ps at FF, clock skew 43.6 ps, IR drop 0.294%, clock slew 52.9 ps. The
+  tile's ECO now swaps capturing registers too and gives the tile's input paths a
+  margin of their own. Utilization is 55.33% against 54% (`make metric-shares`), with
+  the core at the largest size that the 8,800 um2 outline allows.
+- **Slice: SIGNOFF OPEN** (`SIGNOFF OPEN navelwort_slice (not signed off): 25 passed;
+  open: routing, ir, drc, slack`); `SIGNOFF FAIL` under `--release`. Hold now meets in
+  every mode and corner (+5.154 ps). Open: setup -8.574 ps at SS on 53 endpoints (the
+  slice's local ports into tiles 3 to 7), VSS drop 2.0154% against the slice's 2%
+  share, and one M2 corner-spacing marker (routing and DRC) on one net below tile 3.
+- **Project scripts on the final netlists**: flat timing func setup -47.0 ps at SS and
+  capture hold -1.1 ps at FF; core clock skew 146.7 ps at SS (78.9 ps at FF); idle
+  18.50% and partial load 43.25% of full load, against 15% and 35%. The scan shift of
+  the final netlists flushes all eight chains at both levels.
 
 Every miss stands in `signoff/pending` with its figure and cause. The main open
 faults are:
 
-- the spine's clock groups spread over 79.9 ps on the routed wires; the trim narrows
-  them to 53.4 ps, since its full set of swaps (8.7 ps) breaks hold (-43.1 ps): hold is
-  repaired against the clocks before the trim moves them. The residual spread is what
-  costs the slice's local-port setup and part of the tile's budget;
-- hold is repaired at FF only, and the slice misses it at SS on link inputs; a
-  post-route repair that drops and re-lays the wires was tried on the slice and not
-  kept, since it times without wires and took setup to -314.4 ps;
+- the slice's local-port budget counts from its reference register's late arrival and
+  the tiles' clock pins are taken early, with no common path to credit; the tile's
+  input paths keep at least 4.7 ps, which is not enough;
+- the spines are balanced at SS with delay cells while the SRAMs' branches are long in
+  wire, so the core skew differs between corners and the SRAM pins stay apart;
+- the slice has no post-route stage that routes again, so its one corner-spacing
+  marker stands; the rise of its VSS drop on an unchanged grid is not yet diagnosed;
 - the tile's timing views hold scalar constraints taken at an ideal input edge, so
   slow edges at the tiles' pins are not seen by the slice's timing (flat timing is
   worse than the slice's sign-off);
 - idle and partial-load power: the clock distribution up to the gates draws about
-  16 mW in every run; the clock-gating redesign of the closure plan is not yet made.
-
-The third pass's tile was signed off (SIGNOFF PASS, `runs/signoff_tile.rst`) at
-input budgets of 430/530 ps; the slice on it missed setup at the tiles' ports by
-72.951 ps (`runs/slice_route3.rst`). The budgets were raised for the slice, which moved
-the miss into the tile. Commit `e9ee0e6`'s scripts no longer rebuild that tile.
+  16 mW in every run; the clock-gating redesign of the closure plan is not yet made
+  (a wider clone rule was tried and not kept).
 
 ## Release 1.0
 
 Release 1.0 is the landing commit that carries this section, whose flow files equal
-those of commit `b5363b3`; the commits after `b5363b3` change only records, documents
-and `signoff/pending`. It rests on the sixth pass's `make signoff` (run record
-`runs/sixth_pass.rst`), with the slice's clock stage onwards run again as that record
-says. **Release 1.0 is not signed off.** Verdicts:
+those of commit `82fea27`; the commits after it change only records, documents and
+`signoff/pending`. It rests on the seventh pass's `make signoff` (run record
+`runs/seventh_pass.rst`). **Release 1.0 is not signed off at the slice level.** Verdicts:
 
 | Level | Full run (`signoff run ... --record`) | Release run (`--release`) |
 |---|---|---|
-| `router_tile` | SIGNOFF OPEN (26 passed; open: slack) | SIGNOFF FAIL (27 passed; failed: slack) |
-| `navelwort_slice` | SIGNOFF OPEN (28 passed; open: slack, levels), after a first run that failed only on three stale pending rows | SIGNOFF FAIL (27 passed; failed: drc, slack, electrical, levels), read against the pending list before its three stale rows were removed |
+| `router_tile` | SIGNOFF PASS (26 passed) | SIGNOFF PASS (27 passed) |
+| `navelwort_slice` | SIGNOFF OPEN (25 passed; open: routing, ir, drc, slack) | SIGNOFF FAIL (26 passed; failed: routing, ir, drc, slack) |
 
-Open items of the release (each with its figure and cause in `signoff/pending`): tile
-setup -2.729 ps; slice setup -8.457 ps and hold -3.984 ps; tile utilization 55.45%;
-idle and partial-load power 18.45% and 43.21%; core clock skew 173.5 ps; flat timing
-(setup -35.9 ps, hold -13.8 ps). The release rebuilds from a clean checkout with `make
-signoff` followed by `make handoff`; its views were collected with `make
-handoff-collect` (`handoff: PASS 16 views and MANIFEST in build/handoff`), and
-`doc/integration.rst` lists them.
+Open items of the release (each with its figure and cause in `signoff/pending`): slice
+setup -8.574 ps; slice VSS drop 2.0154%; one M2 corner-spacing marker at the slice;
+tile utilization 55.33%; idle and partial-load power 18.50% and 43.25%; core clock skew
+146.7 ps; flat timing (setup -47.0 ps, capture hold -1.1 ps). The release rebuilds from
+a clean checkout with `make signoff` followed by `make handoff`; its views were
+collected with `make handoff-collect` (`handoff: PASS 16 views and MANIFEST in
+build/handoff`), and `doc/integration.rst` lists them.
 
 ## Targets
 
@@ -112,24 +101,24 @@ typical-only timing view.
 | West edge to east edge | at most 21 cycles | 18 | bench `+test=latency` |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make check` (CI), commit `12507cb` |
 | Mutants | 85% of 30, 70% of 20 | pass at both levels (slice 26 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 at commit `563defe`) | `make check` (CI), commit `12507cb` |
-| Tile outline | at most 8,800 um2 | 8,727 um2 (93.42 um square, the sign-off run's `die_area_um2`) | `runs/sixth_pass.rst`, commit `3e22001` |
-| Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/sixth_pass.rst`, slice at commit `b5363b3` |
-| Tile cells | about 24,000 | 22,141 synthesized, 28,946 routed (taps included) | `runs/sixth_pass.rst`, commit `3e22001` |
-| Top-level cells | about 16,000 | 13,595 synthesized, 22,389 routed (taps, fill and macros excluded) | `runs/sixth_pass.rst`, slice at commit `b5363b3` |
-| Setup, routed tile, every mode, SS and FF | met | not met at sign-off: -2.729 ps at SS in func on 3 of 12,632 endpoints (local port lookup, SIGNOFF OPEN); met at FF and in shift and capture | `runs/sixth_pass.rst`, commit `3e22001` |
-| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +4.220 ps (func FF) | `runs/sixth_pass.rst`, commit `3e22001` |
-| Clock-pin slew, tile | at most 60 ps at TT | 52.14 ps at sign-off | `runs/sixth_pass.rst`, commit `3e22001` |
-| Setup and hold, slice | met | not met at sign-off: setup -8.457 ps at SS in func (7 endpoints, local ports into the tiles); hold -3.984 ps at SS, -1.633 ps at FF in func and -2.859 ps at SS in shift and capture (link inputs into the west gateway) | `runs/sixth_pass.rst`, slice at commit `b5363b3` |
-| Core clock skew | at most 100 ps | 173.5 ps at SS (not met), 97.2 ps at FF, over the register clock pins of the flat slice: earliest `control_reset_n_reg` at 441.8 ps, latest `u_config_bus.gen_stage[7].return_rdata[1]_reg` at 615.3 ps | `make metric-skew` on the sixth pass's final netlists (`runs/sixth_pass.rst`) |
-| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares`, `make metric-shares-slice` on the sixth pass's final databases (`runs/sixth_pass.rst`) |
-| SLVT share | at most 25% | tile 20.7% routed; slice's own cells 3.89% routed | `make metric-shares`, `make metric-shares-slice` on the sixth pass's final databases (`runs/sixth_pass.rst`) |
-| Tile utilization | 54% | 55.45% routed (not met; cells and taps over the core, at the largest core the outline allows) | `make metric-shares` and the sign-off run's `utilisation_pct` (`runs/sixth_pass.rst`) |
-| Idle power | at most 15% of full load | 18.45% (17.251 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on the sixth pass's final netlists (`runs/sixth_pass.rst`, `doc/power.rst`) |
-| Partial-load power | at most 35% of full load | 43.21% (40.404 mW) of a full load of 93.501 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`) | `make metric-power` on the sixth pass's final netlists (`runs/sixth_pass.rst`, `doc/power.rst`) |
-| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.294% (2.055 mV) at sign-off; slice 1.759% (12.313 mV) at sign-off, within its 2% | `runs/sixth_pass.rst` (tile at commit `3e22001`, slice at commit `b5363b3`) |
+| Tile outline | at most 8,800 um2 | 8,727 um2 (93.42 um square, the sign-off run's `die_area_um2`) | `runs/seventh_pass.rst`, commit `4f6cd72` |
+| Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/seventh_pass.rst`, slice at commit `82fea27` |
+| Tile cells | about 24,000 | 22,141 synthesized, 28,848 routed (taps included) | `runs/seventh_pass.rst`, commit `4f6cd72` |
+| Top-level cells | about 16,000 | 13,595 synthesized, 22,624 routed (taps, fill and macros excluded) | `runs/seventh_pass.rst`, slice at commit `82fea27` |
+| Setup, routed tile, every mode, SS and FF | met | met at sign-off: +2.239 ps at SS in func (SIGNOFF PASS) | `runs/seventh_pass.rst`, tile ECO at commit `e405aa6` |
+| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +4.403 ps (func FF) | `runs/seventh_pass.rst`, tile ECO at commit `e405aa6` |
+| Clock-pin slew, tile | at most 60 ps at TT | 52.9 ps at sign-off | `runs/seventh_pass.rst` |
+| Setup and hold, slice | met | setup not met at sign-off: -8.574 ps at SS in func (53 endpoints, local ports into tiles 3 to 7); hold met in every mode and corner (+5.154 ps at FF in shift) | `runs/seventh_pass.rst`, slice at commit `82fea27` |
+| Core clock skew | at most 100 ps | 146.7 ps at SS (not met), 78.9 ps at FF, over the register clock pins of the flat slice: earliest `u_east_gateway.entry_rst_n_reg` at 433.8 ps, latest `u_west_sram.u_macro/clk` at 580.5 ps | `make metric-skew` on the seventh pass's final netlists (`runs/seventh_pass.rst`) |
+| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares`, `make metric-shares-slice` on the seventh pass's final databases (`runs/seventh_pass.rst`) |
+| SLVT share | at most 25% | tile 20.86% routed; slice's own cells 2.78% routed | `make metric-shares`, `make metric-shares-slice` on the seventh pass's final databases (`runs/seventh_pass.rst`) |
+| Tile utilization | 54% | 55.33% routed (not met; cells and taps over the core, at the largest core the outline allows) | `make metric-shares` and the sign-off run's `utilisation_pct` (`runs/seventh_pass.rst`) |
+| Idle power | at most 15% of full load | 18.50% (17.303 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on the seventh pass's final netlists (`runs/seventh_pass.rst`, `doc/power.rst`) |
+| Partial-load power | at most 35% of full load | 43.25% (40.445 mW) of a full load of 93.515 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`) | `make metric-power` on the seventh pass's final netlists (`runs/seventh_pass.rst`, `doc/power.rst`) |
+| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.294% (2.061 mV) at sign-off; slice 2.0154% (14.108 mV, VSS) at sign-off, over its 2% share (VDD 1.38%) | `runs/seventh_pass.rst` |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
-| Flat timing across the hierarchy | met | func: setup -35.9 ps at SS (193 endpoints; met at FF), hold -13.8 ps at SS and -3.8 ps at FF; shift: hold +3.2 ps at SS, -0.0 ps at FF (one endpoint); capture: hold -12.7 and -3.8 ps (not met) | `make metric-flat-timing` on the sixth pass's final netlists (`runs/sixth_pass.rst`) |
-| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush on the final netlist (Verilator, 47 s); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels (Verilator, 183 s) | `make metric-scan-tile`, `make metric-scan-slice` on the sixth pass (`runs/sixth_pass.rst`) |
+| Flat timing across the hierarchy | met | func: setup -47.0 ps at SS (128 endpoints; met at FF), hold +17.3 ps at SS and +2.7 ps at FF; shift met at SS and FF; capture: hold -1.1 ps at FF (2 endpoints, not met) | `make metric-flat-timing` on the seventh pass's final netlists (`runs/seventh_pass.rst`) |
+| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush on the final netlist (Verilator); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels (Verilator, 188 s) | `make metric-scan-tile`, `make metric-scan-slice` on the seventh pass (`runs/seventh_pass.rst`) |
 
 ## Tools
 
