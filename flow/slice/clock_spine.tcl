@@ -295,10 +295,16 @@ proc match_leaves {leaves corner rounds} {
   return $means
 }
 
+# Clock the tiles' registers this long after the slice's own, in ps at SS. Sign-off derates the launching
+# register late and the tile's clock pin early, and at the seventh pass the slice's local ports missed setup
+# into tiles 3 to 7 by up to 8.574 ps, while every path out of a tile kept at least 136 ps of setup slack at SS
+# and every path into one at least 41.8 ps of hold at FF. The delay step rounds this to one buffer.
+set tile_clock_offset 25.0
+
 # Delay the tile spine or the core spine as a whole, so that the tiles' registers, which the tile's own tree
-# clocks the given time after its pin, meet the mean of the slice's registers
+# clocks the given time after its pin, come the offset above after the mean of the slice's registers
 proc balance_spines {tile_net core_net tiles leaf_means insertion corner} {
-  global spine_delay_step
+  global spine_delay_step tile_clock_offset
   set total 0.0
   set count 0
   dict for {leaf value} $leaf_means {
@@ -321,9 +327,9 @@ proc balance_spines {tile_net core_net tiles leaf_means insertion corner} {
     error "Clock spine: found the arrival of [llength $pins] of [llength $tiles] tile clock pins"
   }
   set tile_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $insertion}]
-  set steps [expr {int(round(($slice_mean - $tile_mean) / $spine_delay_step))}]
-  puts [format "Clock spine: slice registers %.1f ps, tile pins %.1f to %.1f ps plus %.1f ps inside, %d delay buffers on the %s spine" \
-    $slice_mean [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $insertion [expr {abs($steps)}] [expr {$steps >= 0 ? "tile" : "core"}]]
+  set steps [expr {int(round(($slice_mean + $tile_clock_offset - $tile_mean) / $spine_delay_step))}]
+  puts [format "Clock spine: slice registers %.1f ps, tile pins %.1f to %.1f ps plus %.1f ps inside, aim %.1f ps later, %d delay buffers on the %s spine" \
+    $slice_mean [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $insertion $tile_clock_offset [expr {abs($steps)}] [expr {$steps >= 0 ? "tile" : "core"}]]
   if {$steps > 0} {
     delay_net $tile_net $steps balance
   } elseif {$steps < 0} {

@@ -37,7 +37,8 @@ foreach corner [list $setup_corner $hold_corner] {
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-set insertion [tile_insertion $::env(TILE_SUMMARY)]
+# Count the tiles early by the clock stage's offset, so that the trim keeps them that much after the slice's registers
+set insertion [expr {[tile_insertion $::env(TILE_SUMMARY)] - $tile_clock_offset}]
 set flavors {R L SL}
 
 # Threshold flavor of a master name, and the master of the next faster flavor, or {} for the fastest
@@ -350,17 +351,19 @@ if {!$keep && [llength $order] > 0} {
 # it was. The spine buffers are don't-touch and the tiles and SRAMs are blocks, so neither is swapped here.
 set eco_start_setup [vt_eco::setup_wns]
 set eco_start_hold [vt_eco::hold_wns]
-# Each swap retimes the whole slice, so the ECO stops trying cells after 20 minutes.
-set data_swaps [vt_eco::run Trim 2.0 5.0 20 1200]
+# Each swap retimes the whole slice, so the ECO stops trying cells after 20 minutes. The 10 ps margin covers the
+# gap to sign-off, which read the seventh pass's east link into its SRAM at -7.8 ps where this timer read at
+# least -3.7 ps.
+set data_swaps [vt_eco::run Trim 10.0 5.0 20 1200]
 puts [format "Trim: %d data-path cells swapped, setup %.1f to %.1f ps, hold %.1f to %.1f ps" [llength $data_swaps] \
   $eco_start_setup [vt_eco::setup_wns] $eco_start_hold [vt_eco::hold_wns]]
 
 # Then the hold misses that are left, mostly link inputs into the gateways' slots: cells on the failing hold
 # paths go to the next slower threshold, each kept only where worst or total hold slack gains and setup stays
-# no worse than it is (or than zero). The flow repairs hold at FF only, and the sixth pass's sign-off still
+# no worse than it is (or than 8 ps). The flow repairs hold at FF only, and the sixth pass's sign-off still
 # missed hold by up to 3.984 ps at SS; the aim is 3 ps of hold slack on the flow's timer.
 set hold_start [vt_eco::hold_wns]
-set hold_swaps [vt_eco::run_hold Trim 3.0 0.0 10 900]
+set hold_swaps [vt_eco::run_hold Trim 3.0 8.0 10 900]
 puts [format "Trim: %d data-path cells slowed, hold %.1f to %.1f ps, setup %.1f ps" [llength $hold_swaps] \
   $hold_start [vt_eco::hold_wns] [vt_eco::setup_wns]]
 lappend data_swaps {*}$hold_swaps
