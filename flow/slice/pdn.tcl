@@ -41,8 +41,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Drop the M7 straps onto each tile's M6 supply pins
-define_pdn_grid -name tile -macro -cells router_tile -voltage_domains CORE -halo {1.08 1.08 1.08 1.08}
+# Drop the M7 straps onto each tile's M6 supply pins.
+# The halo is half the floorplan's 1.08 um below and above the tile: at the full width, the strip's top VSS rail
+# and the port rows' bottom one lay on its edge and lost their M2 rail and vias, so that each was fed along M1
+# from the channels alone (14.1 mV at the seventh pass's sign-off, under tile 0).
+define_pdn_grid -name tile -macro -cells router_tile -voltage_domains CORE -halo {1.08 0.54 1.08 0.54}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 # Reach the SRAMs' M4 supply pins from the M5 straps that cross them
