@@ -7,7 +7,6 @@ source flow/slice/views.tcl
 set_thread_count $::env(FLOW_THREADS)
 open_slice_stage route_repair
 set ::clock_tree_built 1
-read_slice_flow_constraints
 set final_dir $build_dir/final
 file mkdir $final_dir
 
@@ -59,4 +58,7 @@ write_spef $final_dir/$design.spef
 foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $final_dir/$design.spef
 }
+
+# Read the constraints after the wires, so that the port budgets count from the mean clock arrival over them
+read_slice_flow_constraints
 report_slice_stage final

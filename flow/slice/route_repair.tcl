@@ -18,7 +18,6 @@ source flow/slice/views.tcl
 set_thread_count $::env(FLOW_THREADS)
 open_slice_stage detail_route
 set ::clock_tree_built 1
-read_slice_flow_constraints
 set repair_dir $build_dir/route_repair
 file mkdir $repair_dir
 
@@ -34,6 +33,10 @@ write_spef $repair_dir/detail_route.spef
 foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $repair_dir/detail_route.spef
 }
+
+# Read the constraints once the wires are in, since the port budgets count from the mean clock arrival that the
+# SDC measures as it is read: read before, it missed the clock wires and set every port budget about 15 ps early
+read_slice_flow_constraints
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1

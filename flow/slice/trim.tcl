@@ -23,7 +23,6 @@ source flow/common/vt_eco.tcl
 set_thread_count $::env(FLOW_THREADS)
 open_slice_stage route_repair
 set ::clock_tree_built 1
-read_slice_flow_constraints
 set trim_dir $build_dir/trim
 file mkdir $trim_dir
 
@@ -34,6 +33,9 @@ write_spef $trim_dir/route_repair.spef
 foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $trim_dir/route_repair.spef
 }
+
+# Read the constraints after the wires, so that the port budgets count from the mean clock arrival over them
+read_slice_flow_constraints
 
 set block [ord::get_db_block]
 set db [ord::get_db]
