@@ -6,8 +6,9 @@ Each row is a fault found by working a concrete case through the plan, with the 
 now in the plan and the test or run that covers it. Rows R13 to R15 come from a second
 reading of the plan, rows R19 to R24 from a reading of the gates added to the output
 flit registers, the route table and the gateway, R25 from a reading of the SRAM
-wrapper's tied enable, and R26 to R30 from a reading of a wider clock-gate clone rule
+wrapper's tied enable, R26 to R30 from a reading of a wider clock-gate clone rule
 against the requirements and the plan (a rule tried and not kept, run record "Seventh
+pass"), and R31 and R32 from a reading of the tiles' later clock (run record "Eighth
 pass"). A row passes when its testbench runs
 and models pass, and stays open until its run has been done and meets its target.
 
@@ -319,6 +320,30 @@ Rows R16 to R18 come from the clock tree and scan runs of the tile.
      - Not kept; the scan shift simulation and sign-off hold in shift mode would judge it.
      - Not run on T1
      - closed: change not kept
+   * - R31
+     - medium
+     - The tile's output budgets (430 ps on the links, 530 ps on the local port) are the
+       slice's plus 30 ps of wire, which holds only with both levels clocked together. With
+       the tiles 23 ps later at SS (24.2 ps derated), a tile that just meets 530 ps reaches
+       the slice's local port at 470 + 24.2 + 30 = 524 ps against 500 ps, so the tile's own
+       sign-off no longer guarantees the slice's.
+     - Open. The tile's output delays on the links and the local port should grow by the
+       offset (to 455 and 555 ps), which needs the tile rebuilt. Until then the
+       slice's sign-off is the judge: every path out of a tile keeps +117.7 ps of setup
+       at SS.
+     - Slice sign-off, eighth pass run B (``output_setup`` and tile-to-port paths)
+     - open: tile budgets not yet changed
+   * - R32
+     - low
+     - The plan gave the strip stage and its tile one spine tap. With the tile spine's
+       own delay buffer the two branches share less of the tree, so the derate of the
+       unshared part is not credited, and hold from a strip register into its tile at FF
+       loses the 12 ps offset and more.
+     - The plan's sentence is rewritten; hold from the strip into the tiles was measured
+       again rather than derived.
+     - Slice sign-off, eighth pass run B: strip-to-tile hold +93.1 ps at FF and
+       +230.9 ps at SS
+     - closed
 
 The rows that pass do so on RTL, in the committed run of all twelve testbench runs and
 in ``make model``. Gate-level runs have not been done yet, so the gate-level parts of R5

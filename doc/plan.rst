@@ -367,8 +367,9 @@ minimum reset of four cycles.
 In shift and capture every tile port has 2.5 ns against ``scan_clk``. These budgets
 are set in the tile's functional SDC and in its sign-off configuration. A strip
 register reaches its tile's pin in about 170 ps (clock to output 90 ps and up to
-100 um of wire 80 ps, estimate). The strip stage and its tile share one spine tap, so
-the skew between them is small and the 300 ps budget holds. The 300 ps output budget
+100 um of wire 80 ps, estimate). The strip stage hangs on the core spine and its tile on the
+tile spine, whose tiles are clocked 25 ps later at SS (see the clock plan), so the
+300 ps budget gains that time for setup and loses it for hold. The 300 ps output budget
 leaves the tile 670 ps for its response registers, which is ample. Every link output
 comes straight from a flop and reaches the neighbour's pin in about 200 ps (estimate),
 well inside the 430 ps that the neighbour assumes.
@@ -436,8 +437,12 @@ tree, with one tap below the clock pin at the middle of each tile's south edge a
 branch into each end region. Each tile builds its own tree from that pin, and all
 eight tiles are identical in one orientation, so the top level balances only the spine
 and the end branches. The tree builder starts the tiles' taps earlier than the slice's
-own registers by the clock-tree delay that each tile's timing view gives, so that the
-registers of both levels are clocked together.
+own registers by the clock-tree delay that each tile's timing view gives, less 25 ps,
+so that the tiles' registers are clocked 25 ps after the slice's own at SS (one delay
+buffer on the tile spine). Sign-off derates the launching register late and the tile's
+clock pin early, so the slice's ports and registers that feed the tiles need that
+time, while every path out of a tile had more than 100 ps of setup to spare and every
+path into a tile more than 40 ps of hold at FF (run record "Eighth pass").
 
 At both levels the tree ends at the clock gates and at the few flops that no gate
 serves. A gate with more than 16 registers is split into clones of the same enable,

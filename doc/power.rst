@@ -18,21 +18,25 @@ Standard-cell power
 ===================
 
 The present figures come from ``make metric-power`` on the final netlists and
-parasitics of the seventh pass: the tile and the slice of ``make signoff`` in a clean
-clone, started at commit ``4f6cd72``, with the slice's clock stage onwards at commit
-``82fea27`` (run record "Seventh pass: post-route repair on the new route, hold ECO, and
-a wide-clone trial"). Power is in mW, with the SRAM macros left out, and each share is
-the run's standard-cell power over that of full load. The SRAMs drew 2.3937, 0.8039 and
-0.2578 mW in the full, partial and idle runs (from the macro's own view, a typical-only
-estimate).
+parasitics of the eighth pass: the seventh pass's tile, unchanged, and the slice rebuilt
+on it at commit ``30222f6`` (run record "Eighth pass: the tiles clocked after the slice,
+the halo rails and the budgets read over the wires"). Power is in mW, with the SRAM
+macros left out, and each share is the run's standard-cell power over that of full
+load. The SRAMs drew 2.3937, 0.8039 and 0.2578 mW in the full, partial and idle runs
+(from the macro's own view, a typical-only estimate).
 
 ==========  ========  ========  ========  =========  =======  =============  ===================
 Run         Window    Total     Internal  Switching  Leakage  Share of full  Target
 ==========  ========  ========  ========  =========  =======  =============  ===================
-Full load   1,500 ns  93.5152   51.6940   41.0090    0.8122
-Partial     1,000 ns  40.4450   21.7877   17.7583    0.8990   43.25%         At most 35%, not met
-Idle        1,500 ns  17.3031   8.5617    7.7643     0.9770   18.50%         At most 15%, not met
+Full load   1,500 ns  93.4926   51.6758   41.0053    0.8115
+Partial     1,000 ns  40.4249   21.7726   17.7541    0.8983   43.24%         At most 35%, not met
+Idle        1,500 ns  17.2817   8.5469    7.7587     0.9761   18.48%         At most 15%, not met
 ==========  ========  ========  ========  =========  =======  =============  ===================
+
+The seventh pass (``make signoff`` in a clean clone started at commit ``4f6cd72``, the
+slice's clock stage onwards at commit ``82fea27``, run record "Seventh pass: post-route
+repair on the new route, hold ECO, and a wide-clone trial") gave full load 93.5152 mW,
+partial 40.4450 mW (43.25%) and idle 17.3031 mW (18.50%).
 
 The sixth pass (tile of ``make signoff`` started at commit ``3e22001``, slice trimmed
 at commit ``b5363b3``, run record "Sixth pass: the tile at a 550 ps local budget and
@@ -43,7 +47,7 @@ The fifth pass (tile of commit ``0af858c``, slice routed at commit ``966c164``) 
 full load 93.7481 mW, partial 40.4650 mW (43.16%) and idle 17.2420 mW (18.39%), run
 record "Fifth pass: the tile without dummy loads, the slice routed on it, and both
 sign-offs". The split by group below is from the fifth pass; it was not run again on
-the sixth or the seventh.
+the sixth, seventh or eighth.
 
 The third pass (slice of commit ``0cd28c5`` routed at commit ``b9b7c3c`` on the
 third-pass tile) was measured the same way: full load 93.5994 mW, partial 41.6293 mW

@@ -668,5 +668,23 @@ excluded). The record of each run is in the file named in the last column.
      - 0
      - not recorded
      - ``seventh_pass.rst``
+   * - Slice, eighth pass run A (tiles one delay step later, halo 0.54 um, trim margin 10 ps), final
+     - final, sign-off FAIL (setup; four pending rows with nothing under them)
+     - 10.1 (sign-off -3.607)
+     - 0.0
+     - -6.0 (sign-off +5.385)
+     - 0
+     - 0 (sign-off: 0)
+     - 3,259
+     - ``eighth_pass.rst``
+   * - Slice, eighth pass run B (constraints read after the extracted wires), final
+     - final, SIGNOFF PASS
+     - 0.9 (sign-off +0.930)
+     - 0.0
+     - 3.1 (sign-off +1.768)
+     - 0
+     - 0 (sign-off: 0)
+     - 3,259
+     - ``eighth_pass.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

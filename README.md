@@ -24,66 +24,68 @@ commit `1031849`), and the tile's configuration response is 16 bits wide (the sl
 LVS shorts among the tiles' tied response outputs, commit `42a2984`). The gate
 changes were read against the plan in review rows R19 to R24 of the design review.
 
-**Seventh pass (latest run).** `make signoff` from an empty build folder in a clean
-clone, started at commit `4f6cd72`; later commits reached the clone before make read
-the stages they change, and the slice was run again from its clock stage at commit
-`82fea27`. Sign-off of the slice was repeated at commit `f6384ca` after its pending
-rows were brought up to date. Run record: `runs/seventh_pass.rst`.
+**Eighth pass (latest run).** The slice was rebuilt on the seventh pass's routed tile,
+which is unchanged: from its power grid at commit `9a2e064` and from its route check at
+commit `30222f6`, each in a clean clone with the previous build copied in. The tile
+comes from the seventh pass's `make signoff` in a clean clone started at commit
+`4f6cd72`. Run records: `runs/eighth_pass.rst` and `runs/seventh_pass.rst`.
 
-**The router tile is signed off; the slice is not.**
+**Both levels are signed off. The project's own scripts still miss flat timing, core
+clock skew, the power shares and the tile's utilization.**
 
 - **Router tile: SIGNOFF PASS** (`SIGNOFF PASS router_tile: 26 passed`), and
-  `SIGNOFF PASS router_tile: 27 passed` under `--release`. Setup +2.239 ps at SS,
-  hold +4.403 ps at FF, clock skew 43.6 ps, IR drop 0.294%, clock slew 52.9 ps. The
-  tile's ECO now swaps capturing registers too and gives the tile's input paths a
-  margin of their own. Utilization is 55.33% against 54% (`make metric-shares`), with
-  the core at the largest size that the 8,800 um2 outline allows.
-- **Slice: SIGNOFF OPEN** (`SIGNOFF OPEN navelwort_slice (not signed off): 25 passed;
-  open: routing, ir, drc, slack`); `SIGNOFF FAIL` under `--release`. Hold now meets in
-  every mode and corner (+5.154 ps). Open: setup -8.574 ps at SS on 53 endpoints (the
-  slice's local ports into tiles 3 to 7), VSS drop 2.0154% against the slice's 2%
-  share, and one M2 corner-spacing marker (routing and DRC) on one net below tile 3.
-- **Project scripts on the final netlists**: flat timing func setup -47.0 ps at SS and
-  capture hold -1.1 ps at FF; core clock skew 146.7 ps at SS (78.9 ps at FF); idle
-  18.50% and partial load 43.25% of full load, against 15% and 35%. The scan shift of
-  the final netlists flushes all eight chains at both levels.
+  `SIGNOFF PASS router_tile: 27 passed` under `--release` (seventh pass, and again on
+  the same tile at commit `d6a11d0` in the eighth pass). Setup
+  +2.239 ps at SS, hold +4.403 ps at FF, clock skew 43.6 ps, IR drop 0.294%, clock slew
+  52.9 ps. Utilization is 55.33% against 54% (`make metric-shares`), with the core at
+  the largest size that the 8,800 um2 outline allows.
+- **Slice: SIGNOFF PASS** (`SIGNOFF PASS navelwort_slice: 29 passed`), and
+  `SIGNOFF PASS navelwort_slice: 30 passed` under `--release` (eighth pass). Setup
+  +0.930 ps at SS and hold +1.768 ps at FF, IR drop 1.3796% (VDD) and 1.0966% (VSS),
+  no routing or DRC marker. The tiles are now clocked one delay step after the slice's
+  registers, the tile grid's halo no longer cuts the strip's top VSS rail off its vias,
+  and the late stages read their constraints after the extracted wires.
+- **Project scripts on the final netlists**: flat timing func setup -24.6 ps at SS (all
+  in tile 3), every other mode and corner met; core clock skew 148.2 ps at SS (83.2 ps
+  at FF); idle 18.48% and partial load 43.24% of full load, against 15% and 35%. The
+  scan shift of the final netlists flushes all eight chains at both levels.
 
 Every miss stands in `signoff/pending` with its figure and cause. The main open
 faults are:
 
-- the slice's local-port budget counts from its reference register's late arrival and
-  the tiles' clock pins are taken early, with no common path to credit; the tile's
-  input paths keep at least 4.7 ps, which is not enough;
-- the spines are balanced at SS with delay cells while the SRAMs' branches are long in
-  wire, so the core skew differs between corners and the SRAM pins stay apart;
-- the slice has no post-route stage that routes again, so its one corner-spacing
-  marker stands; the rise of its VSS drop on an unchanged grid is not yet diagnosed;
+- nine ungated reset registers of the slice are clocked 35 to 50 ps ahead of every other
+  register, and the clock stage's estimate did not see them as early enough to delay;
 - the tile's timing views hold scalar constraints taken at an ideal input edge, so
-  slow edges at the tiles' pins are not seen by the slice's timing (flat timing is
-  worse than the slice's sign-off);
+  slow edges at the tiles' pins and the tile's hold-mend cells on its config inputs are
+  not seen by the slice's timing (flat timing is worse than the slice's sign-off);
 - idle and partial-load power: the clock distribution up to the gates draws about
   16 mW in every run; the clock-gating redesign of the closure plan is not yet made
-  (a wider clone rule was tried and not kept).
+  (a wider clone rule was tried and not kept);
+- the tile's cells grow from about 4,260 um2 at placement to 4,574 um2 routed, which
+  the outline cannot absorb at 54%.
 
 ## Release 1.0
 
 Release 1.0 is the landing commit that carries this section, whose flow files equal
-those of commit `82fea27`; the commits after it change only records, documents and
-`signoff/pending`. It rests on the seventh pass's `make signoff` (run record
-`runs/seventh_pass.rst`). **Release 1.0 is not signed off at the slice level.** Verdicts:
+those of commit `30222f6`; the commits after it change only records, documents and
+`signoff/pending`. It rests on the seventh pass's `make signoff` for the tile and on
+the eighth pass's slice runs (run records `runs/seventh_pass.rst` and
+`runs/eighth_pass.rst`). **Release 1.0 is signed off at both levels; the project's own
+scripts still miss four targets.** Verdicts:
 
 | Level | Full run (`signoff run ... --record`) | Release run (`--release`) |
 |---|---|---|
-| `router_tile` | SIGNOFF PASS (26 passed) | SIGNOFF PASS (27 passed) |
-| `navelwort_slice` | SIGNOFF OPEN (25 passed; open: routing, ir, drc, slack) | SIGNOFF FAIL (26 passed; failed: routing, ir, drc, slack) |
+| `router_tile` | SIGNOFF PASS (26 passed), seventh pass | SIGNOFF PASS (27 passed), run again on the same tile in the eighth pass |
+| `navelwort_slice` | SIGNOFF PASS (29 passed), eighth pass | SIGNOFF PASS (30 passed), eighth pass |
 
-Open items of the release (each with its figure and cause in `signoff/pending`): slice
-setup -8.574 ps; slice VSS drop 2.0154%; one M2 corner-spacing marker at the slice;
-tile utilization 55.33%; idle and partial-load power 18.50% and 43.25%; core clock skew
-146.7 ps; flat timing (setup -47.0 ps, capture hold -1.1 ps). The release rebuilds from
-a clean checkout with `make signoff` followed by `make handoff`; its views were
-collected with `make handoff-collect` (`handoff: PASS 16 views and MANIFEST in
-build/handoff`), and `doc/integration.rst` lists them.
+Open items of the release (each with its figure and cause in `signoff/pending`): tile
+utilization 55.33%; idle and partial-load power 18.48% and 43.24%; core clock skew
+148.2 ps; flat timing setup -24.6 ps. The release rebuilds from a clean checkout with
+`make signoff` followed by `make handoff`; its views were collected with `make
+handoff` in the eighth pass's clone (`handoff: PASS 16 views and MANIFEST in
+build/handoff`), and `doc/integration.rst` lists them. A clean `make signoff` of this
+commit as a whole has not been run; the eighth pass reran only the slice stages whose
+inputs changed, on the seventh pass's build.
 
 ## Targets
 
@@ -102,23 +104,23 @@ typical-only timing view.
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make check` (CI), commit `12507cb` |
 | Mutants | 85% of 30, 70% of 20 | pass at both levels (slice 26 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 at commit `563defe`) | `make check` (CI), commit `12507cb` |
 | Tile outline | at most 8,800 um2 | 8,727 um2 (93.42 um square, the sign-off run's `die_area_um2`) | `runs/seventh_pass.rst`, commit `4f6cd72` |
-| Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/seventh_pass.rst`, slice at commit `82fea27` |
+| Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/eighth_pass.rst`, slice at commit `30222f6` |
 | Tile cells | about 24,000 | 22,141 synthesized, 28,848 routed (taps included) | `runs/seventh_pass.rst`, commit `4f6cd72` |
-| Top-level cells | about 16,000 | 13,595 synthesized, 22,624 routed (taps, fill and macros excluded) | `runs/seventh_pass.rst`, slice at commit `82fea27` |
+| Top-level cells | about 16,000 | 13,595 synthesized, 22,511 routed (taps, fill and macros excluded) | `runs/eighth_pass.rst`, slice at commit `30222f6` |
 | Setup, routed tile, every mode, SS and FF | met | met at sign-off: +2.239 ps at SS in func (SIGNOFF PASS) | `runs/seventh_pass.rst`, tile ECO at commit `e405aa6` |
 | Hold, routed tile, every mode, SS and FF | met | met at sign-off: +4.403 ps (func FF) | `runs/seventh_pass.rst`, tile ECO at commit `e405aa6` |
 | Clock-pin slew, tile | at most 60 ps at TT | 52.9 ps at sign-off | `runs/seventh_pass.rst` |
-| Setup and hold, slice | met | setup not met at sign-off: -8.574 ps at SS in func (53 endpoints, local ports into tiles 3 to 7); hold met in every mode and corner (+5.154 ps at FF in shift) | `runs/seventh_pass.rst`, slice at commit `82fea27` |
-| Core clock skew | at most 100 ps | 146.7 ps at SS (not met), 78.9 ps at FF, over the register clock pins of the flat slice: earliest `u_east_gateway.entry_rst_n_reg` at 433.8 ps, latest `u_west_sram.u_macro/clk` at 580.5 ps | `make metric-skew` on the seventh pass's final netlists (`runs/seventh_pass.rst`) |
-| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares`, `make metric-shares-slice` on the seventh pass's final databases (`runs/seventh_pass.rst`) |
-| SLVT share | at most 25% | tile 20.86% routed; slice's own cells 2.78% routed | `make metric-shares`, `make metric-shares-slice` on the seventh pass's final databases (`runs/seventh_pass.rst`) |
+| Setup and hold, slice | met | met at sign-off in every mode and corner: setup +0.930 ps at SS, hold +1.768 ps at FF, both in func (SIGNOFF PASS) | `runs/eighth_pass.rst`, slice at commit `30222f6` |
+| Core clock skew | at most 100 ps | 148.2 ps at SS (not met), 83.2 ps at FF, over the register clock pins of the flat slice: earliest `control_reset_n_reg` at 441.4 ps, latest `u_config_bus.gen_stage[7].return_rdata[15]_reg` at 589.6 ps | `make metric-skew` on the eighth pass's final netlists (`runs/eighth_pass.rst`) |
+| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares` on the seventh pass's tile, `make metric-shares-slice` on the eighth pass's slice (`runs/seventh_pass.rst`, `runs/eighth_pass.rst`) |
+| SLVT share | at most 25% | tile 20.86% routed; slice's own cells 2.49% routed | `make metric-shares` on the seventh pass's tile, `make metric-shares-slice` on the eighth pass's slice (`runs/seventh_pass.rst`, `runs/eighth_pass.rst`) |
 | Tile utilization | 54% | 55.33% routed (not met; cells and taps over the core, at the largest core the outline allows) | `make metric-shares` and the sign-off run's `utilisation_pct` (`runs/seventh_pass.rst`) |
-| Idle power | at most 15% of full load | 18.50% (17.303 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on the seventh pass's final netlists (`runs/seventh_pass.rst`, `doc/power.rst`) |
-| Partial-load power | at most 35% of full load | 43.25% (40.445 mW) of a full load of 93.515 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`) | `make metric-power` on the seventh pass's final netlists (`runs/seventh_pass.rst`, `doc/power.rst`) |
-| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.294% (2.061 mV) at sign-off; slice 2.0154% (14.108 mV, VSS) at sign-off, over its 2% share (VDD 1.38%) | `runs/seventh_pass.rst` |
+| Idle power | at most 15% of full load | 18.48% (17.282 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on the eighth pass's final netlists (`runs/eighth_pass.rst`, `doc/power.rst`) |
+| Partial-load power | at most 35% of full load | 43.24% (40.425 mW) of a full load of 93.493 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`) | `make metric-power` on the eighth pass's final netlists (`runs/eighth_pass.rst`, `doc/power.rst`) |
+| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.294% (2.061 mV) at sign-off; slice 1.3796% (9.66 mV, VDD; VSS 1.0966%) at sign-off, within its 2% share | `runs/seventh_pass.rst`, `runs/eighth_pass.rst` |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
-| Flat timing across the hierarchy | met | func: setup -47.0 ps at SS (128 endpoints; met at FF), hold +17.3 ps at SS and +2.7 ps at FF; shift met at SS and FF; capture: hold -1.1 ps at FF (2 endpoints, not met) | `make metric-flat-timing` on the seventh pass's final netlists (`runs/seventh_pass.rst`) |
-| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush on the final netlist (Verilator); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels (Verilator, 188 s) | `make metric-scan-tile`, `make metric-scan-slice` on the seventh pass (`runs/seventh_pass.rst`) |
+| Flat timing across the hierarchy | met | func: setup -24.6 ps at SS (142 endpoints in tile 3, not met; met at FF), hold +17.3 ps at SS and +1.9 ps at FF; shift and capture met at SS and FF (capture hold +2.6 ps at FF) | `make metric-flat-timing` on the eighth pass's final netlists (`runs/eighth_pass.rst`) |
+| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush on the final netlist (Verilator); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels (Verilator, 216 s) | `make metric-scan-tile` on the seventh pass, `make metric-scan-slice` on the eighth (`runs/seventh_pass.rst`, `runs/eighth_pass.rst`) |
 
 ## Tools
 
