@@ -379,8 +379,33 @@ proc balance_clock_root {net core_means corner} {
   }
 }
 
+# Whether a clock gate lies between a register's clock net and its leaf, walking up through buffers and inverters
+proc clock_net_gated {net leaf_names} {
+  while {![dict exists $leaf_names [$net getName]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {(![string match BUF* $master] && ![string match INV* $master]) || $input eq "NULL" || [$input getNet] eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # Delay single early registers under the core leaves: those that no clock gate serves sit one gate delay ahead of their leaf's
-# mean, so each whose arrival is more than a step and a half early gets a chain of delay buffers of its own
+# mean, so each whose arrival is more than a step and a half early gets a chain of delay buffers of its own.
+# An ungated register gets at least one buffer once it is half a step early: at the eighth pass the nine ungated
+# reset registers lay under 55 ps (1.5 steps) ahead of the mean on the placement estimate, got no buffer, and
+# routed they were clocked 35 to 50 ps before every other register, which set the core clock skew at 148.2 ps at SS
+# (run record "Eighth pass: the tiles clocked after the slice, the halo rails and the budgets read over the wires").
 proc match_registers {leaves leaf_means corner} {
   global spine_delay_step spine_delay_cell spine_chains spine_leaf_memo
   set target [weighted_mean $leaf_means]
@@ -392,16 +417,25 @@ proc match_registers {leaves leaf_means corner} {
   }
   set delayed 0
   set buffers 0
+  set ungated 0
   foreach pin [all_registers -edge_triggered -clock_pins] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [leaf_of_net [$iterm getNet] $leaf_names] eq ""} {
       continue
     }
     set arrival [spine_arrival $pin $corner]
-    if {$arrival eq "" || $target - $arrival < 1.5 * $spine_delay_step} {
+    if {$arrival eq ""} {
       continue
     }
-    set count [expr {int(round(($target - $arrival) / $spine_delay_step))}]
+    set gated [clock_net_gated [$iterm getNet] $leaf_names]
+    set threshold [expr {($gated ? 1.5 : 0.5) * $spine_delay_step}]
+    if {$target - $arrival < $threshold} {
+      continue
+    }
+    set count [expr {max(1, int(round(($target - $arrival) / $spine_delay_step)))}]
+    if {!$gated} {
+      incr ungated
+    }
     set net [$iterm getNet]
     set point [box_centre [[$iterm getInst] getBBox]]
     set previous $net
@@ -419,8 +453,8 @@ proc match_registers {leaves leaf_means corner} {
     incr delayed
     incr buffers $count
   }
-  puts [format "Clock spine: %d registers more than %.1f ps ahead of the mean %.1f ps delayed by %d buffers" \
-    $delayed [expr {1.5 * $spine_delay_step}] $target $buffers]
+  puts [format "Clock spine: %d registers (%d of them ungated) more than %.1f ps (ungated %.1f ps) ahead of the mean %.1f ps delayed by %d buffers" \
+    $delayed $ungated [expr {1.5 * $spine_delay_step}] [expr {0.5 * $spine_delay_step}] $target $buffers]
 }
 
 # Hang the clock gate of each register clocked well after the mean, such as an SRAM's clock pin behind its gate,
