@@ -9,6 +9,13 @@ OPENROAD_RUN := taskset -c $(TILE_CPUS) openroad -no_init -threads $(FLOW_THREAD
 FLOW_SESSION := flow/common/settings.tcl flow/common/session.tcl
 FLOW_BACKEND := $(FLOW_SESSION) flow/common/backend.tcl
 FLOW_TOOLS = $(shell yosys -V; openroad -version)
+# Synthesis runs without address-space randomization. Some of Yosys's sets are ordered by pointer, so that the
+# order of the buffers that insbuf put on the tile's tied scan_out ports changed from run to run: two clean runs of
+# one commit gave netlists that differed in which buffer drove which port, and placed and routed tiles that
+# differed from the first placement on (setup -32.2 against -22.0 ps at global route). Under setarch -R two runs
+# gave the same netlist. Where the machine refuses the setting, synthesis runs as before and make says so.
+YOSYS_NORANDOM := $(shell setarch $$(uname -m) -R true 2>/dev/null && echo setarch $$(uname -m) -R)
+YOSYS_RUN := $(if $(YOSYS_NORANDOM),$(YOSYS_NORANDOM) yosys,echo "synthesis: address randomization stays on" && yosys)
 FLOW_PYTHON := $(or $(PYTHON_EXE),python3)
 TILE_SOURCES := rtl/common/noc_pkg.sv rtl/common/clock_gate.sv $(sort $(wildcard rtl/tile/*.sv))
 SLICE_SOURCES := rtl/common/noc_pkg.sv rtl/common/clock_gate.sv rtl/common/clock_mux.sv \
@@ -68,7 +75,7 @@ $(TILE_BUILD)/synth/router_tile.v: $(TILE_BUILD)/synth/stamp
 	@rm -f $@
 	@start=$$(date +%s); \
 	  DESIGN=router_tile SYNTH_DIR=$(TILE_BUILD)/synth SOURCES="$(TILE_SOURCES)" SDC=constraints/router_tile_func.sdc \
-	  yosys -c flow/tile/synth.tcl > $(TILE_BUILD)/synth/synth.log 2>&1 \
+	  $(YOSYS_RUN) -c flow/tile/synth.tcl > $(TILE_BUILD)/synth/synth.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(TILE_BUILD)/synth/synth.log; exit 1; }; \
 	  echo "tile-synth: done in $$(( $$(date +%s) - start )) s"
 	@grep -E "cells$$|Chip area" $(TILE_BUILD)/synth/cells.rpt
@@ -232,7 +239,7 @@ $(SLICE_BUILD)/synth/navelwort_slice.v: $(SLICE_BUILD)/synth/stamp
 	@echo "slice-synth: running yosys, log $(SLICE_BUILD)/synth/synth.log"
 	@rm -f $@
 	@SYNTH_DIR=$(SLICE_BUILD)/synth SOURCES="$(SLICE_SOURCES)" SDC=constraints/navelwort_slice_func.sdc \
-	  yosys -c flow/slice/synth.tcl > $(SLICE_BUILD)/synth/synth.log 2>&1 \
+	  $(YOSYS_RUN) -c flow/slice/synth.tcl > $(SLICE_BUILD)/synth/synth.log 2>&1 \
 	  || { rm -f $@; tail -n 30 $(SLICE_BUILD)/synth/synth.log; exit 1; }
 	@grep -E "cells$$|Chip area" $(SLICE_BUILD)/synth/cells.rpt
 
