@@ -29,7 +29,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Row and column links, and the local port to the network interface in the compute tile.
-# Each output budget is the slice port's plus 30 ps for the slice's wire between the tile pin and its port.
+# Each output budget is the slice port's plus 30 ps for the slice's wire between the tile pin and its port, plus
+# the 25 ps by which the slice clocks the tiles' registers after its own (flow/slice/clock_spine.tcl), so that a tile
+# that meets its own budget also meets the slice's port budget.
 # Each row and column input budget is the slice port's plus 70 ps: the slice's wire and the input buffering it adds
 # there (run record "Tile, wider input budget and hold margin"). The local inputs' budget is the slice port's plus
 # 50 ps, as measured: at the fifth pass's slice sign-off, the paths from the slice's local ports through the tile's
@@ -38,11 +40,11 @@ set outside [at_mean_arrival clk]
 # (run record "Fifth pass: the tile without dummy loads, the slice routed on it, and both sign-offs").
 set_input_delay {*}$outside -max 470 [get_ports -filter "direction == input" {west_* east_* north_* south_*}]
 set_input_delay {*}$outside -min -60 [get_ports -filter "direction == input" {west_* east_* north_* south_*}]
-set_output_delay {*}$outside -max 430 [get_ports -filter "direction == output" {west_* east_* north_* south_*}]
+set_output_delay {*}$outside -max 455 [get_ports -filter "direction == output" {west_* east_* north_* south_*}]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" {west_* east_* north_* south_*}]
 set_input_delay {*}$outside -max 550 [get_ports -filter "direction == input" local_*]
 set_input_delay {*}$outside -min -60 [get_ports -filter "direction == input" local_*]
-set_output_delay {*}$outside -max 530 [get_ports -filter "direction == output" local_*]
+set_output_delay {*}$outside -max 555 [get_ports -filter "direction == output" local_*]
 set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" local_*]
 
 # Config bus and reset from and to this tile's register stage in the south strip.

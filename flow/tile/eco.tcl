@@ -5,7 +5,6 @@ source flow/common/backend.tcl
 source flow/common/views.tcl
 source flow/common/vt_eco.tcl
 open_stage route_repair
-read_routed_constraints
 set eco_dir $build_dir/eco
 file mkdir $eco_dir
 set block [ord::get_db_block]
@@ -14,6 +13,12 @@ set block [ord::get_db_block]
 # memory, so this session only chooses the swaps, and flow/tile/eco_apply.tcl makes them on the saved database.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $eco_dir/route_repair.spef
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner $eco_dir/route_repair.spef
+}
+# Read the constraints after the wires, so that the port budgets count from the mean clock arrival over them,
+# and the wires again, since the SDC's output loads are otherwise timed wrongly
+read_routed_constraints
 foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $eco_dir/route_repair.spef
 }

@@ -34,6 +34,12 @@ write_spef $final_dir/$design.spef
 foreach corner [list $setup_corner $hold_corner] {
   read_spef -corner $corner $final_dir/$design.spef
 }
+# Read the constraints again over the wires, so that the port budgets count from the mean clock arrival over
+# them, and the wires once more for the SDC's output loads
+read_routed_constraints
+foreach corner [list $setup_corner $hold_corner] {
+  read_spef -corner $corner $final_dir/$design.spef
+}
 
 set report_stage final
 source flow/tile/report.tcl
