@@ -327,12 +327,12 @@ Rows R16 to R18 come from the clock tree and scan runs of the tile.
        the tiles 23 ps later at SS (24.2 ps derated), a tile that just meets 530 ps reaches
        the slice's local port at 470 + 24.2 + 30 = 524 ps against 500 ps, so the tile's own
        sign-off no longer guarantees the slice's.
-     - Open. The tile's output delays on the links and the local port should grow by the
-       offset (to 455 and 555 ps), which needs the tile rebuilt. Until then the
-       slice's sign-off is the judge: every path out of a tile keeps +117.7 ps of setup
-       at SS.
-     - Slice sign-off, eighth pass run B (``output_setup`` and tile-to-port paths)
-     - open: tile budgets not yet changed
+     - The tile's output delays grow by the offset, to 455 ps on the links and 555 ps
+       on the local port (the tile's functional SDC), and the tile was rebuilt on them
+       in the ninth pass.
+     - Tile sign-off of the ninth pass's trial and clean runs, which time every tile
+       output against the new budgets (run record "Ninth pass")
+     - closed
    * - R32
      - low
      - The plan gave the strip stage and its tile one spine tap. With the tile spine's

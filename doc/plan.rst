@@ -54,8 +54,8 @@ crosses it in two cycles.
    * - Stage
      - Work
    * - Stage 1, input and route
-     - The flit arrives from the upstream output register as late as 430 ps into
-       the cycle at the tile pin (530 ps on the local port). It is written into a
+     - The flit arrives from the upstream output register as late as 470 ps into
+       the cycle at the tile pin (550 ps on the local port). It is written into a
        free slot of its VC on valid and tenant alone. The 3-bit port code and this
        input's permitted-turn bit of route entry [tenant][dst_x] are written into
        the same slot.
@@ -295,8 +295,8 @@ are measured in the run records.
 ======================================  ============  ==============  =============  =============  ===========
 Path                                    Arrival (ps)  Available (ps)  With OCV (ps)  Estimate (ps)  Margin (ps)
 ======================================  ============  ==============  =============  =============  ===========
-Stage 1, link input at the tile pin     430           540             514            390            124
-Stage 1, local input at the tile pin    530           440             419            390            29
+Stage 1, link input at the tile pin     470           500             476            390            86 
+Stage 1, local input at the tile pin    550           420             400            390            10 
 Stage 2 in RVT                          0             970             924            1,100          -176
 Stage 2, LVT on allocator and crossbar  0             970             924            880            44
 Gateway SRAM read to output register    0             970             924            910            14
@@ -334,14 +334,19 @@ Tile port budgets
 The tile's port budgets come from the slice's. A link or local pin of the tile is
 reached from a slice port or from the abutting neighbour, so its budget is the slice
 port's 400 ps or 500 ps plus 30 ps for the wire between the slice pin or neighbour
-and the tile pin. The configuration, force and reset pins are driven and received by
+and the tile pin. The input budgets take more where a run record measured it: 70 ps
+above the slice port's on the links, for the wire and the input buffering that the
+slice adds there, and 50 ps on the local port (the tile's functional SDC gives the
+reason of each). The output budgets also take the 25 ps by which the slice clocks the
+tiles' registers after its own (see the clock plan), so that a tile that meets its
+own output budget also meets the slice's port budget (design review row R31). The configuration, force and reset pins are driven and received by
 the tile's own register stage in the strip, right under its south edge.
 
 ================================================  =======  ========  ========================================
 Tile pins                                         In (ps)  Out (ps)  Driven or received by
 ================================================  =======  ========  ========================================
-``west_*``, ``east_*``, ``north_*``, ``south_*``  430      430       Neighbour tile, gateway or slice port
-``local_*``                                       530      530       Slice local port
+``west_*``, ``east_*``, ``north_*``, ``south_*``  470      455       Neighbour tile, gateway or slice port
+``local_*``                                       550      555       Slice local port
 ``cfg_req_*``                                     300      none      This tile's strip register
 ``cfg_rsp_*``                                     none     300       This tile's strip register
 ``cfg_clock_force``                               300      none      This tile's strip register
@@ -372,7 +377,7 @@ tile spine, whose tiles are clocked 25 ps later at SS (see the clock plan), so t
 300 ps budget gains that time for setup and loses it for hold. The 300 ps output budget
 leaves the tile 670 ps for its response registers, which is ample. Every link output
 comes straight from a flop and reaches the neighbour's pin in about 200 ps (estimate),
-well inside the 430 ps that the neighbour assumes.
+well inside the 470 ps that the neighbour assumes.
 
 The force bits are registered in the strip stage under each tile, and the bits of
 the east half once more midway along the strip, so no force net spans more than half
