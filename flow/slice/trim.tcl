@@ -284,9 +284,14 @@ dict for {group value} $after {
   puts [format "Trim: after  %-40s %.1f ps" $group $value]
 }
 
-# Keep the swaps only if they narrow the spread and leave setup and hold no worse; otherwise take them back
+# Keep the swaps only if they narrow the spread and leave setup and hold no worse; otherwise take them back.
+# Setup may lose half a picosecond, which the data-path swaps below recover: at the ninth pass the whole set took
+# the groups' spread from 63.9 to 10.8 ps and read setup -45.1 ps before and after, yet was dropped for less than
+# 0.1 ps; the steps taken one at a time left 19.7 ps, and the west gateway's port registers then missed sign-off's
+# port skew by 2.1 ps (52.1 ps against 50 ps at SS), while nine data-path swaps took setup from -45.1 to -1.3 ps.
+set trim_setup_tolerance 0.5
 set keep [expr {[llength $swaps] > 0 && [trim_spread $after] < [trim_spread $before] \
-  && $setup_after >= min($setup_before, 0.0) && $hold_after >= min($hold_before, 0.0)}]
+  && $setup_after >= min($setup_before, 0.0) - $trim_setup_tolerance && $hold_after >= min($hold_before, 0.0)}]
 if {!$keep} {
   dict for {cell master} $originals {
     trim_swap [$block findInst $cell] $master
