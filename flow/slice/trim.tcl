@@ -368,9 +368,11 @@ puts [format "Trim: %d data-path cells swapped, setup %.1f to %.1f ps, hold %.1f
 # Then the hold misses that are left, mostly link inputs into the gateways' slots: cells on the failing hold
 # paths go to the next slower threshold, each kept only where worst or total hold slack gains and setup stays
 # no worse than it is (or than 8 ps). The flow repairs hold at FF only, and the sixth pass's sign-off still
-# missed hold by up to 3.984 ps at SS; the aim is 3 ps of hold slack on the flow's timer.
+# missed hold by up to 3.984 ps at SS. The aim is 6 ps of hold slack on the flow's timer: with 3 ps, the ninth
+# pass's run C read +3.8 ps here and left the path alone, and sign-off failed hold/func/FF by 0.384 ps from
+# west_in_flit[70] into the west SRAM's addr_in[5].
 set hold_start [vt_eco::hold_wns]
-set hold_swaps [vt_eco::run_hold Trim 3.0 8.0 10 900]
+set hold_swaps [vt_eco::run_hold Trim 6.0 8.0 10 900]
 puts [format "Trim: %d data-path cells slowed, hold %.1f to %.1f ps, setup %.1f ps" [llength $hold_swaps] \
   $hold_start [vt_eco::hold_wns] [vt_eco::setup_wns]]
 lappend data_swaps {*}$hold_swaps
