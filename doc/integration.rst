@@ -37,12 +37,14 @@ each level's final database, and the size, SHA-256 and source of every view. Che
 hashes before you use a set of views, and take only views from one manifest.
 
 The last collection (``handoff: PASS 16 views and MANIFEST in build/handoff``) took every
-view from the eighth pass: the seventh pass's tile (``make signoff`` in a clean clone
-started at commit ``4f6cd72``), and the slice rebuilt on it from its power grid at commit
-``9a2e064`` and from its route check at commit ``30222f6`` (run record "Eighth pass: the tiles clocked after the slice, the halo rails and the budgets read over the wires"). Both levels
-are signed off (SIGNOFF PASS, also under ``--release``). The project's own scripts
-still miss flat timing, core clock skew and the power shares; the figures below name
-what that means for integration.
+view from the ninth pass: the tile from its clean ``make signoff`` at commit ``ed7bdcc``,
+and the slice from run D, whose trim, final stage and views were rerun at commit
+``0b1639e`` on that run's routed slice (run record "Ninth pass: one clean make signoff, repeatable synthesis, the tile's output budgets and an early-register rule"). The tile is
+signed off (SIGNOFF PASS, also under ``--release``); the slice's run passed every design
+check and failed only ``levels``, on a tile GDS that make had streamed again from the
+same DEF, and is not signed off. The project's own
+scripts still miss flat timing, core clock skew and the power shares; the figures below
+name what that means for integration.
 
 The GDS holds the eight tiles' layout, but the two ``fakeram_256x64`` cells are empty,
 because the kit ships no layout of the macro. You must supply the memory layout at chip
@@ -118,12 +120,12 @@ Every port in shift and capture                     ``scan_clk``  2,500 ps  2,50
 ==================================================  ============  ========  ========  ===========
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the SDCs. The slice's sign-off of
-the eighth pass meets every budget in every mode and corner, with +0.930 ps of setup at
-SS and +1.768 ps of hold at FF in functional mode, so the budgets above leave the
-neighbours no margin beyond them. Flat timing of the final netlists of both levels
-still gives -24.6 ps of setup at SS in functional mode, on paths from the slice's
-configuration registers into tile 3 (``make metric-flat-timing`` in
-``build/flat_timing/run``, run record "Eighth pass: the tiles clocked after the slice, the halo rails and the budgets read over the wires"); these paths stay inside the slice. Paths
+the ninth pass (run D) meets every budget in every mode and corner, with +0.717 ps of setup at SS and +1.946 ps of hold at FF in functional mode, so the
+budgets above leave the neighbours no margin beyond them. Flat timing of the final
+netlists of both levels still gives -43.0 ps of setup at SS in functional mode, on the
+scan hop from one tile's lockup latch into the next tile's first scan flop, timed in
+functional mode through the flop's scan multiplexer (``make metric-flat-timing`` in
+``build/flat_timing/run``, run record "Ninth pass: one clean make signoff, repeatable synthesis, the tile's output budgets and an early-register rule"); these paths stay inside the slice. Paths
 through the gateway SRAMs rest on the SRAM's typical-only view and are estimates.
 
 Supply and bumps
@@ -150,16 +152,14 @@ bumps and the supply ahead of them is outside this budget and must be held by th
 ============================================  ==========  ==================================================
 Level                                         Full load   Measured
 ============================================  ==========  ==================================================
-Tile, M6 pins to cells                        0.4%        0.294% (2.061 mV), seventh-pass tile
-Slice, bumps to tile pins and its own cells   2.0%        1.3796% (9.66 mV, VDD)
+Tile, M6 pins to cells                        0.4%        0.294% (2.06 mV, VSS), ninth-pass tile
+Slice, bumps to tile pins and its own cells   2.0%        1.2806% (8.96 mV, VDD), ninth pass run D
 Chip, ahead of the bumps                      none
 ============================================  ==========  ==================================================
 
-The tile's figure comes from its sign-off run of the seventh pass (``signoff run
-signoff/router_tile.toml``, run record "Seventh pass: post-route repair on the new route,
-hold ECO, and a wide-clone trial"), the slice's from its sign-off run of the eighth
-pass (``signoff run signoff/navelwort_slice.toml``, run record "Eighth pass: the tiles clocked after the slice, the halo rails and the budgets read over the wires"); VSS drops 1.0966% at the slice,
-the slice's with the power grid stage's bump feed points.
+The tile's figure comes from its sign-off run of the ninth pass's clean run (``signoff run
+signoff/router_tile.toml``), the slice's from its sign-off run of the ninth pass's run D
+(run record "Ninth pass: one clean make signoff, repeatable synthesis, the tile's output budgets and an early-register rule"); the slice drops 1.2806% (VDD) and 1.0376% (VSS), the slice's with the power grid stage's bump feed points.
 
 Clocks
 ======
@@ -183,20 +183,19 @@ global route"). Any skew between the two pins comes off that margin.
 
 The slice's tree was measured on the final netlists with their parasitics and without
 derates (``make metric-skew`` in ``build/metrics/skew``), and the tile's at its final
-stage (``make tile-final`` in ``build/router_tile/final``), the slice on the eighth pass
-(run record "Eighth pass: the tiles clocked after the slice, the halo rails and the budgets read over the wires") and the tile on the seventh (run record "Seventh pass:
-post-route repair on the new route, hold ECO, and a wide-clone trial").
+stage (``make tile-final`` in ``build/router_tile/final``), both on the ninth pass
+(run record "Ninth pass: one clean make signoff, repeatable synthesis, the tile's output budgets and an early-register rule").
 
 =============================================  =======================  =======================
 Insertion delay from the clock pin             SS                       FF
 =============================================  =======================  =======================
-Slice, every register and SRAM clock pin       441.4 to 589.6 ps        257.7 to 340.8 ps
-Slice skew (limit 100 ps)                      148.2 ps (not met)       83.2 ps
-Tile, its registers                            231.0 to 277.0 ps        102.9 to 126.6 ps
+Slice, every register and SRAM clock pin       440.6 to 594.1 ps        259.9 to 343.0 ps
+Slice skew (limit 100 ps)                      153.5 ps (not met)       83.1 ps
+Tile, its registers                            229.9 to 277.0 ps        103.0 to 126.9 ps
 =============================================  =======================  =======================
 
-The earliest pin is the slice's ``control_reset_n_reg`` and the latest a return register
-of the configuration bus's last stage, at SS and at FF. The clock stage aims
+The earliest pin is a reset register of the slice (``u_east_gateway.entry_rst_n_reg`` at SS,
+``control_reset_n_reg`` at FF) and the latest the east SRAM's clock pin, at SS and at FF. The clock stage aims
 the tiles' registers 25 ps after the slice's own at SS (one delay buffer on the tile
 spine), so that the ports into the tiles get the time that sign-off's derate takes. The Liberty models carry this
 insertion delay in their arcs, and your tree balancing must count it behind the ``clk``
@@ -234,7 +233,7 @@ Each slice has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain i 
 0, runs through chain i of all eight tiles from west to east, passes a share of the
 slice's own flops and ends on a rising-edge flop at ``scan_out[i]``. The chains hold 6,498
 to 6,505 flops and flush in 13,042 shift cycles (``make metric-scan-slice`` in
-``build/scan_sim/navelwort_slice``, run record "Eighth pass: the tiles clocked after the slice, the halo rails and the budgets read over the wires"). The SRAMs are neither scanned nor reset.
+``build/scan_sim/navelwort_slice``, run record "Ninth pass: one clean make signoff, repeatable synthesis, the tile's output budgets and an early-register rule"). The SRAMs are neither scanned nor reset.
 
 Set ``test_mode`` to 1 for shift and capture, with ``scan_en`` 1 in shift and 0 in
 capture. To chain slices, join ``scan_out[i]`` of one slice to ``scan_in[i]`` of the next.

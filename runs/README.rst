@@ -686,5 +686,41 @@ excluded). The record of each run is in the file named in the last column.
      - 0 (sign-off: 0)
      - 3,259
      - ``eighth_pass.rst``
+   * - Tile, ninth pass clean make signoff (output budgets 455 and 555 ps, ECO reads constraints over the wires), final
+     - final, SIGNOFF PASS
+     - 2.0 (sign-off +2.029)
+     - 0.0
+     - 3.5 (sign-off +3.326)
+     - 0
+     - 0
+     - 4,572
+     - ``ninth_pass.rst``
+   * - Slice, ninth pass clean make signoff, final
+     - final, sign-off FAIL (port skew 52.1 ps)
+     - 0.6
+     - 0.0
+     - 1.1
+     - 0
+     - not run (stopped)
+     - 3,255
+     - ``ninth_pass.rst``
+   * - Slice, ninth pass run C (trim keeps the whole spine set), final
+     - final, sign-off FAIL (hold -0.384 ps)
+     - 0.7
+     - 0.0
+     - -0.6 (sign-off -0.384)
+     - 0
+     - not run (stopped)
+     - 3,255
+     - ``ninth_pass.rst``
+   * - Slice, ninth pass run D (trim's hold aim 6 ps), final
+     - final, sign-off FAIL (levels only: restreamed tile GDS)
+     - 0.7 (sign-off +0.717)
+     - 0.0
+     - 1.8 (sign-off +1.946)
+     - 0
+     - 0 (sign-off: 0)
+     - 3,255
+     - ``ninth_pass.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

@@ -17,18 +17,18 @@ navelwort_slice,bench_row_west_pct,100
 navelwort_slice,bench_two_tenant_pct,100
 navelwort_slice,bench_workload_end_ns,4619.5
 navelwort_slice,bench_workload_start_ns,3119.5
-navelwort_slice,cell_area_um2,3258.56
+navelwort_slice,cell_area_um2,3255.31
 navelwort_slice,core_area_um2,96099.6
 navelwort_slice,die_area_um2,98251.1
 navelwort_slice,excepted_endpoints,0
 navelwort_slice,exceptions,6
-navelwort_slice,hold_slack_ns,0.001768
+navelwort_slice,hold_slack_ns,0.001946
 navelwort_slice,period_ns,1
-navelwort_slice,power_mw,109.511
-navelwort_slice,setup_slack_ns,0.00093
+navelwort_slice,power_mw,23.0577
+navelwort_slice,setup_slack_ns,0.000717
 navelwort_slice,synth_cells,13595
-navelwort_slice,timed_endpoints,40188
-navelwort_slice,wire_length_um,266579
+navelwort_slice,timed_endpoints,40164
+navelwort_slice,wire_length_um,263866
 router_tile,bench_contention_east_pct,100
 router_tile,bench_cycles,4696
 router_tile,bench_displaced_head_cycles,9
@@ -47,15 +47,15 @@ router_tile,bench_row_west_pct,100
 router_tile,bench_two_tenant_pct,100
 router_tile,bench_workload_end_ns,4619.5
 router_tile,bench_workload_start_ns,3119.5
-router_tile,cell_area_um2,4573.56
+router_tile,cell_area_um2,4572.38
 router_tile,core_area_um2,8328.39
 router_tile,die_area_um2,8727.3
 router_tile,excepted_endpoints,0
 router_tile,exceptions,3
-router_tile,hold_slack_ns,0.004403
+router_tile,hold_slack_ns,0.003326
 router_tile,period_ns,1
-router_tile,power_mw,10.7977
-router_tile,setup_slack_ns,0.002239
+router_tile,power_mw,10.7928
+router_tile,setup_slack_ns,0.002029
 router_tile,synth_cells,22141
 router_tile,timed_endpoints,39141
-router_tile,wire_length_um,207987
+router_tile,wire_length_um,208086

@@ -24,68 +24,85 @@ commit `1031849`), and the tile's configuration response is 16 bits wide (the sl
 LVS shorts among the tiles' tied response outputs, commit `42a2984`). The gate
 changes were read against the plan in review rows R19 to R24 of the design review.
 
-**Eighth pass (latest run).** The slice was rebuilt on the seventh pass's routed tile,
-which is unchanged: from its power grid at commit `9a2e064` and from its route check at
-commit `30222f6`, each in a clean clone with the previous build copied in. The tile
-comes from the seventh pass's `make signoff` in a clean clone started at commit
-`4f6cd72`. Run records: `runs/eighth_pass.rst` and `runs/seventh_pass.rst`.
+**Ninth pass (latest run).** One `make signoff` from a clean clone of commit `ed7bdcc`
+with an empty build folder built both levels from synthesis to GDS (2 hours 53 minutes
+to the routed slice). Its tile is signed off; its slice failed one sign-off item (port
+skew 52.1 ps against 50 ps on the west gateway's port registers), because the clock
+trim dropped a set of spine swaps for less than 0.1 ps of setup. The trim was fixed
+(commit `2c8648a`) and rerun on the clean run's routed slice (run C), whose sign-off
+then missed hold by 0.384 ps on one SRAM address path that the trim's timer read at
++3.8 ps; the trim's hold aim went from 3 to 6 ps (commit `0b1639e`) and the slice was
+rerun from its trim once more (run D). Runs C and D were made in a clean clone of their
+commit with the clean run's build copied in, so that make reran only the trim, the final
+stage and the slice's views. Run record: `runs/ninth_pass.rst`.
 
-**Both levels are signed off. The project's own scripts still miss flat timing, core
-clock skew, the power shares and the tile's utilization.**
+**The tile is signed off from the clean run. The slice's run D passes every design
+check, but its full run failed `levels` (see below), so the slice of the ninth pass is
+not signed off. The project's own scripts still miss flat timing, core clock skew, the
+power shares and the tile's utilization.**
 
-- **Router tile: SIGNOFF PASS** (`SIGNOFF PASS router_tile: 26 passed`), and
-  `SIGNOFF PASS router_tile: 27 passed` under `--release` (seventh pass, and again on
-  the same tile at commit `d6a11d0` in the eighth pass). Setup
-  +2.239 ps at SS, hold +4.403 ps at FF, clock skew 43.6 ps, IR drop 0.294%, clock slew
-  52.9 ps. Utilization is 55.33% against 54% (`make metric-shares`), with the core at
-  the largest size that the 8,800 um2 outline allows.
-- **Slice: SIGNOFF PASS** (`SIGNOFF PASS navelwort_slice: 29 passed`), and
-  `SIGNOFF PASS navelwort_slice: 30 passed` under `--release` (eighth pass). Setup
-  +0.930 ps at SS and hold +1.768 ps at FF, IR drop 1.3796% (VDD) and 1.0966% (VSS),
-  no routing or DRC marker. The tiles are now clocked one delay step after the slice's
-  registers, the tile grid's halo no longer cuts the strip's top VSS rail off its vias,
-  and the late stages read their constraints after the extracted wires.
-- **Project scripts on the final netlists**: flat timing func setup -24.6 ps at SS (all
-  in tile 3), every other mode and corner met; core clock skew 148.2 ps at SS (83.2 ps
-  at FF); idle 18.48% and partial load 43.24% of full load, against 15% and 35%. The
-  scan shift of the final netlists flushes all eight chains at both levels.
+- **Router tile: SIGNOFF PASS** (`SIGNOFF PASS router_tile: 26 passed`, clean run, and
+  `SIGNOFF PASS router_tile: 27 passed` under `--release` on the same build). Setup
+  +2.029 ps at SS, hold +3.326 ps at FF, port skew 23.1 ps, IR drop 0.294% (VSS), clock
+  slew 52.2 ps, on output budgets of 455 and 555 ps (review row R31, closed).
+  Utilization 55.32% against 54% (`make metric-shares`).
+- **Slice: SIGNOFF FAIL on one bookkeeping item** (run D: `SIGNOFF FAIL navelwort_slice
+  (not signed off): 28 passed; failed: levels`). Every design check passed: setup
+  +0.717 ps at SS and hold +1.946 ps at FF (both on gateway and SRAM paths, estimates),
+  port skew 45.6 ps, IR drop 1.2806% (VDD) and 1.0376% (VSS), DRC and LVS clean.
+  `levels` failed because make had streamed the tile's GDS again from the same DEF
+  before run D (new bytes, same layout), so no tile run had judged that file; with the
+  file that the tile's run judged put back, `signoff run --only levels` passes. The
+  slice's full run was not repeated on it.
+- **Project scripts on run D's final netlists**: flat timing func setup -43.0 ps at SS
+  (174 endpoints; the worst from tile 3's scan lockup latch into tile 4's first scan
+  flop, a hop that functional mode times through the scan multiplexer), every other
+  mode and corner met; core clock skew 153.5 ps at SS (83.1 ps at FF), from `u_east_gateway.entry_rst_n_reg` at 440.6 ps to the east SRAM's clock pin at 594.1 ps; idle 18.44% and partial load 43.21% of a 93.390 mW full load, against 15% and 35%. The scan shift of the final netlists
+  flushes all eight chains at both levels.
+- **Repeatability**: synthesis now runs without address-space randomization, which had
+  made two clean runs of one commit give different tiles. The tile's clock stage still
+  gave different databases in two runs of the same netlist (run record), so a clean
+  `make signoff` repeats the ninth pass's figures only approximately.
 
 Every miss stands in `signoff/pending` with its figure and cause. The main open
 faults are:
 
 - nine ungated reset registers of the slice are clocked 35 to 50 ps ahead of every other
-  register, and the clock stage's estimate did not see them as early enough to delay;
+  register once routed, and the clock stage's placement estimate puts them at the mean,
+  so neither its old rule nor the ninth pass's finds them;
 - the tile's timing views hold scalar constraints taken at an ideal input edge, so
-  slow edges at the tiles' pins and the tile's hold-mend cells on its config inputs are
-  not seen by the slice's timing (flat timing is worse than the slice's sign-off);
+  slow edges at the tiles' pins and the tile's hold-mend cells on its inputs are not
+  seen by the slice's timing (flat timing is worse than the slice's sign-off);
 - idle and partial-load power: the clock distribution up to the gates draws about
-  16 mW in every run; the clock-gating redesign of the closure plan is not yet made
-  (a wider clone rule was tried and not kept);
-- the tile's cells grow from about 4,260 um2 at placement to 4,574 um2 routed, which
+  16 mW in every run; the clock-gating redesign of the closure plan is not yet made;
+- the tile's cells grow from about 4,260 um2 at placement to 4,572 um2 routed, which
   the outline cannot absorb at 54%.
 
 ## Release 1.0
 
-Release 1.0 is the landing commit that carries this section, whose flow files equal
-those of commit `30222f6`; the commits after it change only records, documents and
-`signoff/pending`. It rests on the seventh pass's `make signoff` for the tile and on
-the eighth pass's slice runs (run records `runs/seventh_pass.rst` and
-`runs/eighth_pass.rst`). **Release 1.0 is signed off at both levels; the project's own
-scripts still miss four targets.** Verdicts:
+Release 1.0 is commit `f3c10f7`, whose flow files equal those of commit `30222f6`. It
+rests on the seventh pass's `make signoff` for the tile and on the eighth pass's slice
+runs (run records `runs/seventh_pass.rst` and `runs/eighth_pass.rst`). **Release 1.0 is
+signed off at both levels; the project's own scripts miss four targets.** Verdicts:
 
 | Level | Full run (`signoff run ... --record`) | Release run (`--release`) |
 |---|---|---|
 | `router_tile` | SIGNOFF PASS (26 passed), seventh pass | SIGNOFF PASS (27 passed), run again on the same tile in the eighth pass |
 | `navelwort_slice` | SIGNOFF PASS (29 passed), eighth pass | SIGNOFF PASS (30 passed), eighth pass |
 
-Open items of the release (each with its figure and cause in `signoff/pending`): tile
-utilization 55.33%; idle and partial-load power 18.48% and 43.24%; core clock skew
-148.2 ps; flat timing setup -24.6 ps. The release rebuilds from a clean checkout with
-`make signoff` followed by `make handoff`; its views were collected with `make
+Open items of release 1.0 (each with its figure and cause in `signoff/pending` at that
+commit): tile utilization 55.33%; idle and partial-load power 18.48% and 43.24%; core
+clock skew 148.2 ps; flat timing setup -24.6 ps. Its views were collected with `make
 handoff` in the eighth pass's clone (`handoff: PASS 16 views and MANIFEST in
-build/handoff`), and `doc/integration.rst` lists them. A clean `make signoff` of this
-commit as a whole has not been run; the eighth pass reran only the slice stages whose
-inputs changed, on the seventh pass's build.
+build/handoff`). A clean `make signoff` of `f3c10f7` as a whole was not run, and the
+ninth pass showed that it would not repeat the release's databases exactly: synthesis
+then depended on address-space randomization.
+
+The ninth pass, after the release, is the first clean `make signoff`: its tile passes
+sign-off (also under `--release`) and its slice, from run D, fails only `levels`, as
+above. The current views (`make handoff` in run D's clone, `handoff: PASS 16 views and
+MANIFEST in build/handoff`) are listed in `doc/integration.rst`. They are not a
+release, since the slice's full run has not passed on them.
 
 ## Targets
 
@@ -103,24 +120,24 @@ typical-only timing view.
 | West edge to east edge | at most 21 cycles | 18 | bench `+test=latency` |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make check` (CI), commit `12507cb` |
 | Mutants | 85% of 30, 70% of 20 | pass at both levels (slice 26 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 at commit `563defe`) | `make check` (CI), commit `12507cb` |
-| Tile outline | at most 8,800 um2 | 8,727 um2 (93.42 um square, the sign-off run's `die_area_um2`) | `runs/seventh_pass.rst`, commit `4f6cd72` |
+| Tile outline | at most 8,800 um2 | 8,727 um2 (93.42 um square, the sign-off run's `die_area_um2`) | `runs/ninth_pass.rst`, clean run at commit `ed7bdcc` |
 | Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/eighth_pass.rst`, slice at commit `30222f6` |
-| Tile cells | about 24,000 | 22,141 synthesized, 28,848 routed (taps included) | `runs/seventh_pass.rst`, commit `4f6cd72` |
-| Top-level cells | about 16,000 | 13,595 synthesized, 22,511 routed (taps, fill and macros excluded) | `runs/eighth_pass.rst`, slice at commit `30222f6` |
-| Setup, routed tile, every mode, SS and FF | met | met at sign-off: +2.239 ps at SS in func (SIGNOFF PASS) | `runs/seventh_pass.rst`, tile ECO at commit `e405aa6` |
-| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +4.403 ps (func FF) | `runs/seventh_pass.rst`, tile ECO at commit `e405aa6` |
-| Clock-pin slew, tile | at most 60 ps at TT | 52.9 ps at sign-off | `runs/seventh_pass.rst` |
-| Setup and hold, slice | met | met at sign-off in every mode and corner: setup +0.930 ps at SS, hold +1.768 ps at FF, both in func (SIGNOFF PASS) | `runs/eighth_pass.rst`, slice at commit `30222f6` |
-| Core clock skew | at most 100 ps | 148.2 ps at SS (not met), 83.2 ps at FF, over the register clock pins of the flat slice: earliest `control_reset_n_reg` at 441.4 ps, latest `u_config_bus.gen_stage[7].return_rdata[15]_reg` at 589.6 ps | `make metric-skew` on the eighth pass's final netlists (`runs/eighth_pass.rst`) |
-| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares` on the seventh pass's tile, `make metric-shares-slice` on the eighth pass's slice (`runs/seventh_pass.rst`, `runs/eighth_pass.rst`) |
-| SLVT share | at most 25% | tile 20.86% routed; slice's own cells 2.49% routed | `make metric-shares` on the seventh pass's tile, `make metric-shares-slice` on the eighth pass's slice (`runs/seventh_pass.rst`, `runs/eighth_pass.rst`) |
-| Tile utilization | 54% | 55.33% routed (not met; cells and taps over the core, at the largest core the outline allows) | `make metric-shares` and the sign-off run's `utilisation_pct` (`runs/seventh_pass.rst`) |
-| Idle power | at most 15% of full load | 18.48% (17.282 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on the eighth pass's final netlists (`runs/eighth_pass.rst`, `doc/power.rst`) |
-| Partial-load power | at most 35% of full load | 43.24% (40.425 mW) of a full load of 93.493 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`) | `make metric-power` on the eighth pass's final netlists (`runs/eighth_pass.rst`, `doc/power.rst`) |
-| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.294% (2.061 mV) at sign-off; slice 1.3796% (9.66 mV, VDD; VSS 1.0966%) at sign-off, within its 2% share | `runs/seventh_pass.rst`, `runs/eighth_pass.rst` |
+| Tile cells | about 24,000 | 22,141 synthesized, 28,836 routed (taps included) | `runs/ninth_pass.rst`, clean run at commit `ed7bdcc` |
+| Top-level cells | about 16,000 | 13,595 synthesized, 22,472 routed (taps, fill and macros excluded) | `runs/ninth_pass.rst`, run D at commit `0b1639e` |
+| Setup, routed tile, every mode, SS and FF | met | met at sign-off: +2.029 ps at SS in func (SIGNOFF PASS) | `runs/ninth_pass.rst`, clean run at commit `ed7bdcc` |
+| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +3.326 ps (func FF) | `runs/ninth_pass.rst`, clean run at commit `ed7bdcc` |
+| Clock-pin slew, tile | at most 60 ps at TT | 52.2 ps at sign-off | `runs/ninth_pass.rst`, clean run |
+| Setup and hold, slice | met | met at sign-off in every mode and corner: setup +0.717 ps at SS, hold +1.946 ps at FF, both in func (run D, whose full run failed only `levels`) | `runs/ninth_pass.rst`, run D at commit `0b1639e` |
+| Core clock skew | at most 100 ps | 153.5 ps at SS (not met), 83.1 ps at FF, over the register clock pins of the flat slice: earliest `u_east_gateway.entry_rst_n_reg` at 440.6 ps, latest the east SRAM's clock pin at 594.1 ps | `make metric-skew` on run D's final netlists (`runs/ninth_pass.rst`) |
+| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares` on the clean run's tile, `make metric-shares-slice` on run D's slice (`runs/ninth_pass.rst`) |
+| SLVT share | at most 25% | tile 20.62% routed; slice's own cells 2.71% routed | `make metric-shares` on the clean run's tile, `make metric-shares-slice` on run D's slice (`runs/ninth_pass.rst`) |
+| Tile utilization | 54% | 55.32% routed (not met; cells and taps over the core, at the largest core the outline allows) | `make metric-shares` on the clean run's tile (`runs/ninth_pass.rst`) |
+| Idle power | at most 15% of full load | 18.44% (17.22 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on run D's final netlists (`runs/ninth_pass.rst`; group split in `doc/power.rst`, eighth pass) |
+| Partial-load power | at most 35% of full load | 43.21% (40.351 mW) of a full load of 93.390 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`) | `make metric-power` on run D's final netlists (`runs/ninth_pass.rst`; group split in `doc/power.rst`, eighth pass) |
+| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.294% (2.06 mV, VSS) at sign-off; slice 1.2806% (8.96 mV, VDD; VSS 1.0376%) at sign-off, within its 2% share | `runs/ninth_pass.rst` |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
-| Flat timing across the hierarchy | met | func: setup -24.6 ps at SS (142 endpoints in tile 3, not met; met at FF), hold +17.3 ps at SS and +1.9 ps at FF; shift and capture met at SS and FF (capture hold +2.6 ps at FF) | `make metric-flat-timing` on the eighth pass's final netlists (`runs/eighth_pass.rst`) |
-| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 and 755 flops flush on the final netlist (Verilator); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels (Verilator, 216 s) | `make metric-scan-tile` on the seventh pass, `make metric-scan-slice` on the eighth (`runs/seventh_pass.rst`, `runs/eighth_pass.rst`) |
+| Flat timing across the hierarchy | met | func: setup -43.0 ps at SS (174 endpoints, worst on the scan hop from tile 3 into tile 4, not met; met at FF), hold +12.3 ps at SS and +3.9 ps at FF; shift and capture met at SS and FF (hold +3.9 ps at FF) | `make metric-flat-timing` on run D's final netlists (`runs/ninth_pass.rst`) |
+| Scan shift through every chain | every chain flushes | tile: 8 chains flush on the final netlist (Verilator, clean run); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels (Verilator, 200 s) | `make metric-scan-tile` on the clean run, `make metric-scan-slice` on run D (`runs/ninth_pass.rst`) |
 
 ## Tools
 
