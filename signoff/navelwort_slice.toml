@@ -56,6 +56,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, from the last tile through the slice's own flops to scan_out; the RTL declares the scan ports with outputs tied low"
 
+# Lockup latches between scan_in and tile 0's chains
+[[allow]]
+what = "latch"
+names = ["gen_scan_lockup*"]
+reason = "each scan chain enters tile 0 through a negative-level lockup latch, so that tile 0's first scan flops, like those of every later tile, see scan_in change only after the falling edge"
+
 # The committed bump feed points are the ones the power grid stage writes
 [[rebuilt]]
 committed = "signoff/navelwort_slice.bumps.toml"

@@ -1,6 +1,6 @@
 # Slice scan chains
 
-# Each chain c runs from scan_in[c] straight into chain c of tile 0, as the RTL connects it, through chain c
+# Each chain c runs from scan_in[c] through the RTL's lockup latch into chain c of tile 0, through chain c
 # of every tile from west to east, each ending in the tile's own lockup latch, then through a share of the
 # slice's flops east of the middle and a share west of it to scan_out[c], below tile 0. Stitching thus rewires
 # tile 7's scan outputs and the scan_out ports alone. The chains end on a rising-edge flop, so that scan_out
@@ -161,6 +161,10 @@ proc write_slice_scan_chains {chain_count tile_chain_file file} {
           set inversion [expr {1 - $inversion}]
         }
         latch {
+          if {$position != 0 || $tiles_passed != 0} {
+            close $channel
+            error "Scan: slice chain $chain passes a lockup latch of its own after $position flops"
+          }
           incr latches
           set net [[$object findITerm Q] getNet]
         }
@@ -198,7 +202,8 @@ proc write_slice_scan_chains {chain_count tile_chain_file file} {
         error "Scan: slice chain $chain is open after $position flops"
       }
     }
-    if {$latches != 0 || $tiles_passed != 8 || $tiles_first_position != 0} {
+    # Tile 0's chain heads are timed from the falling edge, so each chain must enter it through one latch
+    if {$latches != 1 || $tiles_passed != 8 || $tiles_first_position != 0} {
       close $channel
       error "Scan: slice chain $chain passes $latches lockup latches of its own and $tiles_passed tiles, the first after $tiles_first_position flops"
     }

@@ -94,6 +94,7 @@ module navelwort_slice
   logic                 config_reset_n;
   logic                 control_reset_n;
   logic                 cfg_reset_n;
+  logic                 port_reset_n;
 
   // Row links between tiles
   logic [NUM_TILES-1:0][FLIT_WIDTH-1:0] tile_east_out_flit;
@@ -223,16 +224,27 @@ module navelwort_slice
     control_reset_n <= root_reset_n[0];
   end
 
-  // Register cfg_rst_n in its own domain
+  // Stretch cfg_rst_n by one cfg_clk cycle in its own domain.
+  // The slave is reset from the pin as well, so that it stops at the first edge that samples the reset.
   always_ff @(posedge cfg_tree_clk) begin
     cfg_reset_n <= cfg_rst_n;
   end
 
+  assign port_reset_n = cfg_reset_n & cfg_rst_n;
+
   // Flag the core reset from the root register too, so that the ready outputs fall no later than the core state
   assign core_reset = !root_reset_n[2] || !config_reset_n;
 
-  // Chain the tile scan pins
-  assign scan_chain[0] = scan_in;
+  // Enter tile 0 through lockup latches, open while the clock is low.
+  // Tile 0's chain heads then see scan_in change only after the falling edge, as they see every later
+  // tile's scan_out, which its own lockup latch drives.
+  for (genvar c = 0; c < 8; c++) begin : gen_scan_lockup
+    DLLx1_ASAP7_75t_R u_latch (
+      .CLK (core_clk),
+      .D   (scan_in[c]),
+      .Q   (scan_chain[0][c])
+    );
+  end
 
   // Tie scan_out low until scan insertion
   assign scan_out = '0;
@@ -395,7 +407,7 @@ module navelwort_slice
   // Register port on the cfg clock
   axi_lite_slave u_axi (
     .clk                  (cfg_tree_clk),
-    .rst_n                (cfg_reset_n),
+    .rst_n                (port_reset_n),
     .clock_force          (config_force),
     .scan_en              (scan_en),
     .s_axi_awaddr         (s_axi_awaddr),
