@@ -23,7 +23,9 @@ module sram_256x64 (
   // The gate passes an edge only in a cycle with an access, so the macro's own enable is tied high. Driven
   // by the access, ce_in took the link input's short path to a pin that wants 50 ps of hold, while the same
   // path's long branch left it no setup slack for a delay cell. A write needs an access, so a tied enable
-  // writes in the same cycles; with the gate held open in scan shift the macro reads in every cycle.
+  // writes in the same cycles. In scan shift the gate is held open, and in shift and capture the macro writes
+  // whenever the shifted state of the gateway's access flops gives a write. The rst_n that must follow a test
+  // clears every entry-valid flop, so no tuple written this way is used.
   fakeram_256x64 u_macro (
     .rd_out  (rdata),
     .addr_in (address),
