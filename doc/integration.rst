@@ -222,7 +222,10 @@ slices up in this order:
    first flit and its credit are lost. The release order of the two resets is free.
 4. If edge E is the first at which a slice samples ``rst_n`` high, it accepts flits from
    edge E+2. A network interface must not send earlier, must start with 2 credits per
-   VC and must receive into two slots per VC.
+   VC and must receive into two slots per VC. Return each credit at most two cycles
+   after its flit, as the credit-loop table of the interface specification shows, or
+   the link runs below one flit per cycle. A credit may come as early as the cycle
+   after its flit.
 5. Load the tables through the register port, and start traffic once every write has
    returned OKAY.
 
@@ -230,15 +233,17 @@ Scan
 ====
 
 Each slice has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain i enters tile
-0, runs through chain i of all eight tiles from west to east, passes a share of the
-slice's own flops and ends on a rising-edge flop at ``scan_out[i]``. The chains hold 6,498
+0 through a lockup latch that is open while ``scan_clk`` is low, runs through chain i of
+all eight tiles from west to east, passes a share of the slice's own flops and ends on a
+rising-edge flop at ``scan_out[i]``. The chains hold 6,498
 to 6,505 flops and flush in 13,042 shift cycles (``make metric-scan-slice`` in
 ``build/scan_sim/navelwort_slice``, run record "Ninth pass: one clean make signoff, repeatable synthesis, the tile's output budgets and an early-register rule"). The SRAMs are neither scanned nor reset.
 
 Set ``test_mode`` to 1 for shift and capture, with ``scan_en`` 1 in shift and 0 in
 capture. To chain slices, join ``scan_out[i]`` of one slice to ``scan_in[i]`` of the next.
-That hop runs flop to flop on ``scan_clk``, so keep the ``scan_clk`` skew between the two
-slices within the hold margin of that hop, or add a lockup latch between them.
+That hop runs from a flop into the next slice's lockup latch, which closes on the rising
+edge of ``scan_clk``, so keep the ``scan_clk`` skew between the two slices within the hold
+margin of that hop.
 
 Register map entry points
 =========================

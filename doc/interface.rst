@@ -74,7 +74,9 @@ Cycle  Sender                                           Receiver
 
 A VC with two credits can therefore send in cycles 0 and 1, and again in 4 and 5,
 which is half of the link. A link is full only when the sender alternates between two
-or more tenants.
+or more tenants. A receiver outside the slice must return each credit at most two
+cycles after its flit, as the table shows, or the link runs below one flit per cycle.
+A credit may come as early as the cycle after its flit.
 
 Router tile ports
 =================
@@ -189,9 +191,11 @@ VC v of input i is eligible for output o when its front flit is present and is t
 forwarded to o, the credit count of o for v is above 0, and output VC (o, v) is free or
 owned by input i. Each input arbiter picks one eligible VC by T:1 round robin, and each
 output arbiter picks one of the inputs whose pick targets it by 4:1 round robin. A
-pointer moves to one past the granted position only on a grant. A granted head (01)
-makes input i the owner of (o, v), and a granted tail (10) frees it. A single flit never
-takes ownership.
+pointer moves to one past the granted position only on a grant. Every arbiter searches
+upward from its pointer and wraps, the input arbiters over VC numbers and each output
+arbiter over the port indices without its own. Every pointer is 0 after reset. A
+granted head (01) makes input i the owner of (o, v), and a granted tail (10) frees it.
+A single flit never takes ownership.
 
 Gateway check
 =============
@@ -224,8 +228,9 @@ cleared.
 
 The VC arbiter toward the end tile is a T:1 round robin over VCs whose front flit has a
 passing verdict (or belongs to a passing packet) and whose credit count toward the tile
-is above 0. Discards of a dropped packet happen per VC without the arbiter, at most one
-per VC per cycle, and return a credit like a forward.
+is above 0. It searches upward over VC numbers from its pointer and wraps, and its
+pointer is 0 after reset. Discards of a dropped packet happen per VC without the arbiter,
+at most one per VC per cycle, and return a credit like a forward.
 
 The SRAM serves one access per cycle, and head lookups come first. A register access
 reaches the gateway as a one-cycle request and waits for the SRAM from the next cycle
@@ -308,14 +313,15 @@ bits are authoritative.
 AXI4-Lite port
 ==============
 
-The slave on ``cfg_clk`` handles one access at a time. A write is taken when
-``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, and then ``s_axi_awready`` and
-``s_axi_wready`` are high together for one cycle. A read is taken when ``s_axi_arvalid``
-is high, with ``s_axi_arready`` high for one cycle. The slave takes no new access until
-the response of the previous one has been accepted. When a write and a read are both
-waiting in one cycle, the slave takes the kind that it did not take last, and after
-``cfg_rst_n`` it takes the write first. The response stays valid, with its data and code
-unchanged, until ``s_axi_bready`` or ``s_axi_rready`` is seen high.
+The slave on ``cfg_clk`` handles one access at a time. It chooses an access at the
+``cfg_clk`` edge at which it sees its valids (``s_axi_awvalid`` and ``s_axi_wvalid`` both
+high for a write, ``s_axi_arvalid`` for a read) and raises the ready in the next cycle,
+``s_axi_awready`` and ``s_axi_wready`` together for a write and ``s_axi_arready`` for a
+read, each for one cycle. The access is taken at the edge that ends that cycle, which is
+its handshake. A write and a read that both wait at the edge of the choice alternate,
+with the write first after ``cfg_rst_n``. The slave takes no new access until the
+response of the previous one has been accepted. The response stays valid, with its data
+and code unchanged, until ``s_axi_bready`` or ``s_axi_rready`` is seen high.
 
 The slave passes each access to the core-domain engine with a four-phase handshake, so an
 access is never executed twice. An access takes about 20 core cycles end to end, and a
@@ -393,9 +399,12 @@ The table gives the outcome wherever two requests meet on one address or resourc
        even a low word written for another entry, and keeps it for the next commit.
        Reading a low word returns the SRAM, never the staging register.
    * - Write and read waiting together at the AXI port
-     - They alternate, with the write first after ``cfg_rst_n``.
+     - The slave chooses an access at the ``cfg_clk`` edge at which it sees its valids
+       and raises the ready in the next cycle. A write and a read that both wait at that
+       edge alternate, with the write first after ``cfg_rst_n``.
    * - Tuple commit and ``rst_n`` in one cycle
-     - Reset wins and the entry-valid flop is cleared.
+     - A tuple commit cut by ``rst_n`` may or may not have written its SRAM word, and its
+       entry-valid flop is cleared either way.
 
 Resets
 ======
@@ -418,12 +427,15 @@ and the neighbours are reset with the slice because every slice shares one reset
 slave holds its ready outputs low while the core is in reset. An access already passed to
 the core is answered with SLVERR, or with its normal response if the core answered it
 before the reset reached the engine. Either way it is answered once, and reset clears
-whatever it wrote.
+whatever it wrote in flops. A tuple commit cut by ``rst_n`` may or may not have written
+its SRAM word, and its entry-valid flop is cleared either way.
 
 ``cfg_rst_n`` alone resets the slave. Traffic goes on, and every core register keeps its
-value. An access already passed to the core completes there, and its response is lost. An
-access taken in the last cycle before the reset may or may not complete, and gets no
-response. After ``cfg_rst_n`` ends, the ready outputs stay low until the engine is idle, so
+value. An access already passed to the core completes there, and its response is lost.
+An access whose handshake completes at the last ``cfg_clk`` edge before the reset, or at
+its first edge, may or may not complete and gets no response. An access without a
+completed handshake never acts. The slave's outputs in the table below are low from the
+first ``cfg_clk`` edge that samples ``cfg_rst_n`` low. After ``cfg_rst_n`` ends, the ready outputs stay low until the engine is idle, so
 an old response can never complete a new access. The AXI master must be reset with
 ``cfg_rst_n``.
 

@@ -139,7 +139,8 @@ One VC with two slots can therefore send in only two of every four cycles, which
 is 50% of a link. An output is full only when its input arbiters alternate between
 at least two tenants, so the arbiter must skip a VC that has no credit. This is
 why the throughput target is stated for two or more tenants. The cycle table is in
-the interface specification.
+the interface specification. Tuple reads and commits take SRAM cycles from head
+lookups, so the row rate of one flit per cycle holds while no tuple access runs.
 
 Clocks, resets and modes
 ========================
@@ -530,11 +531,13 @@ Scan
 The design is full scan with synchronous resets. Each tile has eight chains, from
 ``scan_in[7:0]`` to ``scan_out[7:0]`` on its south edge, stitched by placement location
 after global placement, and each ends in a lockup latch. At the top, chain i starts at
-``scan_in[i]``, passes a share of the slice's flops west of the middle and a lockup latch
-beside tile 0, runs through chain i of the eight tiles from west to east, passes a share
-of the flops east of the middle and ends at ``scan_out[i]`` on a rising-edge flop, so that
-the slice's ``scan_out`` keeps its functional 500 ps budget. Each share grows from its
-anchor, the ``scan_in`` pins for the west and tile 7's ``scan_out`` pins for the east, each
+``scan_in[i]`` and enters chain i of tile 0 through a lockup latch of the RTL that opens
+on the falling edge, so that tile 0's first scan flops, like those of every later tile,
+see their input change only after the falling edge. The chain runs through the eight
+tiles from west to east, then through a share of the slice's flops east of the middle
+and a share west of it, and ends at ``scan_out[i]`` below tile 0 on a rising-edge flop,
+so that the slice's ``scan_out`` keeps its functional 500 ps budget. The east share grows
+from tile 7's ``scan_out`` pins and the west share back from the ``scan_out`` pins, each
 chain in turn taking the free flop nearest its end. With the flop counts above, a
 chain holds about 6,500 flops and shifts in about 65 us at 100 MHz (estimate). The
 SRAMs are not scanned. Every chain is checked by the project's scan shift simulation.
