@@ -671,9 +671,12 @@ Run             Checks                                                          
                 during it and a read in the first cycle after it, reset values,
                 ``rst_n`` at full load and with packets open, a read and a write
                 taken by the slave as ``rst_n`` is asserted
-``reset_cfg``   ``cfg_rst_n`` during traffic, during a write and a read handed to   2,813
+``reset_cfg``   ``cfg_rst_n`` during traffic, during a write and a read handed to   3,495
                 the core and while a response waits, accesses in the first cycle
-                after it
+                after it. Then at the first ``cfg_clk`` edge of a reset: a waiting
+                response, an answer that arrives at edges 0 to 2, a write and a
+                read offered as the reset is asserted, a write withdrawn without
+                a handshake, and ``rst_n`` at the edge that takes a write
 ``contention``  Four inputs of every tile to each output (round-robin shares and    18,823   ``contention_east_pct`` 100
                 output VC ownership), every turn after contention, starved tails
                 with the next packet routed elsewhere in a tile and at both
@@ -685,9 +688,10 @@ Run             Checks                                                          
 All twelve runs pass on RTL in the bench check of ``signoff run
 signoff/navelwort_slice.toml --only lock,design,bench,coverage,mutants``. Cycles are core
 clock cycles from time zero to the end of each run, as its ``FIGURE cycles`` line gives
-them. The twelve runs simulate 132,009 cycles (132 us) in all, in 30.5 s of Verilator wall
-time. In the same command the runs reach 100% of the slice RTL's 727 lines and 264
-branches, and the mutant check catches 26 of 30 mutants over all modules and 20 of 20 in
+them. The twelve runs simulate 132,691 cycles (133 us) in all, in 22.3 s of Verilator wall
+time (bench check of ``signoff run signoff/navelwort_slice.toml --only lock,design,bench``
+at the commit that added the ``cfg_rst_n`` edge cases). With coverage and mutants added
+(``make check``), the runs reach 100% of the slice RTL's 727 lines and 264 branches, and the mutant check catches 26 of 30 mutants over all modules and 20 of 20 in
 control logic. In the same command on ``signoff/router_tile.toml`` they reach 100% of the
 tile's 308 lines and 67 branches, measured at tile 3, and catch 30 of 30 and 20 of 20
 mutants. Gate-level runs have not been done yet.

@@ -31,9 +31,6 @@ module axi_lite_master (
   // Longest wait for a response, in cfg_clk cycles
   localparam int RESPONSE_LIMIT = 400;
 
-  // Mirror of the slave's cfg_rst_n register, starting out of reset like the register before its first edge
-  logic reset_sync = 1'b1;
-
   // Mirror of the core reset pipeline (root and strip registers)
   logic core_reset_root = 1'b1;
   logic core_reset_strip = 1'b1;
@@ -88,15 +85,14 @@ module axi_lite_master (
     rready = 1'b0;
   end
 
-  always @(posedge clk) reset_sync <= cfg_rst_n;
-
   always @(posedge core_clk) begin
     core_reset_root <= core_rst_n;
     core_reset_strip <= core_reset_root;
   end
 
+  // Reset with the slave: cfg_rst_n as sampled at this edge, with no register of its own
   function automatic bit in_reset();
-    return !reset_sync;
+    return !cfg_rst_n;
   endfunction
 
   // Queue an access; it starts at the first cfg_clk edge after this time step, once the one before it is
@@ -276,6 +272,23 @@ module axi_lite_master (
     read_busy = read_state != ENGINE_IDLE;
   end
 
+  // Put a write straight on the pins from a test, for reset cases that fall between the engine's edges. The engine
+  // must be idle, and it takes the pins back at its next reset.
+  function automatic void present_write(logic [15:0] address, logic [31:0] data);
+    awaddr <= address;
+    awprot <= 3'b000;
+    wdata <= data;
+    wstrb <= 4'hF;
+    awvalid <= 1'b1;
+    wvalid <= 1'b1;
+  endfunction
+
+  function automatic void withdraw();
+    awvalid <= 1'b0;
+    wvalid <= 1'b0;
+    arvalid <= 1'b0;
+  endfunction
+
   function automatic bit idle();
     return !write_busy && !read_busy && !write_outstanding && !read_outstanding && requests.size() == 0;
   endfunction
@@ -290,9 +303,9 @@ module axi_lite_master (
 
     // Judge nothing before the first reset edge of the slave
     if (!checks_armed) begin
-      if (!reset_sync) checks_armed <= 1'b1;
+      if (!cfg_rst_n) checks_armed <= 1'b1;
 
-    // Keep outputs quiet while the slave is in reset
+    // Keep outputs quiet after every edge that samples cfg_rst_n low
     end else if (slave_reset_last) begin
       if (awready || wready || arready || bvalid || rvalid) begin
         bench_log::error($sformatf("AXI: ready or valid high while cfg_rst_n holds the slave (awready %b wready %b arready %b bvalid %b rvalid %b)",
@@ -374,7 +387,7 @@ module axi_lite_master (
     rready_last <= rready;
     rresp_last <= rresp;
     rdata_last <= rdata;
-    slave_reset_last <= !reset_sync;
+    slave_reset_last <= !cfg_rst_n;
     core_reset_history <= {core_reset_history[1:0], !core_reset_strip};
   end
 

@@ -324,13 +324,18 @@ module navelwort_slice_tb;
     // so that in the routed netlist it carries the last bit of each chain: it must be known, not low.
     if (reset_seen && $isunknown(scan_out)) bench_log::error($sformatf("scan_out is %b in functional mode", scan_out));
 
-    // Check that a core reset edge leaves every link quiet
+    // Check that a core reset edge leaves every link quiet and the register port refusing accesses. The last edge
+    // held the core in reset, so it was edge R+2 or later of this reset.
     if (core_reset_last && reset_seen) begin
       for (int link = 0; link < link_count; link++) begin
         if (link_out_valid[link] !== 1'b0 || link_in_credit[link] !== '0) begin
           bench_log::error($sformatf("%s: out_valid %b, in_credit %b while the core domain is in reset",
                                 link_name(link), link_out_valid[link], link_in_credit[link]));
         end
+      end
+      if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000) begin
+        bench_log::error($sformatf("AXI: awready %b wready %b arready %b after a clk edge that held the core in reset",
+                                   s_axi_awready, s_axi_wready, s_axi_arready));
       end
     end
 
@@ -425,13 +430,21 @@ module navelwort_slice_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Change cfg_rst_n at a falling clk edge only. Verilator lets a test process's change at a rising edge reach the
+  // slice's cfg_rst_n register at that same edge, but not the logic that takes the pin through gates, and the two
+  // would then act one cfg_clk edge apart.
+  task automatic drive_cfg_reset(logic level);
+    @(negedge clk);
+    cfg_rst_n <= level;
+  endtask
+
   task automatic apply_reset(bit core, bit config_port, int cycles);
     @(posedge clk);
     if (core) rst_n <= 1'b0;
-    if (config_port) cfg_rst_n <= 1'b0;
+    if (config_port) drive_cfg_reset(1'b0);
     wait_cycles(cycles);
     if (core) rst_n <= 1'b1;
-    if (config_port) cfg_rst_n <= 1'b1;
+    if (config_port) drive_cfg_reset(1'b1);
     @(posedge clk);
   endtask
 

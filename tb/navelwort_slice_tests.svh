@@ -5,11 +5,12 @@
 
   bit test_started = 0;
   bit test_finished = 0;
+  bit reset_cfg_done = 0;
 
   function automatic bit known_test(string name);
     string names[$];
     names = '{"workload", "two_tenant", "partial", "idle", "latency", "config", "drops", "reset_core", "reset_cfg",
-              "contention", "random"};
+              "reset_cfg_edge", "contention", "random"};
     foreach (names[index]) if (names[index] == name) return 1;
     return 0;
   endfunction
@@ -1303,7 +1304,7 @@
       end
     join_none
     while (u_axi.accepted_writes + u_axi.accepted_reads == taken_before) @(posedge clk);
-    cfg_rst_n <= 1'b0;
+    drive_cfg_reset(1'b0);
     while (!done) @(posedge clk);
     if (result.answered) begin
       bench_log::error($sformatf("bench: access to %h answered before cfg_rst_n took effect", address));
@@ -1312,7 +1313,7 @@
     end
     if (write) void'(model.register_write(address, data, 4'hF));
     wait_cycles(4);
-    cfg_rst_n <= 1'b1;
+    drive_cfg_reset(1'b1);
   endtask
 
   initial begin : run_reset_cfg
@@ -1326,9 +1327,9 @@
     wait_cycles(200);
 
     // cfg_rst_n alone with the port idle: traffic goes on
-    cfg_rst_n <= 1'b0;
+    drive_cfg_reset(1'b0);
     wait_cycles(6);
-    cfg_rst_n <= 1'b1;
+    drive_cfg_reset(1'b1);
     wait_cycles(100);
     bench_log::progress("cfg_rst_n pulse during traffic");
 
@@ -1360,12 +1361,12 @@
     join_none
     while (s_axi_rvalid !== 1'b1) @(posedge clk);
     wait_cycles(3);
-    cfg_rst_n <= 1'b0;
+    drive_cfg_reset(1'b0);
     while (!done) @(posedge clk);
     lost_accesses++;
     u_axi.hold_ready = 0;
     wait_cycles(2);
-    cfg_rst_n <= 1'b1;
+    drive_cfg_reset(1'b1);
     read_register(route_address(6, 0, 7));
     write_register(route_address(6, 0, 8), 32'h0000_0044);
     read_register(route_address(6, 0, 8));
@@ -1373,6 +1374,278 @@
     bench_log::progress("response discarded by cfg_rst_n, next accesses answered in order");
     wait_quiet("traffic through cfg_rst_n");
     check_drop_counters();
+    reset_cfg_done = 1;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Register port resets at the edge
+
+  // Every edge case uses tile 4, halfway along the strip
+  localparam int EDGE_TILE = 4;
+  localparam int EDGE_ROW = 6;
+
+  // Wait for the next cfg_clk edge, then half a clk period, where the port's pins have settled
+  task automatic after_port_edge();
+    @(posedge cfg_clk);
+    @(negedge clk);
+  endtask
+
+  function automatic bit handshake_pending(bit write);
+    if (write) return s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1;
+    return s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
+  endfunction
+
+  function automatic bit response_valid(bit write);
+    if (write) return s_axi_bvalid === 1'b1;
+    return s_axi_rvalid === 1'b1;
+  endfunction
+
+  function automatic longint accesses_taken();
+    return u_axi.accepted_writes + u_axi.accepted_reads;
+  endfunction
+
+  // Assert cfg_rst_n after edge 0, at the falling clk edge where the caller stands, and hold it for the given number
+  // of cfg_clk edges. Every edge that samples it low must leave the port with no ready and no response valid.
+  task automatic hold_port_reset(string what, int low_edges);
+    cfg_rst_n <= 1'b0;
+    for (int port_edge = 1; port_edge <= low_edges; port_edge++) begin
+      after_port_edge();
+      if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b00000) begin
+        bench_log::error($sformatf("%s: after cfg_clk edge %0d with cfg_rst_n low: awready %b wready %b arready %b bvalid %b rvalid %b",
+                                   what, port_edge, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid,
+                                   s_axi_rvalid));
+      end
+    end
+    cfg_rst_n <= 1'b1;
+  endtask
+
+  // Case A: a response waits for its ready when cfg_rst_n is asserted. It must fall at edge 1, and a write still
+  // completes in the core.
+  task automatic edge_waiting_response(bit write);
+    axi_result_t result;
+    bit done;
+    logic [15:0] address;
+    logic [31:0] data;
+    string what;
+    what = write ? "case A write" : "case A read";
+    address = write ? route_address(EDGE_TILE, 1, 21) : tile_address(EDGE_TILE, TILE_WORD_ROW);
+    data = 32'h0000_0066;
+
+    // Run the access with BREADY and RREADY held low
+    u_axi.hold_ready = 1;
+    done = 0;
+    fork
+      begin
+        axi_access(write, address, data, 4'hF, result);
+        done = 1;
+      end
+    join_none
+    do after_port_edge(); while (!response_valid(write));
+    after_port_edge();
+    hold_port_reset(what, 3);
+    u_axi.hold_ready = 0;
+    while (!done) @(posedge clk);
+    if (result.answered) bench_log::error($sformatf("bench: %s answered although BREADY and RREADY were low", what));
+    lost_accesses++;
+
+    // Read the target in the first cycle after the reset
+    if (write) void'(model.register_write(address, data, 4'hF));
+    read_register(address);
+    run_registers();
+    bench_log::progress($sformatf("%s: reset with the response waiting", what));
+  endtask
+
+  // Count the cfg_clk edges from an access's handshake to the edge that raises its response valid
+  task automatic measure_answer(bit write, logic [15:0] address, logic [31:0] data, output int answer_edges);
+    axi_result_t result;
+    bit done;
+    int port_edge;
+    int taken_edge;
+    done = 0;
+    fork
+      begin
+        axi_access(write, address, data, 4'hF, result);
+        done = 1;
+      end
+    join_none
+    port_edge = 0;
+    taken_edge = -1;
+    answer_edges = -1;
+    while (answer_edges < 0 && port_edge < 200) begin
+      after_port_edge();
+      port_edge++;
+      if (taken_edge >= 0 && response_valid(write)) answer_edges = port_edge - taken_edge;
+      if (taken_edge < 0 && handshake_pending(write)) taken_edge = port_edge + 1;
+    end
+    if (answer_edges < 0) bench_log::error($sformatf("bench: no answer to the access of %h within 200 edges", address));
+    while (!done) @(posedge clk);
+    if (write) env.finish_write(address, data, 4'hF, result);
+    else env.finish_read(address, result);
+  endtask
+
+  // Case B: cfg_rst_n is asserted so that the engine's answer arrives at the given edge, edge 1 being the case
+  // itself. The response must never rise, and a write still completes in the core.
+  task automatic edge_answer(bit write, int answer_edge);
+    axi_result_t result;
+    bit done;
+    int answer_edges;
+    int port_edge;
+    int taken_edge;
+    logic [15:0] address;
+    logic [31:0] data;
+    string kind;
+    string what;
+    kind = "read";
+    if (write) kind = "write";
+    what = $sformatf("case B %s, answer at edge %0d", kind, answer_edge);
+    address = write ? route_address(EDGE_TILE, 1, 23) : tile_address(EDGE_TILE, TILE_WORD_ROW);
+    data = 32'h0000_0040 + 32'(answer_edge);
+
+    // Time the same access without a reset
+    measure_answer(write, address, data, answer_edges);
+    data += 32'h10;
+
+    // Assert cfg_rst_n after edge 0, which lies answer_edge edges before the answer
+    u_axi.hold_ready = 1;
+    done = 0;
+    fork
+      begin
+        axi_access(write, address, data, 4'hF, result);
+        done = 1;
+      end
+    join_none
+    port_edge = 0;
+    taken_edge = -1;
+    while (taken_edge < 0 || port_edge < taken_edge + answer_edges - answer_edge) begin
+      after_port_edge();
+      port_edge++;
+      if (taken_edge < 0 && handshake_pending(write)) taken_edge = port_edge + 1;
+    end
+    hold_port_reset(what, 3);
+    u_axi.hold_ready = 0;
+    while (!done) @(posedge clk);
+    if (result.answered) bench_log::error($sformatf("bench: %s answered although BREADY and RREADY were low", what));
+    lost_accesses++;
+    if (write) void'(model.register_write(address, data, 4'hF));
+    read_register(address);
+    run_registers();
+    bench_log::progress($sformatf("%s: answer %0d cfg_clk edges after the handshake", what, answer_edges));
+  endtask
+
+  // Case C: a master on the same reset presents an access after edge 0, in the cycle in which cfg_rst_n is
+  // asserted, and drops it at edge 1. The slave must not take it, and the core must not see it.
+  task automatic edge_offered(bit write);
+    axi_result_t result;
+    bit done;
+    longint taken_before;
+    logic [15:0] address;
+    string what;
+    what = write ? "case C write" : "case C read";
+    address = write ? route_address(EDGE_TILE, 1, 24) : tile_address(EDGE_TILE, TILE_WORD_ROW);
+    taken_before = accesses_taken();
+
+    // Hand the access to the master before edge 0, so that it presents it after that edge
+    after_port_edge();
+    done = 0;
+    fork
+      begin
+        axi_access(write, address, 32'h0000_0077, 4'hF, result);
+        done = 1;
+      end
+    join_none
+    after_port_edge();
+    if (write ? !(s_axi_awvalid && s_axi_wvalid) : !s_axi_arvalid) begin
+      bench_log::error($sformatf("bench: %s not presented after edge 0", what));
+    end
+    hold_port_reset(what, 2);
+    while (!done) @(posedge clk);
+    if (result.answered || accesses_taken() != taken_before) begin
+      bench_log::error($sformatf("%s: taken although the master dropped it at the first reset edge", what));
+    end
+
+    // The write must have had no effect
+    read_register(address);
+    run_registers();
+    bench_log::progress($sformatf("%s: offered as cfg_rst_n was asserted", what));
+  endtask
+
+  // Case D: the slave raises its readies at edge 0 for a write that the master, reset with it, withdraws before
+  // edge 1. No handshake takes place, so the row must keep its value.
+  task automatic edge_withdrawn();
+    axi_result_t result;
+    longint taken_before;
+    logic [15:0] address;
+    address = tile_address(EDGE_TILE, TILE_WORD_ROW);
+    taken_before = accesses_taken();
+
+    // Present the write for edge 0 straight on the pins
+    after_port_edge();
+    if ({s_axi_awready, s_axi_wready} !== 2'b00) bench_log::error("bench: case D: readies high before edge 0");
+    u_axi.present_write(address, 32'h0000_000D);
+    after_port_edge();
+    if ({s_axi_awready, s_axi_wready} !== 2'b11) bench_log::error("bench: case D: readies not raised at edge 0");
+
+    // Withdraw it in the cycle in which cfg_rst_n is asserted
+    u_axi.withdraw();
+    hold_port_reset("case D", 2);
+    if (accesses_taken() != taken_before) bench_log::error("bench: case D: the monitor saw a handshake");
+    axi_access(0, address, '0, '0, result);
+    if (!result.answered || result.resp !== RESP_OKAY || result.data !== 32'(EDGE_ROW)) begin
+      bench_log::error($sformatf("case D: row of tile %0d reads %h (response %b) after a write without a handshake, expected %h",
+                                 EDGE_TILE, result.data, result.resp, EDGE_ROW));
+    end
+    bench_log::progress("case D: row read back after the withdrawn write");
+  endtask
+
+  // rst_n reaches the root register at edge R, the edge at which the slave takes a write. The readies must be low
+  // from edge R+2 on, which the bench checks at every clk edge, and the write is answered SLVERR.
+  task automatic edge_core_reset();
+    axi_result_t result;
+    bit done;
+    logic [15:0] address;
+    address = route_address(EDGE_TILE, 1, 25);
+
+    // Present the write for the next cfg_clk edge but one, and assert rst_n before that edge
+    after_port_edge();
+    done = 0;
+    fork
+      begin
+        axi_access(1, address, 32'h0000_0055, 4'hF, result);
+        done = 1;
+      end
+    join_none
+    after_port_edge();
+    @(negedge clk);
+    rst_n <= 1'b0;
+    after_port_edge();
+    if ({s_axi_awready, s_axi_wready} !== 2'b11) bench_log::error("bench: rst_n case: write not taken at edge R");
+    wait_cycles(6);
+    rst_n <= 1'b1;
+    while (!done) @(posedge clk);
+    wait_core_running();
+    if (!result.answered || result.resp !== RESP_SLVERR) begin
+      bench_log::error($sformatf("write taken at edge R of rst_n: response %b, expected SLVERR", result.resp));
+    end
+    read_register(address);
+    run_registers();
+    bench_log::progress($sformatf("rst_n at the take edge: write answered %b", result.resp));
+  endtask
+
+  // Run after reset_cfg in the same run, or alone
+  initial begin : run_reset_cfg_edge
+    while (!(test_started && (test_name == "reset_cfg_edge" || (test_name == "reset_cfg" && reset_cfg_done)))) @(posedge clk);
+    set_row(EDGE_TILE, EDGE_ROW);
+    run_registers();
+    edge_waiting_response(1);
+    edge_waiting_response(0);
+    for (int answer_edge = 0; answer_edge <= 2; answer_edge++) begin
+      edge_answer(1, answer_edge);
+      edge_answer(0, answer_edge);
+    end
+    edge_offered(1);
+    edge_offered(0);
+    edge_withdrawn();
+    edge_core_reset();
     test_finished = 1;
   end
 
