@@ -17,11 +17,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Swap flops for scan flops and drop the synthesis buffers.
 # The swap's own check counts every sequential master without a scan twin, macros too, so the tile and
-# SRAM masters are marked combinational for the swap and restored after it.
+# SRAM masters, and the lockup latch ahead of tile 0, are marked combinational for the swap and restored after it.
 set macro_masters {}
 foreach master [[ord::get_db] getLibs] {
   foreach cell [$master getMasters] {
-    if {[$cell isBlock] && [$cell isSequential]} {
+    if {([$cell isBlock] || [string match DLLx1_ASAP7_75t_* [$cell getName]]) && [$cell isSequential]} {
       lappend macro_masters $cell
       $cell setSequential 0
     }
