@@ -722,5 +722,23 @@ excluded). The record of each run is in the file named in the last column.
      - 0 (sign-off: 0)
      - 3,255
      - ``ninth_pass.rst``
+   * - Tile, tenth pass clean build (tile files of the ninth pass), final
+     - final, sign-off FAIL (setup -25.961 ps)
+     - -25.8 (sign-off -25.961)
+     - -175.2
+     - 5.3 (sign-off +5.269)
+     - 0
+     - 0 (sign-off: 0)
+     - 4,568
+     - ``tenth_pass.rst``
+   * - Slice, tenth pass (cfg_rst_n mend, lockup latches ahead of tile 0), global route
+     - global route, stopped in detailed route
+     - -48.0
+     - -1,443.5
+     - -56.0
+     - 0
+     - not run
+     - 3,252
+     - ``tenth_pass.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

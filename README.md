@@ -24,49 +24,44 @@ commit `1031849`), and the tile's configuration response is 16 bits wide (the sl
 LVS shorts among the tiles' tied response outputs, commit `42a2984`). The gate
 changes were read against the plan in review rows R19 to R24 of the design review.
 
-**Ninth pass (latest run).** One `make signoff` from a clean clone of commit `ed7bdcc`
-with an empty build folder built both levels from synthesis to GDS (2 hours 53 minutes
-to the routed slice). Its tile is signed off; its slice failed one sign-off item (port
-skew 52.1 ps against 50 ps on the west gateway's port registers), because the clock
-trim dropped a set of spine swaps for less than 0.1 ps of setup. The trim was fixed
-(commit `2c8648a`) and rerun on the clean run's routed slice (run C), whose sign-off
-then missed hold by 0.384 ps on one SRAM address path that the trim's timer read at
-+3.8 ps; the trim's hold aim went from 3 to 6 ps (commit `0b1639e`) and the slice was
-rerun from its trim once more (run D). Runs C and D were made in a clean clone of their
-commit with the clean run's build copied in, so that make reran only the trim, the final
-stage and the slice's views. Run record: `runs/ninth_pass.rst`.
+**Tenth pass (latest run).** The AXI4-Lite slave is now reset from the `cfg_rst_n` pin
+as well as from its registered copy, so that its ready and response-valid outputs are
+low from the first `cfg_clk` edge of the reset and no access without a completed
+handshake reaches the core (commit `52ab323`; the bench's `reset_cfg` run fails
+without it). Every scan chain enters tile 0 through a lockup latch
+(`gen_scan_lockup[c].u_latch`), so that the tile's scan_in hold budget, counted from
+the falling edge, holds for tile 0 as for every other tile. Both levels were built
+again from an empty build folder. Run record: `runs/tenth_pass.rst`.
 
-**The tile is signed off from the clean run. The slice's run D passes every design
-check, but its full run failed `levels` (see below), so the slice of the ninth pass is
-not signed off. The project's own scripts still miss flat timing, core clock skew, the
-power shares and the tile's utilization.**
+**Nothing of the tenth pass is signed off.**
 
-- **Router tile: SIGNOFF PASS** (`SIGNOFF PASS router_tile: 26 passed`, clean run, and
-  `SIGNOFF PASS router_tile: 27 passed` under `--release` on the same build). Setup
-  +2.029 ps at SS, hold +3.326 ps at FF, port skew 23.1 ps, IR drop 0.294% (VSS), clock
-  slew 52.2 ps, on output budgets of 455 and 555 ps (review row R31, closed).
-  Utilization 55.32% against 54% (`make metric-shares`).
-- **Slice: SIGNOFF FAIL on one bookkeeping item** (run D: `SIGNOFF FAIL navelwort_slice
-  (not signed off): 28 passed; failed: levels`). Every design check passed: setup
-  +0.717 ps at SS and hold +1.946 ps at FF (both on gateway and SRAM paths, estimates),
-  port skew 45.6 ps, IR drop 1.2806% (VDD) and 1.0376% (VSS), DRC and LVS clean.
-  `levels` failed because make had streamed the tile's GDS again from the same DEF
-  before run D (new bytes, same layout), so no tile run had judged that file; with the
-  file that the tile's run judged put back, `signoff run --only levels` passes. The
-  slice's full run was not repeated on it.
-- **Project scripts on run D's final netlists**: flat timing func setup -43.0 ps at SS
-  (174 endpoints; the worst from tile 3's scan lockup latch into tile 4's first scan
-  flop, a hop that functional mode times through the scan multiplexer), every other
-  mode and corner met; core clock skew 153.5 ps at SS (83.1 ps at FF), from `u_east_gateway.entry_rst_n_reg` at 440.6 ps to the east SRAM's clock pin at 594.1 ps; idle 18.44% and partial load 43.21% of a 93.390 mW full load, against 15% and 35%. The scan shift of the final netlists
-  flushes all eight chains at both levels.
-- **Repeatability**: synthesis now runs without address-space randomization, which had
-  made two clean runs of one commit give different tiles. The tile's clock stage still
-  gave different databases in two runs of the same netlist (run record), so a clean
-  `make signoff` repeats the ninth pass's figures only approximately.
+- **Router tile: SIGNOFF FAIL** (`SIGNOFF FAIL router_tile (not signed off): 25
+  passed; failed: slack`). Setup misses by 25.961 ps at SS in functional mode on 18
+  paths from `local_in_flit` into the local input's VC 3 slot registers, whose clock
+  arrives 46.5 ps early. Hold +5.269 ps at FF. The tile files are those that passed on
+  the ninth pass, and the flow does not give the same tile twice: the tile's
+  synthesized netlist differed from the ninth pass's, and two runs of its clock stage
+  from one placement differed in one flop's orientation.
+- **Slice**: the new latches pass synthesis, the scan swap, placement and the chain
+  trace (`Scan: 3716 slice flops, chains of 6498 to 6505 flops through the tiles`),
+  the clock stage and global route without overflow. Its routing and sign-off were
+  not run in this pass.
+- The project's scripts were not run on the tenth pass.
+
+**Ninth pass.** One `make signoff` from a clean clone of commit `ed7bdcc`. Its tile
+passed sign-off (`SIGNOFF PASS router_tile: 26 passed`, setup +2.029 ps, hold
++3.326 ps, also under `--release`). Its slice, rerun from the clock trim at commit
+`0b1639e` (run D), passed every design check (setup +0.717 ps, hold +1.946 ps, port
+skew 45.6 ps, IR 1.2806%), but its full run failed `levels` on a tile GDS that make had
+streamed again. Run record: `runs/ninth_pass.rst`. The ninth pass's design lacks the
+register-port and scan changes of the tenth.
 
 Every miss stands in `signoff/pending` with its figure and cause. The main open
 faults are:
 
+- the tile flow does not repeat: one flop's orientation out of the clock stage, and the
+  synthesized netlist between clones, differ from run to run, and the tenth pass's tile
+  misses setup where the ninth pass's met it;
 - nine ungated reset registers of the slice are clocked 35 to 50 ps ahead of every other
   register once routed, and the clock stage's placement estimate puts them at the mean,
   so neither its old rule nor the ninth pass's finds them;
@@ -90,7 +85,9 @@ signed off at both levels; the project's own scripts miss four targets.** Verdic
 | `router_tile` | SIGNOFF PASS (26 passed), seventh pass | SIGNOFF PASS (27 passed), run again on the same tile in the eighth pass |
 | `navelwort_slice` | SIGNOFF PASS (29 passed), eighth pass | SIGNOFF PASS (30 passed), eighth pass |
 
-Open items of release 1.0 (each with its figure and cause in `signoff/pending` at that
+Release 1.0 has two faults that the tenth pass mends in the RTL: its AXI4-Lite slave
+acts on `cfg_rst_n` one `cfg_clk` edge late, and tile 0's scan chain heads take
+`scan_in` without the lockup latch that the tile's hold budget assumes. Open items of release 1.0 (each with its figure and cause in `signoff/pending` at that
 commit): tile utilization 55.33%; idle and partial-load power 18.48% and 43.24%; core
 clock skew 148.2 ps; flat timing setup -24.6 ps. Its views were collected with `make
 handoff` in the eighth pass's clone (`handoff: PASS 16 views and MANIFEST in
@@ -124,8 +121,8 @@ typical-only timing view.
 | Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/eighth_pass.rst`, slice at commit `30222f6` |
 | Tile cells | about 24,000 | 22,141 synthesized, 28,836 routed (taps included) | `runs/ninth_pass.rst`, clean run at commit `ed7bdcc` |
 | Top-level cells | about 16,000 | 13,595 synthesized, 22,472 routed (taps, fill and macros excluded) | `runs/ninth_pass.rst`, run D at commit `0b1639e` |
-| Setup, routed tile, every mode, SS and FF | met | met at sign-off: +2.029 ps at SS in func (SIGNOFF PASS) | `runs/ninth_pass.rst`, clean run at commit `ed7bdcc` |
-| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +3.326 ps (func FF) | `runs/ninth_pass.rst`, clean run at commit `ed7bdcc` |
+| Setup, routed tile, every mode, SS and FF | met | -25.961 ps at SS in func at sign-off (not met, 18 endpoints); +2.029 ps on the ninth pass from the same tile files | `runs/tenth_pass.rst`; `runs/ninth_pass.rst`, clean run at commit `ed7bdcc` |
+| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +5.269 ps (func FF) | `runs/tenth_pass.rst` |
 | Clock-pin slew, tile | at most 60 ps at TT | 52.2 ps at sign-off | `runs/ninth_pass.rst`, clean run |
 | Setup and hold, slice | met | met at sign-off in every mode and corner: setup +0.717 ps at SS, hold +1.946 ps at FF, both in func (run D, whose full run failed only `levels`) | `runs/ninth_pass.rst`, run D at commit `0b1639e` |
 | Core clock skew | at most 100 ps | 153.5 ps at SS (not met), 83.1 ps at FF, over the register clock pins of the flat slice: earliest `u_east_gateway.entry_rst_n_reg` at 440.6 ps, latest the east SRAM's clock pin at 594.1 ps | `make metric-skew` on run D's final netlists (`runs/ninth_pass.rst`) |
