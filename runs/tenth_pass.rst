@@ -159,4 +159,6 @@ Seen and left alone
   (ninth pass); not changed.
 - The CI run of this pass (``make check`` in a clean clone of commit ``3f6afe6``, on
   processors 0 to 6 beside the tile's route repair) passed; the mutant check left the
-  same four survivors as before (rows 9, 13, 16 and 21 of its report).
+  same four survivors as before (rows 9, 13, 16 and 21 of its report). ``.ci/run`` in a
+  clean clone of commit ``f6b8679``, with an empty HOME on all fifteen processors,
+  passed in 566 s.
