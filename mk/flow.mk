@@ -24,7 +24,7 @@ TILE_MODES := func shift capture
 TILE_SDC := $(foreach mode,$(TILE_MODES),constraints/router_tile_$(mode).sdc) /opt/signoff/sdc.tcl
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-scan tile-place tile-cts tile-global-route tile-detail-route \
-  tile-route-repair tile-eco tile-final tile-abstract tile-checks tile-timing flow-ci slice-synth flow-stamp-force
+  tile-route-repair tile-eco tile-skew-eco tile-final tile-abstract tile-checks tile-timing flow-ci slice-synth flow-stamp-force
 
 tile-synth: $(TILE_BUILD)/synth/router_tile.v
 tile-floorplan: $(TILE_BUILD)/floorplan/router_tile.odb
@@ -37,6 +37,7 @@ tile-global-route: $(TILE_BUILD)/global_route/router_tile.odb
 tile-detail-route: $(TILE_BUILD)/detail_route/router_tile.odb
 tile-route-repair: $(TILE_BUILD)/route_repair/router_tile.odb
 tile-eco: $(TILE_BUILD)/eco/router_tile.odb
+tile-skew-eco: $(TILE_BUILD)/skew_eco/router_tile.odb
 tile-final: $(TILE_BUILD)/final/router_tile.odb $(TILE_BUILD)/final/router_tile.gds $(TILE_BUILD)/final/router_tile.png
 tile-abstract: $(foreach view,router_tile.lef router_tile_ss.lib router_tile_tt.lib router_tile_ff.lib,$(TILE_BUILD)/abstract/$(view))
 tile-checks: $(foreach stage,place final,$(foreach mode,$(TILE_MODES),$(TILE_BUILD)/checks/$(stage)_$(mode).ok))
@@ -176,8 +177,20 @@ $(TILE_BUILD)/eco/router_tile.odb: $(TILE_BUILD)/eco/stamp
 	$(call run_tile_stage,tile-eco,eco_apply)
 	@grep -E "^ECO: [0-9]+ swaps" $(TILE_BUILD)/eco_apply/eco_apply.log
 
+# Delay cells ahead of the early-clocked registers that still miss setup, with hold cells at their scan inputs,
+# routed over the finished wires
+$(TILE_BUILD)/skew_eco/stamp: $(TILE_BUILD)/eco/router_tile.odb $(FLOW_BACKEND) flow/common/views.tcl \
+  flow/tile/skew_eco.tcl flow/tile/skew_eco_apply.tcl $(TILE_SDC) flow-stamp-force
+	$(write_stamp)
+
+$(TILE_BUILD)/skew_eco/router_tile.odb: $(TILE_BUILD)/skew_eco/stamp
+	$(call run_tile_stage,tile-skew-eco,skew_eco)
+	@grep -E "^Skew: [0-9]+ cells chosen" $(TILE_BUILD)/skew_eco/skew_eco.log
+	$(call run_tile_stage,tile-skew-eco,skew_eco_apply)
+	@grep -E "^Skew: [0-9]+ clock|^Route:" $(TILE_BUILD)/skew_eco_apply/skew_eco_apply.log
+
 # Final database, netlist, parasitics and reports
-$(TILE_BUILD)/final/stamp: $(TILE_BUILD)/eco/router_tile.odb $(FLOW_BACKEND) flow/common/views.tcl \
+$(TILE_BUILD)/final/stamp: $(TILE_BUILD)/skew_eco/router_tile.odb $(FLOW_BACKEND) flow/common/views.tcl \
   flow/tile/final.tcl flow/tile/report.tcl $(TILE_SDC) flow-stamp-force
 	$(write_stamp)
 

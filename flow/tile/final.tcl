@@ -4,8 +4,8 @@ source flow/common/session.tcl
 source flow/common/backend.tcl
 source flow/common/views.tcl
 
-# Start from the threshold-swap ECO
-open_stage eco
+# Start from the clock-skew ECO
+open_stage skew_eco
 read_routed_constraints
 set final_dir $build_dir/final
 file mkdir $final_dir

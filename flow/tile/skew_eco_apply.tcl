@@ -1,0 +1,218 @@
+# Router tile clock-skew ECO, applied
+#
+# Makes the cells that flow/tile/skew_eco.tcl chose on the saved database of the threshold-swap ECO, which still
+# holds the router's patches: each clock delay cell between its gate's net and its registers' clock pins, and each
+# hold cell ahead of a register's scan input. The new cells are legalized with every other cell locked, the nets
+# whose pins changed lose their wires and are routed again, globally and in detail, over the finished wires of
+# the rest.
+
+source flow/common/session.tcl
+source flow/common/backend.tcl
+source flow/common/views.tcl
+open_stage eco
+read_routed_constraints
+set skew_dir $build_dir/skew_eco
+set apply_dir $build_dir/skew_eco_apply
+file mkdir $apply_dir
+file delete -force $apply_dir/drc.rpt
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Record each cell's place and size, so that only the new cells move in legalization
+proc cell_key {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_key $inst]
+}
+
+# Take the fill out, and start an incremental global route that follows the edits
+remove_fillers
+set_global_routing_layer_adjustment $tile_min_layer-$tile_max_layer $routing_adjustment
+global_route -start_incremental
+
+# Make the chosen cells. Each line is a Tcl list: clock NAME CELL GATE_NET REGISTERS {X Y}, or scan NAME CELL REGISTER.
+set touched [dict create]
+set clock_cells 0
+set scan_cells 0
+set channel [open $skew_dir/cells.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  switch -- [lindex $line 0] {
+    clock {
+      lassign $line kind name cell net_name registers location
+      set pins {}
+      foreach register $registers {
+        lappend pins [get_pins $register/CLK]
+      }
+      if {[llength $pins] != [llength $registers]} {
+        error "Skew: registers of $name not found: $registers"
+      }
+      dict set touched [sta::sta_to_db_net [get_nets $net_name]] 1
+      # insert_buffer appends a number to the names given, and with a single load it takes no -net
+      set options [expr {[llength $pins] > 1 ? [list -net [get_nets $net_name]] : {}}]
+      set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] {*}$options -load_pins $pins \
+        -location $location -buffer_name skew_eco -net_name skew_eco_net]
+      dict set touched [sta::sta_to_db_net [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]] 1
+      incr clock_cells
+    }
+    scan {
+      lassign $line kind name cell register
+      set pin [get_pins $register/SI]
+      if {$pin eq ""} {
+        error "Skew: scan input of $register not found"
+      }
+      dict set touched [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+      lassign [[sta::sta_to_db_inst [get_cells $register]] getLocation] rx ry
+      set buffer [insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin \
+        -location [list [expr {$rx / double($dbu)}] [expr {$ry / double($dbu)}]] -buffer_name skew_scan \
+        -net_name skew_scan_net]
+      dict set touched [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+      incr scan_cells
+    }
+    default {
+      error "Skew: unparsed line in $skew_dir/cells.rpt: $line"
+    }
+  }
+}
+close $channel
+puts "Skew: $clock_cells clock delay cells and $scan_cells scan hold cells made"
+# The clock gates' nets keep the tree's clock type, and so do the new nets behind them
+foreach net [dict keys $touched] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set input [[$driver getInst] findITerm A]
+    set input_net [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    if {$input_net ne "NULL" && [$input_net getSigType] eq "CLOCK"} {
+      $net setSigType CLOCK
+    }
+  }
+}
+
+# Legalize the new cells alone, with every other cell locked in place
+set locked 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_key $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    incr locked
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [dict get $cells_before $name] ne [cell_key $inst]} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "Skew: $moved cells of the routed tile moved in legalization"
+}
+puts "Skew: $locked unchanged cells held in place while the new ones were legalized"
+
+# The detailed router stopped on a first trial with a pin of an untouched neighbour of a new cell left without
+# access (DRT-1231 on east_out_flit[11]_reg/SE). The nets of every cell within 2 um across and one row up or down
+# of a new cell lose their wires too, and are routed again along their guides.
+set new_boxes {}
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    set box [$inst getBBox]
+    lappend new_boxes [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 270}] \
+      [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 270}]]
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $new_boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set touched $net 1
+        }
+      }
+      break
+    }
+  }
+}
+puts "Skew: $neighbours neighbouring cells of the new ones"
+
+# Drop the wires of the nets whose pins changed or whose cells neighbour a new one, and route them again
+set dropped 0
+foreach net [dict keys $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+puts "Skew: wires of $dropped nets dropped, [dict size $touched] nets to route"
+global_route -end_incremental -congestion_report_file $apply_dir/congestion.rpt
+
+# Fill every gap and route in detail, as the routing stages do
+filler_placement [concat $decap_cells $filler_cells]
+connect_supplies
+check_placement -verbose
+# Should a pin still be left without access, its cell's nets lose their wires too and the route is started
+# again, twice at most. The stage's log, which make writes, names the pins.
+set log_file $apply_dir/skew_eco_apply.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $apply_dir/drc.rpt -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 3 || ![file exists $log_file]} {
+    error "Skew: detailed routing stopped: $message"
+  }
+  set channel [open $log_file]
+  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  set dropped 0
+  foreach {match pin_name} $pins {
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "Skew: detailed routing stopped on $pin_name, whose cell is not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+      }
+    }
+  }
+  if {$dropped == 0} {
+    error "Skew: detailed routing stopped: $message"
+  }
+  puts "Skew: detailed routing stopped ($message), wires of $dropped more nets dropped, attempt [expr {$attempt + 1}]"
+}
+
+# Check that every net is routed, clear of markers and antenna faults
+set markers 0
+if {[file exists $apply_dir/drc.rpt]} {
+  set channel [open $apply_dir/drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set antenna_nets [check_antennas -report_file $apply_dir/antenna.rpt]
+set routed [design_is_routed -verbose]
+puts "Route: $markers router markers, $antenna_nets nets breaking antenna rules, [expr {$routed ? "every net routed" : "nets left open"}]"
+
+set_hand_off_names
+save_stage skew_eco
+if {$markers > 0 || $antenna_nets > 0 || !$routed} {
+  error "Route: the clock-skew ECO's routing is not clean"
+}

@@ -177,6 +177,7 @@ Other targets:
 | `make tile-final`, `make tile-abstract` | Routed tile with GDS, netlist and SPEF (final stage after the post-route repair); its LEF and Liberty at SS, TT and FF |
 | `make tile-route-repair` | Post-route repair of the routed tile: repair on its extracted parasitics and a new route, skipped for a tile that meets timing |
 | `make tile-eco` | Threshold swaps on the routed tile's last setup misses, with its wires kept |
+| `make tile-skew-eco` | Delay cells between a clock gate and the early-clocked registers that still miss setup, hold cells at their scan inputs, routed over the finished wires |
 | `make slice-final`, `make slice-abstract` | Routed slice with GDS, netlist and SPEF (after a timing check on the extracted wires and the clock trim); its LEF and Liberty |
 | `make metric-shares`, `make metric-shares-slice` | Clock-gated flop share, SLVT share and tile utilization |
 | `make metric-skew` | Core clock skew over every register of the flat slice |
