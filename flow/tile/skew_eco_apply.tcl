@@ -27,17 +27,55 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_key $inst]
 }
 
-# Take the fill out, and start an incremental global route that follows the edits
-remove_fillers
+# Read the chosen cells. Each line is a Tcl list: clock NAME CELL GATE_NET REGISTERS {X Y}, or scan NAME CELL REGISTER.
+set channel [open $skew_dir/cells.rpt]
+set lines [split [read $channel] "\n"]
+close $channel
+
+# Take the fill out only around the places of the new cells, 3 um across and two rows up and down, so that the
+# fill stays as it was routed everywhere else. With all the fill taken out and placed again, the detailed router
+# stopped on a pin far from every new cell (DRT-1231 on east_out_flit[11]_reg/SE).
+set windows {}
+foreach line $lines {
+  switch -- [lindex $line 0] {
+    clock { lassign [lindex $line 5] x y }
+    scan {
+      lassign [[sta::sta_to_db_inst [get_cells [lindex $line 3]]] getLocation] x y
+      set x [expr {$x / double($dbu)}]
+      set y [expr {$y / double($dbu)}]
+    }
+    default { continue }
+  }
+  lappend windows [list [expr {round(($x - 3.0) * $dbu)}] [expr {round(($y - 0.54) * $dbu)}] \
+    [expr {round(($x + 3.0) * $dbu)}] [expr {round(($y + 0.81) * $dbu)}]]
+}
+set fill_removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $windows {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      dict unset cells_before [$inst getName]
+      odb::dbInst_destroy $inst
+      incr fill_removed
+      break
+    }
+  }
+}
+puts "Skew: $fill_removed fill cells taken out around the new cells' places"
+
+# Start an incremental global route that follows the edits
 set_global_routing_layer_adjustment $tile_min_layer-$tile_max_layer $routing_adjustment
 global_route -start_incremental
 
-# Make the chosen cells. Each line is a Tcl list: clock NAME CELL GATE_NET REGISTERS {X Y}, or scan NAME CELL REGISTER.
+# Make the chosen cells
 set touched [dict create]
 set clock_cells 0
 set scan_cells 0
-set channel [open $skew_dir/cells.rpt]
-foreach line [split [read $channel] "\n"] {
+foreach line $lines {
   if {$line eq ""} {
     continue
   }
@@ -78,7 +116,6 @@ foreach line [split [read $channel] "\n"] {
     }
   }
 }
-close $channel
 puts "Skew: $clock_cells clock delay cells and $scan_cells scan hold cells made"
 # The clock gates' nets keep the tree's clock type, and so do the new nets behind them
 foreach net [dict keys $touched] {
@@ -167,38 +204,8 @@ global_route -end_incremental -congestion_report_file $apply_dir/congestion.rpt
 filler_placement [concat $decap_cells $filler_cells]
 connect_supplies
 check_placement -verbose
-# Should a pin still be left without access, its cell's nets lose their wires too and the route is started
-# again, twice at most. The stage's log, which make writes, names the pins.
-set log_file $apply_dir/skew_eco_apply.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $apply_dir/drc.rpt -verbose 1} message]} {
-    break
-  }
-  if {$attempt >= 3 || ![file exists $log_file]} {
-    error "Skew: detailed routing stopped: $message"
-  }
-  set channel [open $log_file]
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  set dropped 0
-  foreach {match pin_name} $pins {
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "Skew: detailed routing stopped on $pin_name, whose cell is not found"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr dropped
-      }
-    }
-  }
-  if {$dropped == 0} {
-    error "Skew: detailed routing stopped: $message"
-  }
-  puts "Skew: detailed routing stopped ($message), wires of $dropped more nets dropped, attempt [expr {$attempt + 1}]"
-}
+# A pin left without access stops the router (DRT-1231), and the stage with it
+detailed_route -output_drc $apply_dir/drc.rpt -verbose 1
 
 # Check that every net is routed, clear of markers and antenna faults
 set markers 0
