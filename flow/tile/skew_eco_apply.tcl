@@ -3,8 +3,7 @@
 # Makes the cells that flow/tile/skew_eco.tcl chose on the saved database of the threshold-swap ECO, which still
 # holds the router's patches: each clock delay cell between its gate's net and its registers' clock pins, and each
 # hold cell ahead of a register's scan input. The new cells are legalized with every other cell locked, the nets
-# whose pins changed lose their wires and are routed again, globally and in detail, over the finished wires of
-# the rest.
+# whose pins changed are routed again globally, and the whole tile is routed again in detail along its guides.
 
 source flow/common/session.tcl
 source flow/common/backend.tcl
@@ -33,8 +32,7 @@ set lines [split [read $channel] "\n"]
 close $channel
 
 # Take the fill out only around the places of the new cells, 3 um across and two rows up and down, so that the
-# fill stays as it was routed everywhere else. With all the fill taken out and placed again, the detailed router
-# stopped on a pin far from every new cell (DRT-1231 on east_out_flit[11]_reg/SE).
+# fill stays where it was everywhere else
 set windows {}
 foreach line $lines {
   switch -- [lindex $line 0] {
@@ -156,40 +154,11 @@ if {$moved > 0} {
 }
 puts "Skew: $locked unchanged cells held in place while the new ones were legalized"
 
-# The detailed router stopped on a first trial with a pin of an untouched neighbour of a new cell left without
-# access (DRT-1231 on east_out_flit[11]_reg/SE). The nets of every cell within 2 um across and one row up or down
-# of a new cell lose their wires too, and are routed again along their guides.
-set new_boxes {}
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]]} {
-    set box [$inst getBBox]
-    lappend new_boxes [list [expr {[$box xMin] - 2 * $dbu}] [expr {[$box yMin] - 270}] \
-      [expr {[$box xMax] + 2 * $dbu}] [expr {[$box yMax] + 270}]]
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {![dict exists $cells_before [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $new_boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-          dict set touched $net 1
-        }
-      }
-      break
-    }
-  }
-}
-puts "Skew: $neighbours neighbouring cells of the new ones"
-
-# Drop the wires of the nets whose pins changed or whose cells neighbour a new one, and route them again
+# Drop the wires of the nets whose pins changed, route them again globally, and then drop every other wire too,
+# so that the whole tile is routed in detail again along its guides. Over the finished wires of the other nets
+# the detailed router stopped on a pin of an untouched register far from every new cell (DRT-1231 on
+# east_out_flit[11]_reg/SE), with the wires of the new cells' neighbours dropped as well, and with the fill
+# placed again everywhere or only around the new cells.
 set dropped 0
 foreach net [dict keys $touched] {
   if {[$net getWire] ne "NULL"} {
@@ -197,8 +166,16 @@ foreach net [dict keys $touched] {
     incr dropped
   }
 }
-puts "Skew: wires of $dropped nets dropped, [dict size $touched] nets to route"
+puts "Skew: wires of $dropped nets dropped, [dict size $touched] nets to route globally"
 global_route -end_incremental -congestion_report_file $apply_dir/congestion.rpt
+set dropped 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+  }
+}
+puts "Skew: wires of $dropped more nets dropped for a new detailed route along the guides"
 
 # Fill every gap and route in detail, as the routing stages do
 filler_placement [concat $decap_cells $filler_cells]
