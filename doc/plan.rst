@@ -453,7 +453,11 @@ path into a tile more than 40 ps of hold at FF (run record "Eighth pass").
 At both levels the tree ends at the clock gates and at the few flops that no gate
 serves. A gate with more than 16 registers is split into clones of the same enable,
 each placed beside its share of the registers within 20 um, and every gate drives its
-registers directly. Each gate's clock pin loads the always-running tree about four
+registers directly, but for one case in the tile: after routing, a register that still
+misses setup on a path from a tile port, because its gate's branch is clocked ahead of
+the mean arrival from which the port budgets count, gets a delay cell between its gate
+and its clock pin, where its own paths keep their setup and hold guards, and a hold
+cell at its scan input where the later clock needs one (run record "Tenth pass"). Each gate's clock pin loads the always-running tree about four
 times as much as a flop's, so larger clones would lower the idle floor. Clones of up to
 32 registers within 25 um where the enable has 150 ps of setup slack before the tree
 were tried and not kept: the tile's clock group drew 11% less, but its register skew
