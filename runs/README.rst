@@ -740,5 +740,23 @@ excluded). The record of each run is in the file named in the last column.
      - not run
      - 3,252
      - ``tenth_pass.rst``
+   * - Tile, tenth pass run B (clock-skew ECO on the clean build's routed tile), final
+     - final, SIGNOFF PASS (26 passed)
+     - 1.8 (sign-off +1.42)
+     - 0.0
+     - 3.0 (sign-off +2.956)
+     - 0
+     - 0 (sign-off: 0)
+     - 4,571
+     - ``tenth_pass.rst``
+   * - Slice, tenth pass run B, on the run B tile, final
+     - final, sign-off fails slack (hold -36.459 ps, setup -2.472 ps)
+     - 0.0
+     - 0.0
+     - -35.3 (scan_in into the lockup latches)
+     - 0
+     - 0
+     - 3,261
+     - ``tenth_pass.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

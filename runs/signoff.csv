@@ -47,15 +47,15 @@ router_tile,bench_row_west_pct,100
 router_tile,bench_two_tenant_pct,100
 router_tile,bench_workload_end_ns,4619.5
 router_tile,bench_workload_start_ns,3119.5
-router_tile,cell_area_um2,4568.16
+router_tile,cell_area_um2,4570.51
 router_tile,core_area_um2,8328.39
 router_tile,die_area_um2,8727.3
 router_tile,excepted_endpoints,0
 router_tile,exceptions,3
-router_tile,hold_slack_ns,0.005269
+router_tile,hold_slack_ns,0.002956
 router_tile,period_ns,1
-router_tile,power_mw,10.8487
-router_tile,setup_slack_ns,-0.025961
+router_tile,power_mw,10.8526
+router_tile,setup_slack_ns,0.00142
 router_tile,synth_cells,22141
 router_tile,timed_endpoints,39183
-router_tile,wire_length_um,206774
+router_tile,wire_length_um,206758

@@ -150,6 +150,155 @@ signed off, and the project's scripts (flat timing, skew, power, scan shift, sha
 four-state reset) were not run on this pass. Since the tile misses setup, the slice
 would in any case have to be built again on a mended tile.
 
+Run B: a clock-skew ECO on the routed tile, and the slice on it
+---------------------------------------------------------------
+
+The same clone and build folder, pulled to commit ``1957c2b``, which adds a stage
+between the threshold-swap ECO and the final stage (``make tile-skew-eco``,
+``flow/tile/skew_eco.tcl`` and ``flow/tile/skew_eco_apply.tcl``), and then to
+``875f156``, which removes the tile's setup row from ``signoff/pending``. Make reran the
+new stage, the tile's final stage, GDS and views, and the slice from its floorplan;
+every earlier tile stage kept its stamp. The run was ``setarch -R make signoff``.
+
+**The stage.** The paths that missed ran into registers clocked early behind their own
+gates, and every cell on them was SLVT already. The choice session times the routed
+tile on its extracted parasitics and takes each register whose data pin is under
+5 ps of setup. For each clock gate net, a delay cell goes between the gate and those of
+its registers, smallest first (``BUFx2``, then ``HB1xp67`` to ``HB4xp67``, all RVT like
+the tree). A cell is kept only if, for every register behind it, setup at the data
+pin gains, the paths that the register launches keep 10 ps or do not lose, hold at its
+data and enable pins keeps 6 ps at FF or does not lose, and the clock pin's slew at SS
+stays under 50 ps. A register's scan input gets a hold cell, the smallest that gives it
+12 ps, where the later clock needs one. Its setup is timed against the 10 ns scan clock.
+Before the scan input's cell was added, the scan inputs set the hold guard of most
+groups (``code[2]_reg`` of VC 3 slot 1: hold 33.9 ps at D, 11.6 ps at SI). Run B's
+choice::
+
+    Skew: 28 registers below the 5.0 ps aim behind 16 clock nets
+    Skew: 35 cells chosen, setup -25.8 to 5.0 ps, hold 5.3 to 3.9 ps before routing
+
+16 delay cells (13 ``BUFx2``, 3 ``HB1xp67``) and 19 scan hold cells. The apply session
+takes the fill out only within 3 um of each new cell's place, legalizes the new cells
+with every other cell locked (65,442 held, none moved), routes the 35 changed nets
+globally and then routes the whole tile again in detail along its guides, since two
+trials of a detailed route over the finished wires stopped on the pin of a register far
+from every new cell (``DRT-1231`` on ``east_out_flit[11]_reg/SE``), once with all the
+fill placed again and once with the wires of the new cells' 359 neighbours dropped
+too. A retry inside the same session left 906 shorts, so the stage has none. Run B's
+route ended clean::
+
+    Route: 0 router markers, 0 nets breaking antenna rules, every net routed
+
+Stage times: choice 142 s, apply 2,608 s (most of it the detailed route, on
+eight threads beside the slice's stages), tile-final 124 s, views 50 to 53 s a corner.
+The final stage's summary::
+
+    setup WNS      1.8 ps
+    hold WNS       3.0 ps
+    clock at SS   228.7 to 304.7 ps, mean 255.4 ps, skew 76.0 ps
+
+The latest clock pin is ``u_local_input.gen_vc[3].gen_slot[0].code[0]_reg``, behind an
+``HB1xp67``, 49.3 ps after the mean: that register sits on a port path, and sign-off
+allows 50 ps there. The choice checks no limit on how late a register may be moved;
+sign-off's ``clocks`` group passed on this tile, but with under 1 ps to spare on the
+flow's count.
+
+**Tile: SIGNOFF PASS.** The tile's full run first stopped on the pending row alone
+(``fail pending/setup/func/SS: nothing fails under the pending row
+router_tile:slack:setup/func/SS: remove the row``), with ``slack`` otherwise passing and
+``clocks`` passing; it was stopped once those had ended, and run again from commit
+``875f156`` on the same build (``taskset -c 0-3 signoff run signoff/router_tile.toml
+-j 4 --record``, 3,432 s beside the slice's stages)::
+
+    SIGNOFF PASS router_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    slack setup/func/SS 0.00142 ns (at least 0), west_in_flit[1] to u_west_input.gen_vc[0].gen_slot[1].code[0]_reg/D
+    slack output_setup/func/SS 0.016179 ns (at least 0), scan_lockup_3/Q to scan_out[3]
+    slack hold/func/FF 0.002956 ns (at least 0), local_in_flit[4] to u_local_input.gen_vc[0].gen_slot[0].code[2]_reg/D
+    clocks port_skew/func/SS/clk 0.044956 ns (at most 0.05), u_local_input.gen_vc[3].gen_slot[0].code[0]_reg/CLK at 0.279, mean 0.2341
+    clocks slew/func/TT 47.787 ps (at most 60), u_north_input.gen_vc[1].gen_slot[1].flit[67]_reg/CLK
+    ir drop/VDD 0.35571 % (at most 0.4), drop/VSS 0.327 % (at most 0.4)
+    cell_area_um2=4570.5 power_mw=10.853 die_area_um2=8727.3
+
+The worst port register is the ECO's latest one, 44.956 ps after the mean by sign-off's
+count. ``lock`` was not compared in the clone, where the run found no locked limits
+beside it; ``signoff run signoff/router_tile.toml --only lock`` (own output folder) in
+the working tree at commit ``875f156`` gives ``PASS  lock  2 of 2 items passed``.
+
+**Slice.** Make rebuilt the slice on run B's tile views from its floorplan
+(``signoff-slice-flow`` 7,388 s). Stage times: floorplan 30 s, pdn 138 s, place 215 s,
+cts 460 s, global_route 1,525 s, detail_route 3,895 s (fourteen threads, beside the
+tile's sign-off run), route_repair 70 s, trim 876 s, final 102 s. The chain trace
+passed as before (``Scan: 3716 slice flops, chains of 6498 to 6505 flops through the
+tiles``). Timing along the stages (stage summaries and the trim's lines)::
+
+    stage global_route: 22583 standard cells, 3260.5 um2 (taps, fill and macros excluded)
+    setup WNS -29.6 ps, TNS -397.2 ps, hold WNS -85.1 ps
+    Route: setup -17.8 ps, hold -69.2 ps, 0 slew and 0 load misses on the extracted routes, no repair at this stage
+    Trim: before, groups spread 68.1 ps at ss, worst setup -17.8 ps, worst hold -69.2 ps
+    Trim: model spread 6.7 ps; after 34 swaps, groups spread 12.5 ps, worst setup -37.5 ps, worst hold -41.4 ps
+    Trim: dropped 34 swaps, spread 68.1 to 12.5 ps at ss
+    Trim: 19 data-path cells swapped, setup -17.8 to -7.9 ps, hold -41.4 to -41.4 ps
+    Trim: 16 data-path cells slowed, hold -41.4 to -31.6 ps, setup -7.9 ps
+    stage final: 22583 standard cells, 3260.5 um2 (taps, fill and macros excluded)
+    setup WNS 0.0 ps, TNS 0.0 ps, hold WNS -35.3 ps
+
+The hold misses of the final stage are the eight paths from ``scan_in[c]`` into the
+data pins of the lockup latches ahead of tile 0 (-34.2 to -35.3 ps at FF in functional
+mode; ``build/navelwort_slice/final/hold_paths.rpt``), and one path from
+``east_in_flit[70]`` into the east SRAM's address (-2.2 ps). The global route's hold mend
+had left the latch paths in every round::
+
+    Hold mend: round 1, 78 endpoints under 20 ps, 51 load pins chosen, 4 earlier cells to enlarge,
+      23 with no pin that has setup slack (gen_scan_lockup[5].u_latch/D, gen_scan_lockup[1].u_latch/D, ...)
+
+The latches are level-sensitive, and the mend reads the setup slack at their data pins,
+where the timer may count time borrowed through the latch rather than the slack of the
+path beyond it; whether that is the cause was not read. The functional SDC gives
+``scan_in`` 500 ps of the 1 ns period outside the slice. The latches are new in this
+pass, and the tenth pass's first slice run (global route hold -56.0 ps, above) may have
+had the same miss (not read). The trim also dropped its spine swaps, as in the ninth pass's clean run, so
+the tiles' groups stay 68.1 ps apart at SS.
+
+Slice sign-off (``taskset -c 7-14 signoff run signoff/navelwort_slice.toml -j 8
+--record`` in the clone at commit ``875f156``, started by hand since make's
+``signoff-slice`` target waits on the tile's first run, which had failed on its
+pending row). It fails ``slack``::
+
+    FAIL  slack        44 of 54 items passed, 228 s
+      fail setup/func/SS: -0.002472 ns (at least 0), local_in_flit[427] to gen_tile[5].u_tile/local_in_flit[67];
+        6 of 11319 endpoints miss, by 0.008948 ns in all
+      fail hold/func/SS: -0.036459 ns (at least 0), scan_in[7] to gen_scan_lockup[7].u_latch/D; 8 of 11319 endpoints miss
+      fail hold/func/FF: -0.028995 ns, scan_in[7] to gen_scan_lockup[7].u_latch/D; 11 of 11319 endpoints miss
+
+with the same latch paths failing hold at SS, TT and FF in shift and capture mode too
+(-27.574 to -35.001 ps). When this record was written, 47 minutes into the run, these
+groups had passed: rebuilt, placement, size, structure, design, grid, crossings,
+parasitics, electrical, corners, equiv, macros, power, coverage, lvs, bench, routing,
+ir, rtl and gatesim; ``clocks``, ``drc``, ``mutants``, ``levels`` and the rest had not
+ended, and the run's verdict is not recorded here. The setup miss into tile 5 is new
+against the slice's own timer (0.0 ps); its cells were not read.
+
+The project's scripts that ``make signoff`` ran on run B's final databases by then:
+``make metric-shares`` (tile) ``Shares: FAIL utilization 55.29% is over the 54% target``;
+``make metric-scan-tile`` ``scan: PASS 8 chains of 754, 755, ... flops, 1542 cycles``;
+``make metric-shares-slice`` ``Shares: every target met``; ``make metric-scan-slice``
+``scan: PASS 8 chains of 6498, 6505, 6505, 6504, 6504, 6504, 6504, 6504 flops, 13042
+cycles``, so every chain passes its lockup latch in simulation. Flat timing, skew and
+power had not ended and are not recorded.
+
+Tile synthesis, once more
+-------------------------
+
+Two clean clones of commit ``1957c2b`` at paths of different lengths
+(``.../synA`` and ``.../synBB_path``), each running ``setarch -R make tile-synth`` on
+processors 0 to 3, both gave the ninth pass's netlist (MD5 ``b02ee0c5...``), while this
+pass's ``make signoff`` gave ``1a1e00a2...``. The clone's path is therefore not the
+cause. The two netlists differ in five lines: which of the seven ``BUFx2`` cells after
+the tie cell drives which of five ``scan_out`` bits (``insbuf`` after ``splitnets -ports`` in
+``flow/common/synthesis.tcl``). What in the ``make signoff`` run's setting moves that
+choice was not found, and the netlist was not made independent of it in this pass,
+since that would change the tile's floorplan stage and every later one.
+
 Seen and left alone
 -------------------
 
@@ -157,6 +306,15 @@ Seen and left alone
   land on either side of the tile's setup limit.
 - Make streams the tile's GDS for the slice's final stage by file date, not content
   (ninth pass); not changed.
+- The clock-skew ECO checks no bound on how late it moves a register. Run B's latest
+  register is 44.956 ps after the mean at sign-off, against the 50 ps that sign-off
+  allows on port paths; a guard of 40 ps at SS and FF was written and not committed,
+  since the run had already passed ``clocks`` without it.
+- The ECO's apply stage routes the whole tile again in detail (most of its 2,608 s),
+  because a detailed route over the finished wires stopped on ``DRT-1231``; why that pin
+  lost its access was not found.
+- The slice's hold misses at the lockup latches and its setup miss into tile 5 (above)
+  are listed in ``signoff/pending`` and not mended in this pass.
 - The CI run of this pass (``make check`` in a clean clone of commit ``3f6afe6``, on
   processors 0 to 6 beside the tile's route repair) passed; the mutant check left the
   same four survivors as before (rows 9, 13, 16 and 21 of its report). ``.ci/run`` in a

@@ -31,22 +31,25 @@ handshake reaches the core (commit `52ab323`; the bench's `reset_cfg` run fails
 without it). Every scan chain enters tile 0 through a lockup latch
 (`gen_scan_lockup[c].u_latch`), so that the tile's scan_in hold budget, counted from
 the falling edge, holds for tile 0 as for every other tile. Both levels were built
-again from an empty build folder. Run record: `runs/tenth_pass.rst`.
+again from an empty build folder, and the tile was then mended by a clock-skew ECO on
+its routed database (run B). Run record: `runs/tenth_pass.rst`.
 
-**Nothing of the tenth pass is signed off.**
-
-- **Router tile: SIGNOFF FAIL** (`SIGNOFF FAIL router_tile (not signed off): 25
-  passed; failed: slack`). Setup misses by 25.961 ps at SS in functional mode on 18
-  paths from `local_in_flit` into the local input's VC 3 slot registers, whose clock
-  arrives 46.5 ps early. Hold +5.269 ps at FF. The tile files are those that passed on
-  the ninth pass, and the flow does not give the same tile twice: the tile's
-  synthesized netlist differed from the ninth pass's, and two runs of its clock stage
-  from one placement differed in one flop's orientation.
-- **Slice**: the new latches pass synthesis, the scan swap, placement and the chain
-  trace (`Scan: 3716 slice flops, chains of 6498 to 6505 flops through the tiles`),
-  the clock stage and global route without overflow. Its routing and sign-off were
-  not run in this pass.
-- The project's scripts were not run on the tenth pass.
+- **Router tile: SIGNOFF PASS** (`SIGNOFF PASS router_tile: 26 passed`, run B, at
+  commit `875f156`). Setup +1.42 ps at SS, hold +2.956 ps at FF, port-register skew
+  44.956 ps (limit 50), IR drop 0.356% (VDD). The clean build had missed setup by
+  25.961 ps on paths from `local_in_flit` into slot registers clocked 46.5 ps before the
+  mean; the new `make tile-skew-eco` stage puts a delay cell between a clock gate and
+  such registers (13 `BUFx2`, 3 `HB1xp67`), with hold cells at their scan inputs (19),
+  and routes the tile again in detail. The tile is the tenth pass's clean build with
+  this stage added; the tile flow still does not give the same tile twice (below).
+- **Slice: not signed off.** Routed on that tile (`signoff-slice-flow` 7,388 s), it
+  meets setup (0.0 ps on the final stage's timer) but misses hold by 35.3 ps at FF on
+  the eight paths from `scan_in[c]` into the new lockup latches ahead of tile 0. The
+  slice's hold mend found no pin with setup slack ahead of the latches' data pins and
+  left them. Its sign-off run fails `slack` on those paths in every mode and corner
+  (hold -36.459 ps worst, func SS) and on six paths from `local_in_flit` into tile 5 (setup
+  -2.472 ps, func SS); its run had not ended when this was written (`clocks`, `drc`,
+  `mutants` and `levels` open). Each miss stands in `signoff/pending`.
 
 **Ninth pass.** One `make signoff` from a clean clone of commit `ed7bdcc`. Its tile
 passed sign-off (`SIGNOFF PASS router_tile: 26 passed`, setup +2.029 ps, hold
@@ -59,9 +62,10 @@ register-port and scan changes of the tenth.
 Every miss stands in `signoff/pending` with its figure and cause. The main open
 faults are:
 
+- the slice misses hold by 35.3 ps at the lockup latches' data pins (above);
 - the tile flow does not repeat: one flop's orientation out of the clock stage, and the
-  synthesized netlist between clones, differ from run to run, and the tenth pass's tile
-  misses setup where the ninth pass's met it;
+  synthesized netlist between runs (which `BUFx2` drives which `scan_out` bit), differ
+  from run to run, so a clean build can land on either side of the tile's limits;
 - nine ungated reset registers of the slice are clocked 35 to 50 ps ahead of every other
   register once routed, and the clock stage's placement estimate puts them at the mean,
   so neither its old rule nor the ninth pass's finds them;
@@ -121,10 +125,10 @@ typical-only timing view.
 | Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/eighth_pass.rst`, slice at commit `30222f6` |
 | Tile cells | about 24,000 | 22,141 synthesized, 28,836 routed (taps included) | `runs/ninth_pass.rst`, clean run at commit `ed7bdcc` |
 | Top-level cells | about 16,000 | 13,595 synthesized, 22,472 routed (taps, fill and macros excluded) | `runs/ninth_pass.rst`, run D at commit `0b1639e` |
-| Setup, routed tile, every mode, SS and FF | met | -25.961 ps at SS in func at sign-off (not met, 18 endpoints); +2.029 ps on the ninth pass from the same tile files | `runs/tenth_pass.rst`; `runs/ninth_pass.rst`, clean run at commit `ed7bdcc` |
-| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +5.269 ps (func FF) | `runs/tenth_pass.rst` |
-| Clock-pin slew, tile | at most 60 ps at TT | 52.2 ps at sign-off | `runs/ninth_pass.rst`, clean run |
-| Setup and hold, slice | met | met at sign-off in every mode and corner: setup +0.717 ps at SS, hold +1.946 ps at FF, both in func (run D, whose full run failed only `levels`) | `runs/ninth_pass.rst`, run D at commit `0b1639e` |
+| Setup, routed tile, every mode, SS and FF | met | met at sign-off: +1.42 ps at SS in func (run B, with the clock-skew ECO); the clean build before the ECO missed by 25.961 ps | `runs/tenth_pass.rst`, run B at commit `875f156` |
+| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +2.956 ps (func FF) | `runs/tenth_pass.rst`, run B |
+| Clock-pin slew, tile | at most 60 ps at TT | 47.787 ps at sign-off | `runs/tenth_pass.rst`, run B |
+| Setup and hold, slice | met | tenth pass run B: setup 0.0 ps at SS, hold -35.3 ps at FF on the scan_in paths into the lockup latches (not met; final stage's timer); at sign-off hold -36.459 ps (func SS) on those paths and setup -2.472 ps (func SS) on six paths into tile 5 (not met); met at sign-off on the ninth pass's run D (setup +0.717 ps, hold +1.946 ps), whose design lacks the latches | `runs/tenth_pass.rst`, run B; `runs/ninth_pass.rst`, run D |
 | Core clock skew | at most 100 ps | 153.5 ps at SS (not met), 83.1 ps at FF, over the register clock pins of the flat slice: earliest `u_east_gateway.entry_rst_n_reg` at 440.6 ps, latest the east SRAM's clock pin at 594.1 ps | `make metric-skew` on run D's final netlists (`runs/ninth_pass.rst`) |
 | Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares` on the clean run's tile, `make metric-shares-slice` on run D's slice (`runs/ninth_pass.rst`) |
 | SLVT share | at most 25% | tile 20.62% routed; slice's own cells 2.71% routed | `make metric-shares` on the clean run's tile, `make metric-shares-slice` on run D's slice (`runs/ninth_pass.rst`) |
