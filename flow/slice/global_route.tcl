@@ -5,6 +5,7 @@ source flow/common/backend.tcl
 source flow/slice/views.tcl
 source flow/slice/units.tcl
 source flow/common/hold_mend.tcl
+source flow/slice/hold_extra.tcl
 set_thread_count $::env(FLOW_THREADS)
 open_slice_stage cts
 set ::clock_tree_built 1
@@ -40,6 +41,8 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_clon
 set hold_margin 20
 repair_hold_paths
 mend_hold $hold_margin $setup_margin 4
+mend_latch_hold $hold_margin $setup_margin 4
+mend_macro_hold $hold_margin $setup_margin
 detailed_placement -max_displacement {100 60}
 # Route again in full after repair and legalization, which takes about half a minute. The incremental mode,
 # opened here after repair and so blind to repair's changes, stopped the fifth pass with GRT-0228 (an edge usage

@@ -39,8 +39,15 @@ read_slice_flow_constraints
 
 set block [ord::get_db_block]
 set db [ord::get_db]
-# Count the tiles early by the clock stage's offset, so that the trim keeps them that much after the slice's registers
-set insertion [expr {[tile_insertion $::env(TILE_SUMMARY)] - $tile_clock_offset}]
+# Count the tiles early by the clock stage's offset and 15 ps more, so that the trim keeps them at least the offset
+# after the slice's registers. The trim only speeds buffers up and brings the late groups to the earliest one; at
+# the tenth pass it made tiles 4 to 7 the earliest groups, about 6 ps after the register-weighted mean of the
+# core leaves rather than 25 ps, and the slice's local ports missed setup into tiles 4, 5 and 7 by up to 2.472 ps
+# at sign-off (run record "Run B: a clock-skew ECO"). Paths out of a tile had at least 136 ps of setup slack and
+# paths into one at least 41.8 ps of hold at FF at the seventh pass (flow/slice/clock_spine.tcl), so the tiles can
+# come 15 ps later.
+set trim_tile_lag 15.0
+set insertion [expr {[tile_insertion $::env(TILE_SUMMARY)] - $tile_clock_offset - $trim_tile_lag}]
 set flavors {R L SL}
 
 # Threshold flavor of a master name, and the master of the next faster flavor, or {} for the fastest
