@@ -128,13 +128,19 @@ proc mend_latch_hold {margin setup_guard rounds {parasitics ""}} {
 # A macro's pin keeps the plain buffer that mend_hold puts in front of it, and mend_hold neither enlarges it nor
 # puts a second cell in series, because three cells of successive rounds in front of one took the setup of its path
 # to -71.5 ps once its nets had wires. The tenth pass's slice kept the east SRAM's write enable 2.2 ps short of hold
-# at FF behind such a buffer (final stage of run B). Here that one cell is stepped up the delay cells while the
-# macro's pin misses the hold margin, and stepped back where the setup slack at the pin falls under the guard.
+# at FF behind such a buffer (final stage of run B). Here that one cell may take the smallest delay cell instead,
+# where the macro's pin misses the hold margin and its setup slack stays 30 ps over the guard. The first trial let
+# the cell climb the whole ladder of delay cells against the guard alone, timed on the global routes, where the
+# nets of the cells that mend_hold added have no route yet: the east SRAM's address pins read 16 ps of setup
+# behind an HB3xp67 there and -82.0 ps once routed again (a stopped run of this stage). The step is therefore
+# timed on parasitics estimated from placement, and the global routes' parasitics are estimated again at the end.
 proc mend_macro_hold {margin setup_guard} {
   global hold_mend_cells hold_mend_plain
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set ladder [list $hold_mend_plain {*}$hold_mend_cells]
+  set ladder [list $hold_mend_plain [lindex $hold_mend_cells 0]]
+  set setup_guard [expr {$setup_guard + 30.0}]
+  estimate_parasitics -placement
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
     lappend pins [get_full_name [[$path_end vertex] pin]]
@@ -158,9 +164,11 @@ proc mend_macro_hold {margin setup_guard} {
     while {$index < [llength $ladder] - 1 && [get_property [get_pins $name] slack_min] < $margin} {
       incr index
       $inst swapMaster [$db findMaster [lindex $ladder $index]]
+      estimate_parasitics -placement
       if {[get_property [get_pins $name] slack_max] < $setup_guard} {
         incr index -1
         $inst swapMaster [$db findMaster [lindex $ladder $index]]
+        estimate_parasitics -placement
         break
       }
     }
@@ -171,4 +179,5 @@ proc mend_macro_hold {margin setup_guard} {
       [lindex $ladder $index] [get_property [get_pins $name] slack_min] [get_property [get_pins $name] slack_max]]
   }
   puts "Macro hold: $stepped cells stepped up"
+  estimate_parasitics -global_routing
 }
