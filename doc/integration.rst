@@ -197,7 +197,10 @@ Tile, its registers                            229.9 to 277.0 ps        103.0 to
 The earliest pin is a reset register of the slice (``u_east_gateway.entry_rst_n_reg`` at SS,
 ``control_reset_n_reg`` at FF) and the latest the east SRAM's clock pin, at SS and at FF. The clock stage aims
 the tiles' registers 25 ps after the slice's own at SS (one delay buffer on the tile
-spine), so that the ports into the tiles get the time that sign-off's derate takes. The Liberty models carry this
+spine), and the clock trim of the routed slice keeps them at least that late (about 25
+to 35 ps after the register-weighted mean of the core leaves on the flow's timer in the
+tenth pass's run C), so that the ports into the tiles get the time that sign-off's derate
+takes. The Liberty models carry this
 insertion delay in their arcs, and your tree balancing must count it behind the ``clk``
 pin. The link budgets assume that the ``clk`` pins of two abutting slices see the same
 edge at SS and at FF. The skew that the chip may leave between them is not yet measured,
@@ -237,7 +240,9 @@ Each slice has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain i 
 all eight tiles from west to east, passes a share of the slice's own flops and ends on a
 rising-edge flop at ``scan_out[i]``. The chains hold 6,498
 to 6,505 flops and flush in 13,042 shift cycles (``make metric-scan-slice`` in
-``build/scan_sim/navelwort_slice``, run record "Ninth pass: one clean make signoff, repeatable synthesis, the tile's output budgets and an early-register rule"). The SRAMs are neither scanned nor reset.
+``build/scan_sim/navelwort_slice``, run record "Tenth pass", run C). Delay cells in front
+of each latch's data pin meet its hold against ``scan_in`` arriving as early as the
+mean register clock arrival (the SDC's minimum input delay of 0). The SRAMs are neither scanned nor reset.
 
 Set ``test_mode`` to 1 for shift and capture, with ``scan_en`` 1 in shift and 0 in
 capture. To chain slices, join ``scan_out[i]`` of one slice to ``scan_in[i]`` of the next.

@@ -445,7 +445,9 @@ eight tiles are identical in one orientation, so the top level balances only the
 and the end branches. The tree builder starts the tiles' taps earlier than the slice's
 own registers by the clock-tree delay that each tile's timing view gives, less 25 ps,
 so that the tiles' registers are clocked 25 ps after the slice's own at SS (one delay
-buffer on the tile spine). Sign-off derates the launching register late and the tile's
+buffer on the tile spine). The clock trim on the routed slice, which can only speed
+spine buffers up, counts the tiles 15 ps earlier still, so that it does not leave them
+as the earliest group (run record "Tenth pass", run C). Sign-off derates the launching register late and the tile's
 clock pin early, so the slice's ports and registers that feed the tiles need that
 time, while every path out of a tile had more than 100 ps of setup to spare and every
 path into a tile more than 40 ps of hold at FF (run record "Eighth pass").
@@ -537,7 +539,12 @@ The design is full scan with synchronous resets. Each tile has eight chains, fro
 after global placement, and each ends in a lockup latch. At the top, chain i starts at
 ``scan_in[i]`` and enters chain i of tile 0 through a lockup latch of the RTL that opens
 on the falling edge, so that tile 0's first scan flops, like those of every later tile,
-see their input change only after the falling edge. The chain runs through the eight
+see their input change only after the falling edge. The latch closes on the rising edge
+that launches ``scan_in``, and its clock comes from a core leaf balanced to the tiles,
+so the slice's global route stage puts delay cells in front of each latch's data pin for
+hold, sized against the setup room that the latch's data pin and its output have
+together, since the latch lends its output the time that late data borrows (run record
+"Tenth pass", run C). The chain runs through the eight
 tiles from west to east, then through a share of the slice's flops east of the middle
 and a share west of it, and ends at ``scan_out[i]`` below tile 0 on a rising-edge flop,
 so that the slice's ``scan_out`` keeps its functional 500 ps budget. The east share grows

@@ -758,5 +758,23 @@ excluded). The record of each run is in the file named in the last column.
      - 0
      - 3,261
      - ``tenth_pass.rst``
+   * - Slice, tenth pass run C first start (SRAM pins' cells up the whole ladder), global route
+     - global route, stopped in detailed route
+     - -82.0
+     - -994.4
+     - 5.2
+     - 0
+     - not run
+     - 3,262
+     - ``tenth_pass.rst``
+   * - Slice, tenth pass run C (latch and SRAM hold cells, trim counts tiles 15 ps earlier), final
+     - final, sign-off FAIL (levels only: restreamed tile GDS, then a tile run not yet ended)
+     - 0.0 (sign-off 0.0, latches borrowing)
+     - 0.0
+     - 2.0 (sign-off +1.964)
+     - 0
+     - 0 (sign-off: 0)
+     - 3,262
+     - ``tenth_pass.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

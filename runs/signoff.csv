@@ -17,18 +17,18 @@ navelwort_slice,bench_row_west_pct,100
 navelwort_slice,bench_two_tenant_pct,100
 navelwort_slice,bench_workload_end_ns,4619.5
 navelwort_slice,bench_workload_start_ns,3119.5
-navelwort_slice,cell_area_um2,3255.31
+navelwort_slice,cell_area_um2,3262.04
 navelwort_slice,core_area_um2,96099.6
 navelwort_slice,die_area_um2,98251.1
 navelwort_slice,excepted_endpoints,0
 navelwort_slice,exceptions,6
-navelwort_slice,hold_slack_ns,0.001946
+navelwort_slice,hold_slack_ns,0.001964
 navelwort_slice,period_ns,1
-navelwort_slice,power_mw,23.0577
-navelwort_slice,setup_slack_ns,0.000717
-navelwort_slice,synth_cells,13595
-navelwort_slice,timed_endpoints,40164
-navelwort_slice,wire_length_um,263866
+navelwort_slice,power_mw,23.133
+navelwort_slice,setup_slack_ns,0
+navelwort_slice,synth_cells,13745
+navelwort_slice,timed_endpoints,40188
+navelwort_slice,wire_length_um,262248
 router_tile,bench_contention_east_pct,100
 router_tile,bench_cycles,4696
 router_tile,bench_displaced_head_cycles,9

@@ -286,6 +286,121 @@ The project's scripts that ``make signoff`` ran on run B's final databases by th
 cycles``, so every chain passes its lockup latch in simulation. Flat timing, skew and
 power had not ended and are not recorded.
 
+Run C: the slice's hold at the lockup latches and the SRAM pins, and the tiles' clock
+--------------------------------------------------------------------------------------
+
+The slice again, from its global route on run B's clock stage and tile, in a clean
+clone of commit ``730eb14`` whose build folder was run B's
+(``make slice-final slice-abstract SLICE_CPUS=7-14 SLICE_ROUTE_CPUS=0-14``). Three
+changes (commits ``d0d16d9`` and ``730eb14``):
+
+- ``flow/slice/hold_extra.tcl``, called by the global route stage after
+  ``mend_hold``. ``mend_latch_hold`` puts delay cells in series in front of each lockup
+  latch's data pin until its hold slack reaches the stage's 20 ps margin. It sizes each
+  cell against the setup room that the data pin and the latch's output have together.
+  Data that reaches an open latch borrows time, so the data pin reads zero setup slack,
+  and the later arrival shows at the latch's output. That is why ``mend_hold`` had read
+  no setup slack there. In a probe on run B's clock-stage database (placement
+  parasitics), an ``HB4xp67`` in front of a latch gave 33.6 ps at FF and 104.2 ps at SS.
+  The sizing therefore counts a cell's delay at SS as three times its delay at FF, and
+  checks and shrinks each new cell where the room falls under the guard.
+  ``mend_macro_hold`` lets the plain buffer that ``mend_hold`` puts in front of an SRAM pin
+  become the smallest delay cell, ``HB1xp67_ASAP7_75t_L``, where the pin misses the hold
+  margin and keeps 30 ps of setup over the guard, timed on placement parasitics.
+- The clock trim counts the tiles 15 ps earlier than the clock stage's 25 ps offset
+  (``flow/slice/trim.tcl``). The trim only speeds buffers up. In run B it made tiles 4 to 7
+  the earliest groups, about 6 ps after the register-weighted mean of the core leaves on
+  the flow's timer, and that is where the local ports missed setup.
+
+A first start of commit ``d0d16d9`` let the SRAM pins' cells climb the whole ladder of
+delay cells, against the guard alone and timed on the global routes. The nets of the
+cells that ``mend_hold`` had just added had no route yet. The mend read 16.0 ps of setup
+at the east SRAM's ``addr_in[5]`` behind an ``HB3xp67``, and the stage's own summary
+after the second global route read -82.0 ps there (setup WNS -82.0 ps, TNS -994.4 ps).
+That start was stopped at the beginning of its detailed route. Commit ``730eb14``
+limits the step to one cell and times it on placement parasitics. On the stopped
+database, both placement parasitics (-88.7 ps) and global-route parasitics (-82.0 ps)
+read that pin's miss.
+
+The global route stage's mends::
+
+    Latch hold: round 1, gen_scan_lockup[0].u_latch/D at hold -83.9 ps with 134.4 ps of setup room, HB4xp67_ASAP7_75t_R put in front
+    ...
+    Latch hold: round 3, no latch data pin to mend, 3 short of setup room (gen_scan_lockup[0].u_latch/D (hold 8.3 ps,
+      room 25.7 ps), gen_scan_lockup[1].u_latch/D (hold 19.8 ps, room 14.6 ps), gen_scan_lockup[3].u_latch/D (hold 16.4 ps, room 26.3 ps))
+    Latch hold: 16 delay cells inserted
+    Macro hold: 3 cells stepped up   (both SRAMs' we_in and the west SRAM's addr_in[3])
+    stage global_route: 22599 standard cells, 3262.0 um2 (taps, fill and macros excluded)
+    setup WNS -29.6 ps, TNS -396.8 ps, hold WNS 5.2 ps
+
+At the global route, the timer put the latches' hold 49 ps lower than the final stage
+of run B did (-83.9 against -35.3 ps), so the cells are sized for more than the routed
+slice needs. Stage times: global_route 1,561 s, detail_route 3,605 s on 14 threads
+(0 markers), route_repair 72 s, trim 794 s, final 125 s. The trim and final stage::
+
+    Route: setup -18.2 ps, hold -4.6 ps, 0 slew and 0 load misses on the extracted routes, no repair at this stage
+    Trim: before, groups spread 76.7 ps at ss, worst setup -18.2 ps, worst hold -4.6 ps
+    Trim: dropped 41 swaps, spread 76.7 to 14.5 ps at ss
+    Trim: step by step, 43 of 47 steps taken on 38 buffers (3 refused), groups spread 41.3 ps, worst setup -16.5 ps, worst hold -4.0 ps, kept
+    Trim: 17 data-path cells swapped, setup -16.5 to 0.0 ps, hold -4.0 to -4.0 ps
+    Trim: 3 data-path cells slowed, hold -4.0 to 2.0 ps, setup 0.0 ps
+    stage final: 22599 standard cells, 3262.0 um2 (taps, fill and macros excluded)
+    setup WNS 0.0 ps, TNS 0.0 ps, hold WNS 2.0 ps
+
+After the trim, the tiles' groups read 575.5 to 585.3 ps at SS (counted 40 ps early),
+and the two largest leaves read 579.2 ps (1,553 registers) and 601.6 ps (1,450
+registers). So the tiles' registers come about 25 to 35 ps after the leaves'
+register-weighted mean, where run B had 5 to 15 ps. The final stage's setup reads 0.0 ps
+at the latches' data pins, which borrow. Its worst setup elsewhere is +7.6 ps, into the
+west SRAM from ``west_in_flit[67]``. Its worst hold is +2.0 ps between two register-port
+data registers. The latches are no longer among its twenty worst hold paths, and the
+east SRAM's write enable reads +3.4 ps at FF (-2.2 ps in run B).
+
+Slice sign-off (``taskset -c 0-14 signoff run signoff/navelwort_slice.toml -j 8
+--record`` in the clone, with the slice's ten ``slack`` rows taken out of
+``signoff/pending``), 2,947 s. Every design group passes, ``slack`` with 54 of 54
+items. The run fails ``levels`` alone::
+
+    PASS  slack        54 of 54 items passed, 370 s
+    PASS  clocks       18 of 18 items passed, 1877 s
+    PASS  mutants      2 of 2 items passed, 2894 s
+    PASS  drc          3 of 3 items passed, 2932 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail router_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL navelwort_slice (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, faults, record
+
+The figures of that run were setup 0.0 ns and hold +0.001964 ns, port skew 33.1 ps, clock-pin
+slew 48.874 ps, IR drop 1.281% (8.967 mV), and power 23.133 mW. In functional mode, the
+worst setup paths at SS, TT and FF are the latches' data pins, at 0.0 ps while they borrow. In shift and capture
+they are +2.17 to +2.31 ps. The worst hold is +1.964 ps at FF between two register-port
+data registers (``tile_request_wdata[116]_reg`` into ``tile_request_wdata[148]_reg``),
+and the east SRAM's write enable reads +2.2 ps there. The mutant check left the same four
+survivors as before (9, 13, 16 and 21).
+
+``levels`` failed because make had streamed the tile's GDS again (at the start of the
+slice's final stage), since the clone's files are newer than the GDS. This is the
+re-stream by date that the ninth pass recorded, and the new GDS has had no tile run.
+The tile's sign-off was therefore run again on that GDS, in the same clone
+(``taskset -c 0-6 signoff run signoff/router_tile.toml -j 4 --record``). The slice's
+sign-off was run again beside it and started 18 minutes later, on processors 7 to 14, so
+that its ``levels`` check would read the tile's finished run.
+
+The tile's run on the GDS that make had streamed again, 2,559 s, repeats run B's figures
+(setup +1.42 ps, hold +2.956 ps, power 10.853 mW)::
+
+    SIGNOFF PASS router_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, ...
+
+The slice's second run, 3,031 s, passed the same 28 groups with the same figures, and
+failed ``levels`` again with the same message. Its ``levels`` check ran in 0 s at the end,
+yet it evidently read the tile's report when the run started, 20 minutes before the tile's
+run ended. This was not confirmed from the command's documentation. Once the tile's run had
+ended, ``signoff run signoff/navelwort_slice.toml --only levels --out ...`` passed in 5 s::
+
+    PASS  levels       1 of 1 items passed, 5 s
+
+So the slice is not yet signed off in one full run. The ``levels`` miss is listed in
+``signoff/pending``.
+
 Tile synthesis, once more
 -------------------------
 
@@ -305,7 +420,8 @@ Seen and left alone
 - The tile flow does not repeat (above). Until it does, a clean ``make signoff`` can
   land on either side of the tile's setup limit.
 - Make streams the tile's GDS for the slice's final stage by file date, not content
-  (ninth pass); not changed.
+  (ninth pass). In run C this cost the slice's first sign-off its ``levels`` check (above).
+  Not changed.
 - The clock-skew ECO checks no bound on how late it moves a register. Run B's latest
   register is 44.956 ps after the mean at sign-off, against the 50 ps that sign-off
   allows on port paths; a guard of 40 ps at SS and FF was written and not committed,
@@ -313,8 +429,14 @@ Seen and left alone
 - The ECO's apply stage routes the whole tile again in detail (most of its 2,608 s),
   because a detailed route over the finished wires stopped on ``DRT-1231``; why that pin
   lost its access was not found.
-- The slice's hold misses at the lockup latches and its setup miss into tile 5 (above)
-  are listed in ``signoff/pending`` and not mended in this pass.
+- The slice's hold misses at the lockup latches and its setup miss into tile 5, which
+  run B listed in ``signoff/pending``, are mended in run C and the rows are gone.
+- The global route's timer reads the latches' hold 49 ps lower than the routed slice
+  does (run C, above), so the latch cells are larger than the routed slice needs; their
+  setup room is read on the same timer and held.
+- Run C's slice was not passed through ``make metric-flat-timing``, ``metric-skew`` or
+  ``metric-power``. The README's figures for those targets are still from the ninth
+  pass's run D.
 - The CI run of this pass (``make check`` in a clean clone of commit ``3f6afe6``, on
   processors 0 to 6 beside the tile's route repair) passed; the mutant check left the
   same four survivors as before (rows 9, 13, 16 and 21 of its report). ``.ci/run`` in a

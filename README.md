@@ -32,7 +32,8 @@ without it). Every scan chain enters tile 0 through a lockup latch
 (`gen_scan_lockup[c].u_latch`), so that the tile's scan_in hold budget, counted from
 the falling edge, holds for tile 0 as for every other tile. Both levels were built
 again from an empty build folder, and the tile was then mended by a clock-skew ECO on
-its routed database (run B). Run record: `runs/tenth_pass.rst`.
+its routed database (run B). The slice was then routed again on that tile with its hold
+and clock-trim changes (run C). Run record: `runs/tenth_pass.rst`.
 
 - **Router tile: SIGNOFF PASS** (`SIGNOFF PASS router_tile: 26 passed`, run B, at
   commit `875f156`). Setup +1.42 ps at SS, hold +2.956 ps at FF, port-register skew
@@ -42,14 +43,22 @@ its routed database (run B). Run record: `runs/tenth_pass.rst`.
   such registers (13 `BUFx2`, 3 `HB1xp67`), with hold cells at their scan inputs (19),
   and routes the tile again in detail. The tile is the tenth pass's clean build with
   this stage added; the tile flow still does not give the same tile twice (below).
-- **Slice: not signed off.** Routed on that tile (`signoff-slice-flow` 7,388 s), it
-  meets setup (0.0 ps on the final stage's timer) but misses hold by 35.3 ps at FF on
-  the eight paths from `scan_in[c]` into the new lockup latches ahead of tile 0. The
-  slice's hold mend found no pin with setup slack ahead of the latches' data pins and
-  left them. Its sign-off run fails `slack` on those paths in every mode and corner
-  (hold -36.459 ps worst, func SS) and on six paths from `local_in_flit` into tile 5 (setup
-  -2.472 ps, func SS); its run had not ended when this was written (`clocks`, `drc`,
-  `mutants` and `levels` open). Each miss stands in `signoff/pending`.
+- **Slice: every design group passes, but not yet in one run** (run C, at commit `730eb14`). It was
+  routed again from its global route on that tile, with three changes to its flow.
+  Delay cells now go in front of each lockup latch's data pin, sized against the setup
+  room that the latch's data pin and its output have together (`flow/slice/hold_extra.tcl`);
+  a latch that borrows reads zero setup slack at its data pin, so the common hold mend
+  had left these pins. The plain buffer that the hold mend puts in front of an SRAM pin
+  may become the smallest delay cell. The clock trim counts the tiles 15 ps earlier, so
+  that it keeps them after the slice's registers. At sign-off, setup is met (0.0 ps at
+  the latches' data pins, where the latches borrow) and hold is +1.964 ps at FF, with
+  port skew 33.1 ps, clock-pin slew 48.874 ps and IR drop 1.281% (VDD). Run B, the slice
+  before these changes, missed hold by 36.459 ps at the latches and setup by 2.472 ps
+  into tiles 4, 5 and 7. Both full runs of the slice failed `levels` alone. Make had
+  streamed the tile's GDS again by file date, and the second run started before the
+  tile's run on the new GDS had ended. That tile run gave the same figures as run B.
+  `signoff run --only levels` now passes. The row stays in `signoff/pending` until one
+  full run passes.
 
 **Ninth pass.** One `make signoff` from a clean clone of commit `ed7bdcc`. Its tile
 passed sign-off (`SIGNOFF PASS router_tile: 26 passed`, setup +2.029 ps, hold
@@ -62,7 +71,6 @@ register-port and scan changes of the tenth.
 Every miss stands in `signoff/pending` with its figure and cause. The main open
 faults are:
 
-- the slice misses hold by 35.3 ps at the lockup latches' data pins (above);
 - the tile flow does not repeat: one flop's orientation out of the clock stage, and the
   synthesized netlist between runs (which `BUFx2` drives which `scan_out` bit), differ
   from run to run, so a clean build can land on either side of the tile's limits;
@@ -128,17 +136,17 @@ typical-only timing view.
 | Setup, routed tile, every mode, SS and FF | met | met at sign-off: +1.42 ps at SS in func (run B, with the clock-skew ECO); the clean build before the ECO missed by 25.961 ps | `runs/tenth_pass.rst`, run B at commit `875f156` |
 | Hold, routed tile, every mode, SS and FF | met | met at sign-off: +2.956 ps (func FF) | `runs/tenth_pass.rst`, run B |
 | Clock-pin slew, tile | at most 60 ps at TT | 47.787 ps at sign-off | `runs/tenth_pass.rst`, run B |
-| Setup and hold, slice | met | tenth pass run B: setup 0.0 ps at SS, hold -35.3 ps at FF on the scan_in paths into the lockup latches (not met; final stage's timer); at sign-off hold -36.459 ps (func SS) on those paths and setup -2.472 ps (func SS) on six paths into tile 5 (not met); met at sign-off on the ninth pass's run D (setup +0.717 ps, hold +1.946 ps), whose design lacks the latches | `runs/tenth_pass.rst`, run B; `runs/ninth_pass.rst`, run D |
+| Setup and hold, slice | met | met at sign-off: setup 0.0 ps (func SS, at the lockup latches' data pins, which borrow), hold +1.964 ps (FF); run B before the latch and trim changes missed hold by 36.459 ps and setup by 2.472 ps | `runs/tenth_pass.rst`, run C at commit `730eb14` |
 | Core clock skew | at most 100 ps | 153.5 ps at SS (not met), 83.1 ps at FF, over the register clock pins of the flat slice: earliest `u_east_gateway.entry_rst_n_reg` at 440.6 ps, latest the east SRAM's clock pin at 594.1 ps | `make metric-skew` on run D's final netlists (`runs/ninth_pass.rst`) |
 | Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares` on the clean run's tile, `make metric-shares-slice` on run D's slice (`runs/ninth_pass.rst`) |
 | SLVT share | at most 25% | tile 20.62% routed; slice's own cells 2.71% routed | `make metric-shares` on the clean run's tile, `make metric-shares-slice` on run D's slice (`runs/ninth_pass.rst`) |
 | Tile utilization | 54% | 55.32% routed (not met; cells and taps over the core, at the largest core the outline allows) | `make metric-shares` on the clean run's tile (`runs/ninth_pass.rst`) |
 | Idle power | at most 15% of full load | 18.44% (17.22 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on run D's final netlists (`runs/ninth_pass.rst`; group split in `doc/power.rst`, eighth pass) |
 | Partial-load power | at most 35% of full load | 43.21% (40.351 mW) of a full load of 93.390 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`) | `make metric-power` on run D's final netlists (`runs/ninth_pass.rst`; group split in `doc/power.rst`, eighth pass) |
-| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.294% (2.06 mV, VSS) at sign-off; slice 1.2806% (8.96 mV, VDD; VSS 1.0376%) at sign-off, within its 2% share | `runs/ninth_pass.rst` |
+| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.356% (VDD; VSS 0.327%) at sign-off; slice 1.281% (8.967 mV, VDD) at sign-off, within its 2% share | `runs/tenth_pass.rst`, tile run B and slice run C |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
 | Flat timing across the hierarchy | met | func: setup -43.0 ps at SS (174 endpoints, worst on the scan hop from tile 3 into tile 4, not met; met at FF), hold +12.3 ps at SS and +3.9 ps at FF; shift and capture met at SS and FF (hold +3.9 ps at FF) | `make metric-flat-timing` on run D's final netlists (`runs/ninth_pass.rst`) |
-| Scan shift through every chain | every chain flushes | tile: 8 chains flush on the final netlist (Verilator, clean run); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels (Verilator, 200 s) | `make metric-scan-tile` on the clean run, `make metric-scan-slice` on run D (`runs/ninth_pass.rst`) |
+| Scan shift through every chain | every chain flushes | tile: 8 chains flush on the final netlist (Verilator, clean run); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels, through the lockup latches and their delay cells (Verilator, 276 s) | `make metric-scan-tile` on the clean run (`runs/ninth_pass.rst`), `make metric-scan-slice` on the tenth pass's run C (`runs/tenth_pass.rst`) |
 
 ## Tools
 
