@@ -768,7 +768,7 @@ excluded). The record of each run is in the file named in the last column.
      - 3,262
      - ``tenth_pass.rst``
    * - Slice, tenth pass run C (latch and SRAM hold cells, trim counts tiles 15 ps earlier), final
-     - final, sign-off FAIL (levels only: restreamed tile GDS, then a tile run not yet ended)
+     - final, SIGNOFF PASS (29 passed, third full run; the first two failed levels only)
      - 0.0 (sign-off 0.0, latches borrowing)
      - 0.0
      - 2.0 (sign-off +1.964)

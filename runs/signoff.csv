@@ -24,7 +24,7 @@ navelwort_slice,excepted_endpoints,0
 navelwort_slice,exceptions,6
 navelwort_slice,hold_slack_ns,0.001964
 navelwort_slice,period_ns,1
-navelwort_slice,power_mw,23.133
+navelwort_slice,power_mw,109.953
 navelwort_slice,setup_slack_ns,0
 navelwort_slice,synth_cells,13745
 navelwort_slice,timed_endpoints,40188

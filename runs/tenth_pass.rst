@@ -370,7 +370,9 @@ items. The run fails ``levels`` alone::
     SIGNOFF FAIL navelwort_slice (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, faults, record
 
 The figures of that run were setup 0.0 ns and hold +0.001964 ns, port skew 33.1 ps, clock-pin
-slew 48.874 ps, IR drop 1.281% (8.967 mV), and power 23.133 mW. In functional mode, the
+slew 48.874 ps, IR drop 1.281% (8.967 mV), and power 23.133 mW, which counts the
+tiles only by what their Liberty views state (the run's power note names ``router_tile``
+there), since no tile run had judged their GDS. In functional mode, the
 worst setup paths at SS, TT and FF are the latches' data pins, at 0.0 ps while they borrow. In shift and capture
 they are +2.17 to +2.31 ps. The worst hold is +1.964 ps at FF between two register-port
 data registers (``tile_request_wdata[116]_reg`` into ``tile_request_wdata[148]_reg``),
@@ -398,8 +400,21 @@ ended, ``signoff run signoff/navelwort_slice.toml --only levels --out ...`` pass
 
     PASS  levels       1 of 1 items passed, 5 s
 
-So the slice is not yet signed off in one full run. The ``levels`` miss is listed in
-``signoff/pending``.
+A third full run of the slice, after the tile's run had ended (``taskset -c 7-14 signoff
+run signoff/navelwort_slice.toml -j 8 --record``, 3,287 s), passed::
+
+    PASS  slack        54 of 54 items passed
+    PASS  mutants      2 of 2 items passed, 3076 s
+    PASS  drc          3 of 3 items passed, 3276 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS navelwort_slice: 29 passed; not applicable: lock, frozen, antenna, faults, record
+
+Its figures equal the first run's, except for power and IR drop. With the tile's run in
+place, each tile counts with its own 10.85 mW, so the slice reads 109.95 mW (23.133 mW
+before). The drop is 1.380% (9.662 mV, VDD) instead of 1.281%. The mutant check left the
+same four survivors. ``lock`` is not applicable in the clone, which has no copy of the
+locked limits beside it. ``signoff run --only lock`` passes on the repository at the
+commit of this record.
 
 Tile synthesis, once more
 -------------------------

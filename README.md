@@ -43,7 +43,7 @@ and clock-trim changes (run C). Run record: `runs/tenth_pass.rst`.
   such registers (13 `BUFx2`, 3 `HB1xp67`), with hold cells at their scan inputs (19),
   and routes the tile again in detail. The tile is the tenth pass's clean build with
   this stage added; the tile flow still does not give the same tile twice (below).
-- **Slice: every design group passes, but not yet in one run** (run C, at commit `730eb14`). It was
+- **Slice: SIGNOFF PASS** (`SIGNOFF PASS navelwort_slice: 29 passed`, run C, at commit `730eb14`). It was
   routed again from its global route on that tile, with three changes to its flow.
   Delay cells now go in front of each lockup latch's data pin, sized against the setup
   room that the latch's data pin and its output have together (`flow/slice/hold_extra.tcl`);
@@ -52,13 +52,12 @@ and clock-trim changes (run C). Run record: `runs/tenth_pass.rst`.
   may become the smallest delay cell. The clock trim counts the tiles 15 ps earlier, so
   that it keeps them after the slice's registers. At sign-off, setup is met (0.0 ps at
   the latches' data pins, where the latches borrow) and hold is +1.964 ps at FF, with
-  port skew 33.1 ps, clock-pin slew 48.874 ps and IR drop 1.281% (VDD). Run B, the slice
-  before these changes, missed hold by 36.459 ps at the latches and setup by 2.472 ps
-  into tiles 4, 5 and 7. Both full runs of the slice failed `levels` alone. Make had
-  streamed the tile's GDS again by file date, and the second run started before the
-  tile's run on the new GDS had ended. That tile run gave the same figures as run B.
-  `signoff run --only levels` now passes. The row stays in `signoff/pending` until one
-  full run passes.
+  port skew 33.1 ps, clock-pin slew 48.874 ps and IR drop 1.380% (9.662 mV, VDD). Run B,
+  the slice before these changes, missed hold by 36.459 ps at the latches and setup by
+  2.472 ps into tiles 4, 5 and 7. The first two full runs of run C failed `levels` alone.
+  Make had streamed the tile's GDS again by file date, and the tile's run on the new GDS
+  (`SIGNOFF PASS router_tile: 26 passed`, the same figures as run B) had not ended when
+  the second run started. The third run, after it, passed.
 
 **Ninth pass.** One `make signoff` from a clean clone of commit `ed7bdcc`. Its tile
 passed sign-off (`SIGNOFF PASS router_tile: 26 passed`, setup +2.029 ps, hold
@@ -143,7 +142,7 @@ typical-only timing view.
 | Tile utilization | 54% | 55.32% routed (not met; cells and taps over the core, at the largest core the outline allows) | `make metric-shares` on the clean run's tile (`runs/ninth_pass.rst`) |
 | Idle power | at most 15% of full load | 18.44% (17.22 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on run D's final netlists (`runs/ninth_pass.rst`; group split in `doc/power.rst`, eighth pass) |
 | Partial-load power | at most 35% of full load | 43.21% (40.351 mW) of a full load of 93.390 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`) | `make metric-power` on run D's final netlists (`runs/ninth_pass.rst`; group split in `doc/power.rst`, eighth pass) |
-| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.356% (VDD; VSS 0.327%) at sign-off; slice 1.281% (8.967 mV, VDD) at sign-off, within its 2% share | `runs/tenth_pass.rst`, tile run B and slice run C |
+| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.356% (VDD; VSS 0.327%) at sign-off; slice 1.380% (9.662 mV, VDD) at sign-off with each tile's own power counted, within its 2% share | `runs/tenth_pass.rst`, tile run B and slice run C |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
 | Flat timing across the hierarchy | met | func: setup -43.0 ps at SS (174 endpoints, worst on the scan hop from tile 3 into tile 4, not met; met at FF), hold +12.3 ps at SS and +3.9 ps at FF; shift and capture met at SS and FF (hold +3.9 ps at FF) | `make metric-flat-timing` on run D's final netlists (`runs/ninth_pass.rst`) |
 | Scan shift through every chain | every chain flushes | tile: 8 chains flush on the final netlist (Verilator, clean run); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels, through the lockup latches and their delay cells (Verilator, 276 s) | `make metric-scan-tile` on the clean run (`runs/ninth_pass.rst`), `make metric-scan-slice` on the tenth pass's run C (`runs/tenth_pass.rst`) |
