@@ -688,10 +688,12 @@ Run             Checks                                                          
                 response, an answer that arrives at edges 0 to 2, a write and a
                 read offered as the reset is asserted, a write withdrawn without
                 a handshake, and ``rst_n`` at the edge that takes a write
-``contention``  Four inputs of every tile to each output (round-robin shares and    18,823   ``contention_east_pct`` 100
+``contention``  Four inputs of every tile to each output (round-robin shares and    21,185   ``contention_east_pct`` 100
                 output VC ownership), every turn after contention, starved tails
                 with the next packet routed elsewhere in a tile and at both
-                gateways, two owners of one output
+                gateways, two owners of one output, then the grant order of each
+                gateway's VC arbiter with every VC eligible at once, from four
+                pointer positions (``gateway_arbiter``, also run alone)
 ``random``      Random tables, flows, sinks and register accesses over two epochs   19,403,
                 of 1,500 cycles, seeds 1 and 2 (two runs)                           19,901
 ==============  ==================================================================  =======  ==========================

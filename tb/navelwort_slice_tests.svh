@@ -6,11 +6,12 @@
   bit test_started = 0;
   bit test_finished = 0;
   bit reset_cfg_done = 0;
+  bit contention_done = 0;
 
   function automatic bit known_test(string name);
     string names[$];
     names = '{"workload", "two_tenant", "partial", "idle", "latency", "config", "drops", "reset_core", "reset_cfg",
-              "reset_cfg_edge", "contention", "random"};
+              "reset_cfg_edge", "contention", "gateway_arbiter", "random"};
     foreach (names[index]) if (names[index] == name) return 1;
     return 0;
   endfunction
@@ -1969,6 +1970,207 @@
     end
     wait_quiet("two owners of one output", 2000);
     check_drop_counters();
+    contention_done = 1;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Gateway VC arbiter
+
+  // Row that turns the heads held in an end tile south, into the exit mask
+  localparam int RELEASE_ROW = 0;
+  localparam int EXIT_SOUTH = 1 << PORT_S;
+
+  localparam int ARBITER_FILL_LIMIT = 200;
+  localparam int ARBITER_BURST_LIMIT = 300;
+
+  // Tenants and cycles of the flits that leave by the watched link
+  int burst_tenants[$];
+  longint burst_cycles[$];
+
+  function automatic int end_tile_of(int gateway);
+    return gateway == GATEWAY_WEST ? 0 : NUM_TILES - 1;
+  endfunction
+
+  function automatic int next_tile_of(int gateway);
+    return gateway == GATEWAY_WEST ? 1 : NUM_TILES - 2;
+  endfunction
+
+  // Route each end tile's own column by the row and the next column on to the neighbour's local link. The exit
+  // masks drop whatever an end tile turns south.
+  task automatic configure_gateway_ends();
+    int end_tile;
+    int next_tile;
+    for (int gateway = 0; gateway < 2; gateway++) begin
+      end_tile = end_tile_of(gateway);
+      next_tile = next_tile_of(gateway);
+      set_row(end_tile, WORK_ROW);
+      set_row(next_tile, WORK_ROW);
+      for (int tenant = 0; tenant < T; tenant++) begin
+        set_route(end_tile, tenant, column(end_tile), CODE_Y, TURN_ALL);
+        set_route(end_tile, tenant, column(next_tile), gateway == GATEWAY_WEST ? CODE_E : CODE_W, TURN_ALL);
+        set_route(next_tile, tenant, column(next_tile), CODE_Y, TURN_ALL);
+        set_exit_mask(end_tile, tenant, EXIT_SOUTH);
+        set_tuple(gateway, gateway_entry(tenant, column(end_tile)), make_tuple(1, 0, 31, 0, 15));
+        set_tuple(gateway, gateway_entry(tenant, column(next_tile)), make_tuple(1, 0, 31, 0, 15));
+      end
+    end
+    run_registers();
+  endtask
+
+  // Wait until a source has sent every queued flit, then let the slice settle
+  task automatic wait_sent(int link, string what);
+    int waited;
+    waited = 0;
+    while (sources[link].queued() > 0 && waited < ARBITER_FILL_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (sources[link].queued() > 0) begin
+      bench_log::error($sformatf("%s: %s_in still holds %0d flits after %0d cycles", what, link_name(link),
+                                 sources[link].queued(), ARBITER_FILL_LIMIT));
+    end
+    wait_cycles(16);
+  endtask
+
+  // Collect the next flits to leave by one link
+  task automatic watch_exit(int link, int count);
+    int waited;
+    burst_tenants.delete();
+    burst_cycles.delete();
+    waited = 0;
+    while (burst_tenants.size() < count && waited < ARBITER_BURST_LIMIT) begin
+      @(posedge clk);
+      waited++;
+      if (link_out_valid[link] === 1'b1) begin
+        burst_tenants.push_back(int'(link_out_flit[link][69:67]));
+        burst_cycles.push_back(cycle);
+      end
+    end
+  endtask
+
+  function automatic string tenant_list(int tenants[$]);
+    string text;
+    text = "";
+    foreach (tenants[index]) text = {text, $sformatf(" %0d", tenants[index])};
+    return text;
+  endfunction
+
+  // Two heads of every tenant wait in the end tile for the held north link, and two flits of every tenant wait in
+  // the gateway without credit, the last grant having gone to last_tenant. One row write drops the held heads of
+  // every VC in the same cycles, so every VC of the gateway becomes eligible at once. The tiles behind it forward
+  // one flit a cycle without contention, so the neighbour's local link shows the grant order.
+  task automatic gateway_round(int gateway, int last_tenant);
+    string what;
+    int link;
+    int end_tile;
+    int next_tile;
+    int held_link;
+    int shown_link;
+    int burst;
+    int expected_tenant;
+    int dropped;
+    int number;
+    logic [15:0] address;
+    longint span;
+
+    link = gateway == GATEWAY_WEST ? LINK_WEST : LINK_EAST;
+    end_tile = end_tile_of(gateway);
+    next_tile = next_tile_of(gateway);
+    held_link = link_north(end_tile);
+    shown_link = link_local(next_tile);
+    burst = CREDITS_PER_VC * T;
+    what = $sformatf("%s gateway, last grant to tenant %0d", gateway == GATEWAY_WEST ? "west" : "east",
+                     last_tenant);
+
+    // Hold the end tile's north link
+    for (int tenant = 0; tenant < T; tenant++) set_sink_hold(held_link, tenant, 1);
+
+    // Send four heads of every tenant north, those of last_tenant after the rest
+    for (int tenant = 0; tenant < T; tenant++) begin
+      if (tenant != last_tenant) repeat (4) push_packet(link, tenant, 1, column(end_tile), WORK_ROW - 1);
+    end
+    wait_sent(link, what);
+    repeat (4) push_packet(link, last_tenant, 1, column(end_tile), WORK_ROW - 1);
+    wait_sent(link, what);
+    if (sinks[held_link].occupancy() != CREDITS_PER_VC * T) begin
+      bench_log::error($sformatf("%s: %0d flits held at %s_out, expected %0d", what,
+                                 sinks[held_link].occupancy(), link_name(held_link), CREDITS_PER_VC * T));
+    end
+
+    // Fill both gateway slots of every VC with flits for the neighbour's local link
+    for (int tenant = 0; tenant < T; tenant++) begin
+      repeat (CREDITS_PER_VC) push_packet(link, tenant, 1, column(next_tile), WORK_ROW);
+    end
+    wait_sent(link, what);
+    for (int tenant = 0; tenant < T; tenant++) begin
+      if (sources[link].credit_count[tenant] != 0) begin
+        bench_log::error($sformatf("%s: %s_in holds %0d credits of tenant %0d, expected the gateway full", what,
+                                   link_name(link), sources[link].credit_count[tenant], tenant));
+      end
+    end
+    bench_log::progress($sformatf("%s: end tile and gateway full", what));
+
+    // Turn the held heads south, and watch the neighbour's local link while the write goes through
+    address = tile_address(end_tile, TILE_WORD_ROW);
+    number = u_axi.submit(1, address, 32'(RELEASE_ROW), 4'hF);
+    watch_exit(shown_link, burst);
+    while (!u_axi.done(number)) @(posedge cfg_clk);
+    env.finish_write(address, 32'(RELEASE_ROW), 4'hF, u_axi.take(number));
+
+    // Check round-robin order from the VC after the last grant
+    if (burst_tenants.size() != burst) begin
+      bench_log::error($sformatf("%s: %0d of %0d flits left by %s_out within %0d cycles (order%s)", what,
+                                 burst_tenants.size(), burst, link_name(shown_link), ARBITER_BURST_LIMIT,
+                                 tenant_list(burst_tenants)));
+    end
+    expected_tenant = (last_tenant + 1) % T;
+    foreach (burst_tenants[index]) begin
+      if (burst_tenants[index] != expected_tenant) begin
+        bench_log::error($sformatf("%s: flit %0d of the burst at %s_out is of tenant %0d, expected %0d %s (order%s)",
+                                   what, index, link_name(shown_link), burst_tenants[index], expected_tenant,
+                                   "by round robin", tenant_list(burst_tenants)));
+        break;
+      end
+      expected_tenant = (expected_tenant + 1) % T;
+    end
+
+    // Check for a gap, since some VC stays eligible until the burst ends
+    if (burst_tenants.size() == burst) begin
+      span = burst_cycles[burst - 1] - burst_cycles[0] + 1;
+      if (span != burst) begin
+        bench_log::error($sformatf("%s: the burst of %0d flits took %0d cycles at %s_out", what, burst, span,
+                                   link_name(shown_link)));
+      end
+      bench_log::progress($sformatf("%s: tenants%s left by %s_out in %0d cycles", what,
+                                    tenant_list(burst_tenants), link_name(shown_link), span));
+    end
+
+    // Count the held heads as dropped in the end tile, then release the north link
+    dropped = 0;
+    for (int tenant = 0; tenant < T; tenant++) dropped += scoreboard.drop_owed(held_link, link, tenant, end_tile);
+    if (dropped != CREDITS_PER_VC * T) begin
+      bench_log::error($sformatf("%s: %0d heads owed to %s_out, expected %0d", what, dropped, link_name(held_link),
+                                 CREDITS_PER_VC * T));
+    end
+    for (int tenant = 0; tenant < T; tenant++) set_sink_hold(held_link, tenant, 0);
+    set_row(end_tile, WORK_ROW);
+    run_registers();
+    wait_quiet(what, 400);
+  endtask
+
+  // Run after contention in the same run, or alone
+  initial begin : run_gateway_arbiter
+    while (!(test_started && (test_name == "gateway_arbiter" || (test_name == "contention" && contention_done)))) begin
+      @(posedge clk);
+    end
+    configure_gateway_ends();
+    bench_log::progress("gateway end tables written");
+    gateway_round(GATEWAY_WEST, T / 2);
+    gateway_round(GATEWAY_WEST, T - 1);
+    gateway_round(GATEWAY_EAST, 0);
+    gateway_round(GATEWAY_EAST, T - 2);
+    check_unit_counters('{end_tile_of(GATEWAY_WEST), end_tile_of(GATEWAY_EAST)});
+    bench_log::progress("end tiles counted every held head as dropped");
     test_finished = 1;
   end
 

@@ -256,6 +256,27 @@ package slice_scoreboard_pkg;
       end
     endfunction
 
+    // Turn the flits owed to one exit from one source into drops at a unit. A register write can drop heads that
+    // wait inside the slice, which the model judged when they were sent.
+    function int drop_owed(int exit_link, int source, int tenant, int unit);
+      expected_flit_t entry;
+      int index;
+      int count;
+      index = queue_index(exit_link, tenant, source);
+      count = 0;
+      while (expected[index].size() > 0) begin
+        entry = expected[index].pop_front();
+        outstanding--;
+        dropped_flits++;
+        count++;
+        if (flit_starts_packet(entry.flit)) begin
+          dropped_packets++;
+          model.count_drop(unit, tenant);
+        end
+      end
+      return count;
+    endfunction
+
     // Record one flit's crossing
     function void trace(longint wire_cycle, longint exit_cycle, int tiles, bit through_gateway);
       crossing_t crossing;
