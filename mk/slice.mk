@@ -38,7 +38,7 @@ SLICE_ENV := DESIGN=navelwort_slice BUILD_DIR=$(SLICE_DIR) FLOW_THREADS=$(SLICE_
   TILE_LEF=$(TILE_LEF) TILE_LIB_SS=$(TILE_LIB_SS) TILE_LIB_FF=$(TILE_LIB_FF) TILE_LIB_TT=$(TILE_LIB_TT) TILE_CHAINS=$(TILE_CHAINS) \
   TILE_SUMMARY=$(TILE_SUMMARY)
 
-.PHONY: slice-standin slice-floorplan slice-pdn slice-place slice-cts slice-global-route slice-detail-route slice-route-repair slice-trim slice-final \
+.PHONY: slice-standin slice-floorplan slice-pdn slice-place slice-cts slice-global-route slice-detail-route slice-route-repair slice-trim slice-mode-hold slice-final \
   slice-abstract slice-early FORCE
 
 slice-standin: $(SLICE_STANDIN)/router_tile.lef
@@ -50,6 +50,7 @@ slice-global-route: $(SLICE_DIR)/global_route/navelwort_slice.odb
 slice-detail-route: $(SLICE_DIR)/detail_route/navelwort_slice.odb
 slice-route-repair: $(SLICE_DIR)/route_repair/navelwort_slice.odb
 slice-trim: $(SLICE_DIR)/trim/swaps.txt
+slice-mode-hold: $(SLICE_DIR)/mode_hold/swaps.txt
 slice-final: $(SLICE_DIR)/final/navelwort_slice.odb $(SLICE_DIR)/final/navelwort_slice.gds $(SLICE_DIR)/final/navelwort_slice.png
 slice-abstract: $(foreach view,navelwort_slice.lef navelwort_slice_ss.lib navelwort_slice_tt.lib navelwort_slice_ff.lib,$(SLICE_DIR)/abstract/$(view))
 
@@ -97,7 +98,8 @@ $(eval $(call slice_stamp,global_route,flow/slice/global_route.tcl flow/slice/ho
 $(eval $(call slice_stamp,detail_route,flow/slice/detail_route.tcl $(SLICE_BACKEND) $(SLICE_DIR)/global_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) route threads $(SLICE_ROUTE_THREADS)))
 $(eval $(call slice_stamp,route_repair,flow/slice/route_repair.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/detail_route/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) route threads $(SLICE_ROUTE_THREADS)))
 $(eval $(call slice_stamp,trim,flow/slice/trim.tcl flow/slice/clock_spine.tcl flow/common/vt_eco.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/route_repair/navelwort_slice.odb,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV) tile $(TILE_INSERTION)))
-$(eval $(call slice_stamp,final,flow/slice/final.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/route_repair/navelwort_slice.odb $(SLICE_DIR)/trim/swaps.txt,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
+$(eval $(call slice_stamp,mode_hold,flow/slice/mode_hold.tcl flow/common/vt_eco.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/route_repair/navelwort_slice.odb $(SLICE_DIR)/trim/swaps.txt,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
+$(eval $(call slice_stamp,final,flow/slice/final.tcl flow/common/views.tcl $(SLICE_BACKEND) $(SLICE_DIR)/route_repair/navelwort_slice.odb $(SLICE_DIR)/trim/swaps.txt $(SLICE_DIR)/mode_hold/swaps.txt,$(SLICE_TILE_ABSTRACT),$(SLICE_ENV)))
 
 $(eval $(call slice_stage,floorplan))
 $(eval $(call slice_stage,pdn))
@@ -114,8 +116,23 @@ $(SLICE_DIR)/trim/swaps.txt: $(SLICE_DIR)/stamps/trim
 	@echo "Slice: trim"
 	$(SLICE_ENV) $(SLICE_TIME) -o $(@D)/time.txt $(SLICE_OPENROAD) flow/slice/trim.tcl > $(@D)/trim.log 2>&1 \
 	  || (rm -f $@; tail -30 $(@D)/trim.log; false)
-	@grep -E "^Trim: (before,|model|kept|dropped|[0-9]+ data-path)" $(@D)/trim.log
+	@grep -E "^Trim: (before,|model|kept|dropped|lockup|[0-9]+ (data-path|latch clock))" $(@D)/trim.log
 	@echo "Slice: trim took $$(cat $(@D)/time.txt)"
+
+# Hold in the scan modes, one session a mode: shift, then capture on shift's swaps, then functional mode on both,
+# which keeps the swaps that functional timing allows
+$(SLICE_DIR)/mode_hold/swaps.txt: $(SLICE_DIR)/stamps/mode_hold
+	@mkdir -p $(@D)
+	@echo "Slice: mode_hold"
+	@rm -f $@
+	$(SLICE_ENV) MODE=shift MODE_HOLD_BEFORE= $(SLICE_TIME) -o $(@D)/time_shift.txt $(SLICE_OPENROAD) flow/slice/mode_hold.tcl \
+	  > $(@D)/shift.log 2>&1 || (tail -30 $(@D)/shift.log; false)
+	$(SLICE_ENV) MODE=capture MODE_HOLD_BEFORE=shift $(SLICE_TIME) -o $(@D)/time_capture.txt $(SLICE_OPENROAD) flow/slice/mode_hold.tcl \
+	  > $(@D)/capture.log 2>&1 || (tail -30 $(@D)/capture.log; false)
+	$(SLICE_ENV) MODE=func MODE_HOLD_BEFORE="shift capture" $(SLICE_TIME) -o $(@D)/time_func.txt $(SLICE_OPENROAD) flow/slice/mode_hold.tcl \
+	  > $(@D)/func.log 2>&1 || (rm -f $@; tail -30 $(@D)/func.log; false)
+	@grep -h "^Mode hold:" $(@D)/shift.log $(@D)/capture.log $(@D)/func.log
+	@echo "Slice: mode_hold took $$(cat $(@D)/time_shift.txt), $$(cat $(@D)/time_capture.txt) and $$(cat $(@D)/time_func.txt)"
 
 # GDS of the slice with the routed tile's layout. The kit ships no layout of fakeram_256x64, so its cells stay empty.
 $(SLICE_DIR)/final/navelwort_slice.gds: $(SLICE_DIR)/final/navelwort_slice.odb flow/common/stream_gds.py $(TILE_GDS)

@@ -10,29 +10,32 @@ set ::clock_tree_built 1
 set final_dir $build_dir/final
 file mkdir $final_dir
 
-# Apply the trim stage's threshold swaps of spine buffers and data-path cells (flow/slice/trim.tcl). A swapped cell keeps its
-# footprint and pins, so the routed wires stand as they are.
+# Apply the trim stage's threshold swaps of spine buffers and data-path cells (flow/slice/trim.tcl), then the
+# scan-mode hold swaps (flow/slice/mode_hold.tcl). A swapped cell keeps its footprint and pins, so the routed
+# wires stand as they are.
 set block [ord::get_db_block]
-set channel [open $build_dir/trim/swaps.txt]
-set swapped 0
-foreach line [split [read $channel] "\n"] {
-  if {[string trim $line] eq "" || [string match "#*" $line]} {
-    continue
+foreach {stage file} {trim swaps.txt mode_hold swaps.txt} {
+  set channel [open $build_dir/$stage/$file]
+  set swapped 0
+  foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} {
+      continue
+    }
+    lassign $line name master
+    set inst [$block findInst $name]
+    set new_master [[ord::get_db] findMaster $master]
+    if {$inst eq "NULL" || $new_master eq "NULL"} {
+      error "Final: cannot swap $name to $master"
+    }
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $new_master
+    $inst setDoNotTouch $held
+    incr swapped
   }
-  lassign $line name master
-  set inst [$block findInst $name]
-  set new_master [[ord::get_db] findMaster $master]
-  if {$inst eq "NULL" || $new_master eq "NULL"} {
-    error "Final: cannot swap $name to $master"
-  }
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster $new_master
-  $inst setDoNotTouch $held
-  incr swapped
+  close $channel
+  puts "Final: $swapped cells swapped by the $stage stage"
 }
-close $channel
-puts "Final: $swapped cells swapped to a faster threshold by the trim stage"
 
 # Check that every cell, fill included, is legal and on its supplies
 connect_supplies

@@ -360,6 +360,143 @@ if {!$keep && [llength $order] > 0} {
   }
 }
 
+# Then the lockup latches' clock. The latches open on the falling edge, whose latency through the tree is longer
+# than the rising edge's that balances the leaves, and they hang on a leaf whose delay chain matches its gated
+# registers. Sign-off counts them among the port registers of scan_in, so their falling-edge latency at SS must
+# stay within the port skew limit of the registers' mean. The buffers that clock nothing but latches go to a
+# faster threshold, one step at a time, while the latest latch is more than trim_latch_aim after the mean, and a
+# step is kept only if no latch comes earlier than trim_latch_floor before it, setup stays no worse than it was
+# (or than zero) and hold no worse than it was (or than 6 ps).
+set trim_latch_aim 10.0
+set trim_latch_floor 20.0
+
+# Latest falling-edge clock latency at a pin at the setup corner in ps, as spine_arrival gives the rising edge's
+proc trim_fall_latency {pin} {
+  global setup_corner
+  set vertex [lindex [$pin vertices] 0]
+  set latest {}
+  set paths [$vertex path_iterator fall max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) \S+ (\S+) v \(clock (prop|ideal)\)} [$path tag] -> corner clock] && $corner eq $setup_corner} {
+      set latency [expr {([$path arrival] - [[sta::find_clock $clock] time fall]) * 1e12}]
+      if {$latest eq "" || $latency > $latest} {
+        set latest $latency
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Latest and earliest latch latency, and the registers' mean rising-edge arrival over the core leaves
+proc trim_latch_figures {latch_pins} {
+  global leaf_nets setup_corner
+  sta::find_timing
+  set latencies {}
+  foreach pin $latch_pins {
+    set latency [trim_fall_latency $pin]
+    if {$latency eq ""} {
+      error "Trim: no falling-edge clock arrival at [get_full_name $pin]"
+    }
+    lappend latencies $latency
+  }
+  set leaves {}
+  foreach name $leaf_nets {
+    lappend leaves [list [[ord::get_db_block] findNet $name] 0]
+  }
+  set sum 0.0
+  set count 0
+  dict for {leaf value} [leaf_arrivals $leaves $setup_corner] {
+    lassign $value mean registers
+    set sum [expr {$sum + $mean * $registers}]
+    incr count $registers
+  }
+  return [list [tcl::mathfunc::max {*}$latencies] [tcl::mathfunc::min {*}$latencies] [expr {$sum / $count}]]
+}
+
+# Buffers whose every sink is a latch's clock pin or another such buffer, found from the latches upward
+set latch_insts [lmap inst [$block getInsts] {expr {[string match "gen_scan_lockup*" [$inst getName]] ? $inst : [continue]}}]
+set latch_pins [lmap inst $latch_insts {get_pins [$inst getName]/CLK}]
+if {[llength $latch_insts] != 8} {
+  error "Trim: found [llength $latch_insts] lockup latches, not 8"
+}
+set latch_only [dict create]
+foreach inst $latch_insts {
+  dict set latch_only [$inst getName] 1
+}
+set latch_buffers {}
+set frontier [lmap inst $latch_insts {[$inst findITerm CLK] getNet}]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]] || [dict exists $latch_only [$inst getName]]} {
+      continue
+    }
+    set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getInst] getName] : [continue]}}]
+    if {[llength [lmap name $sinks {expr {[dict exists $latch_only $name] ? [continue] : $name}}]] > 0} {
+      continue
+    }
+    dict set latch_only [$inst getName] 1
+    lappend latch_buffers $inst
+    lappend next [[$inst findITerm A] getNet]
+  }
+  set frontier [lsort -unique $next]
+}
+
+lassign [trim_latch_figures $latch_pins] latch_latest latch_earliest register_mean
+lassign [trim_slacks] latch_setup_before latch_hold_before
+puts [format "Trim: lockup latches clocked %.1f to %.1f ps at %s against the registers' mean %.1f ps, %d buffers clock only latches" \
+  $latch_earliest $latch_latest $setup_corner $register_mean [llength $latch_buffers]]
+set latch_swaps {}
+set latch_floor_setup [expr {min($latch_setup_before, 0.0)}]
+set latch_floor_hold [expr {min($latch_hold_before, 6.0)}]
+set latch_blocked {}
+while {$latch_latest > $register_mean + $trim_latch_aim} {
+  set stepped 0
+  foreach inst $latch_buffers {
+    if {[$inst getName] in $latch_blocked || $latch_latest <= $register_mean + $trim_latch_aim} {
+      continue
+    }
+    set previous [[$inst getMaster] getName]
+    set faster [trim_faster $previous]
+    if {$faster eq ""} {
+      lappend latch_blocked [$inst getName]
+      continue
+    }
+    trim_swap $inst $faster
+    lassign [trim_latch_figures $latch_pins] latest earliest mean
+    lassign [trim_slacks] step_setup step_hold
+    if {$earliest < $mean - $trim_latch_floor || $step_setup < $latch_floor_setup || $step_hold < $latch_floor_hold} {
+      trim_swap $inst $previous
+      lappend latch_blocked [$inst getName]
+      puts [format "Trim: latch clock %s to %s refused (latches %.1f to %.1f ps, setup %.1f ps, hold %.1f ps)" \
+        [$inst getName] $faster $earliest $latest $step_setup $step_hold]
+      continue
+    }
+    set latch_latest $latest
+    set latch_earliest $earliest
+    set register_mean $mean
+    lappend latch_swaps [list [$inst getName] $faster]
+    incr stepped
+  }
+  if {$stepped == 0} {
+    break
+  }
+}
+set latch_final {}
+foreach swap $latch_swaps {
+  dict set latch_final [lindex $swap 0] [lindex $swap 1]
+}
+lassign [trim_slacks] latch_setup_after latch_hold_after
+puts [format "Trim: %d latch clock swaps on %d buffers, latches %.1f to %.1f ps against the mean %.1f ps, setup %.1f ps, hold %.1f ps" \
+  [llength $latch_swaps] [dict size $latch_final] $latch_earliest $latch_latest $register_mean $latch_setup_after $latch_hold_after]
+
 # Then the data-path ECO of the tile's last stage on the slice's own cells (flow/common/vt_eco.tcl): cells on
 # the failing setup paths go to the next faster threshold, where that costs no hold below 5 ps or below what
 # it was. The spine buffers are don't-touch and the tiles and SRAMs are blocks, so neither is swapped here.
@@ -386,13 +523,17 @@ lappend data_swaps {*}$hold_swaps
 
 set channel [open $trim_dir/swaps.txt w]
 puts $channel "# Threshold swaps on the routed slice, written by flow/slice/trim.tcl: instance and new master."
-puts $channel "# Spine buffers first, then data-path cells."
+puts $channel "# Spine buffers first, then the buffers that clock only the lockup latches, then data-path cells."
 # One Tcl list a line, so that escaped brackets in register names survive the reading in flow/slice/final.tcl
 if {$keep} {
   foreach swap $swaps {
     puts $channel $swap
     puts "Trim: swap [join $swap { to }]"
   }
+}
+dict for {name master} $latch_final {
+  puts $channel [list $name $master]
+  puts "Trim: latch clock swap $name to $master"
 }
 foreach swap $data_swaps {
   lassign $swap name old new
