@@ -4,7 +4,7 @@
 # and the register-port tree through both root clock selects, from one port, so paths between the two trees see
 # another skew than in functional mode. One session a mode, since OpenSTA holds one mode's constraints: cells on
 # the scan modes' hold paths go to a slower threshold, and a last session in functional mode keeps only the swaps
-# that leave its setup and hold no worse than they were or than zero.
+# that leave its setup and hold no worse than they were or than zero, then mends slew misses.
 
 source flow/common/session.tcl
 source flow/common/backend.tcl
@@ -118,8 +118,64 @@ foreach swap $earlier {
 puts [format "Mode hold: func, %d of %d scan-mode swaps kept, setup %.1f ps, hold %.1f ps" [llength $kept] \
   [llength $earlier] [vt_eco::setup_wns] [vt_eco::hold_wns]]
 
+# Mend slew misses last, since the hold swaps can slow a driver: each failing pin's driver goes to the next faster
+# threshold where that lowers the count of misses and leaves setup and hold no worse than they were, or than
+# zero and 6 ps
+proc slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set slew_start [sta::max_slew_violation_count]
+for {set round 1} {$round <= 3 && [sta::max_slew_violation_count] > 0} {incr round} {
+  set drivers [dict create]
+  foreach name [slew_pins] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      error "Mode hold: cannot find the slew-failing pin $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [vt_eco::swappable [$driver getInst]] && [vt_eco::faster_master [$driver getInst]] ne "NULL"} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set taken 0
+  dict for {name inst} $drivers {
+    set before_count [sta::max_slew_violation_count]
+    set before_setup [vt_eco::setup_wns]
+    set before_hold [vt_eco::hold_wns]
+    set previous [[$inst getMaster] getName]
+    set faster [[vt_eco::faster_master $inst] getName]
+    apply_swap $name $faster
+    if {[sta::max_slew_violation_count] >= $before_count || [vt_eco::setup_wns] < min($before_setup, 0.0) \
+      || [vt_eco::hold_wns] < min($before_hold, 6.0)} {
+      apply_swap $name $previous
+    } else {
+      lappend kept [list $name $faster]
+      incr taken
+    }
+  }
+  puts [format "Mode hold: slew round %d, %d drivers, %d swapped, %d slew misses, setup %.1f ps, hold %.1f ps" $round \
+    [dict size $drivers] $taken [sta::max_slew_violation_count] [vt_eco::setup_wns] [vt_eco::hold_wns]]
+  if {$taken == 0} {
+    break
+  }
+}
+puts [format "Mode hold: func, slew misses %d to %d" $slew_start [sta::max_slew_violation_count]]
+
 set channel [open $mode_dir/swaps.txt w]
-puts $channel "# Scan-mode hold swaps kept in functional mode, written by flow/slice/mode_hold.tcl: instance and new master."
+puts $channel "# Scan-mode hold swaps kept in functional mode, then slew mends, written by flow/slice/mode_hold.tcl: instance and new master."
 foreach swap $kept {
   puts $channel $swap
 }
