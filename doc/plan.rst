@@ -475,7 +475,16 @@ at the FF corner with the spine skew between neighbours.
 
 The register-port tree follows the west branch of the core spine to the AXI slave, so
 its insertion delay at the west end matches that of the core tree. The paths between
-the two domains are timed as synchronous paths with the 2:1 period relation.
+the two domains are timed as synchronous paths with the 2:1 period relation. In shift
+and capture both trees take ``scan_clk`` from one port through their clock selects, so
+these paths see another skew than in functional mode, which every flow stage up to the
+clock trim times alone. After the trim, the slice's ``mode_hold`` stage times the routed
+slice in shift and then in capture, one session a mode, and moves cells on hold paths
+under 6 ps to a slower threshold where functional setup and hold stay no worse. In shift
+the flow's timer checks no scan flop's data pin, since the Liberty conditions those
+checks on ``SE`` low, so the capture session covers those paths. The stage ends in
+functional mode by moving the driver of each pin over the slew limit to a faster
+threshold, since the hold swaps can slow a driver (run record "Eleventh pass").
 
 Clock gating and power
 ======================
@@ -544,7 +553,12 @@ that launches ``scan_in``, and its clock comes from a core leaf balanced to the 
 so the slice's global route stage puts delay cells in front of each latch's data pin for
 hold, sized against the setup room that the latch's data pin and its output have
 together, since the latch lends its output the time that late data borrows (run record
-"Tenth pass", run C). The chain runs through the eight
+"Tenth pass", run C). The latches open on the falling edge, whose latency at their clock
+pins is about 70 ps longer than the rising edge's that the clock stage balances, and the
+port skew limit counts them among the registers of ``scan_in``. The clock trim therefore
+moves the buffers that clock only the latches to faster thresholds, one step at a
+time, while the latches come more than 10 ps after the registers' mean at SS (run
+record "Eleventh pass"). The chain runs through the eight
 tiles from west to east, then through a share of the slice's flops east of the middle
 and a share west of it, and ends at ``scan_out[i]`` below tile 0 on a rising-edge flop,
 so that the slice's ``scan_out`` keeps its functional 500 ps budget. The east share grows

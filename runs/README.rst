@@ -776,5 +776,41 @@ excluded). The record of each run is in the file named in the last column.
      - 0 (sign-off: 0)
      - 3,262
      - ``tenth_pass.rst``
+   * - Tile, eleventh pass run A (clean build at ``015e56d``), final
+     - final, SIGNOFF PASS (26 passed, also at ``968d0e7``)
+     - 2.1 (sign-off +2.126)
+     - 0.0
+     - 3.4 (sign-off +3.549)
+     - 0
+     - 0 (sign-off: 0)
+     - 4,573
+     - ``eleventh_pass.rst``
+   * - Slice, eleventh pass run A, final
+     - final, sign-off slack and clocks only: pass (hold +4.482 ps, port skew 43.751 ps)
+     - 0.0
+     - 0.0
+     - 4.5 (sign-off +4.482)
+     - 0
+     - not run
+     - 3,264
+     - ``eleventh_pass.rst``
+   * - Slice, eleventh pass run B (latch clock swaps, scan-mode hold stage), final
+     - final, sign-off fails electrical (3 pins over the slew limit, 327.9 ps)
+     - 0.0 (sign-off 0.0, latches borrowing)
+     - 0.0
+     - 4.5 (sign-off +4.482)
+     - 0
+     - 0 (sign-off: 0)
+     - 3,264
+     - ``eleventh_pass.rst``
+   * - Slice, eleventh pass run C (slew mend after the scan-mode hold), final
+     - final, SIGNOFF PASS (29 passed)
+     - 0.0 (sign-off 0.0, latches borrowing)
+     - 0.0
+     - 4.5 (sign-off +4.482)
+     - 0
+     - 0 (sign-off: 0)
+     - 3,264
+     - ``eleventh_pass.rst``
 
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

@@ -24,7 +24,33 @@ commit `1031849`), and the tile's configuration response is 16 bits wide (the sl
 LVS shorts among the tiles' tied response outputs, commit `42a2984`). The gate
 changes were read against the plan in review rows R19 to R24 of the design review.
 
-**Tenth pass (latest run).** The AXI4-Lite slave is now reset from the `cfg_rst_n` pin
+**Eleventh pass (latest run).** The slice's flow now times hold in shift and capture
+after the clock trim and mends it by threshold swaps that functional timing allows,
+then mends slew misses by faster drivers (`make slice-mode-hold`). The trim moves the
+buffers that clock only the lockup latches to faster thresholds, since sign-off counts
+the latches' falling edge, which the clock stage does not balance, among the port
+registers (commits `968d0e7`, `8715d8c`). The bench checks the order of each gateway's
+VC arbiter with every VC eligible at once (commit `91b3faf`; the arbiter without its
+pointer update fails it). Both levels were built from an empty build folder at commit
+`015e56d` on this machine (run A), and the slice was rerun from its trim on run A's
+routed slice (runs B and C). Run record: `runs/eleventh_pass.rst`.
+
+- **Router tile: SIGNOFF PASS** (`SIGNOFF PASS router_tile: 26 passed`, run A's tile,
+  at commit `968d0e7`). Setup +2.126 ps at SS, hold +3.549 ps at FF, port-register skew
+  43.325 ps, clock-pin slew 51.854 ps, IR drop 0.276% (VDD), power 10.805 mW. The tile
+  flow gave another tile than the tenth pass's from the same files.
+- **Slice: SIGNOFF PASS** (`SIGNOFF PASS navelwort_slice: 29 passed`, run C, at commit
+  `8715d8c`, on the tile above). Setup is met (0.0 ps at the lockup latches' data pins,
+  where the latches borrow), hold is +4.482 ps at FF in func and +5.037 ps in shift and
+  capture, with port skew 43.691 ps, clock-pin slew 49.001 ps, the worst data slew
+  296.5 ps at SS (limit 320 ps), IR drop 1.3806% (9.66 mV, VDD) and power 109.61 mW.
+  Run B, without the slew mend, failed `electrical` on three pins of one scan flop's net
+  (327.9 ps), which run A's routed slice already had. Run A's slack and clocks groups
+  passed, so the scan-mode hold miss (-1.053 ps into `s_axi_rdata[3]_reg`) and the
+  latches' port skew (50.712 ps) of other clean runs of `015e56d` did not repeat here;
+  the flow gives different databases on different machines.
+
+**Tenth pass.** The AXI4-Lite slave is now reset from the `cfg_rst_n` pin
 as well as from its registered copy, so that its ready and response-valid outputs are
 low from the first `cfg_clk` edge of the reset and no access without a completed
 handshake reaches the core (commit `52ab323`; the bench's `reset_cfg` run fails
@@ -132,17 +158,17 @@ typical-only timing view.
 | Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/eighth_pass.rst`, slice at commit `30222f6` |
 | Tile cells | about 24,000 | 22,141 synthesized, 28,836 routed (taps included) | `runs/ninth_pass.rst`, clean run at commit `ed7bdcc` |
 | Top-level cells | about 16,000 | 13,595 synthesized, 22,472 routed (taps, fill and macros excluded) | `runs/ninth_pass.rst`, run D at commit `0b1639e` |
-| Setup, routed tile, every mode, SS and FF | met | met at sign-off: +1.42 ps at SS in func (run B, with the clock-skew ECO); the clean build before the ECO missed by 25.961 ps | `runs/tenth_pass.rst`, run B at commit `875f156` |
-| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +2.956 ps (func FF) | `runs/tenth_pass.rst`, run B |
-| Clock-pin slew, tile | at most 60 ps at TT | 47.787 ps at sign-off | `runs/tenth_pass.rst`, run B |
-| Setup and hold, slice | met | met at sign-off: setup 0.0 ps (func SS, at the lockup latches' data pins, which borrow), hold +1.964 ps (FF); run B before the latch and trim changes missed hold by 36.459 ps and setup by 2.472 ps | `runs/tenth_pass.rst`, run C at commit `730eb14` |
+| Setup, routed tile, every mode, SS and FF | met | met at sign-off: +2.126 ps at SS in func | `runs/eleventh_pass.rst`, run A's tile at commit `968d0e7` |
+| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +3.549 ps (func FF) | `runs/eleventh_pass.rst`, run A's tile |
+| Clock-pin slew, tile | at most 60 ps at TT | 51.854 ps at sign-off | `runs/eleventh_pass.rst`, run A's tile |
+| Setup and hold, slice | met | met at sign-off: setup 0.0 ps (func SS, at the lockup latches' data pins, which borrow), hold +4.482 ps (func FF) and +5.037 ps (shift and capture FF) | `runs/eleventh_pass.rst`, run C at commit `8715d8c` |
 | Core clock skew | at most 100 ps | 153.5 ps at SS (not met), 83.1 ps at FF, over the register clock pins of the flat slice: earliest `u_east_gateway.entry_rst_n_reg` at 440.6 ps, latest the east SRAM's clock pin at 594.1 ps | `make metric-skew` on run D's final netlists (`runs/ninth_pass.rst`) |
 | Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares` on the clean run's tile, `make metric-shares-slice` on run D's slice (`runs/ninth_pass.rst`) |
 | SLVT share | at most 25% | tile 20.62% routed; slice's own cells 2.71% routed | `make metric-shares` on the clean run's tile, `make metric-shares-slice` on run D's slice (`runs/ninth_pass.rst`) |
 | Tile utilization | 54% | 55.32% routed (not met; cells and taps over the core, at the largest core the outline allows) | `make metric-shares` on the clean run's tile (`runs/ninth_pass.rst`) |
 | Idle power | at most 15% of full load | 18.44% (17.22 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on run D's final netlists (`runs/ninth_pass.rst`; group split in `doc/power.rst`, eighth pass) |
 | Partial-load power | at most 35% of full load | 43.21% (40.351 mW) of a full load of 93.390 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`) | `make metric-power` on run D's final netlists (`runs/ninth_pass.rst`; group split in `doc/power.rst`, eighth pass) |
-| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.356% (VDD; VSS 0.327%) at sign-off; slice 1.380% (9.662 mV, VDD) at sign-off with each tile's own power counted, within its 2% share | `runs/tenth_pass.rst`, tile run B and slice run C |
+| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.276% (VDD) at sign-off; slice 1.3806% (9.66 mV, VDD) at sign-off with each tile's own power counted, within its 2% share | `runs/eleventh_pass.rst`, run A's tile and slice run C |
 | Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
 | Flat timing across the hierarchy | met | func: setup -43.0 ps at SS (174 endpoints, worst on the scan hop from tile 3 into tile 4, not met; met at FF), hold +12.3 ps at SS and +3.9 ps at FF; shift and capture met at SS and FF (hold +3.9 ps at FF) | `make metric-flat-timing` on run D's final netlists (`runs/ninth_pass.rst`) |
 | Scan shift through every chain | every chain flushes | tile: 8 chains flush on the final netlist (Verilator, clean run); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels, through the lockup latches and their delay cells (Verilator, 276 s) | `make metric-scan-tile` on the clean run (`runs/ninth_pass.rst`), `make metric-scan-slice` on the tenth pass's run C (`runs/tenth_pass.rst`) |
@@ -189,7 +215,8 @@ Other targets:
 | `make tile-route-repair` | Post-route repair of the routed tile: repair on its extracted parasitics and a new route, skipped for a tile that meets timing |
 | `make tile-eco` | Threshold swaps on the routed tile's last setup misses, with its wires kept |
 | `make tile-skew-eco` | Delay cells between a clock gate and the early-clocked registers that still miss setup, hold cells at their scan inputs, routed over the finished wires |
-| `make slice-final`, `make slice-abstract` | Routed slice with GDS, netlist and SPEF (after a timing check on the extracted wires and the clock trim); its LEF and Liberty |
+| `make slice-final`, `make slice-abstract` | Routed slice with GDS, netlist and SPEF (after a timing check on the extracted wires, the clock trim and the scan-mode hold and slew mends); its LEF and Liberty |
+| `make slice-mode-hold` | Hold in shift and capture on the trimmed slice, one session a mode, mended by threshold swaps that functional timing allows, then slew misses mended by faster drivers |
 | `make metric-shares`, `make metric-shares-slice` | Clock-gated flop share, SLVT share and tile utilization |
 | `make metric-skew` | Core clock skew over every register of the flat slice |
 | `make metric-flat-timing` | Flat timing of both levels' final netlists, every mode at SS and FF |
