@@ -48,6 +48,23 @@ foreach iterm [$port_net getITerms] {
 [$port_buffer findITerm Y] connect $buffered
 place_near $port_buffer [box_centre [$select getBBox]]
 
+# Give the register-port clock the same root buffer ahead of its select. In shift and capture the scan clock's one
+# input buffer drives all three selects, so with a root buffer on each functional clock both trees reach their
+# selects through one buffer in every mode, and the register-port tree's balance against the core tree below
+# holds in the scan modes as in functional mode.
+set cfg_select [$block findInst u_cfg_clock_mux.u_select]
+set cfg_port_net [[$block findBTerm cfg_clk] getNet]
+set cfg_port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] cfg_clk_port_buffer]
+set cfg_buffered [odb::dbNet_create $block cfg_clk_port_buffered]
+$cfg_buffered setSigType CLOCK
+foreach iterm [$cfg_port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $cfg_buffered
+}
+[$cfg_port_buffer findITerm A] connect $cfg_port_net
+[$cfg_port_buffer findITerm Y] connect $cfg_buffered
+place_near $cfg_port_buffer [box_centre [$cfg_select getBBox]]
+
 # Bring every gate to the first level, split large gates, then size each gate for the sinks it drives
 flatten_nested_gates AND2x2_ASAP7_75t_R
 split_clock_gates $clock_gate_sinks
@@ -110,7 +127,7 @@ estimate_parasitics -placement
 balance_clock_root [$config_clock getNet] [leaf_arrivals $core_leaves $setup_corner] $setup_corner
 
 # Route the spines wide and apart from other wires, so that both halves of each spine see the same load
-assign_spine_ndr [list [$root_net getName] [$tile_clock getName] [$buffered getName]]
+assign_spine_ndr [list [$root_net getName] [$tile_clock getName] [$buffered getName] [$cfg_buffered getName]]
 
 # Keep repair off the tree and the spines
 protect_clock_tree
