@@ -21,8 +21,9 @@ check-function-slice:
 check-function-tile:
 	signoff run signoff/router_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/tile_function
 
-# Run the tile flow through global placement with its checks, and the floorplan and scan rules
-check-flow: flow-ci check-floorplan check-floorplan-fault
+# Run the tile flow through global placement with its checks, the floorplan and scan rules, and the hold-by-mode
+# comparison on a planted bad list
+check-flow: flow-ci check-floorplan check-floorplan-fault report-hold-modes-fault
 
 # Write timing and physical views of the globally placed tile for the slice's early run, one corner a session.
 # The early run judges the slice's constraints and taps, which the tile's scan and repair do not change.

@@ -116,3 +116,29 @@ metric-skew-fault: metric-skew-db
 	  > $(SKEW_FAULT)/fault.log 2>&1 || { tail -n 20 $(SKEW_FAULT)/fault.log; exit 1; }
 	@grep "^Fault:" $(SKEW_FAULT)/fault.log
 	$(call expect_failure,SKEW_DB=$(SKEW_FAULT)/late_register.odb $(SKEW_DB_RUN),$(SKEW_FAULT)/skew.log,^Skew: FAIL clock skew .* over the 100 ps limit)
+
+# Hold at FF by endpoint on the routed slice in each mode, and each scan mode against functional mode: a report,
+# since sign-off's slack group judges hold (flow/checks/hold_by_mode.py)
+HOLD_MODES_BUILD := $(METRICS_BUILD)/hold_modes
+HOLD_MODES_FAULT := $(METRICS_BUILD)/hold_modes_fault
+
+.PHONY: report-hold-modes report-hold-modes-fault
+
+report-hold-modes:
+	@mkdir -p $(HOLD_MODES_BUILD)
+	@for mode in func shift capture; do \
+	  $(SLICE_ENV) FLOW_THREADS=$(METRICS_THREADS) MODE=$$mode HOLD_OUT=$(HOLD_MODES_BUILD)/$$mode.tsv \
+	    $(METRICS_OPENROAD) flow/checks/hold_by_mode.tcl > $(HOLD_MODES_BUILD)/$$mode.log 2>&1 \
+	    || { tail -n 20 $(HOLD_MODES_BUILD)/$$mode.log; exit 1; }; \
+	  grep "^Hold by mode" $(HOLD_MODES_BUILD)/$$mode.log; \
+	done
+	@python3 flow/checks/hold_by_mode.py $(HOLD_MODES_BUILD)/func.tsv $(HOLD_MODES_BUILD)/shift.tsv \
+	  $(HOLD_MODES_BUILD)/capture.tsv > $(HOLD_MODES_BUILD)/report.txt; status=$$?; cat $(HOLD_MODES_BUILD)/report.txt; exit $$status
+
+# Show that the comparison fails on a list with an unparsed line
+report-hold-modes-fault:
+	@rm -rf $(HOLD_MODES_FAULT)
+	@mkdir -p $(HOLD_MODES_FAULT)
+	@printf 'u_a/D\tpin\tu_b/CLK\tpin\t3.0\n' > $(HOLD_MODES_FAULT)/func.tsv
+	@printf '# planted\nu_a/D\tpin\tu_b/CLK\tpin\t1.0\nu_c/D\tpin\tu_d/CLK\tflop\t2.0\n' > $(HOLD_MODES_FAULT)/capture.tsv
+	$(call expect_failure,python3 flow/checks/hold_by_mode.py $(HOLD_MODES_FAULT)/func.tsv $(HOLD_MODES_FAULT)/capture.tsv,$(HOLD_MODES_FAULT)/fault.log,capture.tsv line 3 is not endpoint)

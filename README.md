@@ -224,10 +224,11 @@ Other targets:
 | `make metric-power-groups` | The same runs' power split into the design's units, clock trees, gates and gated clock pins |
 | `make metric-scan-tile`, `make metric-scan-slice` | Scan shift simulation through every chain, in Verilator (`SCAN_SIMULATOR=icarus` for four-state) |
 | `make metric-xprop` | Four-state simulation after reset |
+| `make report-hold-modes` | Hold at FF by endpoint on the routed slice in func, shift and capture, and the paths inside the slice whose hold in a scan mode is more than 2 ps below func: a report, not a check |
 | `make model` | The three Murphi models and their counterexample switches |
 
 Each script has a `-fault` target that shows it failing on a planted bad
-input. Make `build/` a link to a folder outside the checkout if you want builds
+input; `make check` runs `report-hold-modes-fault`. Make `build/` a link to a folder outside the checkout if you want builds
 to survive a fresh checkout. Stages rerun when the content of their inputs
 changes.
 
