@@ -37,14 +37,13 @@ each level's final database, and the size, SHA-256 and source of every view. Che
 hashes before you use a set of views, and take only views from one manifest.
 
 The last collection (``handoff: PASS 16 views and MANIFEST in build/handoff``) took every
-view from the ninth pass: the tile from its clean ``make signoff`` at commit ``ed7bdcc``,
-and the slice from run D, whose trim, final stage and views were rerun at commit
-``0b1639e`` on that run's routed slice (run record "Ninth pass: one clean make signoff, repeatable synthesis, the tile's output budgets and an early-register rule"). The tile is
-signed off (SIGNOFF PASS, also under ``--release``); the slice's run passed every design
-check and failed only ``levels``, on a tile GDS that make had streamed again from the
-same DEF, and is not signed off. The project's own
-scripts still miss flat timing, core clock skew and the power shares; the figures below
-name what that means for integration.
+view from one ``make signoff`` from an empty build folder at commit ``ef185f0`` (run B of
+run record "Twelfth pass: one root buffer on each functional clock, and the delivered layout's own figures"). Both levels are signed off on those databases (``SIGNOFF PASS router_tile:
+26 passed`` and ``SIGNOFF PASS navelwort_slice: 29 passed``). The collection ran in that
+build's clone after it had moved to commit ``72a391f``, which changes no flow file, and
+its manifest names that commit. The project's own scripts still miss flat timing, core
+clock skew and the power shares; the figures below name what that means for
+integration.
 
 The GDS holds the eight tiles' layout, but the two ``fakeram_256x64`` cells are empty,
 because the kit ships no layout of the macro. You must supply the memory layout at chip
@@ -69,8 +68,8 @@ Placement and abutment
 The slice is floorplanned at 887.544 um by 110.700 um on the current tile, with its ends
 sized at 40% utilization and tile k's origin at x = 40.176 + 102.384 k um and
 y = 12.960 um, all tiles in R0 (run record "Slice hold mend and the SRAM pins", commit
-``5be1c4f``). The routed slice of the eighth pass has the same outline, 98,251 um2
-(run record "Eighth pass: the tiles clocked after the slice, the halo rails and the budgets read over the wires").
+``5be1c4f``). The delivered slice has the same outline, 98,251 um2 (run B of
+run record "Twelfth pass: one root buffer on each functional clock, and the delivered layout's own figures").
 Place every slice in R0, because the pin positions below rely on one orientation.
 
 ==========================  =====  =====  ============================================================
@@ -120,13 +119,16 @@ Every port in shift and capture                     ``scan_clk``  2,500 ps  2,50
 ==================================================  ============  ========  ========  ===========
 
 Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the SDCs. The slice's sign-off of
-the ninth pass (run D) meets every budget in every mode and corner, with +0.717 ps of setup at SS and +1.946 ps of hold at FF in functional mode, so the
-budgets above leave the neighbours no margin beyond them. Flat timing of the final
-netlists of both levels still gives -43.0 ps of setup at SS in functional mode, on the
-scan hop from one tile's lockup latch into the next tile's first scan flop, timed in
-functional mode through the flop's scan multiplexer (``make metric-flat-timing`` in
-``build/flat_timing/run``, run record "Ninth pass: one clean make signoff, repeatable synthesis, the tile's output budgets and an early-register rule"); these paths stay inside the slice. Paths
-through the gateway SRAMs rest on the SRAM's typical-only view and are estimates.
+the delivered layout meets every budget in every mode and corner, with 0.0 ps of setup at
+SS in functional mode (at the lockup latches' data pins from ``scan_in``, where the
+latches borrow), +96.6 ps at the outputs, and +11.828 ps of hold at FF in functional
+mode and +10.318 ps in shift and capture, so the budgets above leave the neighbours no
+margin beyond them (run B of run record "Twelfth pass: one root buffer on each functional clock, and the delivered layout's own figures"). Flat timing of the
+final netlists of both levels still gives -28.7 ps of setup at SS in functional mode on
+40 endpoints, on configuration paths from the slice's ``tile_request_address`` registers
+into tile 4 (``make metric-flat-timing`` in ``build/flat_timing/run``, same run); these
+paths stay inside the slice. Paths through the gateway SRAMs rest on the SRAM's
+typical-only view and are estimates.
 
 Supply and bumps
 ================
@@ -152,14 +154,15 @@ bumps and the supply ahead of them is outside this budget and must be held by th
 ============================================  ==========  ==================================================
 Level                                         Full load   Measured
 ============================================  ==========  ==================================================
-Tile, M6 pins to cells                        0.4%        0.294% (2.06 mV, VSS), ninth-pass tile
-Slice, bumps to tile pins and its own cells   2.0%        1.2806% (8.96 mV, VDD), ninth pass run D
+Tile, M6 pins to cells                        0.4%        0.295% (2.06 mV, VSS), run B
+Slice, bumps to tile pins and its own cells   2.0%        1.3797% (9.66 mV, VDD), run B
 Chip, ahead of the bumps                      none
 ============================================  ==========  ==================================================
 
-The tile's figure comes from its sign-off run of the ninth pass's clean run (``signoff run
-signoff/router_tile.toml``), the slice's from its sign-off run of the ninth pass's run D
-(run record "Ninth pass: one clean make signoff, repeatable synthesis, the tile's output budgets and an early-register rule"); the slice drops 1.2806% (VDD) and 1.0376% (VSS), the slice's with the power grid stage's bump feed points.
+Both figures come from the sign-off runs of run B (``signoff run signoff/router_tile.toml``
+and ``signoff/navelwort_slice.toml``, run record "Twelfth pass: one root buffer on each functional clock, and the delivered layout's own figures"): the tile drops
+0.275% (VDD) and 0.295% (VSS), the slice 1.3797% (VDD) and 1.0959% (VSS) with the power
+grid stage's bump feed points and each tile's own power counted.
 
 Clocks
 ======
@@ -179,23 +182,28 @@ between the two domains, and their paths are timed as synchronous. The core rese
 register's paths into the register port, which missed by 92.1 ps at global route with the
 register-port clock select at the west end, were met by 36.7 ps at global route once the
 select stayed at the clock pins (run record "Slice on the routed third tile pass, to
-global route"). Any skew between the two pins comes off that margin.
+global route"). Any skew between the two pins comes off that margin. Inside the slice,
+``clk`` and ``cfg_clk`` each drive one root buffer of the same size beside their clock
+selects, and ``scan_clk`` drives one input buffer that feeds every select, so the two
+trees keep the same relation in shift and capture as in functional mode.
 
-The slice's tree was measured on the final netlists with their parasitics and without
-derates (``make metric-skew`` in ``build/metrics/skew``), and the tile's at its final
-stage (``make tile-final`` in ``build/router_tile/final``), both on the ninth pass
-(run record "Ninth pass: one clean make signoff, repeatable synthesis, the tile's output budgets and an early-register rule").
+The slice's tree was measured on the final netlists of both levels with their parasitics
+and without derates (``make metric-skew`` in ``build/metrics/skew``), and the tile's at its
+final stage (``make tile-final`` in ``build/router_tile/final``), both on run B of
+run record "Twelfth pass: one root buffer on each functional clock, and the delivered layout's own figures".
 
 =============================================  =======================  =======================
 Insertion delay from the clock pin             SS                       FF
 =============================================  =======================  =======================
-Slice, every register and SRAM clock pin       440.6 to 594.1 ps        259.9 to 343.0 ps
-Slice skew (limit 100 ps)                      153.5 ps (not met)       83.1 ps
-Tile, its registers                            229.9 to 277.0 ps        103.0 to 126.9 ps
+Slice, every register and SRAM clock pin       437.2 to 607.8 ps        261.1 to 349.1 ps
+Slice skew (limit 100 ps)                      170.7 ps (not met)       88.0 ps
+Tile, its registers                            230.4 to 294.6 ps        102.3 to 130.6 ps
 =============================================  =======================  =======================
 
-The earliest pin is a reset register of the slice (``u_east_gateway.entry_rst_n_reg`` at SS,
-``control_reset_n_reg`` at FF) and the latest the east SRAM's clock pin, at SS and at FF. The clock stage aims
+The slice's pins include the tiles' registers. The earliest pin is a reset register of the
+slice (``u_east_gateway.rst_n_reg`` at SS, ``config_reset_n_reg`` at FF) and the latest a
+register inside a tile (``gen_tile[2].u_tile/east_out_flit[34]_reg`` at SS,
+``gen_tile[4].u_tile/u_config.drop_count[3][8]_reg`` at FF). The clock stage aims
 the tiles' registers 25 ps after the slice's own at SS (one delay buffer on the tile
 spine), and the clock trim of the routed slice keeps them at least that late (about 25
 to 35 ps after the register-weighted mean of the core leaves on the flow's timer in the
@@ -240,7 +248,7 @@ Each slice has eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain i 
 all eight tiles from west to east, passes a share of the slice's own flops and ends on a
 rising-edge flop at ``scan_out[i]``. The chains hold 6,498
 to 6,505 flops and flush in 13,042 shift cycles (``make metric-scan-slice`` in
-``build/scan_sim/navelwort_slice``, run record "Tenth pass", run C). Delay cells in front
+``build/scan_sim/navelwort_slice``, run record "Twelfth pass", run B). Delay cells in front
 of each latch's data pin meet its hold against ``scan_in`` arriving as early as the
 mean register clock arrival (the SDC's minimum input delay of 0). The SRAMs are neither scanned nor reset.
 

@@ -475,16 +475,24 @@ at the FF corner with the spine skew between neighbours.
 
 The register-port tree follows the west branch of the core spine to the AXI slave, so
 its insertion delay at the west end matches that of the core tree. The paths between
-the two domains are timed as synchronous paths with the 2:1 period relation. In shift
-and capture both trees take ``scan_clk`` from one port through their clock selects, so
-these paths see another skew than in functional mode, which every flow stage up to the
-clock trim times alone. After the trim, the slice's ``mode_hold`` stage times the routed
-slice in shift and then in capture, one session a mode, and moves cells on hold paths
-under 6 ps to a slower threshold where functional setup and hold stay no worse. In shift
-the flow's timer checks no scan flop's data pin, since the Liberty conditions those
-checks on ``SE`` low, so the capture session covers those paths. The stage ends in
-functional mode by moving the driver of each pin over the slew limit to a faster
-threshold, since the hold swaps can slow a driver (run record "Eleventh pass").
+the two domains are timed as synchronous paths with the 2:1 period relation. Each
+functional clock port drives its select through a root buffer of the same size beside
+the selects (``clk_port_buffer``, ``cfg_clk_port_buffer``), and in shift and capture the
+scan clock's input buffer drives every select, so both trees reach their selects
+through one buffer in every mode. The register-port tree's balance against the core
+tree, which the clock stage sets in functional mode, therefore holds in the scan modes:
+at FF the two selects' outputs are 1.3 ps apart in func and 1.0 ps in capture on the
+clock stage's placement estimate (run record "Twelfth pass", run A), and on the
+delivered layout no path between registers, macros and tiles of the slice holds more
+than 2 ps less in shift or capture than in func (``make report-hold-modes``, run B of
+the same record). Every flow stage up to the clock trim times functional mode alone. After the
+trim, the slice's ``mode_hold`` stage times the routed slice in shift and then in
+capture, one session a mode, and moves cells on hold paths under 6 ps to a slower
+threshold where functional setup and hold stay no worse. In shift the flow's timer
+checks no scan flop's data pin, since the Liberty conditions those checks on ``SE``
+low, so the capture session covers those paths. The stage ends in functional mode by
+moving the driver of each pin over the slew limit to a faster threshold, since the hold
+swaps can slow a driver.
 
 Clock gating and power
 ======================

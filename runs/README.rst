@@ -813,4 +813,32 @@ excluded). The record of each run is in the file named in the last column.
      - 3,264
      - ``eleventh_pass.rst``
 
+   * - Slice, twelfth pass run A (``cfg_clk`` root buffer, from the eleventh pass's placement), final
+     - final, sign-off slack and clocks only: pass (hold +5.824 ps func, +4.934 ps shift and capture, port skew 41.877 ps)
+     - 0.0 (sign-off 0.0, latches borrowing)
+     - 0.0
+     - 5.7 (sign-off +5.824)
+     - 0
+     - not run
+     - 3,267
+     - ``twelfth_pass.rst``
+   * - Tile, twelfth pass run B (clean ``make signoff`` at ``ef185f0``), final
+     - final, SIGNOFF PASS (26 passed)
+     - 4.0 (sign-off +4.004)
+     - 0.0
+     - 4.2 (sign-off +4.234)
+     - 0
+     - 0 (sign-off: 0)
+     - 4,574
+     - ``twelfth_pass.rst``
+   * - Slice, twelfth pass run B, final
+     - final, SIGNOFF PASS (29 passed)
+     - 0.0 (sign-off 0.0, latches borrowing)
+     - 0.0
+     - 11.3 (sign-off +11.828)
+     - 0
+     - 0 (sign-off: 0)
+     - 3,265
+     - ``twelfth_pass.rst``
+
 Cell counts and the choice of ``NUM_TENANTS`` are in ``cell_counts.rst``.

@@ -17,18 +17,18 @@ navelwort_slice,bench_row_west_pct,100
 navelwort_slice,bench_two_tenant_pct,100
 navelwort_slice,bench_workload_end_ns,4619.5
 navelwort_slice,bench_workload_start_ns,3119.5
-navelwort_slice,cell_area_um2,3264.23
+navelwort_slice,cell_area_um2,3265.23
 navelwort_slice,core_area_um2,96099.6
 navelwort_slice,die_area_um2,98251.1
 navelwort_slice,excepted_endpoints,0
 navelwort_slice,exceptions,6
-navelwort_slice,hold_slack_ns,0.004482
+navelwort_slice,hold_slack_ns,0.010318
 navelwort_slice,period_ns,1
-navelwort_slice,power_mw,109.609
+navelwort_slice,power_mw,109.616
 navelwort_slice,setup_slack_ns,0
 navelwort_slice,synth_cells,13745
-navelwort_slice,timed_endpoints,40209
-navelwort_slice,wire_length_um,263783
+navelwort_slice,timed_endpoints,40194
+navelwort_slice,wire_length_um,261569
 router_tile,bench_contention_east_pct,100
 router_tile,bench_cycles,4696
 router_tile,bench_displaced_head_cycles,9
@@ -47,15 +47,15 @@ router_tile,bench_row_west_pct,100
 router_tile,bench_two_tenant_pct,100
 router_tile,bench_workload_end_ns,4619.5
 router_tile,bench_workload_start_ns,3119.5
-router_tile,cell_area_um2,4573.24
+router_tile,cell_area_um2,4574.23
 router_tile,core_area_um2,8328.39
 router_tile,die_area_um2,8727.3
 router_tile,excepted_endpoints,0
 router_tile,exceptions,3
-router_tile,hold_slack_ns,0.003549
+router_tile,hold_slack_ns,0.004234
 router_tile,period_ns,1
-router_tile,power_mw,10.8051
-router_tile,setup_slack_ns,0.002126
+router_tile,power_mw,10.8032
+router_tile,setup_slack_ns,0.004004
 router_tile,synth_cells,22141
 router_tile,timed_endpoints,39141
-router_tile,wire_length_um,208161
+router_tile,wire_length_um,208131

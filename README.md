@@ -17,98 +17,60 @@ ASAP7 for a 1.0 GHz core clock at SS (0.63 V, 100 C), with `NUM_TENANTS` = 5.
 The RTL was frozen at commit `1efe629`. A later change of the RTL needs a reason
 from a report, a review or a failing test, named in its commit. Since the freeze
 the bench arms the design's assertions once reset has acted and requires `scan_out`
-to be known rather than low in functional mode, and two RTL changes followed from
-reports: each tile output's flit register, and the gateway's forwarded flit and drop
-counters, sit on clock gates of their own (the power record's partial-load share,
-commit `1031849`), and the tile's configuration response is 16 bits wide (the slice's
-LVS shorts among the tiles' tied response outputs, commit `42a2984`). The gate
-changes were read against the plan in review rows R19 to R24 of the design review.
+to be known rather than low in functional mode, and four RTL changes followed from
+reports or failing tests: each tile output's flit register, and the gateway's forwarded
+flit and drop counters, sit on clock gates of their own (the power record's
+partial-load share, commit `1031849`); the tile's configuration response is 16 bits
+wide (the slice's LVS shorts among the tiles' tied response outputs, commit `42a2984`);
+the SRAM macro's `ce_in` is tied high, since its clock gate passes edges only in access
+cycles (a hold miss at `ce_in` that repair could not mend, commit `dd5c98b`); and the
+AXI4-Lite slave is reset from the `cfg_rst_n` pin as well as from its registered copy,
+with a lockup latch between each `scan_in` and tile 0 (the bench's `reset_cfg` run and
+the tile's scan-input hold budget, commit `52ab323`). The gate changes were read
+against the plan in review rows R19 to R24 of the design review.
 
-**Eleventh pass (latest run).** The slice's flow now times hold in shift and capture
-after the clock trim and mends it by threshold swaps that functional timing allows,
-then mends slew misses by faster drivers (`make slice-mode-hold`). The trim moves the
-buffers that clock only the lockup latches to faster thresholds, since sign-off counts
-the latches' falling edge, which the clock stage does not balance, among the port
-registers (commits `968d0e7`, `8715d8c`). The bench checks the order of each gateway's
-VC arbiter with every VC eligible at once (commit `91b3faf`; the arbiter without its
-pointer update fails it). Both levels were built from an empty build folder at commit
-`015e56d` on this machine (run A), and the slice was rerun from its trim on run A's
-routed slice (runs B and C). Run record: `runs/eleventh_pass.rst`.
+**Delivered layout.** Both levels were built by one `make signoff` from an empty build
+folder at commit `ef185f0` on this machine (run B of run record
+`runs/twelfth_pass.rst`); later commits change reports and documents only. Every
+figure below and in the targets table that names run B comes from that build.
 
-- **Router tile: SIGNOFF PASS** (`SIGNOFF PASS router_tile: 26 passed`, run A's tile,
-  at commit `968d0e7`). Setup +2.126 ps at SS, hold +3.549 ps at FF, port-register skew
-  43.325 ps, clock-pin slew 51.854 ps, IR drop 0.276% (VDD), power 10.805 mW. The tile
-  flow gave another tile than the tenth pass's from the same files.
-- **Slice: SIGNOFF PASS** (`SIGNOFF PASS navelwort_slice: 29 passed`, run C, at commit
-  `8715d8c`, on the tile above). Setup is met (0.0 ps at the lockup latches' data pins,
-  where the latches borrow), hold is +4.482 ps at FF in func and +5.037 ps in shift and
-  capture, with port skew 43.691 ps, clock-pin slew 49.001 ps, the worst data slew
-  296.5 ps at SS (limit 320 ps), IR drop 1.3806% (9.66 mV, VDD) and power 109.61 mW.
-  Run B, without the slew mend, failed `electrical` on three pins of one scan flop's net
-  (327.9 ps), which run A's routed slice already had. Run A's slack and clocks groups
-  passed, so the scan-mode hold miss (-1.053 ps into `s_axi_rdata[3]_reg`) and the
-  latches' port skew (50.712 ps) of other clean runs of `015e56d` did not repeat here;
-  the flow gives different databases on different machines.
+- **Router tile: SIGNOFF PASS** (`SIGNOFF PASS router_tile: 26 passed`). Setup
+  +4.004 ps at SS, hold +4.234 ps at FF in func and +5.810 ps in shift and capture,
+  port-register skew 36.048 ps, clock-pin slew 53.188 ps, IR drop 0.295% (VSS), power
+  10.803 mW.
+- **Slice: SIGNOFF PASS** (`SIGNOFF PASS navelwort_slice: 29 passed`, on that tile).
+  Setup is met (0.0 ps at the lockup latches' data pins, where the latches borrow), hold
+  is +11.828 ps at FF in func and +10.318 ps in shift and capture, port skew 28.057 ps,
+  clock-pin slew 49.368 ps, worst data slew 307.6 ps at SS (limit 320 ps), IR drop
+  1.3797% (9.66 mV, VDD), power 109.616 mW.
+- Each functional clock enters the slice through a root buffer of the same size, and in
+  shift and capture the scan clock's input buffer drives every clock select, so the
+  register-port tree keeps its balance against the core tree in every mode (`doc/plan.rst`,
+  "Clock plan"). On run B no path inside the slice holds more than 2 ps less in shift
+  or capture than in func (`make report-hold-modes`).
+- The project's scripts on run B miss four targets, each in `signoff/pending` with its
+  figure: core clock skew 170.7 ps at SS, flat timing func setup -28.7 ps at SS, idle
+  and partial-load power 18.53% and 43.27% of full load, and tile utilization 55.34%.
 
-**Tenth pass.** The AXI4-Lite slave is now reset from the `cfg_rst_n` pin
-as well as from its registered copy, so that its ready and response-valid outputs are
-low from the first `cfg_clk` edge of the reset and no access without a completed
-handshake reaches the core (commit `52ab323`; the bench's `reset_cfg` run fails
-without it). Every scan chain enters tile 0 through a lockup latch
-(`gen_scan_lockup[c].u_latch`), so that the tile's scan_in hold budget, counted from
-the falling edge, holds for tile 0 as for every other tile. Both levels were built
-again from an empty build folder, and the tile was then mended by a clock-skew ECO on
-its routed database (run B). The slice was then routed again on that tile with its hold
-and clock-trim changes (run C). Run record: `runs/tenth_pass.rst`.
+The main open faults are:
 
-- **Router tile: SIGNOFF PASS** (`SIGNOFF PASS router_tile: 26 passed`, run B, at
-  commit `875f156`). Setup +1.42 ps at SS, hold +2.956 ps at FF, port-register skew
-  44.956 ps (limit 50), IR drop 0.356% (VDD). The clean build had missed setup by
-  25.961 ps on paths from `local_in_flit` into slot registers clocked 46.5 ps before the
-  mean; the new `make tile-skew-eco` stage puts a delay cell between a clock gate and
-  such registers (13 `BUFx2`, 3 `HB1xp67`), with hold cells at their scan inputs (19),
-  and routes the tile again in detail. The tile is the tenth pass's clean build with
-  this stage added; the tile flow still does not give the same tile twice (below).
-- **Slice: SIGNOFF PASS** (`SIGNOFF PASS navelwort_slice: 29 passed`, run C, at commit `730eb14`). It was
-  routed again from its global route on that tile, with three changes to its flow.
-  Delay cells now go in front of each lockup latch's data pin, sized against the setup
-  room that the latch's data pin and its output have together (`flow/slice/hold_extra.tcl`);
-  a latch that borrows reads zero setup slack at its data pin, so the common hold mend
-  had left these pins. The plain buffer that the hold mend puts in front of an SRAM pin
-  may become the smallest delay cell. The clock trim counts the tiles 15 ps earlier, so
-  that it keeps them after the slice's registers. At sign-off, setup is met (0.0 ps at
-  the latches' data pins, where the latches borrow) and hold is +1.964 ps at FF, with
-  port skew 33.1 ps, clock-pin slew 48.874 ps and IR drop 1.380% (9.662 mV, VDD). Run B,
-  the slice before these changes, missed hold by 36.459 ps at the latches and setup by
-  2.472 ps into tiles 4, 5 and 7. The first two full runs of run C failed `levels` alone.
-  Make had streamed the tile's GDS again by file date, and the tile's run on the new GDS
-  (`SIGNOFF PASS router_tile: 26 passed`, the same figures as run B) had not ended when
-  the second run started. The third run, after it, passed.
-
-**Ninth pass.** One `make signoff` from a clean clone of commit `ed7bdcc`. Its tile
-passed sign-off (`SIGNOFF PASS router_tile: 26 passed`, setup +2.029 ps, hold
-+3.326 ps, also under `--release`). Its slice, rerun from the clock trim at commit
-`0b1639e` (run D), passed every design check (setup +0.717 ps, hold +1.946 ps, port
-skew 45.6 ps, IR 1.2806%), but its full run failed `levels` on a tile GDS that make had
-streamed again. Run record: `runs/ninth_pass.rst`. The ninth pass's design lacks the
-register-port and scan changes of the tenth.
-
-Every miss stands in `signoff/pending` with its figure and cause. The main open
-faults are:
-
-- the tile flow does not repeat: one flop's orientation out of the clock stage, and the
-  synthesized netlist between runs (which `BUFx2` drives which `scan_out` bit), differ
-  from run to run, so a clean build can land on either side of the tile's limits;
-- nine ungated reset registers of the slice are clocked 35 to 50 ps ahead of every other
-  register once routed, and the clock stage's placement estimate puts them at the mean,
-  so neither its old rule nor the ninth pass's finds them;
+- the flow does not repeat across runs and machines: the tile flow gives another tile
+  from the same files (run B's setup +4.004 ps against +2.126 ps on the eleventh pass's
+  clean build), and its threshold ECO is bound by wall-clock time (786 s of its 900 s
+  budget on run B), so a clean build can land on either side of a limit;
+- the slice's core clock skew is its own registers against the tiles' registers, which
+  the clock stage and the trim keep 25 ps or more later by design, and the trim drops
+  its spine swaps on every run because they cost hold;
 - the tile's timing views hold scalar constraints taken at an ideal input edge, so
-  slow edges at the tiles' pins and the tile's hold-mend cells on its inputs are not
-  seen by the slice's timing (flat timing is worse than the slice's sign-off);
-- idle and partial-load power: the clock distribution up to the gates draws about
-  16 mW in every run; the clock-gating redesign of the closure plan is not yet made;
-- the tile's cells grow from about 4,260 um2 at placement to 4,572 um2 routed, which
-  the outline cannot absorb at 54%.
+  flat timing of the configuration paths into the tiles is worse than the slice's
+  sign-off;
+- idle and partial-load power: the clock distribution up to the gates drew about 16 mW
+  in the eighth pass's group split (`doc/power.rst`); the clock-gating redesign of the
+  closure plan is not yet made;
+- the tile's cells grow from 4,256.6 um2 at placement to 4,574.2 um2 routed on run B,
+  which the outline cannot absorb at 54%.
+
+Earlier passes and their runs are in `runs/README.rst` and the run records.
 
 ## Release 1.0
 
@@ -132,11 +94,9 @@ build/handoff`). A clean `make signoff` of `f3c10f7` as a whole was not run, and
 ninth pass showed that it would not repeat the release's databases exactly: synthesis
 then depended on address-space randomization.
 
-The ninth pass, after the release, is the first clean `make signoff`: its tile passes
-sign-off (also under `--release`) and its slice, from run D, fails only `levels`, as
-above. The current views (`make handoff` in run D's clone, `handoff: PASS 16 views and
-MANIFEST in build/handoff`) are listed in `doc/integration.rst`. They are not a
-release, since the slice's full run has not passed on them.
+The delivered layout above is not a release. Its views (`make handoff-collect` in run
+B's clone, `handoff: PASS 16 views and MANIFEST in build/handoff`) are listed in
+`doc/integration.rst`.
 
 ## Targets
 
@@ -154,24 +114,24 @@ typical-only timing view.
 | West edge to east edge | at most 21 cycles | 18 | bench `+test=latency` |
 | Coverage, lines and branches | at least 90% | 100% and 100% at both levels | `make check` (CI), commit `12507cb` |
 | Mutants | 85% of 30, 70% of 20 | pass at both levels (slice 26 of 30 and 20 of 20, tile 30 of 30 and 20 of 20 at commit `563defe`) | `make check` (CI), commit `12507cb` |
-| Tile outline | at most 8,800 um2 | 8,727 um2 (93.42 um square, the sign-off run's `die_area_um2`) | `runs/ninth_pass.rst`, clean run at commit `ed7bdcc` |
-| Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/eighth_pass.rst`, slice at commit `30222f6` |
-| Tile cells | about 24,000 | 22,141 synthesized, 28,836 routed (taps included) | `runs/ninth_pass.rst`, clean run at commit `ed7bdcc` |
-| Top-level cells | about 16,000 | 13,595 synthesized, 22,472 routed (taps, fill and macros excluded) | `runs/ninth_pass.rst`, run D at commit `0b1639e` |
-| Setup, routed tile, every mode, SS and FF | met | met at sign-off: +2.126 ps at SS in func | `runs/eleventh_pass.rst`, run A's tile at commit `968d0e7` |
-| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +3.549 ps (func FF) | `runs/eleventh_pass.rst`, run A's tile |
-| Clock-pin slew, tile | at most 60 ps at TT | 51.854 ps at sign-off | `runs/eleventh_pass.rst`, run A's tile |
-| Setup and hold, slice | met | met at sign-off: setup 0.0 ps (func SS, at the lockup latches' data pins, which borrow), hold +4.482 ps (func FF) and +5.037 ps (shift and capture FF) | `runs/eleventh_pass.rst`, run C at commit `8715d8c` |
-| Core clock skew | at most 100 ps | 153.5 ps at SS (not met), 83.1 ps at FF, over the register clock pins of the flat slice: earliest `u_east_gateway.entry_rst_n_reg` at 440.6 ps, latest the east SRAM's clock pin at 594.1 ps | `make metric-skew` on run D's final netlists (`runs/ninth_pass.rst`) |
-| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares` on the clean run's tile, `make metric-shares-slice` on run D's slice (`runs/ninth_pass.rst`) |
-| SLVT share | at most 25% | tile 20.62% routed; slice's own cells 2.71% routed | `make metric-shares` on the clean run's tile, `make metric-shares-slice` on run D's slice (`runs/ninth_pass.rst`) |
-| Tile utilization | 54% | 55.32% routed (not met; cells and taps over the core, at the largest core the outline allows) | `make metric-shares` on the clean run's tile (`runs/ninth_pass.rst`) |
-| Idle power | at most 15% of full load | 18.44% (17.22 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on run D's final netlists (`runs/ninth_pass.rst`; group split in `doc/power.rst`, eighth pass) |
-| Partial-load power | at most 35% of full load | 43.21% (40.351 mW) of a full load of 93.390 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`) | `make metric-power` on run D's final netlists (`runs/ninth_pass.rst`; group split in `doc/power.rst`, eighth pass) |
-| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.276% (VDD) at sign-off; slice 1.3806% (9.66 mV, VDD) at sign-off with each tile's own power counted, within its 2% share | `runs/eleventh_pass.rst`, run A's tile and slice run C |
-| Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on commit `1efe629` |
-| Flat timing across the hierarchy | met | func: setup -43.0 ps at SS (174 endpoints, worst on the scan hop from tile 3 into tile 4, not met; met at FF), hold +12.3 ps at SS and +3.9 ps at FF; shift and capture met at SS and FF (hold +3.9 ps at FF) | `make metric-flat-timing` on run D's final netlists (`runs/ninth_pass.rst`) |
-| Scan shift through every chain | every chain flushes | tile: 8 chains flush on the final netlist (Verilator, clean run); slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels, through the lockup latches and their delay cells (Verilator, 276 s) | `make metric-scan-tile` on the clean run (`runs/ninth_pass.rst`), `make metric-scan-slice` on the tenth pass's run C (`runs/tenth_pass.rst`) |
+| Tile outline | at most 8,800 um2 | 8,727 um2 (93.42 um square, the sign-off run's `die_area_um2`) | `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| Slice outline | at most 100,000 um2 | 98,251 um2 (887.544 x 110.700 um) with the ends at 40% utilization, routed (the sign-off run's `die_area_um2`) | `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| Tile cells | about 24,000 | 22,141 synthesized, 28,858 routed (taps included) | `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| Top-level cells | about 16,000 | 13,745 synthesized, 22,677 routed (taps, fill and macros excluded) | `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| Setup, routed tile, every mode, SS and FF | met | met at sign-off: +4.004 ps at SS in func | `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| Hold, routed tile, every mode, SS and FF | met | met at sign-off: +4.234 ps (func FF), +5.810 ps (shift and capture FF) | `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| Clock-pin slew, tile | at most 60 ps at TT | 53.188 ps at sign-off | `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| Setup and hold, slice | met | met at sign-off: setup 0.0 ps (func SS, at the lockup latches' data pins, which borrow), hold +11.828 ps (func FF) and +10.318 ps (shift and capture FF) | `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| Core clock skew | at most 100 ps | 170.7 ps at SS (not met), 88.0 ps at FF, over the register clock pins of the flat slice: earliest `u_east_gateway.rst_n_reg` at 437.2 ps, latest `gen_tile[2].u_tile/east_out_flit[34]_reg` at 607.8 ps | `make metric-skew` on `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| Flops behind clock gates | at least 92% | tile 99.97% routed; slice's own flops 98.87% routed | `make metric-shares` and `make metric-shares-slice` on `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| SLVT share | at most 25% | tile 20.82% routed; slice's own cells 2.94% routed | `make metric-shares` and `make metric-shares-slice` on `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| Tile utilization | 54% | 55.34% routed (not met; cells and taps over the core, at the largest core the outline allows) | `make metric-shares` on `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| Idle power | at most 15% of full load | 18.53% (17.344 mW) on the final netlists with their parasitics, TT (not met) | `make metric-power` on `runs/twelfth_pass.rst`, run B at commit `ef185f0` (group split in `doc/power.rst`, eighth pass) |
+| Partial-load power | at most 35% of full load | 43.27% (40.494 mW) of a full load of 93.594 mW of standard cells (not met), at 24.44% load on the routers' inputs (`partial_router_input_load_pct`) | `make metric-power` on `runs/twelfth_pass.rst`, run B at commit `ef185f0` (group split in `doc/power.rst`, eighth pass) |
+| Static IR drop | at most 3% at 1.25 x full load (tile share 0.4%) | tile 0.295% (2.06 mV, VSS) at sign-off; slice 1.3797% (9.66 mV, VDD) at sign-off with each tile's own power counted, within its 2% share | `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| Unknown control outputs after reset (Icarus) | none | none over 356 cycles | `make metric-xprop` on `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| Flat timing across the hierarchy | met | func: setup -28.7 ps at SS (40 endpoints, worst from `tile_request_address[43]_reg` into tile 4's `cfg_rsp_rdata[3]_reg`, not met; met at FF); shift and capture met at SS and FF; hold +17.0 ps at SS and +5.8 ps at FF in every mode | `make metric-flat-timing` on `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
+| Scan shift through every chain | every chain flushes | tile: 8 chains of 754 to 755 flops flush on the final netlist; slice: 8 chains of 6,498 to 6,505 flops flush on the final netlists of both levels, through the lockup latches and their delay cells (Verilator, 200 s) | `make metric-scan-tile` and `make metric-scan-slice` on `runs/twelfth_pass.rst`, run B at commit `ef185f0` |
 
 ## Tools
 
